@@ -1,0 +1,252 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. Findings DR-1 to
+DR-12 come from that review and SR-1 to SR-5 from a second review of the revised
+plan. Every finding was fixed in the plan, and the specification describes the
+fixed design. A finding's coverage stays marked as planned until the named run
+exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 31 27 20 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - serious
+     - After a reset or an alignment, port 0 of a window memory returns
+       x[n-512] from words never written. In simulation the X enters the
+       recursion, and every weight and the DAC bus are X after the first update.
+       In silicon the stale words add an offset about 37 times the true leakage
+       difference, so the loop drives leakage up. A lane reset, a slip or a bin
+       change leaves the same stale terms.
+     - Fill rule. The accumulators restart and x[n-512] is taken as zero until
+       512 samples are written after every restart. Settings change only at a
+       plus dwell, where a new bin index restarts the fill.
+     - Bench ``resets`` (lane reset in mid-run) and ``config`` (bin index change
+       in mid-run), bin powers against the model. Netlist simulation from random
+       memory contents.
+     - planned
+   * - DR-2
+     - serious
+     - With a rounded twiddle inside the plain sliding DFT, a steady tone on its
+       own bin gives x[n] - x[n-512] = 0, so the state only decays. The measured
+       power fell to 0.17 of the true power after 100 updates, and the angle
+       error leaves a residue of the same order.
+     - Modulated sliding DFT with exact products and a 44-bit accumulator, power
+       taken as abs(y)^2.
+     - Model test against a direct 512-point DFT over at least 100 dwells. Bench
+       ``workload``, a steady tone gives the same bin power in successive dwells.
+     - planned
+   * - DR-3
+     - serious
+     - With one step or one dither sign for all 16 parts, a leakage term
+       proportional to abs(e0 - e1)^2 never changes. It was 400 before and after
+       ten updates.
+     - Each part has its own LFSR sign s_i, is dithered by d s_i and is stepped
+       by -s_i L.
+     - Model test of the update rule. Bench ``acceptance``, leakage falls over
+       ten updates.
+     - planned
+   * - DR-4
+     - serious
+     - Deskew held a lane at its marker without limit. With skews 0, 2, 4 and 6
+       words and a start 3 words after the marker of lane 0, lanes 2 and 3 hold
+       for about 509 words and overflow their 16-word buffers. About 1.2% of
+       random starts fail.
+     - A held lane discards its marker after 7 words unless every active lane
+       holds one, and hunts again.
+     - Bench ``deskew``, start swept over every word offset inside the marker
+       spread at skews 0 to 6. The lanes align with no slip.
+     - planned
+   * - DR-5
+     - serious
+     - A reset of one side of a lane buffer cleared one pointer only. With write
+       pointer 22 and read pointer 13, a core reset leaves the core counting 22
+       words in a 16-word buffer, full and empty stay 16 off and overwrites go
+       unflagged. An AXI memory read during a core reset is taken and then hangs
+       or returns reset data with OKAY.
+     - Each side's reset is synchronized into the other, both pointers clear and
+       writes resume after both release. Core accesses in core reset answer
+       SLVERR. Every reset lasts at least four rx periods.
+     - Bench ``resets``, each reset alone in mid-traffic at its minimum length
+       with an access in the first cycle after it, and resets together from a
+       random start and in each cycle of a transfer between clocks.
+     - planned
+   * - DR-6
+     - serious
+     - In func only the pointers were bounded, so the buffer words and lane
+       enables fail the constrained check. In shift the single scan clock makes
+       the pointer and word paths same-clock paths whose D hold check stays
+       (``sdfxtp`` has no SCE condition), and a 3.0 ns core tree against a 1.0 ns
+       rx tree misses hold by about 2 ns.
+     - Buffer words and lane enables bounded at 6 ns, with the read multiplexer
+       beside the storage and the enables crossing from a core copy at the west
+       end. In shift only, ``set_false_path -hold`` on exactly those functional
+       D paths, each with its reason.
+     - Early sign-off run in CI in both modes (constrained, exceptions). Full
+       sign-off run, hold in shift at both corners.
+     - planned
+   * - DR-7
+     - moderate
+     - A port-0 write and a port-1 read of the same SRAM word in one cycle are
+       undefined in the macro, and a read-out sweep that meets the writer meets it
+       on every word.
+     - The wrapper compares the addresses and returns the new word. The interface
+       states the outcome.
+     - Bench ``memories``, AXI read-out of a window memory while it is written,
+       meeting the write address.
+     - planned
+   * - DR-8
+     - serious
+     - The dithered weight overflowed. w = 511, d = 8 and s = +1 give 519, which
+       wraps to -505 and inverts a path for a whole dwell.
+     - Stored weights limited to plus or minus (511 - d), and the dithered sum
+       saturated in the multiplier column.
+     - Bench ``config`` and model case with weights driven to both rails.
+     - planned
+   * - DR-9
+     - moderate
+     - The macro row did not fit its own coordinates once halos were counted
+       (the windows need 2,812 um with 10 um halos), and the unit estimates
+       summed to 41,100 cells rather than 38,000. At 25% less cell area the AXI
+       column shrank to about 99 um.
+     - Sites derived from the LEF sizes and halos. The AXI column takes the
+       remainder, at least 100 um, and the datapath column narrows first.
+       Estimates restated.
+     - Floorplan check script in CI (sites, halos, orientation, pin sides).
+       Placed utilization in the run record.
+     - planned
+   * - DR-10
+     - moderate
+     - In R0, port 1's address pins lie on the east and south faces, not on the
+       channel face, and each window gap must carry about 18 control and address
+       nets besides its straps.
+     - Pin sides taken from the LEF, no 90-degree rotation, orientations chosen
+       so that like pins share gaps, gaps of at least 20 um counting straps, and
+       address registers beside the address pins.
+     - Congestion map and global-route overflow of the first full flow run, with
+       the layout picture in its run record.
+     - planned
+   * - DR-11
+     - moderate
+     - The latency table started at the capture edge, so the latency figure
+       would read 2 to 4 cycles low.
+     - Counted from the launch edge of the last sample at the lane pins. The
+       budget is 38 of 64 cycles.
+     - Bench ``acceptance``, ``FIGURE update_latency_cycles`` measured from the
+       pins.
+     - planned
+   * - DR-12
+     - moderate
+     - Matching the cfg tree to the core tree at ss with delay cells breaks at
+       ff. The core tree scales by 2.13 and delay cells by 2.4 to 2.85, which
+       leaves cfg-to-core hold at -0.17 ns.
+     - The cfg root is padded with the same loaded clock buffers as the core
+       trunk, the match is checked at ss and ff, and hold buffers are budgeted
+       for the cfg-to-core paths.
+     - Clock tree check at every corner. Sign-off hold at ff.
+     - planned
+   * - SR-1
+     - serious
+     - Leakage is zero for any common level of g_p w_p, so the measured
+       difference has nothing that holds that level. With 5 of the 8 I signs at
+       +1 and L = 8, the raw I steps sum to -16 and lower the mean I weight by 2
+       in one update. Such drifts are never undone, and over a long run the
+       output can fade to zero.
+     - Zero-mean step with the remainder carried between updates, so the sums of
+       the I parts and of the Q parts stay within 7 of their value after a reset
+       or load.
+     - Bench ``long_run``, at least 200 updates, with the wanted-beam level at
+       the DAC within 1 dB of its level before the first update.
+     - planned
+   * - SR-2
+     - serious
+     - Resets were asserted asynchronously. A cfg reset that falls a few ns before
+       a core edge clears cfg registers inside the core cycle, so the timed
+       cfg-to-core paths (settings, bridge request) change there and core flops
+       can take a half-cleared value or go metastable, outside what static timing
+       checks. A core reset does the same to the cfg side.
+     - ``reset_sync`` synchronizes both assertion and release, and every
+       flip-flop uses a synchronous reset.
+     - Bench ``resets``, resets asserted at random times and in each cycle of a
+       transfer between clocks. Clock-domain crossing check in sign-off.
+       Four-state reset simulation.
+     - planned
+   * - SR-3
+     - moderate
+     - A lane restart during a dwell restarts that lane's fill, so its power in
+       the minus dwell covers fewer than 512 samples. D then carries a large false
+       term, and every part steps by up to ``step_max`` in a direction set by the
+       signs alone.
+     - The update is abandoned, the weights are kept, nothing is logged, and the
+       loop restarts at a plus dwell with new signs once the lanes are aligned.
+     - Bench ``resets``, a lane reset in each dwell of a pair. Weights unchanged,
+       no log entry, and the next update normal.
+     - planned
+   * - SR-4
+     - moderate
+     - A lane that discards its marker after 7 words still has those words
+       queued. Reading one word per frame while hunting only matches the arrival
+       rate, so the backlog stays, the next hold starts 8 words deep and the
+       16-word buffer overflows before the lanes align.
+     - While hunting, a lane reads and discards up to one word per core cycle, so
+       a backlog drains at three words per frame.
+     - Bench ``deskew``, repeated marker drops at skews 0 to 6 with random rx
+       phases, with no slip while hunting.
+     - planned
+   * - SR-5
+     - serious
+     - A lane whose CDR loses lock never shows a marker, so the other lanes never
+       align and nulling stops for the whole bank. Disabling the lane does not
+       help, because lane enables waited for a plus dwell, which needs alignment.
+     - Only active lanes take part in alignment, and while the lanes are not
+       aligned a new lane enable field is applied at once.
+     - Bench ``deskew``, one lane's clock stopped and the lane then disabled. The
+       other lanes align and leakage falls.
+     - planned
+
+The budget review found the following within budget: the bin engine stages at
+the slow corner (about 10.6 ns of logic per stage), the SRAM read into its
+register (about 5 ns to spare), the beam and DAC ports, the lane inputs (at least
+1.64 ns of added input delay for hold at ss with a 3.0 ns tree, and 0.57 ns of
+hold margin at ff), a core trunk of about 2.8 ns, the pointer bounds, the pins per
+edge, and a met5 grid for the 3% drop.
+
+The runs named above are those of the top-level testbench and of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``workload``
+     - sustained traffic, ``FIGURE dac_vectors_per_kcycle`` and the activity for
+       power
+   * - ``acceptance``
+     - lane skews of 0 to 6 words and random rx phases, alignment, no slip,
+       leakage over ten updates, ``FIGURE update_latency_cycles``
+   * - ``deskew``
+     - start offsets, marker drops and lane failures
+   * - ``resets``
+     - each reset alone and together, at minimum length, in mid-traffic
+   * - ``config``
+     - register settings, bin index changes, weight loads and rails
+   * - ``memories``
+     - AXI read-out of every memory, including the word being written
+   * - ``long_run``
+     - at least 200 updates with the wanted-beam level checked
+   * - Early sign-off
+     - ``signoff run --early`` in CI, in both modes
+   * - Floorplan check
+     - CI script on the placed design (utilization, keep-outs, pin sides, macro
+       orientation, chains, routing layers)
+   * - Clock tree check
+     - insertion, skew and the cfg-to-core match at every corner

@@ -1,0 +1,970 @@
+Rutile-MPA specification
+========================
+
+Rutile-MPA is the digital input network and isolation-nulling controller of one
+bank of an 8-port multiport amplifier. It maps eight beams from the channelizer
+onto the eight amplifier paths through a fixed hybrid network and one complex
+weight per path, and passes the result to the DAC interface. Four monitor lanes
+return the coupled output ports of the amplifier bank. The block measures how
+much of each beam leaks into the other beams' ports and steps the sixteen weight
+parts to null that leakage. Four instances sit in the processor ASIC of the
+payload, one per amplifier bank.
+
+The block is hardened as one flat block in sky130hd (cells from
+``sky130_fd_sc_hd``, SRAMs from ``sky130_sram_macros``). The top module and its
+sign-off level are both named ``rutile_mpa``. Its ports, registers and memory
+map are specified in the *Rutile-MPA interface* document.
+
+Two data flows meet only at the weight registers. The transmit path runs from
+the beam bus on the north edge to the DAC bus on the south edge. The monitor
+path runs from the lanes at the west end, through the window memories and the
+bin engines, to the controller. The AXI4-Lite port at the east end configures
+both and reads their state.
+
+
+Rates
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - ``core_clk``
+     - 76.8 MHz, 13.02 ns
+   * - Path sample rate
+     - 38.4 MS/s, one eight-path vector every two core cycles
+   * - Lane word rate
+     - 19.2 MS/s per lane, one word every four core cycles (one frame)
+   * - Bin engine input
+     - one lane sample per core cycle, lanes 0 to 3 in turn
+   * - Dwell
+     - ``settle`` samples, then 512 integrated samples, at each dither polarity
+
+A frame is the four core cycles in which the engines take one sample of each
+lane. Sample counts in this document are counted in frames.
+
+
+Units
+-----
+
+Every unit is one module in its own file. ``BIN_ENGINES`` (1 to 3, default 2) sets
+how many bins each lane tracks at once and is the main size parameter of the
+block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Module
+     - Clock
+     - Function
+   * - ``beam_in``
+     - core
+     - Beam input register at the north pins, cadence check
+   * - ``hybrid_net``
+     - core
+     - Fixed 8-point network, three registered stages
+   * - ``weight_mult``
+     - core
+     - Weight transport, dithered weights, four time-shared complex multipliers
+   * - ``dac_out``
+     - core
+     - Collects the two halves of a vector, DAC register at the south pins
+   * - ``lane_capture``
+     - rx_clkN
+     - Lane input register at the west pins, write side of the elastic buffer
+   * - ``lane_fifo``
+     - rx_clkN, core
+     - 16-word elastic buffer, Gray pointers and their synchronizers, slip detection
+   * - ``lane_deskew``
+     - core
+     - Marker alignment of the active lanes and the interleaved sample stream
+   * - ``window_store``
+     - core
+     - Window memory access of one lane and its fill counter
+   * - ``bin_engine``
+     - core
+     - Modulated sliding DFT for one bin of every lane
+   * - ``twiddle_rom``
+     - core
+     - Quarter-wave table of the twiddle factors
+   * - ``bin_power``
+     - core
+     - Bin power at the end of each dwell, one shared squarer
+   * - ``null_ctrl``
+     - core
+     - Dwell sequence, dither, leakage difference and weight update
+   * - ``dither_lfsr``
+     - core
+     - 16-bit Galois LFSR for the dither signs
+   * - ``update_log``
+     - core
+     - Writes each update's weights and steps to the log memories
+   * - ``axi_slave``, ``cfg_regs``
+     - cfg
+     - AXI4-Lite slave, configuration registers, interrupt
+   * - ``cfg_bridge``
+     - cfg, core
+     - Core register and memory access from the cfg side, sticky error bits
+   * - ``sram_512x32``, ``sram_256x32``
+     - core
+     - SRAM wrappers with read registers and same-word forwarding
+   * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - any
+     - Cell wrappers for the clock gate, the two-flop synchronizer and the reset synchronizer
+
+
+Formats
+-------
+
+All samples and weights are two's complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Item
+     - Layout
+     - Range
+   * - ``beam_data[191:0]``
+     - beam b in bits 24b+23..24b, I in the upper 12 bits, Q in the lower 12
+     - 12-bit I and Q
+   * - ``dac_data[191:0]``
+     - path p in bits 24p+23..24p, packed as the beam bus
+     - 12-bit I and Q
+   * - ``laneN_data[31:0]``
+     - bit 31 frame marker, bit 30 reserved, bits 29:15 I, bits 14:0 Q
+     - 15-bit I and Q
+   * - Network output
+     - one complex value per path
+     - 15-bit I and Q
+   * - Weight part
+     - I and Q of each path, parts i = 2p (I) and 2p+1 (Q)
+     - 10-bit, unity at 256
+   * - Twiddle factor
+     - cosine and sine parts
+     - 18-bit, full scale 131071
+   * - Bin accumulator
+     - one complex value per lane and engine
+     - 44-bit I and Q
+   * - Bin power
+     - unsigned
+     - 32-bit, saturated
+
+Bit 30 of a lane word is ignored. The marker is set on the first sample of every
+block of 512 samples, at the same sample on every lane.
+
+
+Transmit path
+-------------
+
+Hybrid network
+~~~~~~~~~~~~~~
+
+The network applies three stages of 2x2 90-degree hybrids to the beam vector x.
+Stage s (s = 0, 1, 2) pairs element a with element b = a + (4 >> s), for every a
+whose bit 2-s is 0, and forms
+
+.. math::
+
+   y_a = x_a + j x_b, \qquad y_b = j x_a + x_b
+
+with j (I + jQ) = -Q + jI. Each stage is one register stage and adds one bit, so
+the parts grow from 12 to 13, 14 and 15 bits and the network is exact. The
+resulting 8x8 matrix H has entries that are powers of j, and H\ :sup:`H` H = 8I.
+
+Weights and multipliers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Four complex multipliers are shared between the eight paths. Multiplier m
+serves path m in the first cycle of a vector (group A) and path m+4 in the
+second (group B). The weights are taken into the multipliers' weight register
+once per vector, at group A, so a vector never mixes old and new weights.
+
+The effective weight of part i is
+
+.. math::
+
+   e_i = \mathrm{sat}_{10}(w_i + \delta_i)
+
+where w_i is the stored weight and delta_i is +d when the part's dither sign
+s_i is +1 in a plus dwell or -1 in a minus dwell, -d in the other two cases, and
+0 while the loop is stopped. sat\ :sub:`10` limits to -512..511.
+
+For a path value a and an effective weight e, each multiplier forms
+
+.. math::
+
+   re = a_I e_I - a_Q e_Q, \qquad im = a_I e_Q + a_Q e_I
+
+and each part of the output is sat\ :sub:`12`\ ((v + 2\ :sup:`10`) >>> 11),
+rounded half up and saturated to -2048..2047. With unity weights (256) the DAC
+value of a path is its network output divided by 8. A path can therefore
+saturate only when the eight beams add in phase close to full scale.
+
+Beam input
+~~~~~~~~~~
+
+The beam bus carries one vector every two core cycles, and gaps are allowed. A
+vector that breaks this cadence is dropped, and a missing beam vector gives no
+DAC vector. The cadence rule and the fixed latency from the beam pins to the DAC
+pins are given in the *Rutile-MPA interface* document.
+
+
+Monitor path
+------------
+
+Lanes and the elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane delivers one 32-bit word per ``rx_clkN`` period. The word is captured
+by an input register at the west pins on every rising edge of its own clock, and
+each enabled lane writes one 31-bit word (marker, I, Q) into its elastic buffer
+per rx cycle.
+
+The buffer holds 16 words in flip-flops. Its write and read pointers are 5-bit
+Gray counters, each synchronized into the other domain by two flops, and the
+read multiplexer sits beside the storage and feeds a core-domain register. A
+write into a full buffer drops the word and raises a slip for that lane. A read
+slot that finds the buffer empty is an underflow and is also reported as a slip.
+
+The depth follows from the deskew rules below. A held lane keeps its marker and
+up to 7 words behind it (8 entries), and once aligned the latest lane keeps about
+2 words in hand while the earliest, up to 6 words ahead, keeps about 8. The
+pointer synchronizers add less than one word. Sixteen words leave about 7 words
+against overflow in both cases.
+
+Deskew
+~~~~~~
+
+``lane_deskew`` brings the active lanes to one sample index. The set of active
+lanes is loaded from the lane enable field of ``CTRL`` at once whenever the lanes
+are not aligned, and at the start of each plus dwell. If the field differs from
+the active set at the start of a plus dwell, alignment is dropped and redone with
+the new set. A disabled lane is not written, any words left in its buffer are
+discarded, and it never blocks alignment.
+
+While the lanes are not aligned, each active lane is in one of two states.
+
+* Hunting: every non-marker word at the head of the buffer is read and discarded,
+  at up to one word per core cycle. Because words arrive at one per four cycles,
+  a backlog left by a dropped marker drains at three words per frame.
+* Holding: the lane keeps its marker at the head. When 7 words stand behind the
+  marker and not every active lane holds one, the marker is discarded and the
+  lane hunts again. A marker is also discarded when 11 words stand behind it,
+  even when every lane holds one, so that a lane whose clock stops just after its
+  marker cannot overflow the others.
+
+The hold limit of 7 words covers the lane spread of up to 6 words plus
+one word for the pointer crossing. If hunting starts between the lanes' markers,
+the lanes that hold wait no more than 7 words before they hunt again, and all
+lanes then meet at their next markers.
+
+The lanes are aligned when every active lane holds its marker and the latest of
+them has at least 2 words in its buffer. From then on, slot l of every frame
+reads one word from lane l if that lane is active. The sample index n is 0 for
+the frame that holds the markers and counts frames modulo 512.
+
+Alignment is dropped, and the lanes hunt again, when an active lane underflows,
+when its write side reports a slip, when a marker arrives on a word with n not
+equal to 0, or when the word with n = 0 has no marker. The last two are marker
+errors.
+
+Window memories and the fill rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a 512x32 window memory addressed by n. Once per frame, port 0
+reads x[n-512] at address n and then writes x[n] to the same address.
+
+After any restart of a lane, its engines' accumulators restart and x[n-512] is
+taken as zero until 512 samples have been written. A restart is an alignment, or
+the start of a plus dwell at which a bin index has changed, and it applies to
+every active lane at once. The fill rule is needed because the memory holds stale
+or unknown data after a reset, a realignment or a bin change, and any such word
+would stay in the recursion and bias every later bin power.
+
+Bin engines
+~~~~~~~~~~~
+
+Each engine computes one bin of every lane with the modulated form of the
+sliding DFT. Engine e of lane l uses the bin index in ``BIN_INDEX[l][e]``, taken
+at that lane's restart. Each lane keeps a 9-bit phase p, which is 0 at the start
+sample and advances by its bin index k after every sample. For every sample the
+engine forms
+
+.. math::
+
+   d = x[n] - x[n-512], \qquad y \leftarrow y + d \cdot e^{-j 2 \pi p / 512}
+
+with a full-precision product (16 x 18 bits, no rounding) and a 44-bit
+accumulator y. Because p after 512 samples is the same modulo 512, a sample
+leaves the window with exactly the product it entered with, so the sum stays
+exact for as long as the block runs. y differs from the DFT bin only by a unit
+rotation, so its magnitude is the bin magnitude. The plain sliding DFT is not
+used because a rounded twiddle inside its recursion makes a steady tone on its
+own bin decay and leaves a residue from the angle error.
+
+The twiddle is taken from two 128-entry tables, C[r] = round(131071 cos(2 pi r /
+512)) and S[r] = round(131071 sin(2 pi r / 512)). With q = p[8:7] and r = p[6:0],
+cos is (C, -S, -C, S)[q] and sin is (S, C, -S, -C)[q], and the product is
+
+.. math::
+
+   re = d_I \cos + d_Q \sin, \qquad im = d_Q \cos - d_I \sin
+
+The difference, the twiddle look-up and the multiply are feed-forward stages.
+The recursion is the accumulate stage, and each lane's state passes through
+exactly four registers, because the next sample of that lane arrives four cycles
+later.
+
+Bin power and scaling
+~~~~~~~~~~~~~~~~~~~~~
+
+At the last sample of every dwell, ``bin_power`` computes for each active lane
+and each engine
+
+.. math::
+
+   y_t = y >>> 20, \qquad P = (y_{tI}^2 + y_{tQ}^2) >> \mathrm{power\_shift}
+
+with y\ :sub:`t` 24 bits (floor) and P saturated to 32 bits unsigned. One
+squarer serves all lanes and slots, one per cycle. P is written to the bin memory
+of the dwell's polarity and streamed to the controller.
+
+A tone of amplitude A (in lane LSBs) on the bin gives y = 512 x 131071 x A, so
+y\ :sub:`t` is close to 64A and P is 4096 A\ :sup:`2` at ``power_shift`` = 0. P
+saturates for A of 1024 and above at that setting, and each step of
+``power_shift`` doubles the range of power. The accumulator bound is 512 samples of
+the largest lane magnitude (2\ :sup:`14` times the square root of 2), for which y
+stays below 2\ :sup:`41`, inside the 44-bit accumulator.
+
+
+Nulling loop
+------------
+
+Dwell sequence
+~~~~~~~~~~~~~~
+
+The loop runs while ``CTRL.run`` is 1 and the lanes are aligned. A dwell is
+``settle`` frames followed by 512 integrated frames. Dwells run back to back as
+plus, minus, plus, minus. One update is made from each plus and minus pair, and
+the next plus dwell starts as soon as a minus dwell ends.
+
+If ``run`` is 1 when the lanes become aligned, the first plus dwell starts at
+the alignment frame (n = 0). Its last sample is its frame settle + 511, and the
+last sample of the first minus dwell is frame 2(settle + 512) - 1, both counted
+from the alignment frame. If ``run`` is set while the lanes are aligned, the
+first plus dwell starts at the second frame boundary after the core sees it.
+At the end of a dwell the window of every engine holds exactly that dwell's last
+512 samples.
+
+Dither signs
+~~~~~~~~~~~~
+
+Every weight part i has its own dither sign s\ :sub:`i`. The signs come from a
+16-bit maximal-length Galois LFSR that shifts right, outputs r[0] and, when the
+output is 1, XORs 0xB010 into the shifted state (taps 16, 14, 13 and 5, as in
+Lowe, *A High-Performance, Hybrid Wave-Pipelined Linear Feedback Shift Register
+with Skew Tolerant Clocks*, Appendix A). The state is 0xACE1 after reset. At the
+start of every plus dwell the LFSR advances 16 steps, and s\ :sub:`i` is +1 when
+the output of step i (i = 0 to 15) is 1 and -1 otherwise. The first set of signs
+after reset is therefore +1 for parts 0, 6, 7, 10, 12 and 14.
+
+A single sign for all parts, or one step for all parts, cannot null leakage that
+depends on the difference between paths, because such a term never enters the
+measured difference.
+
+Update rule
+~~~~~~~~~~~
+
+At the end of a minus dwell the controller forms the leakage difference over the
+active lanes and the slots below ``BIN_ENGINES``
+
+.. math::
+
+   D = \sum_{lanes,\,slots} (P_+ - P_-)
+
+as a 38-bit signed value, and the limited level
+
+.. math::
+
+   L = \mathrm{clamp}(D >>> \mathrm{step\_shift},\ -\mathrm{step\_max},\ +\mathrm{step\_max})
+
+The raw step of part i is u\ :sub:`i` = -L when s\ :sub:`i` is +1 and +L
+otherwise, so every part moves against its share of the measured difference. The
+step is then made zero-mean, separately for the eight I parts and the eight Q
+parts. With the remainder c carried from the previous update (0 after reset)
+
+.. math::
+
+   S = c + \sum_{p=0}^{7} u_p, \qquad m = S >>> 3, \qquad c' = S - 8m,
+   \qquad \mathrm{step}_p = u_p - m
+
+and c' (0 to 7) is kept for the next update. Every part is then limited
+
+.. math::
+
+   w_i \leftarrow \mathrm{clamp}(w_i + \mathrm{step}_i,\ -(511 - d),\ 511 - d)
+
+so that the dithered weight w ± d never leaves the 10-bit range, and all 16 parts
+change in the same cycle. The limit uses the d of the pair being updated. If d is
+raised for the next pair, a weight at the old limit is held at the rail by the
+saturation in the multiplier column until the next update limits it. The update counter then increments, the eight new
+weights and the eight steps are written to the log memories, and the update-done
+error bit is set.
+
+The zero-mean step is needed because leakage is zero whenever g\ :sub:`p`
+w\ :sub:`p` is the same for every path p, at any common level, including zero. A
+step with a common component would let the weights drift together with nothing
+to hold their level, and the wanted beams would fade. With the zero-mean step,
+the sum of the eight I parts (and that of the eight Q parts) stays within 7 of
+its value after the last reset or weight load, for as long as no part reaches its
+limit.
+
+Settle
+~~~~~~
+
+Because the dwells run back to back, the new weights reach the multipliers
+inside the settle part of the next plus dwell. The settle count must cover the
+update latency (at most 64 core cycles, 16 frames), one vector and the depth from
+the multipliers' weight register to the DAC pins (together at most 6 cycles, 2
+frames) and the outside loop from the DAC pins to the lane pins. With D\
+:sub:`loop` that outside delay in lane samples, settle must be at least
+18 + D\ :sub:`loop`. The reset value of 64 covers an outside loop of up to 46
+samples.
+
+When written settings take effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``DITHER``, ``SETTLE``, ``STEP``, ``POWER``, the bin indices and the lane enables
+are sampled once per pair, at the start of the plus dwell, and hold for that plus
+and minus pair. The step settings of a pair are used for its own update. A new
+bin index restarts the fill of every lane at that plus dwell. ``run`` takes
+effect at once. The exact cycle at which a write is seen is given in
+the *Rutile-MPA interface* document.
+
+Weight loads
+~~~~~~~~~~~~
+
+A write of 1 to ``CTRL.load_weights`` requests that the stored weights take the
+values of ``WEIGHT_SET``. While the loop is stopped or the lanes are not aligned,
+the load is taken within 16 core cycles. While the loop runs, it is taken at the
+start of the next plus dwell, and the update of the pair that ends there is
+discarded, because its difference was measured around the old weights. A load
+does not clear the carried remainders.
+
+Restart rule
+~~~~~~~~~~~~
+
+If alignment is lost during either dwell of a pair, or ``run`` is cleared, the
+update is abandoned. The stored weights stay as they are, the dither is removed,
+nothing is logged and the update counter does not change. The loop begins again
+with a plus dwell, and new signs, once the lanes are aligned and ``run`` is 1.
+This covers every lane restart (a lane reset, a slip, a marker error and a change
+of the lane set), since each of them drops alignment.
+
+While the loop is stopped the effective weights equal the stored weights, no
+dwells run and no bin power is written. After a core reset the stored weights
+are I = 256 and Q = 0 for every path.
+
+
+Update latency
+--------------
+
+The update latency is counted in core cycles from the launch edge of the last
+sample of a minus dwell on the latest lane, at the lane pins, to the new
+effective weights in the transport register at the multiplier column, from which
+the next vector takes them. The specification's limit is 64 cycles. The figures
+below are the budget of each step. The measured depth of each step replaces its
+budget as the units are completed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 10 35
+
+   * - Step
+     - Cycles
+     - Reason
+   * - Launch edge to capture edge at the pins
+     - 4
+     - one rx period of 52.08 ns
+   * - Capture register to buffer write
+     - 4
+     - one rx period
+   * - Gray pointer crossing and two-flop synchronizer
+     - 3
+     - one cycle to the first clean capture, two stages
+   * - Read slot and margin on the latest lane
+     - 8
+     - up to one frame to the lane's slot, one word kept in hand
+   * - Window read, difference, twiddle multiply, accumulate
+     - 6
+     - registered SRAM read and the engine stages
+   * - Power, scaling, last lane's slot
+     - 6
+     - shared squarer, one lane and slot per cycle
+   * - Leakage difference over lanes and bins
+     - 3
+     - accumulation of the power stream
+   * - Step and saturating update
+     - 2
+     - limit, zero-mean step and clamp
+   * - Transport to the multiplier column
+     - 2
+     - two registers across the datapath column
+   * - Total
+     - 38
+     - 26 cycles of margin against the limit
+
+The testbench reports the measured figure as ``FIGURE update_latency_cycles``,
+counted from the pins. Seen at the DAC pins, the first vector computed with the
+new weights leaves at most 6 cycles after the end point above.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 12 12 40
+
+   * - Clock
+     - Port and edge
+     - Period
+     - Setup uncertainty
+     - Tree
+   * - ``core_clk``
+     - ``core_clk``, middle of the north edge
+     - 13.02 ns
+     - 0.4 ns
+     - insertion within 3.5 ns, skew within 0.7 ns
+   * - ``cfg_clk``
+     - ``cfg_clk``, east edge
+     - 26.04 ns
+     - 0.8 ns
+     - latency matched to ``core_clk`` at the bridge within 0.7 ns, at ss and ff
+   * - ``rx_clk0`` to ``rx_clk3``
+     - ``rx_clkN``, west edge
+     - 52.08 ns
+     - 1.5 ns
+     - insertion within 3.0 ns, skew within 0.5 ns
+   * - ``scan_clk`` (shift mode)
+     - all six clock ports
+     - 40.0 ns
+     - 1.5 ns
+     - the functional trees
+
+Hold uncertainty is 50 ps for every clock. ``cfg_clk`` is generated with
+``core_clk`` from the same source, at half its rate and edge-aligned, so every
+``cfg_clk`` rising edge is a ``core_clk`` rising edge. Paths between the two are
+timed as synchronous paths. The rx clocks are recovered by the lanes' CDRs. They
+are frequency-locked to the payload reference but of unknown phase, so they are
+asynchronous to the core and to each other.
+
+The core tree starts at the middle of the north edge, so that its trunk runs
+about 2.3 mm to each end of the block. A buffered trunk of that length is
+estimated at 2.8 ns at the slow corner, which leaves about 0.7 ns for the local
+trees inside the 3.5 ns insertion limit. The SRAM clocks are part of this tree.
+
+The cfg tree reaches only the AXI column, close to its pin, and would arrive
+about 2.5 ns before the core tree at the bridge. Its root is therefore padded
+with the same kind of loaded clock buffers as the core trunk. Delay cells are not
+used for this, because they scale between ss and ff by 2.4 to 2.85 while the
+buffered trunk scales by 2.13, and a match made with them at ss leaves the
+cfg-to-core paths failing hold at ff. The match is checked at both corners, and
+hold buffers are budgeted for the cfg-to-core paths that remain short at ff.
+
+Each lane tree reaches its lane's input register, buffer storage, write pointer
+and the synchronizers of its read pointer and resets, all in the west end. The
+lane input path must hold against data that changes 1.5 ns after the clock edge
+at the pins. With a lane tree of 3.0 ns this needs about 1.64 ns of added delay on
+each lane input at the slow corner, and the same paths keep about 0.57 ns of hold
+margin at the fast corner.
+
+
+Resets
+------
+
+Each domain has its own active-low reset port (``core_rst_n``, ``cfg_rst_n`` and
+``rx_rst0_n`` to ``rx_rst3_n``). The raw reset reaches only a ``reset_sync``
+beside its port, which passes both assertion and release through two flops of
+its own clock. Every flip-flop that has a reset uses a synchronous reset from
+that synchronizer, so every change that a reset makes is a timed path, also between
+the core and cfg domains. A domain's reset therefore asserts two to three of its
+clock edges after its port falls and releases two to three edges after its port
+rises. A reset takes effect only while its clock runs.
+
+A lane buffer is cleared from both sides. The core reset is synchronized into
+each rx domain, and each rx reset into the core domain. The write side is held
+clear while its own reset or the core reset is seen, and the read side while the
+core reset or that lane's reset is seen. Both pointers and all their synchronizer
+registers clear. Writes resume only after both sides are out of reset, and the
+lane then realigns on its next marker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Cleared
+     - Kept, and behaviour meanwhile
+   * - core
+     - Stored weights (I = 256, Q = 0), LFSR state, carried remainders, dwell
+       sequence, alignment and the active lane set, fill counters, accumulators,
+       bin power and update log sequencing, update counter, sticky error bits,
+       both sides of every lane buffer, ``dac_data`` and ``dac_valid`` (0)
+     - Configuration registers and a pending weight load, which is taken after
+       the reset. SRAM contents are not cleared. Beam input is ignored. AXI
+       accesses to core registers and memories complete with SLVERR.
+   * - cfg
+     - Every configuration register to its reset value, so ``run`` becomes 0 and
+       the loop stops. Interrupt enables, ``irq``, a pending weight load, the cfg
+       half of the bridge
+     - Core state, stored weights and memories. The stopped loop abandons an
+       update in progress. The AXI port gives no ready and no response.
+   * - rx_rstN_n
+     - Lane N input and write side, and through its synchronizer that lane's read
+       side
+     - Other lanes and the core. An active lane that is aligned underflows at its
+       next slot, so a slip is flagged, alignment is lost and any update in
+       progress is abandoned. Lane N writes nothing meanwhile.
+
+The resets can be applied alone or together, in any order.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Every reset must be held low for at least four rx periods, 208.32 ns (16 core
+cycles, 8 cfg cycles).
+
+The longest action a reset must complete is the clearing of the far side of a
+lane buffer before the near side leaves reset. A core reset reaches the write
+side of each lane through a two-flop synchronizer on that lane's clock. The level
+arrives within the 6 ns crossing bound after the core edge, and the first rx
+edge that samples it cleanly follows within one rx period. The second stage
+follows one period later, and the next edge clears the write pointer, so the
+write side is clear at most three rx periods and the crossing delay after the
+core reset asserts. The core's own synchronizer can make the internal core reset
+one core cycle shorter than the pulse at the pin. The pulse must therefore be at
+least 3 x 52.08 + 6 + 13.02 = 175.3 ns, so at least three rx periods, and four
+periods leave about 33 ns for the synchronizer aperture and the pin-to-flop
+delay.
+
+The other actions are shorter. An rx reset reaches the read side in at most three
+core cycles and the crossing delay (about 45 ns), while its internal pulse lasts
+at least three rx periods. The core and cfg pipelines and the bridge handshake
+clear within a few cycles of their own clocks. One minimum is set for all six
+resets so that one source can drive them together.
+
+A lane whose clock is stopped during a core reset cannot clear its write side.
+Once its clock runs again, that lane must be given its own reset, with the clock
+running, before it is enabled.
+
+
+Modes and scan
+--------------
+
+The block has two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - the six functional clocks as above
+   * - ``shift``
+     - 1
+     - 1
+     - all six clock ports driven from one 25 MHz scan clock
+
+The design has full scan in 16 chains (K = 16), planned as four rx chains (one per
+lane), one cfg chain and eleven core chains. The final split is set at scan
+insertion. Chains never leave their clock domain, so no lockup latch is needed.
+No chain ends on the first stage of a synchronizer, because that stage must drive
+only the second. In shift mode ``test_mode`` bypasses every reset synchronizer,
+so the resets act directly from their ports. Every domain has at least one clock
+gate (``sdlclkp``), whose test enable is ``scan_en``, so gated clocks run during
+shift.
+
+The crossing paths listed below become paths of one clock in shift mode and keep
+a hold check on their functional D inputs, which are not captured while
+``scan_en`` selects the scan input. Their hold is not met at the scan clock, so
+captures through these paths must be treated as unknown by the pattern
+generator.
+
+
+Clock-domain crossings
+----------------------
+
+Every crossing is bounded by ``set_max_delay`` of 6 ns with ``set_false_path
+-hold`` in ``func`` mode. No other exception crosses a domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Crossing
+     - Direction
+     - Synchronization
+   * - Write pointer of each lane, 5-bit Gray
+     - rx_clkN to core
+     - two flops. Bit-to-bit skew within 1.5 ns and each bit within 6 ns.
+   * - Read pointer of each lane, 5-bit Gray
+     - core to rx_clkN
+     - two flops, with the same skew limits
+   * - Buffer words
+     - rx_clkN to core
+     - none. A word is read through the multiplexer beside the storage only
+       after the synchronized write pointer shows it, at least two core cycles
+       after it was written.
+   * - Slip event of each lane
+     - rx_clkN to core
+     - toggle, two flops and an edge detector
+   * - Lane enables
+     - core to rx_clkN
+     - two flops at the west end, fed by a core-domain copy placed there
+   * - Core reset into each lane, lane reset into the core
+     - both
+     - two flops
+   * - Reset ports
+     - pin to own clock
+     - ``reset_sync``
+
+The skew limits apply to every Gray pointer bus and are measured by the
+project's own script at every corner. The pointer skew bound keeps every
+sampled pointer within one count of a value that the pointer really held. The
+read pointer can advance once per core cycle while a lane hunts, so each bit must
+also arrive well within one core period.
+
+In ``shift`` mode the same paths carry ``set_false_path -hold`` on exactly their
+functional D inputs, because those inputs are not captured during shift and the
+core tree can be 2 ns later than a lane tree at the scan clock. Setup stays timed.
+
+
+Floorplan
+---------
+
+The outline, sites, halos and channels below are first estimates, derived from
+the macro sizes in their LEF abstracts and an estimated cell area. They will be
+replaced by the figures of the first synthesis.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Size
+     - Area
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``, 4 instances
+     - 683.1 x 416.54 um
+     - 1.138 mm\ :sup:`2`
+   * - ``sky130_sram_1kbyte_1rw1r_32x256_8``, 4 instances
+     - 479.78 x 397.5 um
+     - 0.763 mm\ :sup:`2`
+   * - Standard cells, 38,000 at an assumed 12 um\ :sup:`2`
+     -
+     - 0.456 mm\ :sup:`2`
+   * - Total
+     -
+     - 2.357 mm\ :sup:`2`
+
+At the starting utilization of 46%, which counts macro area as the floorplan tool
+does, the core needs 5.124 mm\ :sup:`2`. The die is 4,580 x 1,145 um (4:1) with the
+long edges north and south, facing the neighbouring blocks, and the core is inset
+by 10 um on every side (4,560 x 1,125 um, 5.130 mm\ :sup:`2`, 45.9%). Because the
+outline is set by the macro row, the standard cells fill only about 15% of the
+area left between the macros and their halos.
+
+Each 10% more cell area lengthens the outline by about 44 um. The AXI column
+takes up the change, and below about 26% less cell area the datapath column
+narrows first.
+
+Sites
+~~~~~
+
+Every macro has a 10 um halo. The eight macros in one row would need 4,652 um
+without halos, so the four 256x32 macros are stacked in pairs, with a 60 um
+channel between the two macros of a pair. The row then runs the length of the
+block as five sites, west to east. The x coordinates are in the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 12 54
+
+   * - Site
+     - x (um)
+     - Width (um)
+     - Content
+   * - Windows
+     - 0 to 2,812.4
+     - 2,812.4
+     - ``u_win0`` to ``u_win3`` at x = 10, 713.1, 1,416.2 and 2,119.3, with
+       20 um gaps. Lane capture, buffers and deskew in the north-west corner,
+       bin engines in the north band.
+   * - Bin stack
+     - 2,812.4 to 3,312.2
+     - 499.8
+     - ``u_bin_pos`` over ``u_bin_neg``, ``bin_power`` at its north-west corner
+   * - Datapath column
+     - 3,312.2 to 3,812.2
+     - 500
+     - beam pins above, ``beam_in``, ``hybrid_net``, ``weight_mult`` and
+       ``dac_out`` from north to south, DAC pins below. ``null_ctrl`` and
+       ``update_log`` in its upper part.
+   * - Log stack
+     - 3,812.2 to 4,312.0
+     - 499.8
+     - ``u_log_weight`` over ``u_log_step``
+   * - AXI column
+     - 4,312.0 to 4,560
+     - 248
+     - AXI pins, ``axi_slave``, ``cfg_regs`` and ``cfg_bridge``. At least 100 um.
+
+The window row sits low, at y = 150 to 566.54 um. The 140 um band below it
+carries the windows' port-1 read data and addresses east to the bridge (about 140
+horizontal nets, 96 um of met3 tracks). The north band above the windows' halos
+is 548 um high and holds the lane logic and the bin engines. The stacks are
+centred in height, with macros at y = 135 to 532.5 um and 592.5 to 990 um (875 um
+with halos), which leaves 125 um above and below each stack for the port-0 data of
+its outer macros. The 192-bit buses cross the narrow width of the block inside the
+datapath column and never leave it.
+
+The window gaps are 20 um, two halos. Each carries the control and address pins
+of the two facing macros (up to 20 nets) and one met4 power strap pair.
+
+SRAM pins and orientation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin sides below are those of the LEF abstracts in R0. Signal pins on the west
+and east faces are on met3, and those on the north and south faces on met4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Pins
+     - 512x32 in R0
+     - 256x32 in R0
+   * - ``din0``, ``dout0``, ``wmask0``
+     - south
+     - south
+   * - ``addr0``
+     - 7 west (y = 141 to 185), 2 south
+     - 7 west (y = 129 to 171), 1 south
+   * - ``clk0``, ``csb0``, ``web0``
+     - west, y = 40 to 50
+     - ``clk0`` south, ``csb0`` and ``web0`` west, y = 28 to 36
+   * - ``dout1``, ``clk1``
+     - north
+     - north
+   * - ``addr1``
+     - 5 east (y = 68 to 97), 2 north, 2 south
+     - 3 east (y = 68 to 83), 1 north, 4 south
+   * - ``csb1``
+     - east, y = 395.9
+     - east, y = 382.4
+   * - ``vccd1``, ``vssd1``
+     - met4 along the west and east edges, met3 along the north and south edges
+     - as for the 512x32
+
+Macros are placed without 90-degree rotation. The orientations put the port-0
+data towards the logic that drives it and let neighbouring windows share gaps for
+like pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 22 23 23
+
+   * - Instance
+     - Orientation
+     - Port-0 data faces
+     - Port-0 control faces
+     - Port-1 read data faces
+   * - ``u_win0``, ``u_win2``
+     - MX
+     - north
+     - west
+     - south
+   * - ``u_win1``, ``u_win3``
+     - R180
+     - north
+     - east
+     - south
+   * - ``u_bin_pos``, ``u_log_weight``
+     - MX
+     - north
+     - west
+     - south, into the channel
+   * - ``u_bin_neg``, ``u_log_step``
+     - R0
+     - south
+     - west
+     - north, into the channel
+
+The gaps between ``u_win0`` and ``u_win1`` and between ``u_win2`` and ``u_win3``
+carry port-1 address pins, and the gap between ``u_win1`` and ``u_win2`` carries
+port-0 control. The port-0 control of ``u_win3`` faces that of the bin stack. The
+port-1 address pins of every stacked macro face east, towards the bridge. Port 1
+of each macro has address pins on three faces, so its address register is placed
+beside the east face and the other address pins are reached around the macro.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Edge
+     - Pins
+     - Content
+   * - North
+     - 195
+     - ``beam_data``, ``beam_valid`` above the datapath column (2.6 um mean
+       pitch), ``core_clk`` and ``core_rst_n`` at the middle of the edge
+   * - South
+     - 227
+     - ``dac_data``, ``dac_valid`` below the datapath column, scan ports west of
+       them
+   * - West
+     - 136
+     - lanes, rx clocks and rx resets, in the upper half beside the lane logic
+   * - East
+     - 117
+     - AXI4-Lite, ``irq``, ``cfg_clk`` and ``cfg_rst_n``
+
+Signals route on met1 to met4.
+
+
+Power grid
+----------
+
+The grid uses met1 rails along the standard-cell rows, met4 straps running north
+to south over the standard-cell areas and in the gaps between macros, and met5
+straps running east to west across the whole block. The met5 straps cross the
+macros and connect to each SRAM's met4 supply pins on its west and east edges.
+Block supply pins are the met5 straps at the west and east edges, and the parent
+grid must continue them at the same pitch and offset.
+
+The first estimate uses 3.2 um met5 straps with one VDD and one VSS strap every
+60 um, and 1.6 um met4 strap pairs every 100 um over the standard cells. With the
+specification's macro figures (4 mW per 512x32 and 3 mW per 256x32, 28 mW
+together) and an assumed 40 mW of logic until the first power report, each rail
+carries about 38 mA, or 2.1 mA on each of its 18 met5 straps. Fed from both ends,
+a 4,580 um strap of met5 (0.0285 ohm per square, about 41 ohm) drops about I R / 8
+= 11 mV, 0.7% of the 1.60 V slow-corner supply. The rest of the 3% limit per rail
+(48 mV) covers the met4 straps, the vias and the met1 rails, and is checked by the
+static IR analysis of each routed run. The limit is the block's own share, from
+its met5 pins to the cells, and the chip grid's drop to those pins comes on top of
+it.
