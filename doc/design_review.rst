@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Findings DR-1 to
 DR-12 come from that review and SR-1 to SR-5 from a second review of the revised
 plan. Every finding was fixed in the plan, and the specification describes the
-fixed design. A finding's coverage stays marked as planned until the named run
-exists and passes.
+fixed design. A finding's status stays planned until the named run exists and
+has passed in a recorded bench or flow run.
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +100,9 @@ exists and passes.
        on every word.
      - The wrapper compares the addresses and returns the new word. The interface
        states the outcome.
-     - Bench ``memories``, AXI read-out of a window memory while it is written,
-       meeting the write address.
+     - Bench ``config``, AXI read-out of a window memory while it is written,
+       meeting the write address. Bench ``memories``, the same for the bin and log
+       memories.
      - planned
    * - DR-8
      - serious
@@ -119,7 +120,8 @@ exists and passes.
        column shrank to about 99 um.
      - Sites derived from the LEF sizes and halos. The AXI column takes the
        remainder, at least 100 um, and the datapath column narrows first.
-       Estimates restated.
+       Estimates restated, and ``BIN_ENGINES`` set to 1 after the first synthesis
+       (44,700 cells).
      - Floorplan check script in CI (sites, halos, orientation, pin sides).
        Placed utilization in the run record.
      - planned
@@ -138,8 +140,8 @@ exists and passes.
      - moderate
      - The latency table started at the capture edge, so the latency figure
        would read 2 to 4 cycles low.
-     - Counted from the launch edge of the last sample at the lane pins. The
-       budget is 38 of 64 cycles.
+     - Counted from the launch edge of the last sample at the lane pins. Built
+       from the measured unit depths, the budget is 43.5 of 64 cycles.
      - Bench ``acceptance``, ``FIGURE update_latency_cycles`` measured from the
        pins.
      - planned
@@ -163,8 +165,9 @@ exists and passes.
      - Zero-mean step with the remainder carried between updates, so the sums of
        the I parts and of the Q parts stay within 7 of their value after a reset
        or load.
-     - Bench ``long_run``, at least 200 updates, with the wanted-beam level at
-       the DAC within 1 dB of its level before the first update.
+     - Bench ``acceptance``, weight sums and wanted-beam levels over ten
+       updates. Bench ``long_run``, at least 200 updates, with the wanted-beam
+       level at the DAC within 1 dB of its level before the first update.
      - planned
    * - SR-2
      - serious
@@ -187,8 +190,9 @@ exists and passes.
        signs alone.
      - The update is abandoned, the weights are kept, nothing is logged, and the
        loop restarts at a plus dwell with new signs once the lanes are aligned.
-     - Bench ``resets``, a lane reset in each dwell of a pair. Weights unchanged,
-       no log entry, and the next update normal.
+     - Bench ``restart``, a lane reset in a plus dwell and a lane that runs dry
+       in a minus dwell. Weights unchanged, no log entry, and the next update
+       normal.
      - planned
    * - SR-4
      - moderate
@@ -208,8 +212,9 @@ exists and passes.
        help, because lane enables waited for a plus dwell, which needs alignment.
      - Only active lanes take part in alignment, and while the lanes are not
        aligned a new lane enable field is applied at once.
-     - Bench ``deskew``, one lane's clock stopped and the lane then disabled. The
-       other lanes align and leakage falls.
+     - Bench ``lanefail``, one lane's clock stopped and the lane then disabled.
+       The other lanes align and updates continue. The lane then returns after
+       its own reset.
      - planned
 
 The budget review found the following within budget: the bin engine stages at
@@ -238,11 +243,18 @@ The runs named above are those of the top-level testbench and of the flow.
    * - ``resets``
      - each reset alone and together, at minimum length, in mid-traffic
    * - ``config``
-     - register settings, bin index changes, weight loads and rails
+     - register map and handshakes, window read-out meeting the writer, bin index
+       changes, weight loads and rails, cadence, marker and slip errors
+   * - ``restart``
+     - lane restarts inside a pair, the update abandoned
+   * - ``lanefail``
+     - a stopped lane clock, the lane disabled and later restored
    * - ``memories``
-     - AXI read-out of every memory, including the word being written
+     - AXI read-out of the bin and log memories, including the word being
+       written (planned, not yet in the testbench)
    * - ``long_run``
-     - at least 200 updates with the wanted-beam level checked
+     - at least 200 updates with the wanted-beam level checked (planned, not yet
+       in the testbench)
    * - Early sign-off
      - ``signoff run --early`` in CI, in both modes
    * - Floorplan check

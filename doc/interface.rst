@@ -21,8 +21,9 @@ The top module has one parameter.
      - Default
      - Meaning
    * - ``BIN_ENGINES``
-     - 2
-     - bins tracked per lane (1 to 3), and the number of bin engines
+     - 1
+     - bins tracked per lane (1 to 3), and the number of bin engines. The block
+       is built with 1.
 
 Every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output drives
 15 fF. Beam, DAC and AXI delays count from the mean clock arrival at the
@@ -262,20 +263,47 @@ of 512 samples, at the same sample on every lane, and the lanes may arrive up to
 AXI4-Lite
 ~~~~~~~~~
 
-Addresses are byte addresses of 32-bit words. Address bits 1:0 are ignored, and
-so is ``axi_wstrb``. The block has no protection ports, and it answers every
-access with OKAY or SLVERR.
+Addresses are byte addresses of 32-bit words. Address bits 1:0 are ignored, so
+an unaligned address reaches the word that contains it. ``axi_wstrb`` is ignored
+as well, and every write is a full word. The block has no protection ports, and
+it answers every access with OKAY or SLVERR.
 
 Reads and writes are served independently, with at most one of each
 outstanding. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 1 while the
-block can take that transfer, and fall once it is taken until its response has
-been accepted. The write address and data can arrive in either order or in the
-same cycle, and the write is performed once both are taken.
+block can take that transfer. Each falls at the edge that takes its transfer and
+rises again in the cycle after the response handshake. The write address and
+data can arrive in either order or in the same cycle, and the write is performed
+once both are taken.
 
-A cfg register answers within two cfg cycles of the last handshake. Core
-registers and memories are reached through a bridge that serves one access at a
-time, and each such access answers within 16 cfg cycles once the bridge takes it.
-When a read and a write both wait for the bridge, the read is served first.
+Core registers and memories are reached through a bridge that serves one access
+at a time. Its cfg half and core half exchange a request and an acknowledge in a
+four-phase handshake, and the core half also reports whether the core is out of
+reset. Responses come at the cfg edges below, counted from the handshake (for a
+write, the later of the address and data handshakes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - ``bvalid`` or ``rvalid`` at
+   * - cfg register, unmapped address, write to a read-only register or memory
+     - first edge
+   * - core register or memory, core in reset
+     - second edge, SLVERR
+   * - core register or memory, bridge free
+     - fifth edge
+   * - core register or memory, bridge serving the other channel
+     - up to five edges later than when free
+
+When the core enters reset while the bridge serves an access, the access ends
+with SLVERR at the first cfg edge that sees the core in reset.
+
+A read and a write meet when the read address handshake falls in the same cfg
+cycle as the later of the write address and write data handshakes. The read is
+then served first, and a read of the register being written returns the value
+before the write. A read and a write that do not meet are served in the order of
+those handshakes.
 
 SLVERR is returned, and a write changes nothing, for:
 
@@ -326,7 +354,7 @@ domain that holds the register, which decides the reset that clears it.
      - ``DITHER``
      - RW
      - cfg
-     - 0x00000008
+     - 0x00000004
      - [5:0] dither step d
    * - 0x000C
      - ``SETTLE``
@@ -338,7 +366,7 @@ domain that holds the register, which decides the reset that clears it.
      - ``STEP``
      - RW
      - cfg
-     - 0x00000810
+     - 0x00000815
      - [5:0] ``step_shift``. [15:8] ``step_max``
    * - 0x0014
      - ``POWER``
@@ -400,8 +428,9 @@ until the load is taken. Writing 0 has no effect, so a request cannot be
 withdrawn. Every ``CTRL`` write also writes ``run`` and ``lane_enable``, so a
 load request must carry their current values.
 
-``STATUS.loop running`` is 1 from the frame in which the first plus dwell is
-set up until the loop stops or an update is abandoned.
+``STATUS.loop running`` is 1 from the sample point of the first pair, one frame
+before its plus dwell, until the loop stops or a pair is abandoned.
+``STATUS.polarity`` is 1 during the frames of a minus dwell.
 
 The ``ERRORS`` bits are sticky. Writing 1 to a bit clears it, and writing 0
 leaves it.
@@ -463,9 +492,13 @@ Every memory is read-only from AXI. The addresses not listed here or under
 Registers are unmapped (0x001C, 0x002C to 0x003C, 0x00A0 to 0x00BC, 0x00E0 to
 0x0FFC and 0x4000 to 0xFFFC).
 
-The update number u of a pair is the value of ``UPDATES`` while the pair runs, so
-the first pair after reset has u = 0, and its update, once made, is logged at
-u = 0 and leaves ``UPDATES`` at 1.
+The update number u of a pair is the value of ``UPDATES`` at the end of each of
+its dwells, counted modulo 16 in the bin memories and modulo 32 in the log. The
+first pair after reset has u = 0, and its update, once made, is logged at u = 0
+and leaves ``UPDATES`` at 1. The update of a pair commits early in the next plus
+dwell, so the next pair has u + 1. A pair that is abandoned, or whose update a
+weight load drops, leaves ``UPDATES`` unchanged, and the next pair reuses its
+number.
 
 .. list-table::
    :header-rows: 1
@@ -511,9 +544,10 @@ Requests that meet
      - The value of one core cycle, taken while the bridge serves the read. An
        ``UPDATES`` value and the ``WEIGHT`` words read after it belong to that
        update or a later one.
-   * - AXI read and write of one register, both waiting
-     - The read is served first and returns the value before the write. Requests
-       that do not overlap are served in the order of their last handshake.
+   * - AXI read and write of one register that meet (handshakes in the same
+       cfg cycle)
+     - The read is served first and returns the value before the write.
+       Requests that do not meet are served in the order of their handshakes.
    * - Write address and write data
      - Either order, or the same cycle.
    * - Access to a core register or memory while the core is in reset, or when
@@ -523,18 +557,28 @@ Requests that meet
        ``core_rst_n`` rises
      - SLVERR or normal completion. Either is correct.
    * - W1C write to ``ERRORS`` and a new event on the same bit in the same cycle
-     - The event wins and the bit stays set.
+     - The event wins and the bit stays set. The clear acts in one core cycle,
+       the first in which the core half of the bridge holds the request, before
+       the response.
    * - ``ERRORS`` read and a new event in the same cycle
      - The read may or may not show the event. The bit is set from the next cycle.
-   * - Write of ``DITHER``, ``SETTLE``, ``STEP``, ``POWER``, ``BIN_INDEX`` or
-       ``lane_enable`` and the start of a plus dwell
-     - A write answered before the last frame that precedes the plus dwell is used
-       from that dwell. A write answered during that frame is used from that dwell
-       or from the next one. Either is correct.
+   * - Write of ``DITHER``, ``SETTLE``, ``STEP``, ``POWER`` or ``BIN_INDEX`` and
+       the sample point of a pair
+     - A write answered before the frame of the sample point is used in that
+       pair. A write answered during that frame is used in that pair or in the
+       next one. Either is correct.
+   * - Write of ``BIN_INDEX`` during the first three frames of a plus dwell
+     - An engine takes the bin index when a lane's start sample reaches it, so
+       the new index may be used in that pair. Either way the fill restarts again
+       at the next sample point.
+   * - Write of ``lane_enable`` and the first frame of a plus dwell
+     - A write answered before that frame is applied there. A write answered
+       during that frame is applied there or at the next plus dwell. Either is
+       correct.
    * - ``lane_enable`` write while the lanes are aligned and the loop is stopped
      - Not applied until alignment is lost or a plus dwell starts.
-   * - ``run`` cleared during a dwell
-     - The update is abandoned at once and the dither removed.
+   * - ``run`` cleared during a dwell, or while an update is in flight
+     - The pair is abandoned at once and the dither removed.
    * - ``run`` set while the lanes are aligned
      - The first plus dwell starts at the second frame boundary after the core
        sees it.
@@ -544,9 +588,11 @@ Requests that meet
    * - ``WEIGHT_SET`` written while a load is pending
      - The load takes the old or the new value. Either is correct, so
        ``WEIGHT_SET`` is written before the request.
-   * - Weight load and an update in progress
-     - The load is taken at the start of the next plus dwell, and the update of
-       the pair that ends there is discarded.
+   * - Weight load while the loop runs
+     - The load is taken at the next sample point, and the update of the pair
+       that ends there is dropped.
+   * - Weight load while the loop is not running
+     - Taken within 16 core cycles of the request.
    * - Beam vector during a core reset
      - Ignored.
 

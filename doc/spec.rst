@@ -49,9 +49,26 @@ lane. Sample counts in this document are counted in frames.
 Units
 -----
 
-Every unit is one module in its own file. ``BIN_ENGINES`` (1 to 3, default 2) sets
-how many bins each lane tracks at once and is the main size parameter of the
-block.
+Every unit is one module in its own file. ``BIN_ENGINES`` (1 to 3) sets how many
+bins each lane tracks at once and is the main size parameter of the block. It is
+1 in this design, so every lane tracks one bin. The value was chosen after the
+first synthesis, which gave the cell counts below with a generic sky130 mapping
+and without the SRAMs. One engine comes nearest the planned 38,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30
+
+   * - ``BIN_ENGINES``
+     - Cells
+   * - 1
+     - 44,700
+   * - 2
+     - 52,400
+   * - 3
+     - 60,200
+
+Every figure below that depends on the engine count is given for one engine.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +115,8 @@ block.
      - Dwell sequence, dither, leakage difference and weight update
    * - ``dither_lfsr``
      - core
-     - 16-bit Galois LFSR for the dither signs
+     - 16-bit Galois LFSR for the dither signs, instantiated inside ``null_ctrl``
+       as ``u_lfsr``
    * - ``update_log``
      - core
      - Writes each update's weights and steps to the log memories
@@ -183,6 +201,14 @@ serves path m in the first cycle of a vector (group A) and path m+4 in the
 second (group B). The weights are taken into the multipliers' weight register
 once per vector, at group A, so a vector never mixes old and new weights.
 
+The stored weights reach the multiplier column through two transport registers.
+The first copies the stored weights, signs and dither step, and the second holds
+the effective weights. The weight register loads at the edge at which a vector
+enters the last register of the hybrid network, so a change of the stored
+weights at edge U reaches the weight register at edge U+3 or U+4, depending on
+the phase of the vector cadence. The vector first computed with the new weights
+is on ``dac_data`` 4 edges after the weight register loads.
+
 The effective weight of part i is
 
 .. math::
@@ -234,17 +260,19 @@ The depth follows from the deskew rules below. A held lane keeps its marker and
 up to 7 words behind it (8 entries), and once aligned the latest lane keeps about
 2 words in hand while the earliest, up to 6 words ahead, keeps about 8. The
 pointer synchronizers add less than one word. Sixteen words leave about 7 words
-against overflow in both cases.
+against overflow in both cases. When every active lane holds its marker but one
+of them never reaches the alignment fill, the others hold at most 12 entries
+before they drop their markers, which leaves 4 words.
 
 Deskew
 ~~~~~~
 
 ``lane_deskew`` brings the active lanes to one sample index. The set of active
-lanes is loaded from the lane enable field of ``CTRL`` at once whenever the lanes
-are not aligned, and at the start of each plus dwell. If the field differs from
-the active set at the start of a plus dwell, alignment is dropped and redone with
-the new set. A disabled lane is not written, any words left in its buffer are
-discarded, and it never blocks alignment.
+lanes is loaded from the lane enable field of ``CTRL`` in every cycle in which
+the lanes are not aligned, and in the cycle after the first frame of each plus
+dwell starts. If the field differs from the active set at that point, alignment
+is dropped and redone with the new set. A disabled lane is not written, any words
+left in its buffer are read and discarded, and it never blocks alignment.
 
 While the lanes are not aligned, each active lane is in one of two states.
 
@@ -252,8 +280,8 @@ While the lanes are not aligned, each active lane is in one of two states.
   at up to one word per core cycle. Because words arrive at one per four cycles,
   a backlog left by a dropped marker drains at three words per frame.
 * Holding: the lane keeps its marker at the head. When 7 words stand behind the
-  marker and not every active lane holds one, the marker is discarded and the
-  lane hunts again. A marker is also discarded when 11 words stand behind it,
+  marker (a fill of 8) and not every active lane holds one, the marker is
+  discarded and the lane hunts again. A marker is also discarded at a fill of 12,
   even when every lane holds one, so that a lane whose clock stops just after its
   marker cannot overflow the others.
 
@@ -262,15 +290,17 @@ one word for the pointer crossing. If hunting starts between the lanes' markers,
 the lanes that hold wait no more than 7 words before they hunt again, and all
 lanes then meet at their next markers.
 
-The lanes are aligned when every active lane holds its marker and the latest of
-them has at least 2 words in its buffer. From then on, slot l of every frame
+The lanes are aligned when every active lane holds its marker, the latest of
+them has at least 2 words in its buffer, and the lane enable field equals the
+active set. From then on, slot l of every frame
 reads one word from lane l if that lane is active. The sample index n is 0 for
 the frame that holds the markers and counts frames modulo 512.
 
 Alignment is dropped, and the lanes hunt again, when an active lane underflows,
 when its write side reports a slip, when a marker arrives on a word with n not
 equal to 0, or when the word with n = 0 has no marker. The last two are marker
-errors.
+errors. Only these errors count as a loss of alignment. A realignment for a new
+lane set, and a core reset, drop alignment without it.
 
 Window memories and the fill rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,17 +310,25 @@ reads x[n-512] at address n and then writes x[n] to the same address.
 
 After any restart of a lane, its engines' accumulators restart and x[n-512] is
 taken as zero until 512 samples have been written. A restart is an alignment, or
-the start of a plus dwell at which a bin index has changed, and it applies to
-every active lane at once. The fill rule is needed because the memory holds stale
-or unknown data after a reset, a realignment or a bin change, and any such word
-would stay in the recursion and bias every later bin power.
+the first frame of a plus dwell whose sample point found a changed bin index, and
+it applies to every active lane at once. A core reset clears the fill counters as
+well. The start sample is itself written with x[n-512] taken as zero, so the
+513th sample from the start is the first that reads a real x[n-512]. The fill
+rule is needed because the memory holds stale or unknown data after a reset, a
+realignment or a bin change, and any such word would stay in the recursion and
+bias every later bin power.
+
+Port 0 is driven from registers beside the macro. A sample on the deskew output
+in cycle t is read in cycle t+1 and written in cycle t+2, and its read data reach
+the engines in cycle t+4. Each memory takes one sample every four cycles, so its
+port 0 never has two accesses at once.
 
 Bin engines
 ~~~~~~~~~~~
 
 Each engine computes one bin of every lane with the modulated form of the
 sliding DFT. Engine e of lane l uses the bin index in ``BIN_INDEX[l][e]``, taken
-at that lane's restart. Each lane keeps a 9-bit phase p, which is 0 at the start
+when that lane's start sample reaches the engine. Each lane keeps a 9-bit phase p, which is 0 at the start
 sample and advances by its bin index k after every sample. For every sample the
 engine forms
 
@@ -317,7 +355,10 @@ cos is (C, -S, -C, S)[q] and sin is (S, C, -S, -C)[q], and the product is
 The difference, the twiddle look-up and the multiply are feed-forward stages.
 The recursion is the accumulate stage, and each lane's state passes through
 exactly four registers, because the next sample of that lane arrives four cycles
-later.
+later. A sample leaves the deskew output 8 cycles before its accumulator value
+(4 in the window memory access, 4 in the engine). The accumulators and phases
+have no reset and are undefined until each lane's first start sample, which the
+alignment frame always carries.
 
 Bin power and scaling
 ~~~~~~~~~~~~~~~~~~~~~
@@ -330,8 +371,13 @@ and each engine
    y_t = y >>> 20, \qquad P = (y_{tI}^2 + y_{tQ}^2) >> \mathrm{power\_shift}
 
 with y\ :sub:`t` 24 bits (floor) and P saturated to 32 bits unsigned. One
-squarer serves all lanes and slots, one per cycle. P is written to the bin memory
-of the dwell's polarity and streamed to the controller.
+squarer serves all lanes and slots, one per cycle, and takes a lane as soon as
+its last accumulator value arrives. P is written to the bin memory of the dwell's
+polarity and streamed to the controller. The stream ends with ``pwr_done``,
+4E + 2 cycles after the last accumulator value of lane 3 for E engines, so 6
+cycles in this design. The ``power_shift`` used is the value sampled at the pair's
+sample point, so that P\ :sub:`+` and P\ :sub:`-` of one update share one
+scale.
 
 A tone of amplitude A (in lane LSBs) on the bin gives y = 512 x 131071 x A, so
 y\ :sub:`t` is close to 64A and P is 4096 A\ :sup:`2` at ``power_shift`` = 0. P
@@ -349,16 +395,32 @@ Dwell sequence
 
 The loop runs while ``CTRL.run`` is 1 and the lanes are aligned. A dwell is
 ``settle`` frames followed by 512 integrated frames. Dwells run back to back as
-plus, minus, plus, minus. One update is made from each plus and minus pair, and
-the next plus dwell starts as soon as a minus dwell ends.
+plus, minus, plus, minus, and one update is made from each plus and minus pair.
 
-If ``run`` is 1 when the lanes become aligned, the first plus dwell starts at
-the alignment frame (n = 0). Its last sample is its frame settle + 511, and the
-last sample of the first minus dwell is frame 2(settle + 512) - 1, both counted
-from the alignment frame. If ``run`` is set while the lanes are aligned, the
-first plus dwell starts at the second frame boundary after the core sees it.
-At the end of a dwell the window of every engine holds exactly that dwell's last
-512 samples.
+Every pair begins at its sample point, the first cycle of the frame before its
+plus dwell. There the controller samples ``DITHER``, ``SETTLE``, ``STEP``,
+``POWER`` and the bin indices, takes a pending weight load and advances the LFSR.
+If a bin index differs from the value sampled at the previous sample point, the
+first plus frame is tagged as a fill restart. The sample point lies one frame
+ahead of the dwell because the deskew takes a frame's tags when that frame
+starts. For pairs that follow one another, the sample point is the last frame of
+the minus dwell.
+
+If ``run`` is 1 when the lanes become aligned, the alignment frame (n = 0) is the
+sample point and the first plus dwell starts at frame n = 1. Counted from the
+alignment frame, the last plus sample is then frame settle + 512 and the last
+sample of the first minus dwell is frame 2(settle + 512). If ``run`` is set while
+the lanes are aligned, the first frame that starts after the core sees it is the
+sample point, and the plus dwell starts one frame later. At the end of a dwell
+the window of every engine holds exactly that dwell's last 512 samples.
+
+The effective weights are w + d s in a plus dwell and w - d s in a minus dwell.
+The minus weights are applied when the first minus frame starts. When no update
+is in flight (at the start of the loop or after a restart), the signs and d of a
+new pair are applied when its first plus frame starts. Otherwise they are applied
+together with the new weights when the update commits, inside the settle part of
+the plus dwell, and until then the effective weights stay at those of the minus
+dwell.
 
 Dither signs
 ~~~~~~~~~~~~
@@ -367,9 +429,9 @@ Every weight part i has its own dither sign s\ :sub:`i`. The signs come from a
 16-bit maximal-length Galois LFSR that shifts right, outputs r[0] and, when the
 output is 1, XORs 0xB010 into the shifted state (taps 16, 14, 13 and 5, as in
 Lowe, *A High-Performance, Hybrid Wave-Pipelined Linear Feedback Shift Register
-with Skew Tolerant Clocks*, Appendix A). The state is 0xACE1 after reset. At the
-start of every plus dwell the LFSR advances 16 steps, and s\ :sub:`i` is +1 when
-the output of step i (i = 0 to 15) is 1 and -1 otherwise. The first set of signs
+with Skew Tolerant Clocks*, Appendix A). The state is 0xACE1 after reset. At
+every sample point the LFSR advances 16 steps, and s\ :sub:`i` is +1 when the
+output of step i (i = 0 to 15) is 1 and -1 otherwise. The first set of signs
 after reset is therefore +1 for parts 0, 6, 7, 10, 12 and 14.
 
 A single sign for all parts, or one step for all parts, cannot null leakage that
@@ -411,9 +473,9 @@ and c' (0 to 7) is kept for the next update. Every part is then limited
 so that the dithered weight w ± d never leaves the 10-bit range, and all 16 parts
 change in the same cycle. The limit uses the d of the pair being updated. If d is
 raised for the next pair, a weight at the old limit is held at the rail by the
-saturation in the multiplier column until the next update limits it. The update counter then increments, the eight new
-weights and the eight steps are written to the log memories, and the update-done
-error bit is set.
+saturation in the multiplier column until the next update limits it. The update
+counter then increments, the eight new weights and the eight steps are written to
+the log memories, and the update-done error bit is set.
 
 The zero-mean step is needed because leakage is zero whenever g\ :sub:`p`
 w\ :sub:`p` is the same for every path p, at any common level, including zero. A
@@ -423,49 +485,143 @@ the sum of the eight I parts (and that of the eight Q parts) stays within 7 of
 its value after the last reset or weight load, for as long as no part reaches its
 limit.
 
+Loop gain and reset values
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset values of the loop settings are derived from the loop gain for beams
+of amplitude A = 1000 (12-bit parts) and N = 4 tracked pairs of lane and beam,
+one bin on each lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Setting
+     - Reset
+     - Reason
+   * - d (``DITHER``)
+     - 4
+     - sets the dither's own leakage floor
+   * - ``step_shift``
+     - 21
+     - 2\ :sup:`step_shift` = d A\ :sup:`2` N / 8, half the gain of fastest
+       descent
+   * - ``step_max``
+     - 8
+     - bounds the step of an outlier difference to 8 LSB, 3% of unity
+   * - ``settle``
+     - 64
+     - covers the block's part of the loop and an outside loop of up to 52
+       samples
+   * - ``power_shift``
+     - 0
+     - P saturates only for a tone of 1024 LSB or more on a tracked bin
+
+A leakage tone of amplitude a in a lane gives P = 4096 a\ :sup:`2`. Through the
+multipliers (a gain of 1/2048 per weight LSB), the hybrid networks and the
+coupled ports, one weight LSB moves a leakage term by A/2048 lane LSB. Summed
+over N tracked pairs, the curvature of the power is therefore A\ :sup:`2` N / 512
+per weight part, and its trace over the 16 parts is tr = A\ :sup:`2` N / 32. P
+is quadratic in the weights, so D = 2d s\ :sup:`T` grad P exactly, and the mean
+step is -mu grad P with mu = 2d / 2\ :sup:`step_shift`. A step along random
+signs lowers the expected power by mu \|grad P\|\ :sup:`2` and raises it by
+mu\ :sup:`2` \|grad P\|\ :sup:`2` tr / 2. The loop is stable for mu below 2/tr
+and fastest at mu = 1/tr. It is set to mu = 1/(2 tr), which gives
+
+.. math::
+
+   2^{\mathrm{step\_shift}} = 4 d\, tr = \frac{d A^2 N}{8}
+
+or 2.0 x 10\ :sup:`6` for d = 4, so ``step_shift`` = 21. The loop becomes
+unstable below ``step_shift`` = 19, where 2\ :sup:`step_shift` falls under
+d tr = 5 x 10\ :sup:`5`. The gain scales with A\ :sup:`2` N and with
+2\ :sup:`-power_shift`, so ``step_shift`` is lowered by one for every step of
+``power_shift``, and is set again from the formula for another beam level or
+another number of tracked pairs.
+
+Every measured power contains the dither's own leakage. Averaged over the
+signs, the mean of P\ :sub:`+` and P\ :sub:`-` is P(w) + d\ :sup:`2` tr / 2,
+which is 10\ :sup:`6` (60 dB) at d = 4 and four times as much at d = 8. Once the
+leakage nears this floor the measured sum stops falling, which favours a small d.
+The reference model has no measurement noise, so it sets no lower bound on d.
+
+In the reference model's amplifier bank (gain errors within 0.1 and phase errors
+within 0.1 rad per path, an outside loop of 16 lane samples, lane l tracking beam
+(l + 1) mod 8), 40 seeds with these values give a measured sum of P\ :sub:`+`
+and P\ :sub:`-` in the tenth pair 4.9 dB below that of the first pair on average,
+and 1.9 dB below at worst, while the wanted beams move by less than 0.06 dB.
+``step_max`` limited 3 of the 400 updates. The fall is not monotonic from one
+update to the next, because each update rests on one measured difference. These
+are model figures only. The testbench's acceptance criterion is a fall of at
+least 1 dB.
+
+Leakage that no engine measures is not controlled. The leakage pattern of lane l
+and beam b over the paths depends only on l XOR b, and the four pairs above see
+three of its seven values. In the same model runs the leakage over all 56 pairs
+of port and other beam fell by 1.25 dB on average over ten updates, and rose by
+1.4 dB in the worst seed. The bins are chosen by software through ``BIN_INDEX``.
+
 Settle
 ~~~~~~
 
 Because the dwells run back to back, the new weights reach the multipliers
-inside the settle part of the next plus dwell. The settle count must cover the
-update latency (at most 64 core cycles, 16 frames), one vector and the depth from
-the multipliers' weight register to the DAC pins (together at most 6 cycles, 2
-frames) and the outside loop from the DAC pins to the lane pins. With D\
-:sub:`loop` that outside delay in lane samples, settle must be at least
-18 + D\ :sub:`loop`. The reset value of 64 covers an outside loop of up to 46
-samples.
+inside the settle part of the next plus dwell. From the update latency below, the
+first vector computed with them leaves the DAC pins at most 48 core cycles (12
+lane samples) after the last minus sample was launched at the lane pins, which is
+11 samples after the first plus sample. With D\ :sub:`loop` the outside delay
+from the DAC pins to the lane pins in lane samples, ``settle`` must therefore be
+at least 12 + D\ :sub:`loop`. The reset value of 64 covers an outside loop of up
+to 52 samples. A smaller value is not rejected, but the first integrated samples
+then carry the old weights and the measured difference shrinks.
 
 When written settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``DITHER``, ``SETTLE``, ``STEP``, ``POWER``, the bin indices and the lane enables
-are sampled once per pair, at the start of the plus dwell, and hold for that plus
-and minus pair. The step settings of a pair are used for its own update. A new
-bin index restarts the fill of every lane at that plus dwell. ``run`` takes
-effect at once. The exact cycle at which a write is seen is given in
-the *Rutile-MPA interface* document.
+``DITHER``, ``SETTLE``, ``STEP``, ``POWER`` and the bin indices are sampled at
+each sample point and hold for that pair. The step settings and d of a pair are
+also used for its own update, which commits during the next pair. A new bin index
+restarts the fill of every lane in the first plus frame. The lane enable field is
+applied one frame later, in the cycle after the first plus frame starts. If it
+differs from the active set, the lanes realign and the pair is abandoned. The
+update of the pair that has just ended is lost too, because its power is still in
+flight at that point. ``run`` takes effect at once. Cleared, it abandons the pair
+in progress, and set, it starts the loop at the next sample point. The cycle at
+which a write is seen is given in the *Rutile-MPA interface* document.
 
 Weight loads
 ~~~~~~~~~~~~
 
 A write of 1 to ``CTRL.load_weights`` requests that the stored weights take the
-values of ``WEIGHT_SET``. While the loop is stopped or the lanes are not aligned,
-the load is taken within 16 core cycles. While the loop runs, it is taken at the
-start of the next plus dwell, and the update of the pair that ends there is
-discarded, because its difference was measured around the old weights. A load
-does not clear the carried remainders.
+values of ``WEIGHT_SET``. While the loop is not running (``run`` is 0, or the
+lanes are not aligned), the load is taken as soon as the core sees the request.
+It waits only while the update log still reads the stored weights, up to 9 cycles
+after an update, so it is taken within 16 core cycles.
+
+While the loop runs, the load is taken at the next sample point. The update of
+the pair that ends there is dropped, with no step, no log entry and the update
+counter and remainders unchanged, because its difference was measured around the
+old weights. Loaded weights are not limited to plus or minus (511 - d). The
+multiplier column saturates the effective weight, and the next update limits the
+stored weight. A load does not clear the carried remainders.
 
 Restart rule
 ~~~~~~~~~~~~
 
-If alignment is lost during either dwell of a pair, or ``run`` is cleared, the
-update is abandoned. The stored weights stay as they are, the dither is removed,
-nothing is logged and the update counter does not change. The loop begins again
-with a plus dwell, and new signs, once the lanes are aligned and ``run`` is 1.
-This covers every lane restart (a lane reset, a slip, a marker error and a change
-of the lane set), since each of them drops alignment.
+A pair is abandoned when ``run`` falls or alignment is lost or dropped, at any
+time from its sample point until its update commits. This includes the interval
+after the minus dwell while its power stream and the update are in flight. A pair
+is also abandoned when the power stream of one of its dwells has not ended by the
+time the next dwell's last frame is tagged, one frame before that frame, to avoid
+waiting for a stream that never comes (for example with no active lane).
 
-While the loop is stopped the effective weights equal the stored weights, no
+An abandoned pair leaves the stored weights, the carried remainders and the
+update counter as they are, writes nothing to the log and removes the dither.
+The loop begins again at a new sample point, with new signs, once ``run`` is 1
+and the lanes are aligned. This covers every lane restart (a lane reset, a slip,
+a marker error and a change of the lane set), since each of them drops
+alignment.
+
+While the loop is not running the effective weights equal the stored weights, no
 dwells run and no bin power is written. After a core reset the stored weights
 are I = 256 and Q = 0 for every path.
 
@@ -474,11 +630,12 @@ Update latency
 --------------
 
 The update latency is counted in core cycles from the launch edge of the last
-sample of a minus dwell on the latest lane, at the lane pins, to the new
-effective weights in the transport register at the multiplier column, from which
-the next vector takes them. The specification's limit is 64 cycles. The figures
-below are the budget of each step. The measured depth of each step replaces its
-budget as the units are completed.
+sample of a minus dwell on the latest lane, at the lane pins, to the edge at
+which the new weights enter the multipliers' weight register. The
+specification's limit is 64 cycles. The table is built from the depths of the
+RTL as simulated unit by unit, for one engine, with lane 3 active. The latest lane
+is the one whose word completed the alignment, and the deskew then reads every
+word of that lane 5 cycles after its fill register shows it.
 
 .. list-table::
    :header-rows: 1
@@ -486,41 +643,53 @@ budget as the units are completed.
 
    * - Step
      - Cycles
-     - Reason
+     - Source
    * - Launch edge to capture edge at the pins
      - 4
      - one rx period of 52.08 ns
-   * - Capture register to buffer write
+   * - Capture register to buffer write and Gray write pointer
      - 4
      - one rx period
-   * - Gray pointer crossing and two-flop synchronizer
-     - 3
-     - one cycle to the first clean capture, two stages
-   * - Read slot and margin on the latest lane
+   * - Pointer crossing to the first core edge that takes it
+     - 1.5
+     - 6 ns bound and one core period
+   * - Second synchronizer stage and fill register
+     - 2
+     - two registers
+   * - Word in hand, to the start of the frame that reads it
+     - 5
+     - alignment waits for a second word on the latest lane
+   * - Read slots up to lane 3, deskew output register
+     - 4
+     - one frame
+   * - Window memory access and bin engine
      - 8
-     - up to one frame to the lane's slot, one word kept in hand
-   * - Window read, difference, twiddle multiply, accumulate
+     - 4 and 4, measured
+   * - Bin power, last accumulator value of lane 3 to ``pwr_done``
      - 6
-     - registered SRAM read and the engine stages
-   * - Power, scaling, last lane's slot
-     - 6
-     - shared squarer, one lane and slot per cycle
-   * - Leakage difference over lanes and bins
-     - 3
-     - accumulation of the power stream
-   * - Step and saturating update
-     - 2
-     - limit, zero-mean step and clamp
-   * - Transport to the multiplier column
-     - 2
-     - two registers across the datapath column
+     - 4E + 2 with E = 1, measured
+   * - ``pwr_done`` taken by the controller
+     - 1
+     - registered input
+   * - Leakage difference, limit, zero-mean step and clamp
+     - 4
+     - to the stored weights, measured
+   * - Transport to the multiplier weight register
+     - 4
+     - 3 or 4 with the vector cadence, measured
    * - Total
-     - 38
-     - 26 cycles of margin against the limit
+     - 43.5
+     - 20.5 cycles of margin against the limit
 
-The testbench reports the measured figure as ``FIGURE update_latency_cycles``,
-counted from the pins. Seen at the DAC pins, the first vector computed with the
-new weights leaves at most 6 cycles after the end point above.
+Once the lanes are aligned, the launches and the read slots keep fixed periods,
+so the latency varies between updates only by the one cycle of the vector
+cadence. Between alignments it differs by up to about two cycles with the rx
+clock phases, and it is shorter when lane 3 is not active.
+
+The testbench measures the latency at the pins, from the launch of the last minus
+sample on the latest lane to the first DAC vector computed with the new weights,
+less the 4 edges from the weight register to the DAC pins, and reports the worst
+case as ``FIGURE update_latency_cycles``.
 
 
 Clocks
@@ -612,8 +781,9 @@ lane then realigns on its next marker.
      - Kept, and behaviour meanwhile
    * - core
      - Stored weights (I = 256, Q = 0), LFSR state, carried remainders, dwell
-       sequence, alignment and the active lane set, fill counters, accumulators,
-       bin power and update log sequencing, update counter, sticky error bits,
+       sequence, alignment and the active lane set, fill counters (the
+       accumulators restart at the next start sample), bin power and update log
+       sequencing, update counter, sticky error bits,
        both sides of every lane buffer, ``dac_data`` and ``dac_valid`` (0)
      - Configuration registers and a pending weight load, which is taken after
        the reset. SRAM contents are not cleared. Beam input is ignored. AXI
@@ -652,15 +822,23 @@ least 3 x 52.08 + 6 + 13.02 = 175.3 ns, so at least three rx periods, and four
 periods leave about 33 ns for the synchronizer aperture and the pin-to-flop
 delay.
 
-The other actions are shorter. An rx reset reaches the read side in at most three
-core cycles and the crossing delay (about 45 ns), while its internal pulse lasts
-at least three rx periods. The core and cfg pipelines and the bridge handshake
-clear within a few cycles of their own clocks. One minimum is set for all six
-resets so that one source can drive them together.
+The other actions are shorter. On the core side, the internal reset asserts at
+most three edges after the pin falls and every flip-flop clears at the first edge
+that sees it. The cfg half of the bridge then drops a waiting request at its next
+edge, at most two core cycles later, and answers it with SLVERR. The core side is
+therefore clear within about 6 core cycles of the pin falling and needs fewer
+than 10 core cycles (130 ns) of reset. A cfg reset clears the cfg half of the
+bridge, the weight-load request and every register within four cfg cycles, and
+the core half drops its acknowledge one core cycle after the request falls. An
+rx reset reaches the read side in at most three core cycles and the crossing
+delay (about 45 ns), while its internal pulse lasts at least three rx periods.
+One minimum is set for all six resets so that one source can drive them
+together.
 
-A lane whose clock is stopped during a core reset cannot clear its write side.
-Once its clock runs again, that lane must be given its own reset, with the clock
-running, before it is enabled.
+A lane whose clock is stopped during a core reset cannot clear its write side,
+so its write pointer then disagrees with the cleared read side. Once its clock
+runs again, that lane must be given its own reset, with the clock running, before
+it is enabled.
 
 
 Modes and scan
@@ -753,8 +931,10 @@ Floorplan
 ---------
 
 The outline, sites, halos and channels below are first estimates, derived from
-the macro sizes in their LEF abstracts and an estimated cell area. They will be
-replaced by the figures of the first synthesis.
+the macro sizes in their LEF abstracts and the planned 38,000 cells. The first
+synthesis gave 44,700 cells with one engine, so the cell area below is low by
+about a sixth. The outline derived from the synthesized area will replace these
+figures.
 
 Outline
 ~~~~~~~
