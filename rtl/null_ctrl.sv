@@ -16,6 +16,7 @@ module null_ctrl #(
   output logic                                weight_load_done,
   input  logic                                frame_tick,
   input  logic                                aligned,
+  input  logic                                align_start,
   input  logic                                align_lost,
   input  logic [3:0]                          lane_active,
   output logic                                apply,
@@ -137,7 +138,7 @@ module null_ctrl #(
       apply <= enter_plus;
       if (frame_tick) begin
         in_last <= tag_last;
-        tag_start <= arm_now && bin_index != bin_copy;
+        tag_start <= arm_now && !align_start && bin_index != bin_copy;
         tag_last <= collect_now;
         frame_count <= frame_next;
         if (enter_plus) begin
@@ -151,10 +152,18 @@ module null_ctrl #(
     end
   end
 
-  // settings are sampled one frame before the plus dwell, so the fill restart can be tagged
+  // an alignment restarts every engine with the live bin indices, so the copy takes them as well
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bin_copy <= '0;
+    end else if (arm_now || (frame_tick && align_start)) begin
+      bin_copy <= bin_index;
+    end
+  end
+
+  // settings are sampled one frame before the plus dwell, so the fill restart can be tagged
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       pair_amp <= '0;
       pair_last <= '0;
       pair_shift <= '0;
@@ -164,7 +173,6 @@ module null_ctrl #(
       update_max <= '0;
       update_limit <= '0;
     end else if (arm_now) begin
-      bin_copy <= bin_index;
       pair_amp <= dither_step;
       pair_last <= {1'b0, settle_count} + 11'd510;
       pair_shift <= step_shift;

@@ -398,6 +398,7 @@ module rutile_mpa #(
   logic        smp_last;
   logic        frame_tick;
   logic        aligned;
+  logic        align_start;
   logic        align_lost;
   logic [3:0]  slip;
   logic [3:0]  marker_err;
@@ -422,7 +423,7 @@ module rutile_mpa #(
     .smp_last(smp_last),
     .frame_tick(frame_tick),
     .aligned(aligned),
-    .align_start(),
+    .align_start(align_start),
     .align_lost(align_lost),
     .lane_active(lane_active),
     .slip(slip),
@@ -758,6 +759,7 @@ module rutile_mpa #(
     .weight_load_done(weight_load_done),
     .frame_tick(frame_tick),
     .aligned(aligned),
+    .align_start(align_start),
     .align_lost(align_lost),
     .lane_active(lane_active),
     .apply(apply),
