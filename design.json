@@ -105,7 +105,13 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=acceptance +seed=1",
+      "+test=deskew +seed=1",
+      "+test=resets +seed=1",
+      "+test=config +seed=1",
+      "+test=restart +seed=1",
+      "+test=lanefail +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

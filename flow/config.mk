@@ -1,0 +1,61 @@
+export DESIGN_NAME = rutile_mpa
+export DESIGN_NICKNAME = rutile_mpa
+export PLATFORM = sky130hd
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_DIR
+export RUNTIME_DIR ?= $(PROJECT_DIR)/build/kit
+
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# sources
+RTL_TOP ?= $(PROJECT_DIR)/rtl/rutile_mpa.sv
+export VERILOG_FILES = $(RTL_TOP) $(filter-out %/rutile_mpa.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
+
+# macros, with the run-time Liberty copy that drops the 0.04 ns pin slew limit
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(RUNTIME_DIR)/$(macro)_TT_1p8V_25C.lib)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# synthesis maps against the slow corner, and the platform would otherwise put back its typical view
+override export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 13020
+# no full-adder map, so that yosys builds carry-lookahead adders; the ripple-carry cells missed the multiplier stage by 11 ns
+export ADDER_MAP_FILE =
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export CORE_TARGET_UTILIZATION = 46
+export CORE_TARGET_ASPECT = 4
+
+# routing layers, set here because floorplan and placement read them too
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export SKIP_REPORT_METRICS = 1

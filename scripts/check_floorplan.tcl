@@ -1,0 +1,206 @@
+read_db $::env(FLOORPLAN_DB)
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+set target_utilization 46.0
+set utilization_tolerance 0.5
+set placed_utilization_ceiling 60.0
+set aspect 4.0
+set halo 10.0
+set least_gap 20.0
+set least_axi 100.0
+set upright {R0 MX MY R180}
+
+set ::failures 0
+proc fail {message} {
+  incr ::failures
+  puts "FAIL $message"
+}
+
+proc um {value} {
+  return [expr {$value / $::micron}]
+}
+
+# outline and utilization
+set die_ratio [expr {double([$die dx]) / [$die dy]}]
+if {abs($die_ratio - $aspect) > 0.02 * $aspect} {
+  fail [format "outline is %.3f:1, not %.0f:1" $die_ratio $aspect]
+}
+set record [file join $::env(REPORTS_DIR) outline.txt]
+if {![file exists $record]} {
+  fail "no outline record at $record"
+} else {
+  set channel [open $record]
+  set outline [dict create {*}[read $channel]]
+  close $channel
+  set starting [dict get $outline starting_utilization_pct]
+  if {abs($starting - $target_utilization) > $utilization_tolerance} {
+    fail [format "starting utilization %.2f%%, target %.1f%%" $starting $target_utilization]
+  }
+  if {abs([um [$core dx]] - [dict get $outline core_width_um]) > 0.01 || abs([um [$core dy]] - [dict get $outline core_height_um]) > 0.01} {
+    fail "core differs from the outline record"
+  }
+}
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set placed [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
+puts [format "utilization %.2f%% of the core, macros included" $placed]
+if {$placed < $target_utilization - $utilization_tolerance || $placed > $placed_utilization_ceiling} {
+  fail [format "placed utilization %.2f%% outside %.1f%% to %.1f%%" $placed $target_utilization $placed_utilization_ceiling]
+}
+
+# macros: inside the core, upright, apart
+if {[llength $macros] != 8} {
+  fail "[llength $macros] macros, not 8"
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni $upright} {
+    fail "macro [$inst getName] orientation [$inst getOrient] is rotated"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro [$inst getName] lies outside the core"
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if {[string compare [$first getName] [$second getName]] >= 0} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set gap_x [um [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]]
+    set gap_y [um [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]]
+    if {max($gap_x, $gap_y) < $least_gap} {
+      fail [format "macros %s and %s are %.2f um apart (at least %.0f)" [$first getName] [$second getName] \
+        [expr {max($gap_x, $gap_y)}] $least_gap]
+    }
+  }
+}
+
+# macro sites west to east: windows, bin stack, log stack, then the axi column
+proc east_edge {macros pattern} {
+  set edge {}
+  foreach inst $macros {
+    if {[string match $pattern [$inst getName]]} {
+      lappend edge [[$inst getBBox] xMax]
+    }
+  }
+  return [tcl::mathfunc::max {*}$edge]
+}
+proc west_edge {macros pattern} {
+  set edge {}
+  foreach inst $macros {
+    if {[string match $pattern [$inst getName]]} {
+      lappend edge [[$inst getBBox] xMin]
+    }
+  }
+  return [tcl::mathfunc::min {*}$edge]
+}
+if {[llength $macros] == 8} {
+  if {[east_edge $macros u_win*] > [west_edge $macros u_bin_*] || [east_edge $macros u_bin_*] > [west_edge $macros u_log_*]} {
+    fail "macro sites are not windows, bin stack and log stack from west to east"
+  }
+  set axi [um [expr {[$core xMax] - [east_edge $macros u_log_*]}]]
+  if {$axi - $halo < $least_axi} {
+    fail [format "axi column is %.1f um wide (at least %.0f)" [expr {$axi - $halo}] $least_axi]
+  }
+}
+
+# keep-outs
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    set margin [expr {round($halo * $micron)}]
+    if {[$box xMax] > [$keep xMin] - $margin && [$box xMin] < [$keep xMax] + $margin &&
+        [$box yMax] > [$keep yMin] - $margin && [$box yMin] < [$keep yMax] + $margin} {
+      incr intruders
+      if {$intruders <= 5} {
+        fail "[$inst getName] lies inside the keep-out of [$macro getName]"
+      }
+    }
+  }
+}
+if {$intruders > 5} {
+  fail "[expr {$intruders - 5}] more cells lie inside macro keep-outs"
+}
+
+# pins by interface and edge
+set edges {
+  north {beam_data* beam_valid core_clk core_rst_n}
+  south {dac_data* dac_valid scan_en test_mode scan_in* scan_out*}
+  west {lane*_data* rx_clk* rx_rst*}
+  east {axi_* irq cfg_clk cfg_rst_n}
+}
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set wanted ""
+  dict for {edge patterns} $edges {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set wanted $edge
+      }
+    }
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distance [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+  set found [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
+  if {$wanted eq "" || $found ne $wanted || [dict get $distance $found] > 0.5 * $micron} {
+    incr misplaced
+    if {$misplaced <= 10} {
+      fail "pin $name is on the $found edge, wanted [expr {$wanted eq {} ? {none} : $wanted}]"
+    }
+  }
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[[$shape getTechLayer] getRoutingLevel] > 4} {
+        fail "pin $name has a shape on [[$shape getTechLayer] getName]"
+      }
+    }
+  }
+}
+if {$misplaced > 10} {
+  fail "[expr {$misplaced - 10}] more pins are on the wrong edge"
+}
+set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set clock_x [expr {(([$clock_box xMin] + [$clock_box xMax]) / 2.0 - [$die xMin]) / [$die dx]}]
+if {abs($clock_x - 0.5) > 0.01} {
+  fail [format "core_clk is at %.1f%% of the north edge, not the middle" [expr {100 * $clock_x}]]
+}
+
+# routing layers
+if {$::env(MIN_ROUTING_LAYER) ne "met1" || $::env(MAX_ROUTING_LAYER) ne "met4"} {
+  fail "signal layers are $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not met1 to met4"
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 4} {
+      fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+
+if {$::failures} {
+  puts "FLOORPLAN CHECK FAILED: $::failures findings in $::env(FLOORPLAN_DB)"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED: $::env(FLOORPLAN_DB)"
