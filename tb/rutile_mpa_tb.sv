@@ -323,7 +323,7 @@ module rutile_mpa_tb;
   weight_state_t pending[$];
 
   longint dac_vectors = 0;
-  longint window_start = 0;
+  longint window_start = 64'h7FFF_FFFF_FFFF;
   longint window_end = 64'h7FFF_FFFF_FFFF;
   longint window_vectors = 0;
   logic [191:0] last_dac = '0;
@@ -1354,16 +1354,19 @@ module rutile_mpa_tb;
   endtask
 
   task automatic test_deskew();
-    int sets[3][4] = '{'{0, 0, 0, 6}, '{0, 2, 4, 6}, '{6, 3, 0, 5}};
-    watchdog_cycles = 62000;
+    string skews = "0246";
+    void'($value$plusargs("skews=%s", skews));
+    if (skews.len() != 4)
+      fatal($sformatf("+skews=%s: four digits expected", skews));
+    watchdog_cycles = 48000;
+    for (int l = 0; l < 4; l++)
+      u_bank.skew[l] = skews[l] - "0";
+    $display("note: lane skews %s words", skews);
     beam_mode = BEAM_TONE;
     start_loop();
-    for (int set = 0; set < 3; set++) begin
-      set_skews(sets[set][0], sets[set][1], sets[set][2], sets[set][3]);
-      $display("note: skews %0d %0d %0d %0d", sets[set][0], sets[set][1], sets[set][2], sets[set][3]);
-      for (int offset = (set < 2) ? -1 : 2; offset <= ((set < 2) ? 7 : 3); offset++)
-        deskew_trial(offset);
-    end
+    wait_loop_start(6000);
+    for (int offset = -1; offset <= 7; offset++)
+      deskew_trial(offset);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2045,8 +2048,9 @@ module rutile_mpa_tb;
       "lanefail": test_lane_failure();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
+    beam_mode = BEAM_OFF;
     wait_cycles(40);
-    if (dac_queue.size() > 1)
+    if (dac_queue.size() > 0)
       error($sformatf("%0d beam vectors still wait for the DAC", dac_queue.size()));
     if (error_count != 0) begin
       $display("BENCH FAIL: %0d errors", error_count);
