@@ -107,8 +107,11 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=acceptance +seed=1",
-      "+test=deskew +seed=1",
+      "+test=acceptance +seed=2",
+      "+test=deskew +seed=1 +skews=0006",
+      "+test=deskew +seed=2 +skews=0246",
       "+test=resets +seed=1",
+      "+test=resets +seed=2",
       "+test=config +seed=1",
       "+test=restart +seed=1",
       "+test=lanefail +seed=1"

@@ -37,6 +37,23 @@ module axi_master (
   longint write_handshake = 0;
   longint read_answer = 0;
   longint write_answer = 0;
+  longint read_valid_edge = 0;
+  longint write_valid_edge = 0;
+
+  // requests to the two channel processes
+  bit read_request = 1'b0;
+  bit read_done = 1'b0;
+  logic [15:0] read_address = '0;
+  logic [31:0] read_data = '0;
+  logic [1:0] read_response = '0;
+  bit read_abandoned = 1'b0;
+  bit write_request = 1'b0;
+  bit write_done = 1'b0;
+  logic [15:0] write_address = '0;
+  logic [31:0] write_value = '0;
+  int write_order = 0;
+  logic [1:0] write_response = '0;
+  bit write_abandoned = 1'b0;
 
   initial begin
     awaddr = '0;
@@ -53,11 +70,6 @@ module axi_master (
   always @(posedge clk)
     edges <= edges + 1;
 
-  task automatic before_edge();
-    @(negedge clk);
-    #(quarter);
-  endtask
-
   // responses that nobody asked for
   always @(negedge clk) begin
     #(quarter);
@@ -67,17 +79,20 @@ module axi_master (
       error("AXI bvalid without an open write");
   end
 
-  task automatic read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
-                      output bit abandoned);
-    int waited = 0;
-    bit taken = 1'b0;
-    logic [31:0] held;
+  // one process serves every read, so the bench does not copy the handshake into each caller
+  initial forever begin
+    automatic int waited = 0;
+    automatic bit taken = 1'b0;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit abandoned;
+    wait (read_request);
+    read_request = 1'b0;
+    address = read_address;
     data = '0;
     response = 2'bxx;
     abandoned = 1'b0;
-    while (read_busy)
-      @(negedge clk);
-    read_busy = 1'b1;
     @(negedge clk);
     araddr = address;
     arvalid = 1'b1;
@@ -101,25 +116,31 @@ module axi_master (
 
     // data
     if (!abandoned) begin
+      automatic bit seen = 1'b0;
       waited = 0;
       taken = 1'b0;
-      if (backpressure)
-        repeat (random_range(0, 2))
-          @(negedge clk);
-      rready = 1'b1;
+      rready = !backpressure;
       while (!taken) begin
         #(quarter);
         if (!rst_n) begin
           abandoned = 1'b1;
           break;
         end
-        if (rvalid) begin
+        if (seen && !rvalid)
+          error($sformatf("AXI read of 0x%04h: rvalid fell before rready", address));
+        if (rvalid && !seen) begin
+          seen = 1'b1;
+          read_valid_edge = edges;
+        end
+        if (rvalid && rready) begin
           taken = 1'b1;
           data = rdata;
           response = rresp;
           read_answer = edges + 1;
         end
         @(negedge clk);
+        if (seen && !rready && random_range(0, 1))
+          rready = 1'b1;
         if (++waited > hang_limit)
           fatal($sformatf("AXI read of 0x%04h: no response", address));
       end
@@ -130,21 +151,45 @@ module axi_master (
         error($sformatf("AXI read of 0x%04h: response %b", address, response));
     end
     read_open = 1'b0;
+    read_data = data;
+    read_response = response;
+    read_abandoned = abandoned;
+    read_done = 1'b1;
+  end
+
+  task automatic read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                      output bit abandoned);
+    while (read_busy)
+      @(negedge clk);
+    read_busy = 1'b1;
+    read_address = address;
+    read_done = 1'b0;
+    read_request = 1'b1;
+    wait (read_done);
+    data = read_data;
+    response = read_response;
+    abandoned = read_abandoned;
     read_busy = 1'b0;
   endtask
 
   // order: 0 address and data together, 1 address first, 2 data first
-  task automatic write(input logic [15:0] address, input logic [31:0] value, input int order,
-                       output logic [1:0] response, output bit abandoned);
-    int waited = 0;
-    bit address_done = 1'b0;
-    bit data_done = 1'b0;
-    bit taken = 1'b0;
+  initial forever begin
+    automatic int waited = 0;
+    automatic bit address_done = 1'b0;
+    automatic bit data_done = 1'b0;
+    automatic bit taken = 1'b0;
+    logic [15:0] address;
+    logic [31:0] value;
+    int order;
+    logic [1:0] response;
+    bit abandoned;
+    wait (write_request);
+    write_request = 1'b0;
+    address = write_address;
+    value = write_value;
+    order = write_order;
     response = 2'bxx;
     abandoned = 1'b0;
-    while (write_busy)
-      @(negedge clk);
-    write_busy = 1'b1;
     @(negedge clk);
     write_open = 1'b1;
     awaddr = address;
@@ -184,23 +229,29 @@ module axi_master (
 
     // response
     if (!abandoned) begin
+      automatic bit seen = 1'b0;
       waited = 0;
-      if (backpressure)
-        repeat (random_range(0, 2))
-          @(negedge clk);
-      bready = 1'b1;
+      bready = !backpressure;
       while (!taken) begin
         #(quarter);
         if (!rst_n) begin
           abandoned = 1'b1;
           break;
         end
-        if (bvalid) begin
+        if (seen && !bvalid)
+          error($sformatf("AXI write of 0x%04h: bvalid fell before bready", address));
+        if (bvalid && !seen) begin
+          seen = 1'b1;
+          write_valid_edge = edges;
+        end
+        if (bvalid && bready) begin
           taken = 1'b1;
           response = bresp;
           write_answer = edges + 1;
         end
         @(negedge clk);
+        if (seen && !bready && random_range(0, 1))
+          bready = 1'b1;
         if (++waited > hang_limit)
           fatal($sformatf("AXI write of 0x%04h: no response", address));
       end
@@ -209,6 +260,24 @@ module axi_master (
         error($sformatf("AXI write of 0x%04h: response %b", address, response));
     end
     write_open = 1'b0;
+    write_response = response;
+    write_abandoned = abandoned;
+    write_done = 1'b1;
+  end
+
+  task automatic write(input logic [15:0] address, input logic [31:0] value, input int order,
+                       output logic [1:0] response, output bit abandoned);
+    while (write_busy)
+      @(negedge clk);
+    write_busy = 1'b1;
+    write_address = address;
+    write_value = value;
+    write_order = order;
+    write_done = 1'b0;
+    write_request = 1'b1;
+    wait (write_done);
+    response = write_response;
+    abandoned = write_abandoned;
     write_busy = 1'b0;
   endtask
 

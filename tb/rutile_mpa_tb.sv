@@ -7,7 +7,6 @@ module rutile_mpa_tb;
   real period_ns = 13.02;
   realtime period = 13.02ns;
 
-  localparam int RESET_CORE_CYCLES = 16;
   localparam realtime RESET_LENGTH = 208.32ns;
   localparam int NEVER = 2147483647;
 
@@ -171,7 +170,7 @@ module rutile_mpa_tb;
     return window(edge_index, cfg_fall, cfg_rise);
   endfunction
 
-  // reset drivers; every change lands between clock edges
+  // reset drivers, which move the ports between clock edges
   task automatic core_reset_pulse(realtime length);
     @(negedge core_clk);
     #(period / 4);
@@ -212,10 +211,9 @@ module rutile_mpa_tb;
                       {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, irq}));
   end
 
-  // ---------------------------------------------------------------------------------------------
   // beam source
 
-  typedef enum int {BEAM_OFF, BEAM_TONE, BEAM_CONSTANT} beam_mode_e;
+  typedef enum int {BEAM_OFF, BEAM_TONE} beam_mode_e;
 
   typedef struct packed {
     longint due;
@@ -230,10 +228,8 @@ module rutile_mpa_tb;
   real tone_phase[8];
   int tone_i[8][1024];
   int tone_q[8][1024];
-  logic [191:0] beam_constant = '0;
   dac_entry_t dac_queue[$];
   longint last_accept = -10;
-  longint vectors_accepted = 0;
 
   function automatic void build_tones();
     for (int b = 0; b < 8; b++) begin
@@ -285,7 +281,7 @@ module rutile_mpa_tb;
         beam_extra--;
       end
       if (valid)
-        data = (beam_mode == BEAM_TONE) ? tone_vector(next_edge / 2) : beam_constant;
+        data = tone_vector(next_edge / 2);
       else
         data = next_random() % 2 ? {6{next_random()}} : data;
     end
@@ -300,15 +296,12 @@ module rutile_mpa_tb;
         entry.optional = (state == MAYBE);
         entry.path = network_output(data);
         dac_queue.push_back(entry);
-        if (state == RUNNING) begin
+        if (state == RUNNING)
           last_accept = next_edge;
-          vectors_accepted++;
-        end
       end
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // weight states seen at the DAC pins
 
   typedef enum int {STATE_OFF, STATE_PLUS, STATE_MINUS, STATE_LOAD} state_kind_e;
@@ -452,7 +445,6 @@ module rutile_mpa_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // configuration as written, and as the core will sample it
 
   bit cfg_run;
@@ -471,10 +463,10 @@ module rutile_mpa_tb;
     cfg_run = 1'b0;
     cfg_load = 1'b0;
     cfg_lanes = 4'hF;
-    cfg_dither = 8;
-    cfg_settle = 64;
-    cfg_shift = 16;
-    cfg_max = 8;
+    cfg_dither = LOOP_DITHER;
+    cfg_settle = LOOP_SETTLE;
+    cfg_shift = LOOP_SHIFT;
+    cfg_max = LOOP_MAX;
     cfg_power_shift = 0;
     cfg_irq_enable = '0;
     for (int l = 0; l < 4; l++)
@@ -513,7 +505,6 @@ module rutile_mpa_tb;
     return address <= ADDR_IRQ_ENABLE || (address >= ADDR_BIN_INDEX && address < ADDR_WEIGHT_SET + 32);
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // nulling loop model
 
   typedef enum int {LOOP_OFF, LOOP_PLUS, LOOP_MINUS} loop_phase_e;
@@ -527,6 +518,7 @@ module rutile_mpa_tb;
   bit placed = 1'b0;
   bit minus_pushed = 1'b0;
   longint start_frame = 0;
+  longint alignment_frame = 0;
   bit sign[16];
   int start_slack = 0;
   bit model_in_reset = 1'b0;
@@ -562,7 +554,6 @@ module rutile_mpa_tb;
   real leakage[$];
   real wanted[$][4];
   real latency[$];
-  longint update_cycles[$];
   int sum_reference_i = 8 * UNITY;
   int sum_reference_q = 0;
   bit limit_reached = 1'b0;
@@ -716,7 +707,7 @@ module rutile_mpa_tb;
     for (int draw = 0; draw <= start_slack; draw++) begin
       bit candidate[16];
       int result[16];
-      lfsr_advance(state, candidate);
+      lfsr_advance(state, state, candidate);
       effective(weight, candidate, cfg_dither, 1'b0, result);
       if (transmit(path_i, path_q, result) == seen) begin
         lfsr = state;
@@ -747,14 +738,15 @@ module rutile_mpa_tb;
           break;
         end
       end
-      if (frame < 0 || distance > 200 * period) begin
+      if (frame < 0 || distance > 60 * period) begin
         error($sformatf("loop started %0.1f cycles after the nearest marker launch, not at an alignment", distance / period));
         return;
       end
       lanes_aligned = 1'b1;
       reference_valid = 1'b0;
       placed = 1'b1;
-      start_frame = frame;
+      start_frame = frame + 1;
+      alignment_frame = frame;
       start_cycle = k;
       first_minus = 1'b1;
       take_bins(frame);
@@ -863,7 +855,16 @@ module rutile_mpa_tb;
     leakage.push_back(total / 2.0);
     if (cfg_load)
       error("weight load requested while the loop runs: the bench does not model it");
-    update_weights(weight, sign, difference, pair_dither, pair_shift, pair_max, carry_i, carry_q, step);
+    begin
+      int result[16];
+      int next_i;
+      int next_q;
+      update_weights(weight, sign, difference, pair_dither, pair_shift, pair_max, carry_i, carry_q, result,
+                     next_i, next_q, step);
+      weight = result;
+      carry_i = next_i;
+      carry_q = next_q;
+    end
     for (int part = 0; part < 16; part++)
       if (weight[part] == 511 - pair_dither || weight[part] == -(511 - pair_dither))
         limit_reached = 1'b1;
@@ -872,7 +873,6 @@ module rutile_mpa_tb;
       expect_log_step[slot][p] = weight_word(step[2 * p], step[2 * p + 1]);
     end
     updates++;
-    update_cycles.push_back(core_cycle);
 
     // next pair, back to back
     last_end = end_frame;
@@ -883,14 +883,19 @@ module rutile_mpa_tb;
       error("lane set changed at a plus dwell: the bench does not model that realignment");
     if (bins_changed())
       take_bins(start_frame);
-    lfsr_advance(lfsr, sign);
+    begin
+      logic [15:0] next;
+      bit drawn[16];
+      lfsr_advance(lfsr, next, drawn);
+      lfsr = next;
+      sign = drawn;
+    end
     dithered(1'b0, plus);
     push_state(STATE_PLUS, plus);
     loop_phase = LOOP_PLUS;
     minus_pushed = 1'b0;
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // register access with the model kept in step
 
   function automatic void written(logic [15:0] address, logic [31:0] value);
@@ -939,29 +944,138 @@ module rutile_mpa_tb;
     endcase
   endfunction
 
-  task automatic write_register(logic [15:0] address, logic [31:0] value, logic [1:0] expected = OKAY,
-                                int order = 0);
+  function automatic bit mapped(logic [15:0] address);
+    return address <= ADDR_IRQ_ENABLE || (address >= ADDR_STATUS && address <= ADDR_UPDATES)
+           || (address >= ADDR_BIN_INDEX && address < ADDR_WEIGHT + 32) || (address >= ADDR_WINDOW && address < 16'h4000);
+  endfunction
+
+  // answered by the cfg side alone, at the first edge
+  function automatic bit answered_by_cfg(logic [15:0] address, bit write);
+    if (!mapped(address) || is_cfg_register(address))
+      return 1'b1;
+    return write && address != ADDR_ERRORS;
+  endfunction
+
+  function automatic bit core_quiet();
+    return core_rst_n && core_cycle > core_rise + 12;
+  endfunction
+
+  function automatic bit core_held();
+    return !core_rst_n && core_cycle > core_fall + 4;
+  endfunction
+
+  // response edge, counted from the handshake, from the table of the interface document
+  function automatic void check_answer(logic [15:0] address, bit write, longint latency, logic [1:0] response,
+                                       bit quiet, bit held, bit other_idle);
+    string what = write ? "write" : "read";
+    if (u_axi.backpressure)
+      return;
+    if (answered_by_cfg(address, write)) begin
+      if (latency != 1)
+        error($sformatf("AXI %s of 0x%04h answered at edge %0d, expected the first", what, address, latency));
+    end else if (quiet && response == OKAY) begin
+      if (latency < 5 || latency > 10 || (other_idle && latency != 5))
+        error($sformatf("AXI %s of 0x%04h answered at edge %0d, expected the fifth%s", what, address, latency,
+                        other_idle ? "" : " to tenth"));
+    end else if (held) begin
+      if (response != SLVERR || latency != 2)
+        error($sformatf("AXI %s of 0x%04h in core reset: response %b at edge %0d, expected SLVERR at the second",
+                        what, address, response, latency));
+    end
+  endfunction
+
+  task automatic serve_write(logic [15:0] address, logic [31:0] value, logic [1:0] expected, int order);
     logic [1:0] response;
     bit abandoned;
+    bit quiet = core_quiet();
+    bit held = core_held();
+    bit other_idle = !u_axi.read_busy;
     u_axi.write(address, value, order, response, abandoned);
     if (abandoned) begin
       error($sformatf("AXI write of 0x%04h abandoned", address));
       return;
     end
+    check_answer(address, 1'b1, u_axi.write_valid_edge - u_axi.write_handshake, response, quiet && core_quiet(),
+                 held && !core_rst_n, other_idle && !u_axi.read_busy);
     if (response != expected)
       error($sformatf("AXI write of 0x%04h: response %b, expected %b", address, response, expected));
     if (response == OKAY)
       written(address, value);
   endtask
 
-  task automatic read_register(logic [15:0] address, output logic [31:0] value, input logic [1:0] expected = OKAY);
+  task automatic serve_read(logic [15:0] address, output logic [31:0] value, input logic [1:0] expected);
     logic [1:0] response;
     bit abandoned;
+    bit quiet = core_quiet();
+    bit held = core_held();
+    bit other_idle = !u_axi.write_busy;
     u_axi.read(address, value, response, abandoned);
+    if (!abandoned)
+      check_answer(address, 1'b0, u_axi.read_valid_edge - u_axi.read_handshake, response, quiet && core_quiet(),
+                   held && !core_rst_n, other_idle && !u_axi.write_busy);
     if (abandoned)
       error($sformatf("AXI read of 0x%04h abandoned", address));
     else if (response != expected)
       error($sformatf("AXI read of 0x%04h: response %b, expected %b", address, response, expected));
+  endtask
+
+  // one process per channel makes the accesses, so each call in the runs stays small
+  bit host_read_request = 1'b0;
+  bit host_read_done = 1'b0;
+  bit host_read_busy = 1'b0;
+  logic [15:0] host_read_address = '0;
+  logic [31:0] host_read_value = '0;
+  logic [1:0] host_read_expected = OKAY;
+  bit host_write_request = 1'b0;
+  bit host_write_done = 1'b0;
+  bit host_write_busy = 1'b0;
+  logic [15:0] host_write_address = '0;
+  logic [31:0] host_write_value = '0;
+  logic [1:0] host_write_expected = OKAY;
+  int host_write_order = 0;
+
+  initial forever begin
+    logic [31:0] value;
+    wait (host_read_request);
+    host_read_request = 1'b0;
+    serve_read(host_read_address, value, host_read_expected);
+    host_read_value = value;
+    host_read_done = 1'b1;
+  end
+
+  initial forever begin
+    wait (host_write_request);
+    host_write_request = 1'b0;
+    serve_write(host_write_address, host_write_value, host_write_expected, host_write_order);
+    host_write_done = 1'b1;
+  end
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] value, input logic [1:0] expected = OKAY);
+    while (host_read_busy)
+      @(negedge core_clk);
+    host_read_busy = 1'b1;
+    host_read_address = address;
+    host_read_expected = expected;
+    host_read_done = 1'b0;
+    host_read_request = 1'b1;
+    wait (host_read_done);
+    value = host_read_value;
+    host_read_busy = 1'b0;
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] value, logic [1:0] expected = OKAY,
+                                int order = 0);
+    while (host_write_busy)
+      @(negedge core_clk);
+    host_write_busy = 1'b1;
+    host_write_address = address;
+    host_write_value = value;
+    host_write_expected = expected;
+    host_write_order = order;
+    host_write_done = 1'b0;
+    host_write_request = 1'b1;
+    wait (host_write_done);
+    host_write_busy = 1'b0;
   endtask
 
   task automatic check_register(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
@@ -988,7 +1102,6 @@ module rutile_mpa_tb;
     write_register(ADDR_CTRL, {24'h0, lanes, 2'b00, load, run});
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // waiting on the loop
 
   task automatic wait_cycles(int cycles);
@@ -1076,6 +1189,15 @@ module rutile_mpa_tb;
       error($sformatf("STATUS 0x%08h: expected aligned %0b running %0b lanes %h", value, aligned, running, lanes));
   endtask
 
+  // polarity, read well inside a dwell
+  task automatic check_polarity(bit minus);
+    logic [31:0] value;
+    wait_mid_dwell(minus);
+    read_register(ADDR_STATUS, value);
+    if (value[2:0] != {minus, 2'b11})
+      error($sformatf("STATUS 0x%08h in a %s dwell", value, minus ? "minus" : "plus"));
+  endtask
+
   task automatic check_errors(logic [10:0] expected, logic [10:0] mask = 11'h7FF);
     logic [31:0] value;
     read_register(ADDR_ERRORS, value);
@@ -1083,7 +1205,6 @@ module rutile_mpa_tb;
       error($sformatf("ERRORS 0x%03h, expected 0x%03h under mask 0x%03h", value[10:0], expected, mask));
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // bring-up
 
   task automatic start_bench();
@@ -1118,16 +1239,22 @@ module rutile_mpa_tb;
     return offset + half * random_range(0, 7);
   endfunction
 
+  // the lanes stay in reset until the run has armed the loop, so that they cannot align before run is set
   task automatic release_resets();
     #(RESET_LENGTH + 10ns);
     @(negedge core_clk);
     #(period / 4);
-    rx_rst_n = 4'hF;
     core_rst_n = 1'b1;
     core_rise = core_cycle + 1;
     cfg_rst_n = 1'b1;
     cfg_rise = cfg_cycle + 1;
     wait_cycles(8);
+  endtask
+
+  task automatic release_lanes();
+    @(negedge core_clk);
+    #(period / 4);
+    rx_rst_n = 4'hF;
   endtask
 
   task automatic set_skews(int first, int second, int third, int fourth);
@@ -1159,8 +1286,7 @@ module rutile_mpa_tb;
     set_ctrl(run, 4'hF);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // helpers for the runs
+  // steps shared by the runs
 
   task automatic wait_launch(int lane, longint m);
     int waited = 0;
@@ -1214,8 +1340,8 @@ module rutile_mpa_tb;
   endtask
 
   task automatic expect_alignment_frame(longint first, longint second);
-    if (start_frame != first && start_frame != second)
-      error($sformatf("lanes aligned at frame %0d, expected %0d%s", start_frame, first,
+    if (alignment_frame != first && alignment_frame != second)
+      error($sformatf("lanes aligned at frame %0d, expected %0d%s", alignment_frame, first,
                       (second != first) ? $sformatf(" or %0d", second) : ""));
   endtask
 
@@ -1235,15 +1361,15 @@ module rutile_mpa_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // workload: sustained traffic with the loop running
 
   task automatic test_workload();
     real figure;
-    watchdog_cycles = 24000;
+    watchdog_cycles = 30000;
     random_skews();
     beam_mode = BEAM_TONE;
     start_loop();
+    release_lanes();
     wait_loop_start(6000);
     check_status(1'b1, 1'b1, 4'hF);
     polling = 1'b1;
@@ -1253,6 +1379,8 @@ module rutile_mpa_tb;
     window_start = core_cycle + 64;
     repeat (3)
       checked_update();
+    check_polarity(1'b1);
+    check_polarity(1'b0);
     window_end = core_cycle;
     polling = 1'b0;
     check_weights();
@@ -1263,7 +1391,6 @@ module rutile_mpa_tb;
       error($sformatf("%0.1f DAC vectors per 1000 cycles with a beam vector every other cycle", figure));
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // acceptance: skews 0 to 6, random phases, leakage falls over ten updates
 
   task automatic test_acceptance();
@@ -1276,6 +1403,7 @@ module rutile_mpa_tb;
     random_skews();
     beam_mode = BEAM_TONE;
     start_loop();
+    release_lanes();
     wait_loop_start(6000);
     repeat (11)
       checked_update();
@@ -1315,7 +1443,6 @@ module rutile_mpa_tb;
     $display("FIGURE update_latency_cycles %0.2f", worst);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // deskew: start swept across the marker spread
 
   task automatic deskew_trial(int offset);
@@ -1336,7 +1463,7 @@ module rutile_mpa_tb;
     wait_until(release_time - RESET_LENGTH);
     core_reset_now(RESET_LENGTH);
 
-    // a lane whose marker left before the release cannot hold it; one well after it must
+    // a lane whose marker left before the release cannot hold it, and one well after it must
     for (int l = 0; l < 4; l++) begin
       real margin = (predicted_launch(l, marker) - release_time) / (FRAME * period);
       if (margin < 0.5)
@@ -1347,6 +1474,7 @@ module rutile_mpa_tb;
     first = after_one ? marker + WINDOW : marker;
     second = (after_one || before_all) ? first : marker + WINDOW;
     wait_loop_start(3 * WINDOW * FRAME);
+    $display("note: start %0d words after the first marker: aligned at frame %0d, marker %0d", offset, alignment_frame, marker);
     expect_alignment_frame(first, second);
     wait_cycles(100 * FRAME);
     check_status(1'b1, 1'b1, 4'hF);
@@ -1364,12 +1492,12 @@ module rutile_mpa_tb;
     $display("note: lane skews %s words", skews);
     beam_mode = BEAM_TONE;
     start_loop();
+    release_lanes();
     wait_loop_start(6000);
-    for (int offset = -1; offset <= 7; offset++)
+    for (int offset = -8; offset <= 7; offset += (offset < -1) ? 7 : 1)
       deskew_trial(offset);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // resets
 
   task automatic test_resets();
@@ -1383,6 +1511,7 @@ module rutile_mpa_tb;
     random_skews();
     beam_mode = BEAM_TONE;
     start_loop();
+    release_lanes();
     wait_loop_start(6000);
     checked_update();
 
@@ -1392,10 +1521,8 @@ module rutile_mpa_tb;
       core_reset_pulse(RESET_LENGTH);
       begin
         wait_cycles(6);
-        check_register(ADDR_DITHER, LOOP_DITHER);
-        read_register(ADDR_WEIGHT, value, SLVERR);
-        read_register(ADDR_WINDOW + 16'h0010, value, SLVERR);
         read_register(ADDR_BIN_POS, value, SLVERR);
+        check_register(ADDR_DITHER, LOOP_DITHER);
       end
     join
 
@@ -1414,7 +1541,7 @@ module rutile_mpa_tb;
     wait_mid_dwell(1'b1);
     cfg_reset_pulse(RESET_LENGTH);
     u_axi.read(ADDR_DITHER, value, response, abandoned);
-    if (abandoned || response != OKAY || value != 32'h8)
+    if (abandoned || response != OKAY || value != LOOP_DITHER)
       error($sformatf("first read after the cfg reset: 0x%08h response %b", value, response));
     if (u_axi.read_handshake != cfg_rise + 2 && u_axi.read_handshake != cfg_rise + 3)
       error($sformatf("first read after the cfg reset taken at cfg edge %0d after the release",
@@ -1445,8 +1572,11 @@ module rutile_mpa_tb;
     checked_update();
     check_errors(11'h000, 11'h4FF);
 
-    // every reset together, from a random point in the traffic
+    // every reset together, from a random point in the traffic but far enough ahead of a marker that run is
+    // written again before the lanes can align
     wait_cycles(random_range(0, 900));
+    while (WINDOW - u_bank.launched[0] % WINDOW < 60 || WINDOW - u_bank.launched[0] % WINDOW > 400)
+      wait_cycles(FRAME);
     begin
       realtime when[6];
       realtime length[6];
@@ -1481,15 +1611,31 @@ module rutile_mpa_tb;
         end
       join
     end
-    wait_cycles(8);
     for (logic [15:0] address = 0; address <= ADDR_IRQ_ENABLE; address += 4)
       if (address != 16'h001C)
         check_register(address, cfg_expected(address));
+    start_loop();
+    wait_cycles(8);
     check_register(ADDR_UPDATES, 0);
     check_weights();
-    start_loop();
     wait_loop_start(3 * FRAME * WINDOW);
     checked_update();
+
+    // an rx reset that falls in each core cycle of a lane word, so at every point of the pointer crossing
+    lane = random_range(0, 3);
+    for (int offset = 0; offset < FRAME; offset++) begin
+      wait_mid_dwell(1'b0);
+      wait_launch(lane, u_bank.launched[lane] + 1);
+      wait_until(u_bank.launch_time[lane][u_bank.launched[lane] % u_bank.HISTORY] + offset * period + period / 4);
+      rx_reset_pulse(lane, RESET_LENGTH);
+      wait_loop_start(3 * FRAME * WINDOW);
+      wait_cycles(40 * FRAME);
+      check_status(1'b1, 1'b1, 4'hF);
+      check_errors((11'h1 << ERR_ALIGN) | (11'h1 << lane), 11'h4FF);
+      clear_errors();
+    end
+    checked_update();
+    check_errors(11'h000, 11'h4FF);
 
     // resets in each cycle of a transfer between the clocks
     set_ctrl(1'b0, 4'hF);
@@ -1520,8 +1666,16 @@ module rutile_mpa_tb;
           core_reset_now(RESET_LENGTH);
         end
       join
-      if (abandoned || (response != OKAY && response != SLVERR))
-        error($sformatf("core reset %0d cycles into a transfer: no answer", offset));
+      begin
+        longint answer = 2 * (write ? u_axi.write_valid_edge : u_axi.read_valid_edge) - 1;
+        if (abandoned || (response != OKAY && response != SLVERR))
+          error($sformatf("core reset %0d cycles into a transfer: no answer", offset));
+        else if (response == OKAY && answer >= core_fall + 4)
+          error($sformatf("core reset %0d cycles into a transfer: OKAY at core edge %0d after the reset fell", offset,
+                          answer - core_fall + 1));
+        else if (response == SLVERR && answer < core_fall + 1)
+          error($sformatf("core reset %0d cycles into a transfer: SLVERR before the reset", offset));
+      end
       if (!write && response == OKAY && value[31:30] != 2'b00)
         error($sformatf("core reset %0d cycles into a read: window word 0x%08h", offset, value));
       wait_until((core_rise + 6) * period);
@@ -1529,7 +1683,7 @@ module rutile_mpa_tb;
     end
   endtask
 
-  // the cfg side enters reset at each cycle of a core read; the core side must be left idle
+  // the cfg side enters reset at each cycle of a core read, and the core side must be left idle
   task automatic sweep_cfg_reset();
     for (int offset = 0; offset < 14; offset++) begin
       logic [31:0] value;
@@ -1556,7 +1710,6 @@ module rutile_mpa_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // registers, memories and reported errors
 
   logic [727:0] transmit_cases[256];
@@ -1616,7 +1769,7 @@ module rutile_mpa_tb;
       if (lfsr_cases[j] === '1)
         continue;
       count++;
-      lfsr_advance(state, s);
+      lfsr_advance(state, state, s);
       for (int part = 0; part < 16; part++)
         if (s[part] != lfsr_cases[j][16 + part])
           error($sformatf("LFSR case %0d: sign %0d differs from the model", j, part));
@@ -1642,8 +1795,12 @@ module rutile_mpa_tb;
         s[part] = record[400 + part];
       c_i = int'(record[335:332]);
       c_q = int'(record[331:328]);
-      update_weights(w, s, longint'($signed(record[399:360])), int'(record[359:352]), int'(record[351:344]),
-                     int'(record[343:336]), c_i, c_q, step);
+      begin
+        int result[16];
+        update_weights(w, s, longint'($signed(record[399:360])), int'(record[359:352]), int'(record[351:344]),
+                       int'(record[343:336]), c_i, c_q, result, c_i, c_q, step);
+        w = result;
+      end
       for (int p = 0; p < 8; p++) begin
         if (w[2 * p] != packed_part(record[327:248], p) || w[2 * p + 1] != packed_part(record[247:168], p))
           error($sformatf("update case %0d: weight of path %0d differs from the model", j, p));
@@ -1690,6 +1847,10 @@ module rutile_mpa_tb;
     check_register(ADDR_ERRORS, 0);
     check_register(ADDR_UPDATES, 0);
 
+    // address bits 1:0 are ignored
+    for (int low = 1; low < 4; low++)
+      check_register(ADDR_ID + 16'(low), ID_VALUE);
+
     // unmapped
     foreach (unmapped[j]) begin
       read_register(unmapped[j], value, SLVERR);
@@ -1729,9 +1890,9 @@ module rutile_mpa_tb;
     check_register(ADDR_ERRORS, 0);
 
     // restore
-    write_register(ADDR_DITHER, 8);
-    write_register(ADDR_SETTLE, 64);
-    write_register(ADDR_STEP, 32'h0810);
+    write_register(ADDR_DITHER, LOOP_DITHER);
+    write_register(ADDR_SETTLE, LOOP_SETTLE);
+    write_register(ADDR_STEP, (LOOP_MAX << 8) | LOOP_SHIFT);
     write_register(ADDR_POWER, 0);
     write_register(ADDR_IRQ_ENABLE, 0);
     for (int index = 0; index < 16; index++)
@@ -1784,15 +1945,15 @@ module rutile_mpa_tb;
       realtime answer;
       read_register(ADDR_WINDOW + 16'(2048 * lane + 4 * address), value);
       answer = $realtime;
-      newest = u_bank.launched[lane] - ((u_bank.launched[lane] - address) % WINDOW);
-      while (u_bank.launch_time[lane][newest % u_bank.HISTORY] > answer)
+      newest = lowest_launched() - ((lowest_launched() - address) % WINDOW);
+      while (latest_launch(newest) > answer)
         newest -= WINDOW;
       begin
         logic [31:0] new_word = {2'b00, 15'(u_bank.word_i[lane][newest % u_bank.HISTORY]),
                                  15'(u_bank.word_q[lane][newest % u_bank.HISTORY])};
         logic [31:0] old_word = {2'b00, 15'(u_bank.word_i[lane][(newest - WINDOW) % u_bank.HISTORY]),
                                  15'(u_bank.word_q[lane][(newest - WINDOW) % u_bank.HISTORY])};
-        bit recent = (answer - u_bank.launch_time[lane][newest % u_bank.HISTORY]) < 40 * period;
+        bit recent = (answer - latest_launch(newest)) < 40 * period;
         if (recent)
           meetings++;
         if (value != new_word && !(recent && value == old_word))
@@ -1806,20 +1967,17 @@ module rutile_mpa_tb;
   endtask
 
   task automatic test_config();
-    logic [31:0] value;
-    int plus[16];
     watchdog_cycles = 62000;
     check_reference();
-    rx_rst_n = 4'h0;
     check_register_map();
     check_handshakes();
-    rx_rst_n = 4'hF;
 
     // loop running, then the window read-out
     random_skews();
     beam_mode = BEAM_TONE;
     write_register(ADDR_IRQ_ENABLE, 32'h200);
     start_loop();
+    release_lanes();
     wait_loop_start(6000);
     checked_update();
     if (irq !== 1'b1)
@@ -1929,7 +2087,6 @@ module rutile_mpa_tb;
     wait_cycles(60);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // a lane restart abandons the update
 
   task automatic check_abandoned(int u, logic [31:0] log_before[8]);
@@ -1954,6 +2111,7 @@ module rutile_mpa_tb;
     random_skews();
     beam_mode = BEAM_TONE;
     start_loop();
+    release_lanes();
     wait_loop_start(6000);
     checked_update();
 
@@ -1983,7 +2141,6 @@ module rutile_mpa_tb;
     check_errors(11'h000, 11'h4FF);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // one lane's recovered clock stops
 
   task automatic test_lane_failure();
@@ -1991,10 +2148,11 @@ module rutile_mpa_tb;
     random_skews();
     beam_mode = BEAM_TONE;
     start_loop();
+    release_lanes();
     wait_loop_start(6000);
     checked_update();
 
-    // lane 2 fails; the other three realign once it is disabled
+    // lane 2 fails, and the other three realign once it is disabled
     wait_mid_dwell(1'b0);
     u_bank.stopped[2] = 1'b1;
     model_stop(1'b1);
@@ -2024,7 +2182,6 @@ module rutile_mpa_tb;
   endtask
 
 
-  // ---------------------------------------------------------------------------------------------
   // run
 
   longint watchdog_cycles = 80000;

@@ -26,22 +26,19 @@ package rutile_tb_pkg;
   localparam logic [31:0] ID_VALUE = 32'h524D5041;
 
   // ERRORS bits
-  localparam int ERR_SLIP     = 0;
-  localparam int ERR_MARKER   = 4;
-  localparam int ERR_CADENCE  = 8;
-  localparam int ERR_UPDATE   = 9;
-  localparam int ERR_ALIGN    = 10;
+  localparam int ERR_MARKER = 4;
+  localparam int ERR_ALIGN  = 10;
 
-  localparam int BIN_ENGINES   = 2;
+  localparam int BIN_ENGINES   = 1;
   localparam int WEIGHT_TO_DAC = 4;
   localparam int BEAM_TO_DAC   = 8;
   localparam int FRAME         = 4;
   localparam int WINDOW        = 512;
   localparam int UNITY         = 256;
 
-  // loop settings found by the reference model to lower leakage (d, step_shift, step_max, settle)
+  // reset values of the loop settings, which the runs also write
   localparam int LOOP_DITHER = 4;
-  localparam int LOOP_SHIFT  = 22;
+  localparam int LOOP_SHIFT  = 21;
   localparam int LOOP_MAX    = 8;
   localparam int LOOP_SETTLE = 64;
 
@@ -173,7 +170,7 @@ package rutile_tb_pkg;
     return saturate((value + 1024) >>> 11, 12);
   endfunction
 
-  // effective weights: parts 2p (I) and 2p+1 (Q); sign 1 means +1
+  // effective weights of parts 2p (I) and 2p+1 (Q), with sign bit 1 for +1
   function automatic void effective(input int weight[16], input bit sign[16], input int d, input bit minus,
                                     output int result[16]);
     for (int part = 0; part < 16; part++) begin
@@ -210,20 +207,22 @@ package rutile_tb_pkg;
   endfunction
 
   // dither signs
-  function automatic void lfsr_advance(inout logic [15:0] state, output bit sign[16]);
+  function automatic void lfsr_advance(input logic [15:0] state, output logic [15:0] next, output bit sign[16]);
+    next = state;
     for (int step = 0; step < 16; step++) begin
-      bit out = state[0];
-      state = state >> 1;
+      bit out = next[0];
+      next = next >> 1;
       if (out)
-        state ^= 16'hB010;
+        next ^= 16'hB010;
       sign[step] = out;
     end
   endfunction
 
-  // update rule
-  function automatic void update_weights(inout int weight[16], input bit sign[16], input longint difference,
+  // update rule, with outputs only because Verilator does not copy an inout argument back in every context
+  function automatic void update_weights(input int weight[16], input bit sign[16], input longint difference,
                                          input int d, input int shift, input int limit,
-                                         inout int carry_i, inout int carry_q, output int step[16]);
+                                         input int carry_i, input int carry_q, output int result[16],
+                                         output int next_carry_i, output int next_carry_q, output int step[16]);
     longint scaled = difference >>> shift;
     int level = int'((scaled > limit) ? limit : (scaled < -limit) ? -limit : scaled);
     int raw[16];
@@ -239,14 +238,14 @@ package rutile_tb_pkg;
     end
     mean_i = sum_i >>> 3;
     mean_q = sum_q >>> 3;
-    carry_i = sum_i - 8 * mean_i;
-    carry_q = sum_q - 8 * mean_q;
+    next_carry_i = sum_i - 8 * mean_i;
+    next_carry_q = sum_q - 8 * mean_q;
     for (int p = 0; p < 8; p++) begin
       step[2 * p] = raw[2 * p] - mean_i;
       step[2 * p + 1] = raw[2 * p + 1] - mean_q;
     end
     for (int part = 0; part < 16; part++)
-      weight[part] = clamp(weight[part] + step[part], -(511 - d), 511 - d);
+      result[part] = clamp(weight[part] + step[part], -(511 - d), 511 - d);
   endfunction
 
   // twiddle, built from the quarter-wave tables as the engine builds it
