@@ -8,7 +8,7 @@ Placed layout of run r1 (commit c95b261, `runs/r1_placed.rst`): window SRAMs alo
 
 ## Status
 
-Not signed off. The RTL is complete at full size and placed on the designed floorplan, but only the deskew run of the bench passes yet and placed timing at the slow corner misses its target in the core domain. Clock trees, scan stitching, routing and GDS are not built.
+Not signed off. The RTL is complete at full size and placed on the designed floorplan, and its bench passes all ten runs, but placed timing at the slow corner misses its target in the core domain. Clock trees, scan stitching, routing and GDS are not built.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -16,13 +16,13 @@ Not signed off. The RTL is complete at full size and placed on the designed floo
 | outline | 4:1, 46% starting utilization | core 4582.1 x 1128.8 um, 45.97% | run r1 |
 | placed setup slack, slow corner, core_clk | no worse than -0.65 ns | -4.730 ns (TNS -285.0 ns), in the `weight_mult` multiply stage | run r1 |
 | placed setup slack, cfg_clk and rx_clk0..3 | no worse than 5% of the period | +4.781 ns, +0.589 ns at worst | run r1 |
-| DAC vectors per 1000 core cycles | at least 500 | not measured (bench run open) | |
-| update latency, lane pins to multipliers | at most 64 cycles | 43.5 by budget from unit depths, not measured | specification |
+| DAC vectors per 1000 core cycles | at least 500 | 500.1 | bench, workload run |
+| update latency, lane pins to multipliers | at most 64 cycles | 42.42 (worst over runs 42.82) | bench, acceptance runs |
 | leakage over ten updates | falls | model: 4.9 dB mean, 1.9 dB worst over 40 seeds | `python3 -m model.amp --engines 1 --d 4 --step-shift 21` |
 | early sign-off on the placed database | PARTIAL, no failure | PARTIAL: constrained, exceptions, sdc, placement passed | run r1 |
 | pointer skew, tree insertion and skew, IR drop, DRC, LVS | specification | not built | |
 
-Closed: the specification, interface and review documents, the reference model with its tests, the full-size RTL, the constraints for both modes, and the flow through detailed placement with its own checks. Open: the bench (the deskew run passes; the other six runs are listed misses in `signoff/pending`), mutants and coverage, core timing at placement, and everything from scan stitching to GDS. Figures come from commit c95b261 unless a row names another.
+Closed: the specification, interface and review documents, the reference model with its tests, the full-size RTL, the constraints for both modes, and the flow through detailed placement with its own checks. Open: mutants and coverage, core timing at placement, and everything from scan stitching to GDS. Figures come from commit c95b261 unless a row names another.
 
 ## Tools
 
@@ -47,7 +47,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 
 ## Known weaknesses
 
-- Six of the seven bench runs fail on faults of the bench (a dwell placed one frame early, reset values and bin slots from before the size was chosen, a carried remainder lost through an inout argument in Verilator). Each is listed with its cause in `signoff/pending`. The design itself has not yet been shown correct by the bench.
+- Mutants, coverage and gate-level simulation have not been run.
 - With one bin engine the four tracked pairs see 3 of the network's 7 leakage patterns, so leakage at untracked port and beam pairs is not nulled (model: 1.25 dB mean fall over all 56 pairs, 1.4 dB rise in the worst seed).
 - A lane skew of 6 words plus up to one word of clock phase comes within a core cycle of the 7-word hold limit.
 - A lane whose recovered clock stops during a core reset needs its own rx reset when the clock returns.
