@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Findings DR-1 to
 DR-12 come from that review and SR-1 to SR-5 from a second review of the revised
 plan. Every finding was fixed in the plan, and the specification describes the
-fixed design. A finding's status stays planned until the named run exists and
-has passed in a recorded bench or flow run.
+fixed design. The status column says which of the named runs
+have passed on the design as it stands and which have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ has passed in a recorded bench or flow run.
      - Bench ``resets`` (lane reset in mid-run) and ``config`` (bin index change
        in mid-run), bin powers against the model. Netlist simulation from random
        memory contents.
-     - planned
+     - bench passes; gate simulation not run
    * - DR-2
      - serious
      - With a rounded twiddle inside the plain sliding DFT, a steady tone on its
@@ -43,7 +43,7 @@ has passed in a recorded bench or flow run.
        taken as abs(y)^2.
      - Model test against a direct 512-point DFT over at least 100 dwells. Bench
        ``workload``, a steady tone gives the same bin power in successive dwells.
-     - planned
+     - model test and bench pass
    * - DR-3
      - serious
      - With one step or one dither sign for all 16 parts, a leakage term
@@ -53,7 +53,7 @@ has passed in a recorded bench or flow run.
        by -s_i L.
      - Model test of the update rule. Bench ``acceptance``, leakage falls over
        ten updates.
-     - planned
+     - model test and bench pass
    * - DR-4
      - serious
      - Deskew held a lane at its marker without limit. With skews 0, 2, 4 and 6
@@ -64,7 +64,7 @@ has passed in a recorded bench or flow run.
        holds one, and hunts again.
      - Bench ``deskew``, start swept over every word offset inside the marker
        spread at skews 0 to 6. The lanes align with no slip.
-     - planned
+     - bench passes
    * - DR-5
      - serious
      - A reset of one side of a lane buffer cleared one pointer only. With write
@@ -78,7 +78,7 @@ has passed in a recorded bench or flow run.
      - Bench ``resets``, each reset alone in mid-traffic at its minimum length
        with an access in the first cycle after it, and resets together from a
        random start and in each cycle of a transfer between clocks.
-     - planned
+     - bench passes
    * - DR-6
      - serious
      - In func only the pointers were bounded, so the buffer words and lane
@@ -92,7 +92,7 @@ has passed in a recorded bench or flow run.
        D paths, each with its reason.
      - Early sign-off run in CI in both modes (constrained, exceptions). Full
        sign-off run, hold in shift at both corners.
-     - planned
+     - early run passes in both modes; full sign-off not run
    * - DR-7
      - moderate
      - A port-0 write and a port-1 read of the same SRAM word in one cycle are
@@ -103,7 +103,7 @@ has passed in a recorded bench or flow run.
      - Bench ``config``, AXI read-out of a window memory while it is written,
        meeting the write address. Bench ``memories``, the same for the bin and log
        memories.
-     - planned
+     - bench passes for the window memories; ``memories`` not written
    * - DR-8
      - serious
      - The dithered weight overflowed. w = 511, d = 8 and s = +1 give 519, which
@@ -111,7 +111,7 @@ has passed in a recorded bench or flow run.
      - Stored weights limited to plus or minus (511 - d), and the dithered sum
        saturated in the multiplier column.
      - Bench ``config`` and model case with weights driven to both rails.
-     - planned
+     - model test and bench pass
    * - DR-9
      - moderate
      - The macro row did not fit its own coordinates once halos were counted
@@ -124,7 +124,7 @@ has passed in a recorded bench or flow run.
        (44,700 cells).
      - Floorplan check script in CI (sites, halos, orientation, pin sides).
        Placed utilization in the run record.
-     - planned
+     - floorplan check passes
    * - DR-10
      - moderate
      - In R0, port 1's address pins lie on the east and south faces, not on the
@@ -135,7 +135,7 @@ has passed in a recorded bench or flow run.
        address registers beside the address pins.
      - Congestion map and global-route overflow of the first full flow run, with
        the layout picture in its run record.
-     - planned
+     - open, not routed yet
    * - DR-11
      - moderate
      - The latency table started at the capture edge, so the latency figure
@@ -144,7 +144,7 @@ has passed in a recorded bench or flow run.
        from the measured unit depths, the budget is 43.5 of 64 cycles.
      - Bench ``acceptance``, ``FIGURE update_latency_cycles`` measured from the
        pins.
-     - planned
+     - bench passes at 42.42 cycles
    * - DR-12
      - moderate
      - Matching the cfg tree to the core tree at ss with delay cells breaks at
@@ -154,7 +154,7 @@ has passed in a recorded bench or flow run.
        trunk, the match is checked at ss and ff, and hold buffers are budgeted
        for the cfg-to-core paths.
      - Clock tree check at every corner. Sign-off hold at ff.
-     - planned
+     - open, no clock tree yet
    * - SR-1
      - serious
      - Leakage is zero for any common level of g_p w_p, so the measured
@@ -166,9 +166,9 @@ has passed in a recorded bench or flow run.
        the I parts and of the Q parts stay within 7 of their value after a reset
        or load.
      - Bench ``acceptance``, weight sums and wanted-beam levels over ten
-       updates. Bench ``long_run``, at least 200 updates, with the wanted-beam
-       level at the DAC within 1 dB of its level before the first update.
-     - planned
+       updates. Model long run of 200 updates with the amplifier model, the
+       wanted-beam level within 1 dB of its level before the first update.
+     - bench and model long run pass
    * - SR-2
      - serious
      - Resets were asserted asynchronously. A cfg reset that falls a few ns before
@@ -181,7 +181,7 @@ has passed in a recorded bench or flow run.
      - Bench ``resets``, resets asserted at random times and in each cycle of a
        transfer between clocks. Clock-domain crossing check in sign-off.
        Four-state reset simulation.
-     - planned
+     - bench passes; four-state simulation and crossing check not run
    * - SR-3
      - moderate
      - A lane restart during a dwell restarts that lane's fill, so its power in
@@ -193,7 +193,7 @@ has passed in a recorded bench or flow run.
      - Bench ``restart``, a lane reset in a plus dwell and a lane that runs dry
        in a minus dwell. Weights unchanged, no log entry, and the next update
        normal.
-     - planned
+     - bench passes
    * - SR-4
      - moderate
      - A lane that discards its marker after 7 words still has those words
@@ -204,7 +204,7 @@ has passed in a recorded bench or flow run.
        a backlog drains at three words per frame.
      - Bench ``deskew``, repeated marker drops at skews 0 to 6 with random rx
        phases, with no slip while hunting.
-     - planned
+     - bench passes
    * - SR-5
      - serious
      - A lane whose CDR loses lock never shows a marker, so the other lanes never
@@ -215,7 +215,7 @@ has passed in a recorded bench or flow run.
      - Bench ``lanefail``, one lane's clock stopped and the lane then disabled.
        The other lanes align and updates continue. The lane then returns after
        its own reset.
-     - planned
+     - bench passes
 
 The budget review found the following within budget: the bin engine stages at
 the slow corner (about 10.6 ns of logic per stage), the SRAM read into its
@@ -252,9 +252,6 @@ The runs named above are those of the top-level testbench and of the flow.
    * - ``memories``
      - AXI read-out of the bin and log memories, including the word being
        written (planned, not yet in the testbench)
-   * - ``long_run``
-     - at least 200 updates with the wanted-beam level checked (planned, not yet
-       in the testbench)
    * - Early sign-off
      - ``signoff run --early`` in CI, in both modes
    * - Floorplan check

@@ -334,6 +334,32 @@ def test_leakage_falls_over_ten_updates():
             assert abs(sum(record["weight_q"])) <= 7
 
 
+def test_long_run_keeps_wanted_level():
+    # the loop as built, one engine, over 200 updates
+    for seed in range(1, 5):
+        history = amp.closed_loop(seed, updates=200, engines=1)
+        for record in history:
+            assert abs(record["wanted_db"] - history[0]["wanted_db"]) < 1.0, seed
+            assert abs(sum(record["weight_i"]) - 8 * 256) <= 7, seed
+            assert abs(sum(record["weight_q"])) <= 7, seed
+        assert history[-1]["tracked_db"] < history[10]["tracked_db"], seed
+
+
+def test_long_run_check_rejects_plain_step(monkeypatch):
+    # without the zero-mean step the weight sums wander, and the check above must see it
+    def plain_step(weight_i, weight_q, signs, difference, d, step_shift, step_max, carry_i, carry_q):
+        limited = max(-step_max, min(step_max, difference >> step_shift))
+        raw = [-limited if s > 0 else limited for s in signs]
+        limit = 511 - d
+        new_i = [max(-limit, min(limit, w + u)) for w, u in zip(weight_i, raw[0::2])]
+        new_q = [max(-limit, min(limit, w + u)) for w, u in zip(weight_q, raw[1::2])]
+        return new_i, new_q, raw[0::2], raw[1::2], 0, 0
+
+    monkeypatch.setattr(rm, "update_weights", plain_step)
+    with pytest.raises(AssertionError):
+        test_long_run_keeps_wanted_level()
+
+
 def test_loop_check_rejects_unstable_gain():
     # the step shift of 16 saturates every step at step_max, so the loop does not descend
     results = [leakage_falls(amp.closed_loop(seed, updates=10, d=8, step_shift=16)) for seed in SEEDS]
