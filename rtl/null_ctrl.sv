@@ -81,6 +81,8 @@ module null_ctrl #(
 
   logic                               collect;
   logic                               take_power;
+  logic                               term_valid;
+  logic signed [37:0]                 term;
   logic signed [37:0]                 difference;
   logic signed [37:0]                 shifted;
   logic                               launch;
@@ -215,15 +217,29 @@ module null_ctrl #(
     end
   end
 
+  // each power is signed and registered ahead of the accumulator to keep the lane select out of the adder path.
+  // The last power of a dwell is still added before launch reads the difference.
+  always_ff @(posedge clk) begin
+    if (!rst_n || abandon) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= take_power;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_power) begin
+      term <= pwr_polarity ? -signed'({6'd0, pwr_value}) : signed'({6'd0, pwr_value});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       difference <= '0;
     end else if (collect_now && phase == PLUS) begin
       difference <= '0;
-    end else if (take_power && pwr_polarity) begin
-      difference <= difference - signed'({6'd0, pwr_value});
-    end else if (take_power) begin
-      difference <= difference + signed'({6'd0, pwr_value});
+    end else if (term_valid) begin
+      difference <= difference + term;
     end
   end
 

@@ -15,6 +15,93 @@ module weight_mult (
   output logic            prod_group
 );
 
+  localparam int WIDTH = 26;
+  localparam int ROWS = 11;
+
+  // radix-4 booth digits {negative, two, one} of a weight
+  function automatic logic [4:0][2:0] booth_digits(input logic [9:0] weight);
+    logic [10:0] padded;
+    logic high;
+    logic middle;
+    logic low;
+    padded = {weight, 1'b0};
+    for (int digit = 0; digit < 5; digit++) begin
+      high = padded[2 * digit + 2];
+      middle = padded[2 * digit + 1];
+      low = padded[2 * digit];
+      booth_digits[digit] = {high, (high & ~middle & ~low) | (~high & middle & low), middle ^ low};
+    end
+  endfunction
+
+  // negating every digit negates the weight
+  function automatic logic [4:0][2:0] negate_digits(input logic [4:0][2:0] digits);
+    for (int digit = 0; digit < 5; digit++) begin
+      negate_digits[digit] = {~digits[digit][2], digits[digit][1:0]};
+    end
+  endfunction
+
+  // rows of a booth product
+  // every row is a 16-bit signed term with its sign bit inverted, which adds 2^(15+2j) to row j, and the
+  // correction row takes these offsets off again for both products
+  // a negative digit takes the complement of the term, and the missing +1 goes in the free low bits of the next
+  // row, or in the correction row after the last digit
+  function automatic logic [4:0][WIDTH-1:0] booth_rows(input logic [4:0][2:0] digits, input logic [14:0] multiplicand);
+    logic [15:0] single;
+    logic [15:0] double;
+    logic [15:0] term;
+    logic [WIDTH-1:0] row;
+    logic previous_negative;
+    single = {multiplicand[14], multiplicand};
+    double = {multiplicand, 1'b0};
+    previous_negative = 1'b0;
+    for (int digit = 0; digit < 5; digit++) begin
+      term = ({16{digits[digit][0]}} & single) | ({16{digits[digit][1]}} & double);
+      term = term ^ {16{digits[digit][2]}};
+      row = WIDTH'({~term[15], term[14:0]}) << (2 * digit);
+      if (digit > 0) begin
+        row[2 * digit - 2] = previous_negative;
+      end
+      booth_rows[digit] = row;
+      previous_negative = digits[digit][2];
+    end
+  endfunction
+
+  // the correction row also adds the rounding half (2^10)
+  function automatic logic [WIDTH-1:0] correction_row(input logic first_negative, input logic second_negative);
+    logic [WIDTH-1:0] offset;
+    offset = WIDTH'(1) << 10;
+    for (int digit = 0; digit < 5; digit++) begin
+      offset = offset - (WIDTH'(2) << (15 + 2 * digit));
+    end
+    correction_row = offset + (WIDTH'({first_negative & second_negative, first_negative ^ second_negative}) << 8);
+  endfunction
+
+  // carry-save reduction to two rows
+  function automatic logic [1:0][WIDTH-1:0] compress(input logic [ROWS-1:0][WIDTH-1:0] rows);
+    logic [ROWS-1:0][WIDTH-1:0] work;
+    logic [ROWS-1:0][WIDTH-1:0] reduced;
+    int count;
+    int kept;
+    work = rows;
+    count = ROWS;
+    while (count > 2) begin
+      reduced = '0;
+      kept = 0;
+      for (int group = 0; group < count / 3; group++) begin
+        reduced[kept] = work[3 * group] ^ work[3 * group + 1] ^ work[3 * group + 2];
+        reduced[kept + 1] = ((work[3 * group] & work[3 * group + 1]) | (work[3 * group] & work[3 * group + 2]) | (work[3 * group + 1] & work[3 * group + 2])) << 1;
+        kept += 2;
+      end
+      for (int row = 3 * (count / 3); row < count; row++) begin
+        reduced[kept] = work[row];
+        kept++;
+      end
+      work = reduced;
+      count = kept;
+    end
+    compress = {work[1], work[0]};
+  endfunction
+
   logic [7:0][9:0]  transport_i;
   logic [7:0][9:0]  transport_q;
   logic [7:0]       transport_up_i;
@@ -36,12 +123,14 @@ module weight_mult (
   logic [3:0][9:0]  select_weight_q;
   logic [3:0][14:0] operand_i;
   logic [3:0][14:0] operand_q;
-  logic [3:0][9:0]  factor_i;
-  logic [3:0][9:0]  factor_q;
-  logic signed [25:0] sum_i [4];
-  logic signed [25:0] sum_q [4];
-  logic [3:0][25:0] product_i;
-  logic [3:0][25:0] product_q;
+  logic [3:0][4:0][2:0] digits_i;
+  logic [3:0][4:0][2:0] digits_q;
+  logic [3:0][ROWS-1:0][WIDTH-1:0] real_rows;
+  logic [3:0][ROWS-1:0][WIDTH-1:0] imag_rows;
+  logic [3:0][1:0][WIDTH-1:0] real_pair;
+  logic [3:0][1:0][WIDTH-1:0] imag_pair;
+  logic [3:0][1:0][WIDTH-1:0] product_i;
+  logic [3:0][1:0][WIDTH-1:0] product_q;
   logic             gclk_weight;
   logic             gclk_operand;
   logic             gclk_product;
@@ -145,15 +234,19 @@ module weight_mult (
   always_ff @(posedge gclk_operand) begin
     operand_i <= select_i;
     operand_q <= select_q;
-    factor_i <= select_weight_i;
-    factor_q <= select_weight_q;
+    for (int m = 0; m < 4; m++) begin
+      digits_i[m] <= booth_digits(select_weight_i[m]);
+      digits_q[m] <= booth_digits(select_weight_q[m]);
+    end
   end
 
-  // complex products, each part summed in one tree
+  // complex products in carry-save form, re = aI eI - aQ eQ and im = aI eQ + aQ eI
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      sum_i[m] = signed'(operand_i[m]) * signed'(factor_i[m]) - signed'(operand_q[m]) * signed'(factor_q[m]);
-      sum_q[m] = signed'(operand_i[m]) * signed'(factor_q[m]) + signed'(operand_q[m]) * signed'(factor_i[m]);
+      real_rows[m] = {correction_row(digits_i[m][4][2], ~digits_q[m][4][2]), booth_rows(negate_digits(digits_q[m]), operand_q[m]), booth_rows(digits_i[m], operand_i[m])};
+      imag_rows[m] = {correction_row(digits_q[m][4][2], digits_i[m][4][2]), booth_rows(digits_i[m], operand_q[m]), booth_rows(digits_q[m], operand_i[m])};
+      real_pair[m] = compress(real_rows[m]);
+      imag_pair[m] = compress(imag_rows[m]);
     end
   end
 
@@ -165,19 +258,20 @@ module weight_mult (
   );
 
   always_ff @(posedge gclk_product) begin
-    for (int m = 0; m < 4; m++) begin
-      product_i[m] <= sum_i[m];
-      product_q[m] <= sum_q[m];
-    end
+    product_i <= real_pair;
+    product_q <= imag_pair;
   end
 
-  // round half up at bit 11, then saturate to 12 bits
-  function automatic logic [11:0] scaled(input logic signed [25:0] value);
-    logic signed [25:0] rounded;
-    rounded = (value + 26'sd1024) >>> 11;
-    if (rounded > 26'sd2047) begin
+  // sum of the carry-save pair, already offset by half an output step, then the floor at bit 11 and
+  // saturation to 12 bits
+  function automatic logic [11:0] scaled(input logic [1:0][WIDTH-1:0] pair);
+    logic signed [WIDTH-1:0] value;
+    logic signed [WIDTH-12:0] rounded;
+    value = signed'(pair[0] + pair[1]);
+    rounded = value[WIDTH-1:11];
+    if (rounded > 15'sd2047) begin
       return 12'h7ff;
-    end else if (rounded < -26'sd2048) begin
+    end else if (rounded < -15'sd2048) begin
       return 12'h800;
     end else begin
       return rounded[11:0];
@@ -187,8 +281,8 @@ module weight_mult (
   // dac_out registers the scaled results
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      prod_data[24*m+12 +: 12] = scaled(signed'(product_i[m]));
-      prod_data[24*m +: 12] = scaled(signed'(product_q[m]));
+      prod_data[24*m+12 +: 12] = scaled(product_i[m]);
+      prod_data[24*m +: 12] = scaled(product_q[m]);
     end
   end
 
