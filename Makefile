@@ -19,13 +19,17 @@ define orfs_run
 $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) $(3)
 endef
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-fault image clean FORCE
+.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-fault check-placed-fault \
+  check-shift-exceptions check-shift-exceptions-fault check-chains-fault scan-sim scan-sim-fault image clean FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 
-cts route final:
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+cts:
 	@echo "$@: not built yet, the flow stops after detailed placement"
 	@exit 1
 
@@ -38,14 +42,23 @@ $(KIT)/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 	@if grep -q 'max_transition *: *0\.04' $@; then echo "$@ still has the 0.04 ns limit"; rm $@; exit 1; fi
 
+# sram lef with an antenna gate area on every input pin, which the kit's view lacks, so that the flow protects them
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(KIT)/$(macro).lef)
+
+$(KIT)/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(KIT)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+	@test $$(grep -c 'DIRECTION INPUT' $@) -eq $$(grep -c 'ANTENNAGATEAREA 0.06' $@) || { rm $@; exit 1; }
+
 # content stamps: a stage runs again only when the hash of its inputs changes
-SYNTH_INPUTS = $(RTL_TOP) $(filter-out rtl/rutile_mpa.sv,$(wildcard rtl/*.sv)) constraints/func.sdc flow/config.mk $(SRAM_LIBS)
+SYNTH_INPUTS = $(RTL_TOP) $(filter-out rtl/rutile_mpa.sv,$(wildcard rtl/*.sv)) constraints/func.sdc flow/config.mk $(SRAM_LIBS) \
+  $(SRAM_LEFS)
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc flow/config.mk flow/outline.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk flow/pins.tcl flow/check_placed.tcl flow/report_placed.tcl \
+PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk flow/lane_fence.tcl flow/scan_stitch.tcl flow/pins.tcl flow/check_placed.tcl flow/report_stage.tcl \
   constraints/func.sdc constraints/shift.sdc scripts/check_floorplan.tcl
 
-$(STAMPS)/synth.sum: $(SRAM_LIBS)
+$(STAMPS)/synth.sum: $(SRAM_LIBS) $(SRAM_LEFS)
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.done
 
@@ -54,6 +67,14 @@ $(STAMPS)/%.sum: FORCE
 	@{ echo "RTL_TOP=$(RTL_TOP) NUM_CORES=$(NUM_CORES)"; sha256sum $(INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
+ROUTE_INPUTS = $(STAMPS)/cts.sum flow/config.mk flow/route_layers.tcl flow/antennas.tcl flow/conb_padding.tcl
+FINAL_INPUTS = $(STAMPS)/route.sum flow/config.mk flow/gds_pins.py
+
+$(STAMPS)/route.sum: $(STAMPS)/cts.done
+$(STAMPS)/final.sum: $(STAMPS)/route.done
+
+INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_final = $(FINAL_INPUTS)
 INPUTS_synth = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
@@ -76,8 +97,24 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum $(if $(wildcard $(RESULTS)/3_place.odb
 	$(call orfs_run,flow/check_placed.tcl,3_3_check_shift,CHECK_DB=3_3_place_gp.odb CHECK_SDC=$(CURDIR)/constraints/shift.sdc CHECK_MAIN=0 CHECK_LEGAL=0)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call orfs_run,flow/check_placed.tcl,3_5_check_func,CHECK_DB=3_place.odb CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_MAIN=1 CHECK_LEGAL=1)
-	$(call orfs_run,flow/report_placed.tcl,3_5_report_timing,REPORT_DB=3_place.odb)
+	$(call orfs_run,flow/report_stage.tcl,3_5_report_timing,REPORT_DB=3_place.odb REPORT_STAGE=placed)
 	$(call orfs_run,scripts/check_floorplan.tcl,3_5_check_floorplan,FLOORPLAN_DB=$(RESULTS)/3_place.odb)
+	@touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.sum $(if $(wildcard $(RESULTS)/5_route.odb),,FORCE)
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+	$(call orfs_run,flow/report_stage.tcl,5_1_report_grt,REPORT_DB=5_1_grt.odb REPORT_STAGE=grt)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# the stream's block pins get drawing shapes too, since the flow writes them on the pin datatype alone
+$(STAMPS)/final.done: $(STAMPS)/final.sum $(if $(wildcard $(RESULTS)/6_final.gds),,FORCE)
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	klayout -zz -rd in_gds=$(RESULTS)/6_1_merged.gds -rd out_gds=$(RESULTS)/6_final.gds -r flow/gds_pins.py
+	$(call orfs_run,flow/report_stage.tcl,6_report_final,REPORT_DB=6_final.odb REPORT_STAGE=final)
 	@touch $@
 
 check-floorplan: place
@@ -93,6 +130,70 @@ check-floorplan-fault: place
 	@grep 'FAIL' build/fault/check.log
 	@echo "check_floorplan rejects the rotated macro as it should"
 
+# shift-only hold exceptions: every flop they name takes its scan input while scan_en is 1
+SHIFT_DB ?= $(RESULTS)/3_place.odb
+
+check-shift-exceptions: place
+	$(call orfs_run,scripts/check_shift_exceptions.tcl,check_shift_exceptions,SHIFT_DB=$(abspath $(SHIFT_DB)) \
+	  SHIFT_SDC=$(CURDIR)/constraints/shift.sdc)
+
+# the check must fail on a copy of the database in which one synchronizer flop lost its scan enable
+check-shift-exceptions-fault: place
+	@mkdir -p build/fault
+	$(call orfs_run,scripts/break_scan_enable.tcl,fault_scan_enable,FAULT_IN=$(abspath $(SHIFT_DB)) \
+	  FAULT_OUT=$(CURDIR)/build/fault/scan_enable.odb)
+	@if $(call orfs_run,scripts/check_shift_exceptions.tcl,fault_check_shift,SHIFT_DB=$(CURDIR)/build/fault/scan_enable.odb \
+	  SHIFT_SDC=$(CURDIR)/constraints/shift.sdc) > build/fault/check_shift.log 2>&1; then \
+	  echo "check_shift_exceptions passed a flop without scan enable"; exit 1; fi
+	@grep -q "FAIL u_lane_fifo0.u_wr_ptr_sync.stage1.* SCE is not driven from scan_en" build/fault/check_shift.log || \
+	  { tail -20 build/fault/check_shift.log; echo "check_shift_exceptions failed for another reason"; exit 1; }
+	@grep '^FAIL' build/fault/check_shift.log
+	@echo "check_shift_exceptions rejects the flop without scan enable as it should"
+
+# the placed-design check must fail on constraints with a crossing name that matches nothing
+check-placed-fault: place
+	@mkdir -p build/fault
+	sed 's/u_wr_ptr_sync/u_write_ptr_sync/' constraints/func.sdc > build/fault/misnamed.sdc
+	@if $(call orfs_run,flow/check_placed.tcl,fault_check_placed,CHECK_DB=3_3_place_gp.odb \
+	  CHECK_SDC=$(CURDIR)/build/fault/misnamed.sdc CHECK_MAIN=1 CHECK_LEGAL=0) > build/fault/check_placed.log 2>&1; then \
+	  echo "check_placed passed a constraint that matches nothing"; exit 1; fi
+	@grep -q "FAIL .*u_write_ptr_sync.* not found" build/fault/check_placed.log || { tail -20 build/fault/check_placed.log; \
+	  echo "check_placed failed for another reason"; exit 1; }
+	@grep '^FAIL' build/fault/check_placed.log
+	@echo "check_placed rejects the misnamed crossing as it should"
+
+# the check must also fail on a copy in which chains of two domains swap scan inputs after their first flop
+check-chains-fault: place
+	@mkdir -p build/fault
+	$(call orfs_run,scripts/scan_fault.tcl,fault_join,FAULT_IN=$(RESULTS)/3_place.odb FAULT_CHAINS=$(RESULTS)/scan_chains.txt \
+	  FAULT_KIND=join FAULT_OUT=$(CURDIR)/build/fault/joined.odb)
+	@if $(call orfs_run,scripts/check_floorplan.tcl,fault_chains,FLOORPLAN_DB=$(CURDIR)/build/fault/joined.odb) > build/fault/chains.log 2>&1; then \
+	  echo "check_floorplan passed chains joined across clock domains"; exit 1; fi
+	@grep -q 'FAIL chain .* crosses clock domains' build/fault/chains.log || { tail -20 build/fault/chains.log; echo "check_floorplan failed for another reason"; exit 1; }
+	@grep 'FAIL' build/fault/chains.log
+	@echo "check_floorplan rejects the joined chains as it should"
+
+# scan shift simulation, on the placed netlist in CI and on the routed one in make signoff
+SCAN_NETLIST ?= $(RESULTS)/3_place.v
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
+
+$(RESULTS)/3_place.v: $(STAMPS)/place.done
+	$(call orfs_run,scripts/write_netlist.tcl,3_5_write_netlist,NETLIST_DB=$(RESULTS)/3_place.odb NETLIST_OUT=$@)
+
+scan-sim: $(SCAN_NETLIST)
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) build/scan
+
+# the simulation must fail on a netlist in which the first chain skips its second flop
+scan-sim-fault: place
+	@mkdir -p build/fault
+	$(call orfs_run,scripts/scan_fault.tcl,fault_skip,FAULT_IN=$(RESULTS)/3_place.odb FAULT_CHAINS=$(RESULTS)/scan_chains.txt \
+	  FAULT_KIND=skip FAULT_OUT=$(CURDIR)/build/fault/skipped.v)
+	@if scripts/scan_shift.sh build/fault/skipped.v $(RESULTS)/scan_chains.txt build/fault/scan > build/fault/scan.log 2>&1; then \
+	  echo "the scan shift simulation passed a chain that skips a flop"; exit 1; fi
+	@grep -q 'SCAN SHIFT FAILED: 1 of ' build/fault/scan.log || { tail -20 build/fault/scan.log; echo "the scan shift simulation failed for another reason"; exit 1; }
+	@grep '^chain 0: length' build/fault/scan.log
+	@echo "the scan shift simulation rejects the short chain as it should"
+
 image: place
 	@mkdir -p build/image
 	$(call orfs_run,flow/image.tcl,3_5_image,IMAGE_DB=3_place.odb IMAGE_DUMP=$(CURDIR)/build/image/placed.txt)
@@ -101,23 +202,119 @@ image: place
 	@test -s build/image/rutile_mpa_placed.png
 
 clean:
-	rm -rf $(WORK) $(STAMPS) $(KIT) build/fault build/image
+	rm -rf $(WORK) $(STAMPS) $(KIT) build/fault build/image build/fourstate build/pointer_skew build/scan
 
-# continuous integration: model, bench, flow through placement and the early sign-off run
+# four-state simulation in Icarus
+FOURSTATE := build/fourstate
+CELL_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+FOURSTATE_MODELS := $(foreach macro,$(SRAM_MACROS),$(FOURSTATE)/$(macro).v)
+FOURSTATE_FLAGS := -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s rutile_mpa_fourstate_tb \
+  -l $(CELL_VERILOG)/primitives.v -l $(CELL_VERILOG)/sky130_fd_sc_hd.v
+
+.PHONY: fourstate fourstate-fault
+
+# Icarus can't bind a memory that is used before it is declared, so the run-time copy of the kit's
+# model declares it first, and its access messages are turned off
+$(FOURSTATE)/%.v: $(SRAM_VERILOG)/%.v
+	@mkdir -p $(FOURSTATE)
+	sed -e '/^reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];/d' \
+	  -e '/parameter T_HOLD/a reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];' \
+	  -e 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	@test "$$(grep -c 'mem \[0:RAM_DEPTH-1\]' $@)" = 1 && grep -q 'VERBOSE = 0 ;' $@ || { rm $@; echo "$@: kit model not as expected"; exit 1; }
+
+# $(1): rtl folder, $(2): output folder
+define fourstate_run
+@mkdir -p $(2)
+iverilog $(FOURSTATE_FLAGS) -o $(2)/sim.vvp tb/fourstate/rutile_mpa_fourstate_tb.sv $(1)/*.sv \
+  $(FOURSTATE_MODELS) > $(2)/compile.log 2>&1 || { cat $(2)/compile.log; exit 1; }
+timeout 300 vvp -n $(2)/sim.vvp > $(2)/sim.log 2>&1 || { tail -20 $(2)/sim.log; exit 1; }
+@grep '^FOURSTATE' $(2)/sim.log
+endef
+
+fourstate: $(FOURSTATE_MODELS)
+	$(call fourstate_run,rtl,$(FOURSTATE)/design)
+	@tail -n 2 $(FOURSTATE)/design/sim.log | grep -q '^FOURSTATE PASS' || { echo "fourstate: no pass"; exit 1; }
+
+# the check must fail on a copy of the RTL whose axi_bvalid register has lost its reset
+fourstate-fault: $(FOURSTATE_MODELS)
+	@rm -rf $(FOURSTATE)/fault && mkdir -p $(FOURSTATE)/fault/rtl
+	cp rtl/*.sv $(FOURSTATE)/fault/rtl/
+	sed '/if (!rst_n) begin/{n;/axi_bvalid <= 1.b0;/d}' rtl/axi_slave.sv > $(FOURSTATE)/fault/rtl/axi_slave.sv
+	@if cmp -s rtl/axi_slave.sv $(FOURSTATE)/fault/rtl/axi_slave.sv; then echo "fourstate-fault: the reset was not removed"; exit 1; fi
+	$(call fourstate_run,$(FOURSTATE)/fault/rtl,$(FOURSTATE)/fault)
+	@grep -q '^FOURSTATE FAIL: [0-9]* of [0-9]* checked' $(FOURSTATE)/fault/sim.log || { echo "fourstate passed the RTL without the bvalid reset"; exit 1; }
+	@grep -q 'bvalid x' $(FOURSTATE)/fault/sim.log || { echo "fourstate failed for another reason"; exit 1; }
+	@echo "fourstate rejects the RTL without the bvalid reset as it should"
+
+# gray pointer skew, one openroad session per corner
+# a routed database is measured with SKEW_PARASITICS=extract SKEW_CLOCKS=propagated
+SKEW_STAGE ?= place
+SKEW_DB ?= $(RESULTS)/3_place.odb
+SKEW_PARASITICS ?= placement
+SKEW_CLOCKS ?= ideal
+SKEW_SPEF ?=
+SKEW_BIT_LIMIT ?= 6.0
+SKEW_BUS_LIMIT ?= 1.5
+SKEW_CORNERS ?= ss tt ff
+SKEW_THREADS ?= 2
+SKEW_OUT ?= build/pointer_skew
+
+.PHONY: pointer-skew pointer-skew-fault
+
+pointer-skew: $(SKEW_STAGE)
+	@rm -rf $(SKEW_OUT) && mkdir -p $(SKEW_OUT)
+	@test -f $(SKEW_DB) || { echo "pointer-skew: no database $(SKEW_DB)"; exit 1; }
+	@status=0; \
+	for corner in $(SKEW_CORNERS); do \
+	  SKEW_CORNER=$$corner SKEW_DB=$(SKEW_DB) SKEW_SDC=constraints/func.sdc SKEW_PARASITICS=$(SKEW_PARASITICS) \
+	    SKEW_SPEF=$(SKEW_SPEF) SKEW_CLOCKS=$(SKEW_CLOCKS) SKEW_BIT_LIMIT=$(SKEW_BIT_LIMIT) SKEW_BUS_LIMIT=$(SKEW_BUS_LIMIT) \
+	    SKEW_REPORT=$(SKEW_OUT)/$$corner.txt timeout 3600 openroad -no_splash -no_init -threads $(SKEW_THREADS) \
+	    -exit scripts/check_pointer_skew.tcl > $(SKEW_OUT)/$$corner.log 2>&1 || status=1; \
+	  if [ -f $(SKEW_OUT)/$$corner.txt ]; then cat $(SKEW_OUT)/$$corner.txt >> $(SKEW_OUT)/report.txt; echo >> $(SKEW_OUT)/report.txt; fi; \
+	  grep "^PASS $$corner:" $(SKEW_OUT)/$$corner.txt 2>/dev/null || { status=1; grep -h '^FAIL\|ERROR' $(SKEW_OUT)/$$corner.log; \
+	    echo "pointer-skew: $$corner fails, see $(SKEW_OUT)/$$corner.log"; }; \
+	done; \
+	test "$$(grep -c '^PASS [a-z]*: 8 of 8 buses' $(SKEW_OUT)/report.txt 2>/dev/null)" = "$(words $(SKEW_CORNERS))" || status=1; \
+	test "$(words $(SKEW_CORNERS))" = 3 || { echo "pointer-skew: three corners are needed"; status=1; }; \
+	exit $$status
+
+# the check must fail on a copy of the database in which one bit of the lane 2 write pointer runs the length of the block
+pointer-skew-fault: $(SKEW_STAGE)
+	@mkdir -p build/fault
+	FAULT_IN=$(SKEW_DB) FAULT_OUT=$(CURDIR)/build/fault/detoured.odb openroad -no_splash -no_init -exit scripts/detour_pointer_bit.tcl
+	@if $(MAKE) --no-print-directory pointer-skew SKEW_STAGE= SKEW_DB=build/fault/detoured.odb SKEW_OUT=build/fault/pointer_skew \
+	  > build/fault/pointer_skew.log 2>&1; then echo "pointer-skew passed a detoured bit"; exit 1; fi
+	@grep -q "FAIL ss lane 2 write pointer: skew" build/fault/pointer_skew.log || { tail -20 build/fault/pointer_skew.log; \
+	  echo "pointer-skew failed for another reason"; exit 1; }
+	@grep "^FAIL [a-z]* lane" build/fault/pointer_skew.log
+	@echo "pointer-skew rejects the detoured bit as it should"
+
+# continuous integration: model, bench with mutants and coverage, flow through placement and the early sign-off run
 PLACED_GP := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci test model-tests bench early
+.PHONY: ci test model-tests bench mutants coverage function early
 
 model-tests:
 	python3 -m pytest -q tests
 	python3 tools/gen_twiddle_rom.py --check
 
 bench:
-	signoff run signoff/rutile_mpa.toml --only lock,design,bench --out build/signoff/function
+	signoff run signoff/rutile_mpa.toml --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run signoff/rutile_mpa.toml --only lock,design,bench,mutants --out build/signoff/mutants
+
+coverage:
+	signoff run signoff/rutile_mpa.toml --only lock,design,bench,coverage --out build/signoff/coverage
+
+function:
+	signoff run signoff/rutile_mpa.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 early: place
 	signoff run signoff/rutile_mpa.toml --early $(PLACED_GP) --out build/signoff/early
 
 test: model-tests bench
 
-ci: model-tests bench place check-floorplan check-floorplan-fault early
+ci: model-tests function fourstate fourstate-fault place check-floorplan check-floorplan-fault check-chains-fault \
+  check-placed-fault check-shift-exceptions check-shift-exceptions-fault scan-sim scan-sim-fault early

@@ -65,6 +65,14 @@ set_input_delay {*}$cfg_mean -min 0.0 $axi_inputs
 set_output_delay {*}$cfg_mean -max 13.0 $axi_outputs
 set_output_delay {*}$cfg_mean -min 0.0 $axi_outputs
 
+# scan ports
+# the chains carry no function while scan_en is 0, so their ports are bounded rather than given budgets, which keeps
+# every end point constrained in this mode
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 6.0 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+
 # lane buffer crossings into the core
 # the ends are named as flops rather than D pins, so that they hold while the flow resizes or replaces a flop
 set into_core [get_cells {

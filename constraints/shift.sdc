@@ -33,7 +33,7 @@ set_output_delay {*}$scan_mean -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$scan_mean -min 0.0 [get_ports scan_out*]
 
 # functional ports
-# The tester holds the functional inputs and ignores the functional outputs during shift, and no flop captures its
+# the tester holds the functional inputs and ignores the functional outputs during shift, and no flop captures its
 # functional D input while scan_en is 1, so these ports are given the scan clock and taken out of this mode's timing.
 set functional_inputs [get_ports {core_rst_n cfg_rst_n rx_rst*_n beam_* lane*_data* axi_awaddr* axi_awvalid axi_wdata*
   axi_wstrb* axi_wvalid axi_bready axi_araddr* axi_arvalid axi_rready}]
@@ -45,7 +45,7 @@ set_false_path -from $functional_inputs
 set_false_path -to $functional_outputs
 
 # functional D inputs of the crossings
-# In this mode the crossings are paths of scan_clk between trees that are balanced only within their own domain,
+# in this mode the crossings are paths of scan_clk between trees that are balanced only within their own domain,
 # and the flops do not capture their functional D input while scan_en selects the scan input, so only hold on exactly
 # these D paths is dropped. Setup stays timed.
 set_false_path -hold -from [get_cells u_lane_fifo*.wr_gray*] -to [get_pins u_lane_fifo*.u_wr_ptr_sync.stage1*/D]

@@ -225,19 +225,20 @@ Scan
      - south
      - 0 in func, 1 in shift
    * - ``scan_in``
-     - 16
+     - 11
      - in
      - scan_clk
      - south
      - input delay 10 ns in shift
    * - ``scan_out``
-     - 16
+     - 11
      - out
      - scan_clk
      - south
      - output delay 10 ns in shift
 
-``scan_out`` is tied to 0 in the RTL. The chains are stitched at scan insertion.
+``scan_out`` is tied to 0 in the RTL. The chains are stitched after the first
+global placement, and the specification lists them by clock domain.
 
 
 Port behaviour

@@ -863,14 +863,50 @@ The block has two modes.
      - 1
      - all six clock ports driven from one 25 MHz scan clock
 
-The design has full scan in 16 chains (K = 16), planned as four rx chains (one per
-lane), one cfg chain and eleven core chains. The final split is set at scan
-insertion. Chains never leave their clock domain, so no lockup latch is needed.
+The design has full scan in 11 chains (K = 11). Every flip-flop is replaced by
+its scan twin after the floorplan, and the chains are stitched by location after
+the first global placement, before the pins are placed. The scan enable of every
+flip-flop is ``scan_en``. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Domain
+     - Flip-flops
+     - Chains
+     - Flip-flops per chain
+   * - ``core_clk``
+     - 5,266
+     - 6
+     - 877 or 878
+   * - ``cfg_clk``
+     - 376
+     - 1
+     - 376
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 554 each
+     - 1 each
+     - 554
+
+The counts are from the placed database of the current RTL. Each domain has one
+chain, and each further chain goes to the domain whose chains are then the longest.
+No chain may exceed 1,100 flip-flops, and six core chains leave room for pipeline
+registers that the RTL may still gain. Within a domain the flip-flops are ordered
+along a serpentine over upright stripes from west to east and cut into chains of
+equal length. Chains never leave their clock domain, so no lockup latch is needed.
 No chain ends on the first stage of a synchronizer, because that stage must drive
-only the second. In shift mode ``test_mode`` bypasses every reset synchronizer,
-so the resets act directly from their ports. Every domain has at least one clock
-gate (``sdlclkp``), whose test enable is ``scan_en``, so gated clocks run during
-shift.
+only the second, and a chain that reaches a first stage goes on directly into its
+second stage.
+
+The shift test drives all six clock ports from one clock with ``scan_en`` and
+``test_mode`` at 1, shifts a pseudo-random pattern into every ``scan_in`` for the
+longest chain's length plus 64 cycles, and expects each bit at ``scan_out`` after
+exactly its chain's length.
+
+In shift mode ``test_mode`` bypasses every reset synchronizer, so the resets act
+directly from their ports. Every domain has at least one clock gate (``sdlclkp``),
+whose test enable is ``scan_en``, so gated clocks run during shift.
 
 The crossing paths listed below become paths of one clock in shift mode and keep
 a hold check on their functional D inputs, which are not captured while
@@ -916,8 +952,14 @@ Every crossing is bounded by ``set_max_delay`` of 6 ns with ``set_false_path
      - pin to own clock
      - ``reset_sync``
 
-The skew limits apply to every Gray pointer bus and are measured by the
-project's own script at every corner. The pointer skew bound keeps every
+The skew limits apply to every Gray pointer bus at the slow, typical and fast
+corners, and are measured by the project's own script
+(``make pointer-skew``). A bit's delay is counted from the clock pin
+of its launching register to the D pin of the first synchronizer stage, as the
+``set_max_delay -ignore_clock_latency`` bound counts it. The skew of a bus is its
+latest late arrival less its earliest early arrival, where each arrival is the
+launching register's clock arrival plus the bit's delay, so launch clock skew
+between the bits is included. The pointer skew bound keeps every
 sampled pointer within one count of a value that the pointer really held. The
 read pointer can advance once per core cycle while a lane hunts, so each bit must
 also arrive well within one core period.

@@ -36,7 +36,8 @@ if {$::env(CHECK_MAIN)} {
   set written [string map [list "\\\n" " "] [read $channel]]
   close $channel
   foreach command [regexp -all -inline -line {^set_(?:max_delay|false_path).*$} $written] {
-    if {![string match "* -to *" $command]} {
+    # a bound that starts at ports needs no end list
+    if {![string match "* -to *" $command] && ![regexp {\-from \[list \[get_ports|\-from \[get_ports} $command]} {
       fail "2_floorplan.sdc has lost the -to list of: [string range $command 0 120]"
     }
   }
@@ -53,7 +54,7 @@ foreach finding [sta::check_timing_cmd 1 1 0 0 0 0 0] {
     if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
     set driver [lindex [$net getITerms] 0]
     if {[[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
-    if {[llength [path_delay_ends -from $port]]} continue
+    if {[llength [path_delay_ends -from $port]] || [llength [path_delay_ends -to $port]]} continue
     fail "port $name has no input or output delay"
   }
 }

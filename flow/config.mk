@@ -15,10 +15,9 @@ RTL_TOP ?= $(PROJECT_DIR)/rtl/rutile_mpa.sv
 export VERILOG_FILES = $(RTL_TOP) $(filter-out %/rutile_mpa.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
-export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 
-# macros, with the run-time Liberty copy that drops the 0.04 ns pin slew limit
-export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+# macros, with run-time copies: the Liberty without the 0.04 ns pin slew limit, the LEF with antenna gate area
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(RUNTIME_DIR)/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(RUNTIME_DIR)/$(macro)_TT_1p8V_25C.lib)
 
@@ -56,6 +55,16 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # placement
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lane_fence.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# routing
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/conb_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# reports, which the project's own scripts write after each stage
 export SKIP_REPORT_METRICS = 1

@@ -7,11 +7,11 @@ set core_width [expr {[$core dx] / double($micron)}]
 set core_height [expr {[$core dy] / double($micron)}]
 
 set halo 10.0
-set window_gap 20.0
+set window_gap 60.0
 set west_channel 20.0
 set south_band 150.0
 set stack_channel 60.0
-set datapath_nominal 500.0
+set datapath_nominal 480.0
 set datapath_least 300.0
 set axi_least 100.0
 set snap_slack 1.0
@@ -62,7 +62,8 @@ if {"" in [concat $bin_stack $log_stack]} {
 set window_site [expr {$west_channel + 4 * $window_width + 3 * ($window_gap + $snap_slack)}]
 set stack_site [expr {$small_width + 2 * $halo}]
 set remainder [expr {$core_width - $window_site - $window_gap - $snap_slack - 2 * $small_width - 3 * $halo}]
-set datapath [expr {min($datapath_nominal, $remainder - $axi_least)}]
+# the macros land up to a few microns east of their computed sites once snapped, so the axi column keeps a halo spare
+set datapath [expr {min($datapath_nominal, $remainder - $axi_least - $halo)}]
 if {$datapath < $datapath_least} {
   utl::error FLW 912 [format "core is %.1f um wide, which leaves %.1f um for the datapath column (at least %.1f)" \
     $core_width $datapath $datapath_least]
@@ -107,4 +108,20 @@ foreach inst [concat $windows $small] {
   }
   odb::dbBlockage_create $block [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}] \
     [expr {round($x2 * $micron)}] [expr {round($y2 * $micron)}]
+}
+
+# soft keep-outs over the window gaps and the stack channels, which the pin nets of the facing macros need for routing
+set windows_by_x [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $windows]
+set gaps {}
+foreach west [lrange $windows_by_x 0 end-1] east [lrange $windows_by_x 1 end] {
+  lappend gaps [list [[$west getBBox] xMax] [[$west getBBox] yMin] [[$east getBBox] xMin] [[$west getBBox] yMax]]
+}
+foreach stack [list $bin_stack $log_stack] {
+  lassign [lmap name $stack {[$block findInst $name] getBBox}] lower upper
+  lappend gaps [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+}
+foreach gap $gaps {
+  lassign $gap x1 y1 x2 y2
+  set keepout [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $keepout setSoft
 }

@@ -41,8 +41,8 @@ module rutile_mpa #(
   output logic         irq,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [15:0]  scan_in,
-  output logic [15:0]  scan_out
+  input  logic [10:0]  scan_in,
+  output logic [10:0]  scan_out
 );
 
   // scan chains are stitched after synthesis

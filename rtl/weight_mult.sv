@@ -35,8 +35,10 @@ module weight_mult (
 
   // negating every digit negates the weight
   function automatic logic [4:0][2:0] negate_digits(input logic [4:0][2:0] digits);
+    logic [2:0] code;
     for (int digit = 0; digit < 5; digit++) begin
-      negate_digits[digit] = {~digits[digit][2], digits[digit][1:0]};
+      code = digits[digit];
+      negate_digits[digit] = {~code[2], code[1:0]};
     end
   endfunction
 
@@ -51,24 +53,31 @@ module weight_mult (
     logic [15:0] term;
     logic [WIDTH-1:0] row;
     logic previous_negative;
+    logic [2:0] code;
     single = {multiplicand[14], multiplicand};
     double = {multiplicand, 1'b0};
     previous_negative = 1'b0;
     for (int digit = 0; digit < 5; digit++) begin
-      term = ({16{digits[digit][0]}} & single) | ({16{digits[digit][1]}} & double);
-      term = term ^ {16{digits[digit][2]}};
+      code = digits[digit];
+      term = ({16{code[0]}} & single) | ({16{code[1]}} & double);
+      term = term ^ {16{code[2]}};
       row = WIDTH'({~term[15], term[14:0]}) << (2 * digit);
       if (digit > 0) begin
         row[2 * digit - 2] = previous_negative;
       end
       booth_rows[digit] = row;
-      previous_negative = digits[digit][2];
+      previous_negative = code[2];
     end
   endfunction
 
   // the correction row also adds the rounding half (2^10)
-  function automatic logic [WIDTH-1:0] correction_row(input logic first_negative, input logic second_negative);
+  function automatic logic [WIDTH-1:0] correction_row(input logic [4:0][2:0] first, input logic [4:0][2:0] second,
+                                                       input logic second_inverted);
     logic [WIDTH-1:0] offset;
+    logic first_negative;
+    logic second_negative;
+    first_negative = first[4][2];
+    second_negative = second[4][2] ^ second_inverted;
     offset = WIDTH'(1) << 10;
     for (int digit = 0; digit < 5; digit++) begin
       offset = offset - (WIDTH'(2) << (15 + 2 * digit));
@@ -243,8 +252,8 @@ module weight_mult (
   // complex products in carry-save form, re = aI eI - aQ eQ and im = aI eQ + aQ eI
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      real_rows[m] = {correction_row(digits_i[m][4][2], ~digits_q[m][4][2]), booth_rows(negate_digits(digits_q[m]), operand_q[m]), booth_rows(digits_i[m], operand_i[m])};
-      imag_rows[m] = {correction_row(digits_q[m][4][2], digits_i[m][4][2]), booth_rows(digits_i[m], operand_q[m]), booth_rows(digits_q[m], operand_i[m])};
+      real_rows[m] = {correction_row(digits_i[m], digits_q[m], 1'b1), booth_rows(negate_digits(digits_q[m]), operand_q[m]), booth_rows(digits_i[m], operand_i[m])};
+      imag_rows[m] = {correction_row(digits_q[m], digits_i[m], 1'b0), booth_rows(digits_i[m], operand_q[m]), booth_rows(digits_q[m], operand_i[m])};
       real_pair[m] = compress(real_rows[m]);
       imag_pair[m] = compress(imag_rows[m]);
     end

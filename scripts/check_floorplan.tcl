@@ -199,6 +199,233 @@ foreach net [$block getNets] {
   }
 }
 
+# scan chains
+set chain_ceiling 1100
+set list_file [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : [file join $::env(RESULTS_DIR) scan_chains.txt]}]
+
+proc is_flop {master} {
+  return [expr {([$master findMTerm CLK] ne "NULL" || [$master findMTerm CLK_N] ne "NULL") &&
+    [$master findMTerm Q] ne "NULL" && [$master findMTerm GCLK] eq "NULL"}]
+}
+
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
+}
+
+# source of a net back through buffers and inverters: {port name or flop, inversions}
+proc net_source {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inversions]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[is_flop [$inst getMaster]]} {
+      if {[[$driver getMTerm] getName] ne "Q"} break
+      return [list $inst $inversions]
+    }
+    set input [single_input $inst]
+    if {$input eq ""} break
+    if {[string match *inv* [[$inst getMaster] getName]]} {
+      incr inversions
+    }
+    set net [$input getNet]
+  }
+  return [list "" 0]
+}
+
+# domains, flooded from every input port through buffers, inverters and clock gates
+set domain {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set frontier [list [list [$bterm getNet] 0]]
+  set seen {}
+  while {[llength $frontier]} {
+    lassign [lindex $frontier 0] net inversions
+    set frontier [lrange $frontier 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_flop $master]} {
+        if {$pin in {CLK CLK_N}} {
+          set edge [expr {($inversions + ($pin eq "CLK_N")) % 2 ? "fall" : "rise"}]
+          dict set domain $inst [expr {$edge eq "rise" ? [$bterm getName] : "[$bterm getName]/$edge"}]
+        }
+      } elseif {[$master findMTerm GCLK] ne "NULL"} {
+        if {$pin eq "CLK"} {
+          lappend frontier [list [[$inst findITerm GCLK] getNet] $inversions]
+        }
+      } elseif {![$master isBlock] && [single_input $inst] ne ""} {
+        set step [string match *inv* [$master getName]]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend frontier [list [$output getNet] [expr {$inversions + $step}]]
+          }
+        }
+      }
+    }
+  }
+}
+
+# full scan, enable and scan inputs
+set scan_flops {}
+set successor {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![is_flop $master]} continue
+  if {[$master findMTerm SCD] eq "NULL"} {
+    fail "flop [$inst getName] ([$master getName]) has no scan input"
+    continue
+  }
+  dict set scan_flops $inst 1
+  if {![dict exists $domain $inst]} {
+    fail "scan flop [$inst getName] has no clock from a port"
+    dict set domain $inst none
+  }
+  lassign [net_source [[$inst findITerm SCE] getNet]] source inversions
+  if {$source ne "scan_en" || $inversions % 2} {
+    fail "SCE of [$inst getName] is not driven by scan_en"
+  }
+  lassign [net_source [[$inst findITerm SCD] getNet]] source inversions
+  if {$source eq "" || $inversions % 2} {
+    fail "SCD of [$inst getName] is not driven by a scan input or a flop output"
+  } elseif {[dict exists $successor $source]} {
+    fail "[expr {[string match scan_in* $source] ? $source : [$source getName]}] drives more than one scan input"
+  } else {
+    dict set successor $source $inst
+  }
+}
+
+# a synchronizer's first stage is followed on its chain by the flop that it feeds
+proc fed_flops {flop} {
+  set found {}
+  set nets [list [[$flop findITerm Q] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_flop [$inst getMaster]]} {
+        if {[[$iterm getMTerm] getName] ni {SCD SCE}} {
+          lappend found $inst
+        }
+      } elseif {![[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# each scan_in walked to its scan_out
+set listed {}
+if {![file exists $list_file]} {
+  fail "no chain list at $list_file"
+} else {
+  set channel [open $list_file]
+  foreach line [lrange [split [string trim [read $channel]] "\n"] 1 end] {
+    set fields [split $line " "]
+    dict set listed [lindex $fields 0] [join [lrange $fields 1 end] " "]
+  }
+  close $channel
+}
+set scan_inputs [lsort -dictionary [lmap bterm [$block getBTerms] {
+  expr {[string match {scan_in\[*\]} [$bterm getName]] ? [$bterm getName] : [continue]}
+}]]
+if {[llength $scan_inputs] == 0} {
+  fail "the block has no scan inputs"
+}
+set on_chain {}
+set lengths {}
+foreach port $scan_inputs {
+  set index [string range $port 8 end-1]
+  set chain {}
+  set flop [expr {[dict exists $successor $port] ? [dict get $successor $port] : ""}]
+  while {$flop ne "" && ![dict exists $on_chain $flop]} {
+    dict set on_chain $flop $index
+    lappend chain $flop
+    set flop [expr {[dict exists $successor $flop] ? [dict get $successor $flop] : ""}]
+  }
+  if {$flop ne ""} {
+    fail "chain $index runs into [$flop getName] a second time"
+  }
+  if {[llength $chain] == 0} {
+    fail "$port drives no scan flop"
+    continue
+  }
+  set last [lindex $chain end]
+  set out [$block findBTerm "scan_out\[$index\]"]
+  if {$out eq "NULL" || [lindex [net_source [$out getNet]] 0] ne $last} {
+    fail "chain $index from $port does not end at scan_out\[$index\]"
+  }
+  set domains [lsort -unique [lmap inst $chain {dict get $domain $inst}]]
+  if {[llength $domains] != 1} {
+    fail "chain $index crosses clock domains [join $domains {, }]"
+  }
+  if {[llength $chain] > $chain_ceiling} {
+    fail "chain $index has [llength $chain] flops (at most $chain_ceiling)"
+  }
+  set wire 0
+  for {set position 0} {$position < [llength $chain]} {incr position} {
+    set inst [lindex $chain $position]
+    if {[string match {*sync.stage1*} [$inst getName]]} {
+      set next [lindex $chain [expr {$position + 1}]]
+      if {$next eq "" || [fed_flops $inst] ne [list $next]} {
+        fail "chain $index does not run from synchronizer stage [$inst getName] into the stage it feeds"
+      }
+    }
+    if {$position} {
+      set a [[lindex $chain [expr {$position - 1}]] getBBox]
+      set b [$inst getBBox]
+      set wire [expr {$wire + abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]
+    }
+  }
+  set expected [format "%s %d %s %s" [lindex $domains 0] [llength $chain] [[lindex $chain 0] getName] [$last getName]]
+  if {![dict exists $listed $index] || [dict get $listed $index] ne $expected} {
+    fail "chain $index is not as the chain list gives it"
+  }
+  puts [format "chain %2d: %-8s %5d flops, %7.0f um between flops" $index [lindex $domains 0] [llength $chain] [um $wire]]
+}
+set unchained [expr {[dict size $scan_flops] - [dict size $on_chain]}]
+if {$unchained} {
+  fail "$unchained scan flops are on no chain"
+}
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out\[*\]} [$bterm getName]] && [$bterm getName] ni [lmap port $scan_inputs {string map {scan_in scan_out} $port}]} {
+    fail "[$bterm getName] has no matching scan input"
+  }
+}
+if {[dict size $listed] != [llength $scan_inputs]} {
+  fail "the chain list has [dict size $listed] chains for [llength $scan_inputs] scan inputs"
+}
+
 if {$::failures} {
   puts "FLOORPLAN CHECK FAILED: $::failures findings in $::env(FLOORPLAN_DB)"
   exit 1

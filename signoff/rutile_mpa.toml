@@ -18,14 +18,76 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the flow reads a run-time copy of the LEF with antenna gate areas on the inputs
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# the flow reads a run-time copy of the LEF with antenna gate areas on the inputs
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# the SRAM views give address and mask pins a 0.04 ns transition limit that no cell of the kit meets, and their
+# tables end there; these pins are held to the constraints' 1.0 ns design limit instead
+[[timing.macro_pin]]
+name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
+reason = "the SRAM Liberty limits these pins to 0.04 ns, below any driver's output transition in the kit"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after placement"
+
+[[coverage.exclude]]
+module = "bin_power"
+text = ["walk_slot + 2'd1"]
+reason = "with BIN_ENGINES = 1 every lane has one slot, so walk_lane_done is always 1 and the walk never steps to a second slot"
+
+[[coverage.exclude]]
+module = "cfg_bridge"
+text = ["if (target[3]) begin"]
+reason = "the core decode in cfg_regs gives targets 0 to 3 and 8 to 15 only, so the default arm always sees target[3] set"
+
+[[coverage.exclude]]
+module = "cfg_regs"
+text = ["default: ;"]
+reason = "the settings bank is clocked only in reset or for a write that hits CTRL to IRQ_ENABLE, and each of those six words has its own arm"
+
+[[coverage.exclude]]
+module = "sram_256x32"
+text = ["if (read0) begin"]
+reason = "port 0 of every 256x32 instance only writes, because bin_power ties web0_n low and update_log drives csb0_n and web0_n from one value, so read0 never rises"
+
+# lane buffer crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_fifo*.wr_gray", "u_lane_fifo*.rd_gray", "u_lane_fifo*.slip_toggle", "u_lane_deskew.lane_active"]
+reason = "Gray pointers, slip toggles and lane enables each reach a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_fifo*.storage"]
+to = ["u_lane_fifo*.head"]
+reason = "a buffer word is read only after the synchronized write pointer shows it written"
+
+# resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "cfg_rst_n", "rx_rst*_n"]
+reason = "each raw reset reaches only the first stage of its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset_sync.u_sync.q", "u_rx_reset_sync*.u_sync.q"]
+reason = "the core and lane resets clear both sides of a lane buffer through a synchronizer on the far side"
+
+# shift mode
+[[crossing]]
+scheme = "static"
+modes = ["shift"]
+from = ["beam_*", "lane*_data", "axi_*", "core_rst_n", "cfg_rst_n", "rx_rst*_n"]
+reason = "the tester holds the functional inputs and resets still while it shifts, and every flop takes its scan input"

@@ -42,7 +42,7 @@ module rutile_mpa_tb;
   logic axi_rvalid;
   logic axi_rready;
   logic irq;
-  logic [15:0] scan_out;
+  logic [10:0] scan_out;
 
   rutile_mpa dut (
     .core_clk    (core_clk),
@@ -85,7 +85,7 @@ module rutile_mpa_tb;
     .irq         (irq),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
-    .scan_in     (16'h0000),
+    .scan_in     (11'h000),
     .scan_out    (scan_out)
   );
 
@@ -1933,37 +1933,53 @@ module rutile_mpa_tb;
     end
   endtask
 
+  // one window word against the samples sent, old or new while the writer is near
+  task automatic check_window_word(int lane, int address, output bit recent);
+    logic [31:0] value;
+    longint newest;
+    realtime answer;
+    logic [31:0] new_word;
+    logic [31:0] old_word;
+    read_register(ADDR_WINDOW + 16'(2048 * lane + 4 * address), value);
+    answer = $realtime;
+    newest = lowest_launched() - ((lowest_launched() - address) % WINDOW);
+    while (latest_launch(newest) > answer)
+      newest -= WINDOW;
+    new_word = {2'b00, 15'(u_bank.word_i[lane][newest % u_bank.HISTORY]),
+                15'(u_bank.word_q[lane][newest % u_bank.HISTORY])};
+    old_word = {2'b00, 15'(u_bank.word_i[lane][(newest - WINDOW) % u_bank.HISTORY]),
+                15'(u_bank.word_q[lane][(newest - WINDOW) % u_bank.HISTORY])};
+    recent = (answer - latest_launch(newest)) < 40 * period;
+    if (value != new_word && !(recent && value == old_word))
+      error($sformatf("WINDOW[%0d][%0d] 0x%08h: expected sample %0d 0x%08h%s", lane, address, value, newest,
+                      new_word, recent ? $sformatf(" or the old 0x%08h", old_word) : ""));
+  endtask
+
   // window read-out that meets the writer
   task automatic sweep_window(int lane);
     int meetings = 0;
     longint writer = u_bank.launched[lane];
     int first = int'((writer + 6) % WINDOW);
     for (int j = 0; j < 40; j++) begin
-      logic [31:0] value;
-      int address = (first + j) % WINDOW;
-      longint newest;
-      realtime answer;
-      read_register(ADDR_WINDOW + 16'(2048 * lane + 4 * address), value);
-      answer = $realtime;
-      newest = lowest_launched() - ((lowest_launched() - address) % WINDOW);
-      while (latest_launch(newest) > answer)
-        newest -= WINDOW;
-      begin
-        logic [31:0] new_word = {2'b00, 15'(u_bank.word_i[lane][newest % u_bank.HISTORY]),
-                                 15'(u_bank.word_q[lane][newest % u_bank.HISTORY])};
-        logic [31:0] old_word = {2'b00, 15'(u_bank.word_i[lane][(newest - WINDOW) % u_bank.HISTORY]),
-                                 15'(u_bank.word_q[lane][(newest - WINDOW) % u_bank.HISTORY])};
-        bit recent = (answer - latest_launch(newest)) < 40 * period;
-        if (recent)
-          meetings++;
-        if (value != new_word && !(recent && value == old_word))
-          error($sformatf("WINDOW[%0d][%0d] 0x%08h: expected sample %0d 0x%08h%s", lane, address, value, newest,
-                          new_word, recent ? $sformatf(" or the old 0x%08h", old_word) : ""));
-      end
+      bit recent;
+      check_window_word(lane, (first + j) % WINDOW, recent);
+      if (recent)
+        meetings++;
     end
     if (meetings == 0)
       error("the window read-out never met the writer");
     $display("note: window read-out of lane %0d met the writer on %0d words", lane, meetings);
+  endtask
+
+  // each address bit at 1 and at 0 in every window
+  task automatic window_address_bits();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int bit_index = 0; bit_index < 9; bit_index++) begin
+        bit recent;
+        check_window_word(lane, 1 << bit_index, recent);
+        check_window_word(lane, 9'h1FF ^ (1 << bit_index), recent);
+      end
+    end
   endtask
 
   task automatic test_config();
@@ -1988,12 +2004,17 @@ module rutile_mpa_tb;
     if (irq !== 1'b0)
       error("irq still high after its enable was cleared");
     sweep_window(random_range(0, 3));
+    window_address_bits();
 
-    // bin index and power scaling changed in mid-dwell: the fill restarts at the next pair
+    // bin index, power scaling and step changed in mid-dwell: the fill restarts at the next pair
+    // an odd bin on lane 3 walks the phase through all 512 twiddles, and a short step shift drives the level
+    // into its step_max limit
     wait_mid_dwell(1'b1);
     write_register(ADDR_BIN_INDEX + 16'(4 * (4 * 0 + 0)), beam_bin(0));
     write_register(ADDR_BIN_INDEX + 16'(4 * (4 * 2 + 1)), 17);
+    write_register(ADDR_BIN_INDEX + 16'(4 * (4 * 3 + 0)), 97);
     write_register(ADDR_POWER, 2);
+    write_register(ADDR_STEP, (LOOP_MAX << 8) | 8);
     checked_update();
     checked_update();
     loop_settings();
@@ -2045,6 +2066,10 @@ module rutile_mpa_tb;
     wait_loop_start(100);
     marker_fault(1, 1'b1);
     check_errors((11'h1 << ERR_ALIGN) | (11'h1 << (ERR_MARKER + 1)), 11'h4F0);
+
+    // a bit written with 0 stays set
+    write_register(ADDR_ERRORS, 32'h1 << (ERR_MARKER + 1));
+    check_errors(11'h1 << ERR_ALIGN, 11'h4F0);
     clear_errors();
 
     // marker where none belongs on lane 2

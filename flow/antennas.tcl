@@ -1,0 +1,4 @@
+# antenna repair with margin, since reroutes after repair lengthen some nets again
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log

@@ -20,9 +20,11 @@ Not signed off. The RTL is complete at full size and placed on the designed floo
 | update latency, lane pins to multipliers | at most 64 cycles | 42.42 (worst over runs 42.82) | bench, acceptance runs |
 | leakage over ten updates | falls | model: 4.9 dB mean, 1.9 dB worst over 40 seeds | `python3 -m model.amp --engines 1 --d 4 --step-shift 21` |
 | early sign-off on the placed database | PARTIAL, no failure | PARTIAL: constrained, exceptions, sdc, placement passed | run r1 |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | `make function` |
+| RTL coverage, lines and branches | 90% each | 99.8%, 99.7% | `make function` |
 | pointer skew, tree insertion and skew, IR drop, DRC, LVS | specification | not built | |
 
-Closed: the specification, interface and review documents, the reference model with its tests, the full-size RTL, the constraints for both modes, and the flow through detailed placement with its own checks. Open: mutants and coverage, core timing at placement, and everything from scan stitching to GDS. Figures come from commit c95b261 unless a row names another.
+Closed: the specification, interface and review documents, the reference model with its tests, the full-size RTL, the constraints for both modes, and the flow through detailed placement with its own checks. Open: core timing at placement, and everything from scan stitching to GDS. Figures come from commit c95b261 unless a row names another.
 
 ## Tools
 
@@ -36,6 +38,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 |---|---|
 | `make model-tests` | reference model tests and the twiddle ROM check |
 | `make bench` | `signoff run signoff/rutile_mpa.toml --only lock,design,bench` |
+| `make mutants`, `make coverage` | the bench with mutants, or with coverage |
+| `make function` | bench, mutants and coverage in one run |
 | `make synth`, `make floorplan`, `make place` | ORFS stages into `build/orfs`; a stage runs again when the content of its inputs changes |
 | `make check-floorplan` | floorplan, macro and pin checks on the placed database |
 | `make check-floorplan-fault` | shows that the floorplan check rejects a rotated macro |
@@ -47,7 +51,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 
 ## Known weaknesses
 
-- Mutants, coverage and gate-level simulation have not been run.
+- Gate-level simulation has not been run.
+- The control-logic mutant bar is met with no margin. Three of its six survivors disable the same-word forwarding of an SRAM wrapper, which the ports cannot show because a read that overlaps a write may return either word. Two drop the reset of a register that nothing reads while the core is in reset (the deskew's sample data and an engine's output valid), and one keeps a disabled lane's write side enabled, whose words the deskew discards.
 - With one bin engine the four tracked pairs see 3 of the network's 7 leakage patterns, so leakage at untracked port and beam pairs is not nulled (model: 1.25 dB mean fall over all 56 pairs, 1.4 dB rise in the worst seed).
 - A lane skew of 6 words plus up to one word of clock phase comes within a core cycle of the 7-word hold limit.
 - A lane whose recovered clock stops during a core reset needs its own rx reset when the clock returns.
