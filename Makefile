@@ -1,3 +1,5 @@
+SHELL := /bin/bash
+
 ifndef FLOW_HOME
 $(error FLOW_HOME must point at the OpenROAD-flow-scripts flow folder)
 endif
@@ -20,7 +22,8 @@ $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) $(3)
 endef
 
 .PHONY: synth floorplan place cts route final check-floorplan check-floorplan-fault check-placed-fault \
-  check-shift-exceptions check-shift-exceptions-fault check-chains-fault scan-sim scan-sim-fault image clean FORCE
+  check-shift-exceptions check-shift-exceptions-fault check-chains-fault scan-sim scan-sim-fault check-trees trees-table \
+  check-trees-fault image clean FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -29,9 +32,7 @@ place: $(STAMPS)/place.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
-cts:
-	@echo "$@: not built yet, the flow stops after detailed placement"
-	@exit 1
+cts: $(STAMPS)/cts.done
 
 # sram liberty without the 0.04 ns pin slew limit, which no driver meets at the slow corner
 SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -55,7 +56,7 @@ SYNTH_INPUTS = $(RTL_TOP) $(filter-out rtl/rutile_mpa.sv,$(wildcard rtl/*.sv)) c
   $(SRAM_LEFS)
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc flow/config.mk flow/outline.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk flow/lane_fence.tcl flow/scan_stitch.tcl flow/pins.tcl flow/check_placed.tcl flow/report_stage.tcl \
+PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk flow/detail_place.tcl flow/lane_fence.tcl flow/conb_padding.tcl flow/scan_stitch.tcl flow/pins.tcl flow/check_placed.tcl flow/report_stage.tcl \
   constraints/func.sdc constraints/shift.sdc scripts/check_floorplan.tcl
 
 $(STAMPS)/synth.sum: $(SRAM_LIBS) $(SRAM_LEFS)
@@ -67,12 +68,16 @@ $(STAMPS)/%.sum: FORCE
 	@{ echo "RTL_TOP=$(RTL_TOP) NUM_CORES=$(NUM_CORES)"; sha256sum $(INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
+CTS_INPUTS = $(STAMPS)/place.sum flow/config.mk flow/clock_trunk.tcl flow/clock_repair.tcl flow/conb_padding.tcl \
+  constraints/func.sdc
 ROUTE_INPUTS = $(STAMPS)/cts.sum flow/config.mk flow/route_layers.tcl flow/antennas.tcl flow/conb_padding.tcl
 FINAL_INPUTS = $(STAMPS)/route.sum flow/config.mk flow/gds_pins.py
 
+$(STAMPS)/cts.sum: $(STAMPS)/place.done
 $(STAMPS)/route.sum: $(STAMPS)/cts.done
 $(STAMPS)/final.sum: $(STAMPS)/route.done
 
+INPUTS_cts = $(CTS_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
 INPUTS_final = $(FINAL_INPUTS)
 INPUTS_synth = $(SYNTH_INPUTS)
@@ -101,6 +106,43 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum $(if $(wildcard $(RESULTS)/3_place.odb
 	$(call orfs_run,scripts/check_floorplan.tcl,3_5_check_floorplan,FLOORPLAN_DB=$(RESULTS)/3_place.odb)
 	@touch $@
 
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum $(if $(wildcard $(RESULTS)/4_cts.odb),,FORCE)
+	$(ORFS) clean_cts
+	$(ORFS) do-4_1_cts do-4_cts
+	@test -s $(RESULTS)/4_cts.odb && test -s $(RESULTS)/4_cts.sdc
+	@touch $@
+
+# clock trees, one corner per openroad session, then the table and the verdict
+TREES_DB ?= $(RESULTS)/4_cts.odb
+TREES_PARASITICS ?= placement
+TREES_DIR ?= $(CURDIR)/build/trees
+TREE_CORNERS := slow typical fast
+
+check-trees: cts
+	$(MAKE) --no-print-directory trees-table
+
+trees-table:
+	rm -rf $(TREES_DIR) && mkdir -p $(TREES_DIR)
+	for corner in $(TREE_CORNERS); do \
+	  $(call orfs_run,scripts/check_trees.tcl,trees_$$corner,TREES_DB=$(TREES_DB) TREES_CORNER=$$corner \
+	    TREES_PARASITICS=$(TREES_PARASITICS) TREES_OUT=$(TREES_DIR)/$$corner.txt) > $(TREES_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(TREES_DIR)/$$corner.log; echo "check_trees could not run at the $$corner corner"; exit 1; }; \
+	done
+	$(call orfs_run,scripts/check_trees.tcl,trees_summary,TREES_SUMMARY=$(TREES_DIR)) > $(TREES_DIR)/summary.log 2>&1; \
+	  status=$$?; grep -E '^(tree|core_clk|cfg_clk|rx_clk|corner|slow|typical|fast|FAIL|check_trees)' $(TREES_DIR)/summary.log; \
+	  exit $$status
+
+# the check must fail on a copy of the tree where one core register is clocked through an extra chain of delay cells
+check-trees-fault: cts
+	@mkdir -p build/fault
+	$(call orfs_run,scripts/delay_sink.tcl,fault_delay,FAULT_IN=$(TREES_DB) FAULT_OUT=$(CURDIR)/build/fault/late_sink.odb)
+	@if $(MAKE) --no-print-directory trees-table TREES_DB=$(CURDIR)/build/fault/late_sink.odb \
+	  TREES_DIR=$(CURDIR)/build/fault/trees > build/fault/trees.log 2>&1; then \
+	  echo "check_trees passed a tree with a late sink"; exit 1; fi
+	@grep -q 'FAIL core_clk skew' build/fault/trees.log || { tail -20 build/fault/trees.log; echo "check_trees failed for another reason"; exit 1; }
+	@grep 'FAIL' build/fault/trees.log
+	@echo "check_trees rejects the late sink as it should"
+
 $(STAMPS)/route.done: $(STAMPS)/route.sum $(if $(wildcard $(RESULTS)/5_route.odb),,FORCE)
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
@@ -117,8 +159,10 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum $(if $(wildcard $(RESULTS)/6_final.gds
 	$(call orfs_run,flow/report_stage.tcl,6_report_final,REPORT_DB=6_final.odb REPORT_STAGE=final)
 	@touch $@
 
+FLOORPLAN_DB ?= $(RESULTS)/3_place.odb
+
 check-floorplan: place
-	$(call orfs_run,scripts/check_floorplan.tcl,check_floorplan,FLOORPLAN_DB=$(RESULTS)/3_place.odb)
+	$(call orfs_run,scripts/check_floorplan.tcl,check_floorplan,FLOORPLAN_DB=$(abspath $(FLOORPLAN_DB)))
 
 # the check must fail on a copy of the placed database with one window turned by 90 degrees
 check-floorplan-fault: place
@@ -202,7 +246,7 @@ image: place
 	@test -s build/image/rutile_mpa_placed.png
 
 clean:
-	rm -rf $(WORK) $(STAMPS) $(KIT) build/fault build/image build/fourstate build/pointer_skew build/scan
+	rm -rf $(WORK) $(STAMPS) $(KIT) build/fault build/image build/fourstate build/pointer_skew build/scan build/trees
 
 # four-state simulation in Icarus
 FOURSTATE := build/fourstate
@@ -289,6 +333,30 @@ pointer-skew-fault: $(SKEW_STAGE)
 	  echo "pointer-skew failed for another reason"; exit 1; }
 	@grep "^FAIL [a-z]* lane" build/fault/pointer_skew.log
 	@echo "pointer-skew rejects the detoured bit as it should"
+
+# whole sign-off: the flow to GDS, the command, then the project's own checks on the routed design
+FINAL_ODB := $(RESULTS)/6_final.odb
+
+.PHONY: signoff signoff-checks
+
+signoff: final
+	@mkdir -p build/signoff
+	signoff run signoff/rutile_mpa.toml --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
+	  echo "sign-off command exit $${PIPESTATUS[0]}" | tee -a build/signoff/full.log
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks: final
+	@status=0; \
+	for check in "check-floorplan FLOORPLAN_DB=$(FINAL_ODB)" \
+	  "trees-table TREES_DB=$(FINAL_ODB) TREES_PARASITICS=extract" \
+	  "pointer-skew SKEW_STAGE=final SKEW_DB=$(FINAL_ODB) SKEW_PARASITICS=extract SKEW_CLOCKS=propagated" \
+	  "check-shift-exceptions SHIFT_DB=$(FINAL_ODB)" \
+	  "scan-sim SCAN_NETLIST=$(RESULTS)/6_final.v" \
+	  fourstate; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+	done; \
+	exit $$status
 
 # continuous integration: model, bench with mutants and coverage, flow through placement and the early sign-off run
 PLACED_GP := $(RESULTS)/3_3_place_gp.odb

@@ -732,25 +732,94 @@ timed as synchronous paths. The rx clocks are recovered by the lanes' CDRs. They
 are frequency-locked to the payload reference but of unknown phase, so they are
 asynchronous to the core and to each other.
 
-The core tree starts at the middle of the north edge, so that its trunk runs
-about 2.3 mm to each end of the block. A buffered trunk of that length is
-estimated at 2.8 ns at the slow corner, which leaves about 0.7 ns for the local
-trees inside the 3.5 ns insertion limit. The SRAM clocks are part of this tree.
+Clock trees
+~~~~~~~~~~~
 
-The cfg tree reaches only the AXI column, close to its pin, and would arrive
-about 2.5 ns before the core tree at the bridge. Its root is therefore padded
-with the same kind of loaded clock buffers as the core trunk. Delay cells are not
-used for this, because they scale between ss and ff by 2.4 to 2.85 while the
-buffered trunk scales by 2.13, and a match made with them at ss leaves the
-cfg-to-core paths failing hold at ff. The match is checked at both corners, and
-hold buffers are budgeted for the cfg-to-core paths that remain short at ff.
+Every tree is built from its pin by the clock tree script of the flow, which
+places the trunk cells, moves the sinks onto taps and hands the taps and the
+gated clock nets to the tree builder for the local trees. All trunk cells are
+``clkinv_16``, and taps and local tree buffers are ``buf_16``.
 
-Each lane tree reaches its lane's input register, buffer storage, write pointer
-and the synchronizers of its read pointer and resets, all in the west end. The
-lane input path must hold against data that changes 1.5 ns after the clock edge
-at the pins. With a lane tree of 3.0 ns this needs about 1.64 ns of added delay on
-each lane input at the slow corner, and the same paths keep about 0.57 ns of hold
-margin at the fast corner.
+The core trunk is an H-tree along the middle of the free band between the
+macro halos and the north edge of the core, fed from the pin in the middle of
+the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 32 40
+
+   * - Level
+     - Cells
+     - Position along the block
+     - Load
+   * - 1
+     - 1
+     - middle
+     - two branches of 573 um
+   * - 2
+     - 2
+     - 3/8 and 5/8
+     - one repeater halfway along each half
+   * - 3
+     - 2
+     - 1/4 and 3/4
+     - two branches of 573 um
+   * - 4
+     - 4
+     - 1/8, 3/8, 5/8 and 7/8
+     - the taps of two columns
+   * - tap
+     - 17
+     - among the registers of each half of each of the eight columns
+     - one local tree; a half with more than 320 registers is split in two at
+       its middle x
+
+Every register path thus passes four inverters and one tap from the pin. The
+clock gates of each column hang on an inverter of their own, fed from level 3,
+so that a gated branch has the gate where a free branch has its tap. The local
+trees use clusters of up to 30 registers within 150 um, which keeps them to at
+most three levels.
+
+The SRAM clock pins are taken off the core net before the trees are built and
+are then connected to the nearest leaf net of the free-running register tree.
+Otherwise the tree builder gives them a macro tree of their own and clocks them
+ahead of the registers.
+
+After the trees are built, each local tree is measured at the slow corner from
+its root, and an early tree gets ``clkbuf_16`` stages at its root until the
+middle of its arrivals is within 0.2 ns of the latest tree of its clock. Core
+and cfg trees are balanced together, and each lane tree alone.
+
+The cfg tree reaches only the AXI column, close to its pin. Its root is padded
+with the same cells as the core trunk, four ``clkinv_16`` that run up and down
+the column, so that each drives a wire of trunk length, and a tap among the
+registers, with the gates on an inverter beside the last one. The two trees
+then meet the ``cfg_bridge`` through the same kind of loaded stages, so the
+match holds at both corners. Delay cells are not used for this, because they
+scale between ss and ff by 2.4 to 2.85 while the buffered trunk scales by 2.13,
+and a match made with them at ss leaves the cfg-to-core paths failing hold at
+ff. Hold repair after the tree covers the cfg-to-core paths that remain short at
+ff.
+
+Each lane tree has a ``buf_16`` at its pin as the root of the local tree of the
+lane's input register, buffer storage, write pointer and the synchronizers of
+its read pointer and resets, all in the west end. The capture gate hangs on the
+pin net. The 31 input registers of each lane and their gate are fenced, from
+detailed placement on, in an exclusive region of the core 40 um deep and 90 um
+high, centred on that lane's data pins. The lane input path must hold against data that changes 1.5 ns after the
+clock edge at the pins. With a lane tree of 3.0 ns this would need about 1.64 ns
+of added delay on each lane input at the slow corner. The trees are about
+1.3 ns, and hold repair places the remaining delay on the data side, never on
+the clock.
+
+The tree limits are checked by the project's tree script at the slow, typical
+and fast corners, one corner to an OpenROAD session. It measures the rising
+edge latency of every register and SRAM clock pin from the first cells on the
+clock pin's net, through the trunk, gates and buffers, with the corner's own
+delays and without the 5% derates of the constraints. Skew is the latest minus
+the earliest latency of one clock. The cfg-to-core match is the difference of
+the mean latencies of the ``cfg_bridge`` registers of the two clocks, and must
+be within 0.7 ns.
 
 
 Resets

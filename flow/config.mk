@@ -55,13 +55,22 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # placement
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lane_fence.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place.tcl
+# the placement optimizer after legalization moves fenced cells out of their regions (DPL-0008)
+export ENABLE_DPO = 0
+
+# clock trees
+# the trunks are placed by the hook, which also gives the tree builder its nets, and timing repair runs after the
+# port delays have been read again against the built tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/conb_padding.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

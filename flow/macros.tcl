@@ -32,6 +32,25 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
+# A macro edge that cuts a global-routing cell deep inside leaves that cell almost no tracks, and the nets along the
+# edge then overflow. Each macro row is moved by up to four placement rows so that its top edge lies just above a
+# cell boundary of the 6.9 um routing grid (15 met2 pitches).
+proc align_top {y height row_height} {
+  set gcell 6.9
+  set best $y
+  set best_cost 1e9
+  for {set rows -4} {$rows <= 4} {incr rows} {
+    set candidate [expr {$y + $rows * $row_height}]
+    set above [expr {fmod($candidate + $height, $gcell)}]
+    set cost [expr {abs($above - 0.8)}]
+    if {$cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 # macros by master
 set windows [macros_of $block sky130_sram_2kbyte_1rw1r_32x512_8]
 set small [macros_of $block sky130_sram_1kbyte_1rw1r_32x256_8]
@@ -76,7 +95,7 @@ utl::info FLW 913 [format "sites: windows %.1f, bin stack %.1f, datapath %.1f, l
 # place_macro moves each macro by up to a track pitch onto the routing grid, so every gap is measured from the
 # neighbour as placed and given that slack
 set x [expr {$core_x + $west_channel}]
-set y [expr {$core_y + [snap $south_band $row_height]}]
+set y [align_top [expr {$core_y + [snap $south_band $row_height]}] $window_height $row_height]
 foreach name {u_win0 u_win1 u_win2 u_win3} orient {MX R180 MX R180} {
   set inst [lsearch -inline -glob [lmap window $windows {$window getName}] *$name*]
   place_macro -macro_name $inst -location [list [snap $x $site_width] $y] -orientation $orient
@@ -85,8 +104,10 @@ foreach name {u_win0 u_win1 u_win2 u_win3} orient {MX R180 MX R180} {
 
 # stacks centred on the core height, port 0 facing out and port 1 read data into the channel
 set stack_height [expr {2 * $small_height + $stack_channel}]
-set lower_y [expr {$core_y + [snap [expr {($core_height - $stack_height) / 2}] $row_height]}]
-set upper_y [expr {$lower_y + [snap [expr {$small_height + $stack_channel}] $row_height]}]
+set lower_y [align_top [expr {$core_y + [snap [expr {($core_height - $stack_height) / 2}] $row_height]}] $small_height \
+  $row_height]
+set upper_y [align_top [expr {$lower_y + [snap [expr {$small_height + $stack_channel}] $row_height] + 4 * $row_height}] \
+  $small_height $row_height]
 set bin_x $x
 set log_x [expr {$bin_x + $small_width + 2 * $halo + $datapath}]
 foreach stack [list $bin_stack $log_stack] stack_x [list $bin_x $log_x] {

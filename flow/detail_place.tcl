@@ -1,0 +1,2 @@
+source $::env(PROJECT_DIR)/flow/lane_fence.tcl
+source $::env(PROJECT_DIR)/flow/conb_padding.tcl
