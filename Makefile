@@ -70,7 +70,7 @@ $(STAMPS)/%.sum: FORCE
 
 CTS_INPUTS = $(STAMPS)/place.sum flow/config.mk flow/clock_trunk.tcl flow/clock_repair.tcl flow/conb_padding.tcl \
   constraints/func.sdc
-ROUTE_INPUTS = $(STAMPS)/cts.sum flow/config.mk flow/route_layers.tcl flow/antennas.tcl flow/conb_padding.tcl
+ROUTE_INPUTS = $(STAMPS)/cts.sum flow/config.mk flow/route_layers.tcl flow/scan_enable_tree.tcl flow/antennas.tcl flow/conb_padding.tcl
 FINAL_INPUTS = $(STAMPS)/route.sum flow/config.mk flow/gds_pins.py
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.done

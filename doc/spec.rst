@@ -768,6 +768,10 @@ the north edge.
      - 4
      - 1/8, 3/8, 5/8 and 7/8
      - the taps of two columns
+   * - gate feed
+     - 2
+     - 1/4 and 3/4, fed from level 1
+     - the gate inverters of four columns
    * - tap
      - 17
      - among the registers of each half of each of the eight columns
@@ -775,25 +779,39 @@ the north edge.
        its middle x
 
 Every register path thus passes four inverters and one tap from the pin. The
-clock gates of each column hang on an inverter of their own, fed from level 3,
-so that a gated branch has the gate where a free branch has its tap. The local
-trees use clusters of up to 30 registers within 150 um, which keeps them to at
-most three levels.
+clock gates of each column hang on an inverter of their own, so that a gated
+branch has the gate where a free branch has its tap. The gate inverters are fed
+from a gate feed inverter beside level 2, which level 1 drives, so that their
+wires do not load the trunk. A column with more than four gates has two gate
+inverters, each placed among its half of the gates, and the gates on the trunk
+are ``sdlclkp_4``. The local trees use clusters of up to 30 registers within
+150 um, which keeps them to at most three levels. The tree builder puts a root
+buffer of its own behind every tap. It is removed after the tree is built, and
+the tap drives the first level of its tree. A leaf net whose slowest clock pin
+sees more than 0.18 ns of slew at the slow corner is split in two, the second
+half on a copy of its leaf buffer. Where such a net also feeds tree buffers,
+its registers move to the net of the nearest of those buffers, the depth of the
+rest of their tree. Every clock pin then stays under 0.15 ns at the typical
+corner.
 
-The SRAM clock pins are taken off the core net before the trees are built and
-are then connected to the nearest leaf net of the free-running register tree.
-Otherwise the tree builder gives them a macro tree of their own and clocks them
-ahead of the registers.
+The SRAM clock pins are taken off the core net before the trees are built. Each
+then gets a leaf buffer of its own, fed from the net of the nearest leaf buffer
+of the free-running register tree and placed halfway to the pin. Otherwise the
+tree builder gives them a macro tree of their own and clocks them ahead of the
+registers.
 
 After the trees are built, each local tree is measured at the slow corner from
-its root, and an early tree gets ``clkbuf_16`` stages at its root until the
-middle of its arrivals is within 0.2 ns of the latest tree of its clock. Core
-and cfg trees are balanced together, and each lane tree alone.
+its root, and an early tree gets ``clkbuf_16`` stages, ahead of its tap or after
+its gate, until the middle of its arrivals is within 0.3 ns of the latest
+middle of its clock. A pad stage is counted as 0.3 ns, and a tree is brought no
+closer than 0.1 ns to that middle, and its latest pin no closer than 0.1 ns to
+the latest pin of its clock. The widest trees thus stay early, and the insertion
+is set by the latest unpadded tree. Core and cfg trees are balanced together, and each lane tree alone.
 
 The cfg tree reaches only the AXI column, close to its pin. Its root is padded
 with the same cells as the core trunk, four ``clkinv_16`` that run up and down
 the column, so that each drives a wire of trunk length, and a tap among the
-registers, with the gates on an inverter beside the last one. The two trees
+registers, with the gates on inverters among them beside the last one. The two trees
 then meet the ``cfg_bridge`` through the same kind of loaded stages, so the
 match holds at both corners. Delay cells are not used for this, because they
 scale between ss and ff by 2.4 to 2.85 while the buffered trunk scales by 2.13,
@@ -803,8 +821,9 @@ ff.
 
 Each lane tree has a ``buf_16`` at its pin as the root of the local tree of the
 lane's input register, buffer storage, write pointer and the synchronizers of
-its read pointer and resets, all in the west end. The capture gate hangs on the
-pin net. The 31 input registers of each lane and their gate are fenced, from
+its read pointer and resets, all in the west end. The capture gate has a
+``buf_16`` of its own at the pin, because on the pin net its clock pin saw
+0.27 ns of slew at the typical corner. The 31 input registers of each lane and their gate are fenced, from
 detailed placement on, in an exclusive region of the core 40 um deep and 90 um
 high, centred on that lane's data pins. The lane input path must hold against data that changes 1.5 ns after the
 clock edge at the pins. With a lane tree of 3.0 ns this would need about 1.64 ns
@@ -1041,11 +1060,8 @@ core tree can be 2 ns later than a lane tree at the scan clock. Setup stays time
 Floorplan
 ---------
 
-The outline, sites, halos and channels below are first estimates, derived from
-the macro sizes in their LEF abstracts and the planned 38,000 cells. The first
-synthesis gave 44,700 cells with one engine, so the cell area below is low by
-about a sixth. The outline derived from the synthesized area will replace these
-figures.
+The outline is derived by the floorplan script from the synthesized netlist of the frozen RTL (see RTL freeze)
+and the macro sizes in their LEF abstracts. The figures below are those of that synthesis.
 
 Outline
 ~~~~~~~
@@ -1063,76 +1079,75 @@ Outline
    * - ``sky130_sram_1kbyte_1rw1r_32x256_8``, 4 instances
      - 479.78 x 397.5 um
      - 0.763 mm\ :sup:`2`
-   * - Standard cells, 38,000 at an assumed 12 um\ :sup:`2`
+   * - Standard cells after synthesis, 43,057 instances
      -
-     - 0.456 mm\ :sup:`2`
+     - 0.440 mm\ :sup:`2`
    * - Total
      -
-     - 2.357 mm\ :sup:`2`
+     - 2.341 mm\ :sup:`2`
 
-At the starting utilization of 46%, which counts macro area as the floorplan tool
-does, the core needs 5.124 mm\ :sup:`2`. The die is 4,580 x 1,145 um (4:1) with the
-long edges north and south, facing the neighbouring blocks, and the core is inset
-by 10 um on every side (4,560 x 1,125 um, 5.130 mm\ :sup:`2`, 45.9%). Because the
-outline is set by the macro row, the standard cells fill only about 15% of the
-area left between the macros and their halos.
-
-Each 10% more cell area lengthens the outline by about 44 um. The AXI column
-takes up the change, and below about 26% less cell area the datapath column
-narrows first.
+At the starting utilization of 46%, which counts macro area as the floorplan tool does, the core needs
+5.09 mm\ :sup:`2`. At 4:1, rounded to the placement rows and sites, the core is 4,549.40 x 1,120.64 um
+(5.098 mm\ :sup:`2`, 45.92%) and the die, with the core inset by about 10 um on every side, is 4,569.64 x
+1,142.40 um (5.220 mm\ :sup:`2`). The long edges face north and south, towards the neighbouring blocks. Because
+the outline is set by the macro row, the standard cells fill only a small part of the area left between the
+macros and their halos.
 
 Sites
 ~~~~~
 
-Every macro has a 10 um halo. The eight macros in one row would need 4,652 um
-without halos, so the four 256x32 macros are stacked in pairs, with a 60 um
-channel between the two macros of a pair. The row then runs the length of the
-block as five sites, west to east. The x coordinates are in the core.
+Every macro has a 10 um halo. The eight macros in one row would need 4,652 um without halos, so the four
+256x32 macros are stacked in pairs. The row runs the length of the block as five sites, west to east. The x
+coordinates below are those of the placed macros in the die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 12 54
+   :widths: 16 22 12 50
 
    * - Site
      - x (um)
      - Width (um)
      - Content
    * - Windows
-     - 0 to 2,812.4
-     - 2,812.4
-     - ``u_win0`` to ``u_win3`` at x = 10, 713.1, 1,416.2 and 2,119.3, with
-       20 um gaps. Lane capture, buffers and deskew in the north-west corner,
-       bin engines in the north band.
+     - 10.1 to 2,999.4
+     - 2,989.3
+     - ``u_win0`` to ``u_win3`` from x = 30.4, 775.2, 1,519.9 and 2,264.7, with gaps of 61.6 um. Lane
+       capture, buffers and deskew in the north-west corner, bin engines in the north band.
    * - Bin stack
-     - 2,812.4 to 3,312.2
+     - 2,999.4 to 3,499.1
      - 499.8
-     - ``u_bin_pos`` over ``u_bin_neg``, ``bin_power`` at its north-west corner
+     - ``u_bin_neg`` under ``u_bin_pos``, ``bin_power`` at its north-west corner
    * - Datapath column
-     - 3,312.2 to 3,812.2
-     - 500
-     - beam pins above, ``beam_in``, ``hybrid_net``, ``weight_mult`` and
-       ``dac_out`` from north to south, DAC pins below. ``null_ctrl`` and
-       ``update_log`` in its upper part.
+     - 3,499.1 to 3,952.5
+     - 453.3
+     - beam pins above, ``beam_in``, ``hybrid_net``, ``weight_mult`` and ``dac_out`` from north to south, DAC
+       pins below. ``null_ctrl`` and ``update_log`` in its upper part.
    * - Log stack
-     - 3,812.2 to 4,312.0
+     - 3,952.5 to 4,452.3
      - 499.8
-     - ``u_log_weight`` over ``u_log_step``
+     - ``u_log_step`` under ``u_log_weight``
    * - AXI column
-     - 4,312.0 to 4,560
-     - 248
+     - 4,452.3 to 4,559.5
+     - 107.3
      - AXI pins, ``axi_slave``, ``cfg_regs`` and ``cfg_bridge``. At least 100 um.
 
-The window row sits low, at y = 150 to 566.54 um. The 140 um band below it
-carries the windows' port-1 read data and addresses east to the bridge (about 140
-horizontal nets, 96 um of met3 tracks). The north band above the windows' halos
-is 548 um high and holds the lane logic and the bin engines. The stacks are
-centred in height, with macros at y = 135 to 532.5 um and 592.5 to 990 um (875 um
-with halos), which leaves 125 um above and below each stack for the port-0 data of
-its outer macros. The 192-bit buses cross the narrow width of the block inside the
-datapath column and never leave it.
+The datapath column is 500 um nominal and is the site that narrows when the outline is short, so that the AXI
+column keeps at least 100 um (with one halo of spare for the macros' snapping to the grid).
 
-The window gaps are 20 um, two halos. Each carries the control and address pins
-of the two facing macros (up to 20 nets) and one met4 power strap pair.
+The window row sits low, at y = 149.75 to 566.29 um, and the band below it carries the windows' port-1 read
+data and addresses east to the bridge. The stacks have their lower macros at y = 141.59 to 539.09 um and their
+upper ones at 603.99 to 1,001.49 um, with a 64.9 um channel between them for the port-1 read data. The 192-bit
+buses cross the narrow width of the block inside the datapath column and never leave it.
+
+Each macro row is placed so that its top edge lies between 0.3 and 0.9 um above a cell boundary of the global
+router's 6.9 um grid. An edge deep inside a routing cell leaves the cell almost no tracks, and in an earlier
+placement the nets along the window tops overflowed there.
+
+The window gaps are 61.6 um wide (60 um and the snapping slack), so 41.6 um lie between the halos. Each carries the port-1 read data,
+clock and two address bits of its windows, which face south while the read register sits north beside the
+port-0 logic (about 35 nets a window), and one met4 strap pair. With 20 um gaps, global routing overflowed
+inside every gap (run r2). The gaps and the stack channels carry soft placement blockages, so that the placer
+leaves them to the router.
 
 SRAM pins and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1259,3 +1274,11 @@ a 4,580 um strap of met5 (0.0285 ohm per square, about 41 ohm) drops about I R /
 static IR analysis of each routed run. The limit is the block's own share, from
 its met5 pins to the cells, and the chip grid's drop to those pins comes on top of
 it.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d0f20a8, whose synthesis gives the outline above. The scan ports were the last
+change (eleven chains). A later change to the RTL needs a reason from a report, a review or a failing test, and
+is made with the specification, the bench and the outline brought up to date.

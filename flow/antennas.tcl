@@ -1,4 +1,4 @@
-# antenna repair with margin, since reroutes after repair lengthen some nets again
-repair_antennas -iterations 5 -ratio_margin 30
+# antenna repair on the global routes, with diodes legalized and their nets rerouted
+repair_antennas -iterations 5
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -3,6 +3,7 @@ set ::micron [$::block getDbUnitsPerMicron]
 set ::core [$::block getCoreArea]
 set ::trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set ::root_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set ::gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set ::halo [expr {round(10.0 * $::micron)}]
 set ::edge_margin [expr {round(20.0 * $::micron)}]
 
@@ -96,6 +97,14 @@ proc move_sinks {sinks net} {
   }
 }
 
+# a gate on a trunk inverter drives the root of a tree of up to 360 registers, and the smallest size took 0.5 ns
+proc strong_gates {sinks} {
+  foreach iterm $sinks {
+    [$iterm getInst] swapMaster $::gate_master
+  }
+  return $sinks
+}
+
 proc centroid {sinks} {
   set x 0
   set y 0
@@ -146,7 +155,9 @@ foreach iterm [sinks_of $core_net] {
 # trunk net drives much more than 1.2 mm of wire, and ends in four inverters at an eighth of the length. These
 # feed a buf_16 tap for each half of their two columns, placed among the tap's registers as the root of their
 # local tree. Every register is thus four inverters and one buffer from the pin. The clock gates of a column hang
-# on an inverter of their own beside the last level, so that the gate stands in for the tap on gated branches.
+# on an inverter of their own among them, so that the gate stands in for the tap on gated branches. Their inverters
+# are fed from a gate feed inverter beside level 2, driven from level 1, because their wires on the level 2 nets had
+# made every tap of that half 0.4 ns later.
 # Trunk cells are marked dont_touch, because the flow clones every clock inverter next to its loads.
 set ::spine_y [expr {($::macros_top + [$::core yMax]) / 2}]
 if {[$::core yMax] - $::macros_top < 4 * $::edge_margin} {
@@ -168,7 +179,29 @@ proc split_group {registers} {
     _east [lmap pair [lrange $sorted $middle end] {lindex $pair 0}]]
 }
 
-proc build_trunk {x span depth input} {
+# More than four gates are split at their middle y, and each half has its inverter among its gates. One inverter on
+# the spine took their clock pins to 0.24 ns of slew at the typical corner.
+proc split_gates {gates} {
+  if {[llength $gates] <= 4} {
+    return [dict create "" $gates]
+  }
+  set sorted [lsort -integer -index 1 [lmap iterm $gates {list $iterm [lindex [center_of [$iterm getInst]] 1]}]]
+  set middle [expr {[llength $sorted] / 2}]
+  return [dict create _south [lmap pair [lrange $sorted 0 $middle-1] {lindex $pair 0}] \
+    _north [lmap pair [lrange $sorted $middle end] {lindex $pair 0}]]
+}
+
+proc has_gates {x span} {
+  for {set column 0} {$column < $::columns} {incr column} {
+    set middle [expr {[$::core xMin] + ($column + 0.5) * $::column_width}]
+    if {abs($middle - $x) < $span / 2.0 && [dict exists $::groups $column,gates]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc build_trunk {x span depth input {feed ""}} {
   if {$depth == 4} {
     set column [expr {int(($x - [$::core xMin]) / $::column_width)}]
     foreach half {north south} {
@@ -182,13 +215,18 @@ proc build_trunk {x span depth input} {
     return
   }
   set output [trunk_cell $depth $x $input]
+  if {$depth == 2 && [has_gates $x $span]} {
+    set feed [add_buffer clock_core_gate_feed_[expr {int(($x - [$::core xMin]) / $::column_width)}] \
+      [list [expr {round($x)}] $::spine_y] $input]
+  }
   if {$depth == 3} {
     foreach side {-1 1} {
       set gate_x [expr {$x + $side * $span / 4.0}]
       set column [expr {int(($gate_x - [$::core xMin]) / $::column_width)}]
       if {[dict exists $::groups $column,gates]} {
-        set gate_net [add_buffer clock_core_gates_$column [list [expr {round($gate_x)}] $::spine_y] $input]
-        move_sinks [dict get $::groups $column,gates] $gate_net
+        dict for {part gates} [split_gates [strong_gates [dict get $::groups $column,gates]]] {
+          move_sinks $gates [add_buffer clock_core_gates_$column$part [centroid $gates] $feed]
+        }
       }
     }
   }
@@ -197,7 +235,7 @@ proc build_trunk {x span depth input} {
     if {$depth == 0} {
       build_trunk $child [expr {$span / 2.0}] 2 [trunk_cell 1 [expr {$x + $side * $span / 8.0}] $output]
     } else {
-      build_trunk $child [expr {$span / 2.0}] [expr {$depth + 1}] $output
+      build_trunk $child [expr {$span / 2.0}] [expr {$depth + 1}] $output $feed
     }
   }
 }
@@ -206,8 +244,8 @@ build_trunk [expr {([$::core xMin] + [$::core xMax]) / 2.0}] [$::core dx] 0 $cor
 # cfg trunk
 # The cfg sinks sit in the AXI column next to their pin. The root is padded with the cells of the core trunk, four
 # clkinv_16 run up and down the column so that each drives a wire of trunk length, and a buf_16 tap among the
-# registers, with the gates on an inverter beside the last one. Both trees then reach the cfg_bridge through the
-# same kind of loaded stages, and the match holds at every corner.
+# registers, with the gates on inverters among them beside the last one. Both trees then reach the cfg_bridge
+# through the same kind of loaded stages, and the match holds at every corner.
 set cfg_net [port_net cfg_clk]
 set cfg_sinks [sinks_of $cfg_net]
 lassign [centroid $cfg_sinks] cfg_x cfg_y
@@ -226,7 +264,9 @@ lassign [port_location cfg_clk] pin_x pin_y
 set stage $cfg_net
 foreach index {1 2 3 4} stage_x [list $pin_x $cfg_x $cfg_x $cfg_x] stage_y [list $pin_y $north_y $south_y $north_y] {
   if {$index == 4 && [llength $cfg_gates]} {
-    move_sinks $cfg_gates [add_buffer clock_cfg_gates [centroid $cfg_gates] $stage]
+    dict for {part gates} [split_gates [strong_gates $cfg_gates]] {
+      move_sinks $gates [add_buffer clock_cfg_gates$part [centroid $gates] $stage]
+    }
   }
   set stage [add_buffer clock_cfg_pad_$index [list $stage_x $stage_y] $stage]
 }
@@ -235,18 +275,25 @@ move_sinks $cfg_registers $cfg_tap
 lappend ::tap_nets $cfg_tap
 
 # lane trees
-# each lane has a root buffer at its pin for its registers, and its capture gate, fenced beside the pins, on the pin
+# Each lane has a root buffer at its pin for its registers, and a buffer of its own for its capture gate, which is
+# fenced beside the pins. On the pin net the gate's clock pin saw 0.27 ns of slew at the typical corner.
 foreach lane {0 1 2 3} {
   set lane_net [port_net rx_clk$lane]
   set registers {}
+  set gates {}
   foreach iterm [sinks_of $lane_net] {
-    if {![is_clock_gate [$iterm getInst]]} {
+    if {[is_clock_gate [$iterm getInst]]} {
+      lappend gates $iterm
+    } else {
       lappend registers $iterm
     }
   }
   set root [add_buffer clock_rx${lane}_root [port_location rx_clk$lane] $lane_net $::root_master]
   move_sinks $registers $root
   lappend ::tap_nets $root
+  if {[llength $gates]} {
+    move_sinks $gates [add_buffer clock_rx${lane}_gate [port_location rx_clk$lane] $lane_net $::root_master]
+  }
 }
 
 # gated branches get a tree only when listed
