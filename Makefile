@@ -68,9 +68,10 @@ $(STAMPS)/%.sum: FORCE
 	@{ echo "RTL_TOP=$(RTL_TOP) NUM_CORES=$(NUM_CORES)"; sha256sum $(INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
-CTS_INPUTS = $(STAMPS)/place.sum flow/config.mk flow/clock_trunk.tcl flow/clock_repair.tcl flow/conb_padding.tcl \
+CTS_INPUTS = $(STAMPS)/place.sum flow/config.mk flow/clock_trunk.tcl flow/clock_repair.tcl flow/connect_supplies.tcl flow/conb_padding.tcl \
   constraints/func.sdc
-ROUTE_INPUTS = $(STAMPS)/cts.sum flow/config.mk flow/route_layers.tcl flow/scan_enable_tree.tcl flow/antennas.tcl flow/conb_padding.tcl
+ROUTE_INPUTS = $(STAMPS)/cts.sum flow/config.mk flow/route_layers.tcl flow/scan_enable_tree.tcl flow/antennas.tcl flow/conb_padding.tcl \
+  flow/eco_dont_use.tcl
 FINAL_INPUTS = $(STAMPS)/route.sum flow/config.mk flow/gds_pins.py
 
 $(STAMPS)/cts.sum: $(STAMPS)/place.done
@@ -148,6 +149,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(if $(wildcard $(RESULTS)/5_route.odb
 	$(ORFS) do-5_1_grt
 	$(call orfs_run,flow/report_stage.tcl,5_1_report_grt,REPORT_DB=5_1_grt.odb REPORT_STAGE=grt)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs_run,flow/eco_dont_use.tcl,5_4_eco_dont_use)
 	@touch $@
 
 # the stream's block pins get drawing shapes too, since the flow writes them on the pin datatype alone
@@ -347,14 +349,50 @@ signoff: final
 
 signoff-checks: final
 	@status=0; \
-	for check in "check-floorplan FLOORPLAN_DB=$(FINAL_ODB)" \
-	  "trees-table TREES_DB=$(FINAL_ODB) TREES_PARASITICS=extract" \
-	  "pointer-skew SKEW_STAGE=final SKEW_DB=$(FINAL_ODB) SKEW_PARASITICS=extract SKEW_CLOCKS=propagated" \
+	for check in "check-floorplan FLOORPLAN_DB=$(FINAL_ODB)" trees-final pointer-skew-final \
 	  "check-shift-exceptions SHIFT_DB=$(FINAL_ODB)" \
 	  "scan-sim SCAN_NETLIST=$(RESULTS)/6_final.v" \
 	  fourstate; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+	done; \
+	exit $$status
+
+# the routed trees and pointers are measured on the sign-off command's extracted parasitics, one corner a session
+SIGNOFF_SPEF := build/signoff/full/parasitics
+SPEF_slow := $(SIGNOFF_SPEF)/ss_100C_1v60.spef
+SPEF_typical := $(SIGNOFF_SPEF)/tt_025C_1v80.spef
+SPEF_fast := $(SIGNOFF_SPEF)/ff_n40C_1v95.spef
+SPEF_ss := $(SPEF_slow)
+SPEF_tt := $(SPEF_typical)
+SPEF_ff := $(SPEF_fast)
+
+.PHONY: trees-final pointer-skew-final
+
+trees-final: final
+	rm -rf build/trees_final && mkdir -p build/trees_final
+	for corner in $(TREE_CORNERS); do \
+	  test -s $(SPEF_$$corner) || { echo "no $$corner parasitics from the sign-off run"; exit 1; }; \
+	done
+	$(foreach corner,$(TREE_CORNERS),$(call orfs_run,scripts/check_trees.tcl,trees_final_$(corner),TREES_DB=$(FINAL_ODB) \
+	  TREES_CORNER=$(corner) TREES_PARASITICS=$(CURDIR)/$(SPEF_$(corner)) TREES_OUT=$(CURDIR)/build/trees_final/$(corner).txt) \
+	  > build/trees_final/$(corner).log 2>&1 || { tail -20 build/trees_final/$(corner).log; exit 1; };)
+	$(call orfs_run,scripts/check_trees.tcl,trees_final_summary,TREES_SUMMARY=$(CURDIR)/build/trees_final) \
+	  > build/trees_final/summary.log 2>&1; status=$$?; \
+	  grep -E '^(tree|core_clk|cfg_clk|rx_clk|corner|slow|typical|fast|FAIL|check_trees)' build/trees_final/summary.log; exit $$status
+
+pointer-skew-final: final
+	rm -rf build/pointer_skew_final && mkdir -p build/pointer_skew_final
+	@status=0; \
+	for corner in ss tt ff; do \
+	  case $$corner in ss) spef=$(SPEF_ss);; tt) spef=$(SPEF_tt);; ff) spef=$(SPEF_ff);; esac; \
+	  test -s $$spef || { echo "no $$corner parasitics from the sign-off run"; status=1; continue; }; \
+	  SKEW_CORNER=$$corner SKEW_DB=$(FINAL_ODB) SKEW_SDC=constraints/func.sdc SKEW_PARASITICS=spef SKEW_SPEF=$$spef \
+	    SKEW_CLOCKS=propagated SKEW_BIT_LIMIT=$(SKEW_BIT_LIMIT) SKEW_BUS_LIMIT=$(SKEW_BUS_LIMIT) \
+	    SKEW_REPORT=build/pointer_skew_final/$$corner.txt timeout 3600 openroad -no_splash -no_init -threads 2 \
+	    -exit scripts/check_pointer_skew.tcl > build/pointer_skew_final/$$corner.log 2>&1 || status=1; \
+	  grep "^PASS $$corner: 8 of 8 buses" build/pointer_skew_final/$$corner.txt 2>/dev/null || { status=1; \
+	    echo "pointer-skew: $$corner fails, see build/pointer_skew_final/$$corner.log"; }; \
 	done; \
 	exit $$status
 

@@ -47,7 +47,8 @@ set_false_path -to $functional_outputs
 # functional D inputs of the crossings
 # in this mode the crossings are paths of scan_clk between trees that are balanced only within their own domain,
 # and the flops do not capture their functional D input while scan_en selects the scan input, so only hold on exactly
-# these D paths is dropped. Setup stays timed.
+# these D paths is dropped. Setup stays timed. scripts/check_shift_exceptions.tcl proves on the placed and routed
+# databases that every flop named here has SCE driven from scan_en and takes SCD whenever SCE is 1.
 set_false_path -hold -from [get_cells u_lane_fifo*.wr_gray*] -to [get_pins u_lane_fifo*.u_wr_ptr_sync.stage1*/D]
 set_false_path -hold -from [get_cells u_lane_fifo*.rd_gray*] -to [get_pins u_lane_fifo*.u_rd_ptr_sync.stage1*/D]
 set_false_path -hold -from [get_cells u_lane_fifo*.slip_toggle*] -to [get_pins u_lane_fifo*.u_slip_sync.stage1*/D]

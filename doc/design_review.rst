@@ -32,7 +32,7 @@ have passed on the design as it stands and which have not been run.
      - Bench ``resets`` (lane reset in mid-run) and ``config`` (bin index change
        in mid-run), bin powers against the model. Netlist simulation from random
        memory contents.
-     - bench passes; gate simulation not run
+     - bench and gate simulation pass (run r3)
    * - DR-2
      - serious
      - With a rounded twiddle inside the plain sliding DFT, a steady tone on its
@@ -92,7 +92,7 @@ have passed on the design as it stands and which have not been run.
        D paths, each with its reason.
      - Early sign-off run in CI in both modes (constrained, exceptions). Full
        sign-off run, hold in shift at both corners.
-     - early run passes in both modes; full sign-off not run
+     - constrained and exceptions pass in both modes, and the exceptions are proved (run r3); shift hold misses on one scan input
    * - DR-7
      - moderate
      - A port-0 write and a port-1 read of the same SRAM word in one cycle are
@@ -135,7 +135,7 @@ have passed on the design as it stands and which have not been run.
        address registers beside the address pins.
      - Congestion map and global-route overflow of the first full flow run, with
        the layout picture in its run record.
-     - open, not routed yet
+     - global route overflowed in 20 um gaps (run r2); no overflow with 60 um gaps (run r3)
    * - DR-11
      - moderate
      - The latency table started at the capture edge, so the latency figure
@@ -154,7 +154,7 @@ have passed on the design as it stands and which have not been run.
        trunk, the match is checked at ss and ff, and hold buffers are budgeted
        for the cfg-to-core paths.
      - Clock tree check at every corner. Sign-off hold at ff.
-     - open, no clock tree yet
+     - cfg within 0.28 ns of core at ss and 0.13 ns at ff, hold at ff +0.033 ns (run r3)
    * - SR-1
      - serious
      - Leakage is zero for any common level of g_p w_p, so the measured
@@ -181,7 +181,7 @@ have passed on the design as it stands and which have not been run.
      - Bench ``resets``, resets asserted at random times and in each cycle of a
        transfer between clocks. Clock-domain crossing check in sign-off.
        Four-state reset simulation.
-     - bench passes; four-state simulation and crossing check not run
+     - bench, four-state simulation and crossing check pass (run r3)
    * - SR-3
      - moderate
      - A lane restart during a dwell restarts that lane's fill, so its power in

@@ -365,3 +365,5 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max
+
+source $::env(PROJECT_DIR)/flow/connect_supplies.tcl

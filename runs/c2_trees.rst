@@ -1,7 +1,7 @@
 Run c2: core tree insertion and clock-pin slew
 =============================================
 
-The placed design of run c1 was taken through the tree stage again (``do-4_1_cts``, four threads) after each
+The placed design of run r3 (commit 37a0911) was taken through the tree stage again (``do-4_1_cts``, four threads) after each
 change to the clock scripts, and measured by ``make trees-table`` with placement parasitics. Clock-pin slew was
 counted in a session of its own with the typical Liberty alone, placement parasitics and propagated clocks, over
 the clock pins of registers, clock gates and SRAMs. The placement was not changed.

@@ -3,3 +3,4 @@ r1,c95b261,detailed placement,1,49498,-4.730,-285.048,4.781,0.589,not timed,not 
 r2,195adeb,detailed placement (global route stopped),1,43057,0.530,0.000,4.802,2.214,0.116,did not converge (1236 after 5 rounds),not routed,5098240,45.91
 c1,670b3d7 with the tree scripts,clock tree synthesis (trial),1,49498,-3.150,not measured,not measured,not measured,0.071,not routed,not routed,5172180,not measured
 c2,37a0911 with the tree changes,clock tree synthesis (trial),1,not measured,not measured,not measured,not measured,not measured,0.070,not routed,not routed,5172180,not measured
+r3,5e743ec with the routed mends,GDS and whole sign-off run,1,42951,-1.186,-43.960,4.924,3.437,-0.137 (shift),0,0,5098240,49.97

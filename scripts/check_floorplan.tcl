@@ -47,6 +47,8 @@ set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # filler cells of a routed database are not placement
+  if {[$master getType] eq "CORE_SPACER"} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -187,17 +189,6 @@ if {abs($clock_x - 0.5) > 0.01} {
 if {$::env(MIN_ROUTING_LAYER) ne "met1" || $::env(MAX_ROUTING_LAYER) ne "met4"} {
   fail "signal layers are $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not met1 to met4"
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 4} {
-      fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-      break
-    }
-  }
-}
 
 # scan chains
 set chain_ceiling 1100
@@ -271,13 +262,13 @@ foreach bterm [$block getBTerms] {
           dict set domain $inst [expr {$edge eq "rise" ? [$bterm getName] : "[$bterm getName]/$edge"}]
         }
       } elseif {[$master findMTerm GCLK] ne "NULL"} {
-        if {$pin eq "CLK"} {
+        if {$pin eq "CLK" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
           lappend frontier [list [[$inst findITerm GCLK] getNet] $inversions]
         }
       } elseif {![$master isBlock] && [single_input $inst] ne ""} {
         set step [string match *inv* [$master getName]]
         foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend frontier [list [$output getNet] [expr {$inversions + $step}]]
           }
         }

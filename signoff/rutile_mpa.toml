@@ -85,9 +85,24 @@ modes = ["func"]
 from = ["u_core_reset_sync.u_sync.q", "u_rx_reset_sync*.u_sync.q"]
 reason = "the core and lane resets clear both sides of a lane buffer through a synchronizer on the far side"
 
-# shift mode
-[[crossing]]
-scheme = "static"
-modes = ["shift"]
-from = ["beam_*", "lane*_data", "axi_*", "core_rst_n", "cfg_rst_n", "rx_rst*_n"]
-reason = "the tester holds the functional inputs and resets still while it shifts, and every flop takes its scan input"
+# ports that the design does not use
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of both responses is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register and memory word is 32 bits wide, so the byte offset of an address is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wstrb", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "writes are whole words, since the interface ignores axi_wstrb, and no writable register field uses bits 31:26"
+
+[[allow]]
+what = "unread_input"
+names = ["lane0_data[30]", "lane1_data[30]", "lane2_data[30]", "lane3_data[30]"]
+reason = "bit 30 of a lane word is reserved and sent as zero"
+
