@@ -8,7 +8,7 @@ Routed layout of run r3 (commit 5e743ec with the mends on its routed database, `
 
 ## Status
 
-Not signed off. The whole sign-off run of run r3 ends SIGNOFF FAIL on setup in the functional mode at the slow corner, hold and port skew in the shift mode, and slew and capacitance; every miss stands in `signoff/pending` with its figure. DRC, LVS, antennas, routing, equivalence, gate simulation, crossings, power and IR drop pass. The RTL is frozen at commit d0f20a8 (see the specification, RTL freeze). Figures come from run r3 unless a row names another run.
+Not signed off. The whole sign-off run of run r3 ends SIGNOFF FAIL (26 checks pass) on setup in the functional mode at the slow corner, hold and port skew in the shift mode, and slew and capacitance; every miss stands in `signoff/pending` with its figure. DRC, LVS, antennas, routing, equivalence, gate simulation, crossings, power and IR drop pass. The RTL is frozen at commit d0f20a8 (see the specification, RTL freeze). Figures come from run r3 unless a row names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -31,7 +31,7 @@ Not signed off. The whole sign-off run of run r3 ends SIGNOFF FAIL on setup in t
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | bench, in CI |
 | gate simulation, synthesized and final netlists | every run passes | passes from three random starts and all ones | sign-off, run r3 |
 
-Closed: the specification, interface and review documents, the reference model, the full-size RTL (frozen), constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). Open: the items in `signoff/pending` (functional setup at ss, shift hold and port skew, slew and capacitance, core tree skew). The sign-off command's `record` check needs the figures of a `--record` run committed in `runs/signoff.csv`.
+Closed: the specification, interface and review documents, the reference model, the full-size RTL (frozen), constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). Open: the items in `signoff/pending` (functional setup at ss, shift hold and port skew, slew and capacitance, core tree skew). The last whole run (with `--record`, on the mended database) passes 26 checks and fails only slack, clocks and electrical; its main figures are in `runs/signoff.csv`, which later runs are compared against.
 
 ## Tools
 
