@@ -21,7 +21,7 @@ define orfs_run
 $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) $(3)
 endef
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-fault check-placed-fault \
+.PHONY: synth floorplan place cts route final eco check-floorplan check-floorplan-fault check-placed-fault \
   check-shift-exceptions check-shift-exceptions-fault check-chains-fault scan-sim scan-sim-fault check-trees trees-table \
   check-trees-fault image clean FORCE
 
@@ -161,6 +161,38 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum $(if $(wildcard $(RESULTS)/6_final.gds
 	$(call orfs_run,flow/report_stage.tcl,6_report_final,REPORT_DB=6_final.odb REPORT_STAGE=final)
 	@touch $@
 
+# ECO round on the routed database: the sign-off command extracts its parasitics, the shift mode's edits and then the
+# functional mode's are routed in, and the result is written as the filled database of the eco variant, whose final
+# report and GDS the flow then makes as for the base
+ECO_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/eco
+ECO_SPEF := build/signoff/eco_input/parasitics
+ECO_INPUTS = $(STAMPS)/final.sum flow/config.mk flow/eco.tcl flow/conb_padding.tcl flow/connect_supplies.tcl flow/gds_pins.py \
+  flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_eco = $(ECO_INPUTS)
+$(STAMPS)/eco.sum: $(STAMPS)/final.done
+
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum $(if $(wildcard $(ECO_RESULTS)/6_final.gds),,FORCE)
+	rm -rf $(ECO_RESULTS) build/eco build/signoff/eco_input
+	mkdir -p $(ECO_RESULTS) build/eco
+	signoff run signoff/rutile_mpa.toml -D variant=base --only parasitics --out build/signoff/eco_input \
+	  > build/eco/parasitics.log 2>&1 || { tail -20 build/eco/parasitics.log; exit 1; }
+	grep -q '^PASS  *parasitics' build/eco/parasitics.log || { tail -20 build/eco/parasitics.log; exit 1; }
+	test -s $(ECO_SPEF)/ss_100C_1v60.spef && test -s $(ECO_SPEF)/ff_n40C_1v95.spef
+	$(call orfs_run,flow/eco.tcl,6_eco_shift,ECO_MODE=shift ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_eco_shift.odb \
+	  ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_SPEF=$(CURDIR)/$(ECO_SPEF) ECO_REPORT=$(CURDIR)/build/eco/shift.txt)
+	$(call orfs_run,flow/eco.tcl,6_eco_func,ECO_MODE=func ECO_IN=$(ECO_RESULTS)/6_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_SPEF=$(CURDIR)/$(ECO_SPEF) ECO_REPORT=$(CURDIR)/build/eco/func.txt)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	klayout -zz -rd in_gds=$(ECO_RESULTS)/6_1_merged.gds -rd out_gds=$(ECO_RESULTS)/6_final.gds -r flow/gds_pins.py
+	$(call orfs_run,flow/report_stage.tcl,6_report_eco,FLOW_VARIANT=eco REPORT_DB=6_final.odb REPORT_STAGE=final)
+	cat build/eco/shift.txt build/eco/func.txt
+	@touch $@
+
 FLOORPLAN_DB ?= $(RESULTS)/3_place.odb
 
 check-floorplan: place
@@ -248,7 +280,7 @@ image: place
 	@test -s build/image/rutile_mpa_placed.png
 
 clean:
-	rm -rf $(WORK) $(STAMPS) $(KIT) build/fault build/image build/fourstate build/pointer_skew build/scan build/trees
+	rm -rf $(WORK) $(STAMPS) $(KIT) build/eco build/fault build/image build/fourstate build/pointer_skew build/scan build/trees
 
 # four-state simulation in Icarus
 FOURSTATE := build/fourstate
@@ -336,22 +368,22 @@ pointer-skew-fault: $(SKEW_STAGE)
 	@grep "^FAIL [a-z]* lane" build/fault/pointer_skew.log
 	@echo "pointer-skew rejects the detoured bit as it should"
 
-# whole sign-off: the flow to GDS, the command, then the project's own checks on the routed design
-FINAL_ODB := $(RESULTS)/6_final.odb
+# whole sign-off: the flow to GDS and its ECO round, the command, then the project's own checks on the routed design
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-checks
 
-signoff: final
+signoff: eco
 	@mkdir -p build/signoff
 	signoff run signoff/rutile_mpa.toml --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
 	  echo "sign-off command exit $${PIPESTATUS[0]}" | tee -a build/signoff/full.log
 	$(MAKE) --no-print-directory signoff-checks
 
-signoff-checks: final
+signoff-checks: eco
 	@status=0; \
 	for check in "check-floorplan FLOORPLAN_DB=$(FINAL_ODB)" trees-final pointer-skew-final \
 	  "check-shift-exceptions SHIFT_DB=$(FINAL_ODB)" \
-	  "scan-sim SCAN_NETLIST=$(RESULTS)/6_final.v" \
+	  "scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v" \
 	  fourstate; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
@@ -369,11 +401,9 @@ SPEF_ff := $(SPEF_fast)
 
 .PHONY: trees-final pointer-skew-final
 
-trees-final: final
+trees-final: eco
 	rm -rf build/trees_final && mkdir -p build/trees_final
-	for corner in $(TREE_CORNERS); do \
-	  test -s $(SPEF_$$corner) || { echo "no $$corner parasitics from the sign-off run"; exit 1; }; \
-	done
+	$(foreach corner,$(TREE_CORNERS),test -s $(SPEF_$(corner)) || { echo "no $(corner) parasitics from the sign-off run"; exit 1; };)
 	$(foreach corner,$(TREE_CORNERS),$(call orfs_run,scripts/check_trees.tcl,trees_final_$(corner),TREES_DB=$(FINAL_ODB) \
 	  TREES_CORNER=$(corner) TREES_PARASITICS=$(CURDIR)/$(SPEF_$(corner)) TREES_OUT=$(CURDIR)/build/trees_final/$(corner).txt) \
 	  > build/trees_final/$(corner).log 2>&1 || { tail -20 build/trees_final/$(corner).log; exit 1; };)
@@ -381,7 +411,7 @@ trees-final: final
 	  > build/trees_final/summary.log 2>&1; status=$$?; \
 	  grep -E '^(tree|core_clk|cfg_clk|rx_clk|corner|slow|typical|fast|FAIL|check_trees)' build/trees_final/summary.log; exit $$status
 
-pointer-skew-final: final
+pointer-skew-final: eco
 	rm -rf build/pointer_skew_final && mkdir -p build/pointer_skew_final
 	@status=0; \
 	for corner in ss tt ff; do \

@@ -5,10 +5,14 @@ patience = 4
 # core_clk and cfg_clk come from one generator, edge aligned at a 2:1 ratio
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# the layout is the eco variant's, the flow's routed database after its ECO round (-D variant=base: before it)
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/orfs/results/sky130hd/rutile_mpa/base/1_2_yosys.v"
-odb = "build/orfs/results/sky130hd/rutile_mpa/base/6_final.odb"
-gds = "build/orfs/results/sky130hd/rutile_mpa/base/6_final.gds"
+odb = "build/orfs/results/sky130hd/rutile_mpa/$variant/6_final.odb"
+gds = "build/orfs/results/sky130hd/rutile_mpa/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
