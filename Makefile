@@ -161,10 +161,12 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum $(if $(wildcard $(RESULTS)/6_final.gds
 	$(call orfs_run,flow/report_stage.tcl,6_report_final,REPORT_DB=6_final.odb REPORT_STAGE=final)
 	@touch $@
 
-# ECO round on the routed database: the sign-off command extracts its parasitics, the shift mode's edits and then the
-# functional mode's are routed in, and the result is written as the filled database of the eco variant, whose final
-# report and GDS the flow then makes as for the base
+# ECO rounds on the routed database: the sign-off command extracts its parasitics, the shift mode's edits and then the
+# functional mode's are routed in, the parasitics of that are extracted and the functional repairs run once more, and
+# the result is written as the filled database of the eco variant, whose final report and GDS the flow then makes as
+# for the base
 ECO_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/eco
+ECO_ROUND_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/eco_round
 ECO_SPEF := build/signoff/eco_input/parasitics
 ECO_INPUTS = $(STAMPS)/final.sum flow/config.mk flow/eco.tcl flow/conb_padding.tcl flow/connect_supplies.tcl flow/gds_pins.py \
   flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc
@@ -174,7 +176,7 @@ $(STAMPS)/eco.sum: $(STAMPS)/final.done
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(if $(wildcard $(ECO_RESULTS)/6_final.gds),,FORCE)
-	rm -rf $(ECO_RESULTS) build/eco build/signoff/eco_input
+	rm -rf $(ECO_RESULTS) $(ECO_ROUND_RESULTS) build/eco build/signoff/eco_input build/signoff/eco_round
 	mkdir -p $(ECO_RESULTS) build/eco
 	signoff run signoff/rutile_mpa.toml -D variant=base --only parasitics --out build/signoff/eco_input \
 	  > build/eco/parasitics.log 2>&1 || { tail -20 build/eco/parasitics.log; exit 1; }
@@ -182,15 +184,22 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(if $(wildcard $(ECO_RESULTS)/6_final.gds
 	test -s $(ECO_SPEF)/ss_100C_1v60.spef && test -s $(ECO_SPEF)/ff_n40C_1v95.spef
 	$(call orfs_run,flow/eco.tcl,6_eco_shift,ECO_MODE=shift ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_eco_shift.odb \
 	  ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_SPEF=$(CURDIR)/$(ECO_SPEF) ECO_REPORT=$(CURDIR)/build/eco/shift.txt)
-	$(call orfs_run,flow/eco.tcl,6_eco_func,ECO_MODE=func ECO_IN=$(ECO_RESULTS)/6_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	$(call orfs_run,flow/eco.tcl,6_eco_func,ECO_MODE=func ECO_IN=$(ECO_RESULTS)/6_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/6_eco_func.odb \
 	  ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_SPEF=$(CURDIR)/$(ECO_SPEF) ECO_REPORT=$(CURDIR)/build/eco/func.txt)
+	mkdir -p $(ECO_ROUND_RESULTS) && ln -sf $(ECO_RESULTS)/6_eco_func.odb $(ECO_ROUND_RESULTS)/6_final.odb
+	signoff run signoff/rutile_mpa.toml -D variant=eco_round --only parasitics --out build/signoff/eco_round \
+	  > build/eco/parasitics_round.log 2>&1 || { tail -20 build/eco/parasitics_round.log; exit 1; }
+	grep -q '^PASS  *parasitics' build/eco/parasitics_round.log || { tail -20 build/eco/parasitics_round.log; exit 1; }
+	$(call orfs_run,flow/eco.tcl,6_eco_func_repair,ECO_MODE=func-repair ECO_IN=$(ECO_RESULTS)/6_eco_func.odb \
+	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_SPEF=$(CURDIR)/build/signoff/eco_round/parasitics \
+	  ECO_REPORT=$(CURDIR)/build/eco/func_repair.txt)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	klayout -zz -rd in_gds=$(ECO_RESULTS)/6_1_merged.gds -rd out_gds=$(ECO_RESULTS)/6_final.gds -r flow/gds_pins.py
 	$(call orfs_run,flow/report_stage.tcl,6_report_eco,FLOW_VARIANT=eco REPORT_DB=6_final.odb REPORT_STAGE=final)
-	cat build/eco/shift.txt build/eco/func.txt
+	cat build/eco/shift.txt build/eco/func.txt build/eco/func_repair.txt
 	@touch $@
 
 FLOORPLAN_DB ?= $(RESULTS)/3_place.odb

@@ -1,10 +1,11 @@
 # One ECO round on the routed, filled database, timed on the sign-off command's extracted parasitics of that
 # database: the edits of one mode, legalisation of the new and resized cells only, incremental global route,
-# detailed route of the nets whose pins changed or moved, fill. The make file runs it twice: the shift mode first,
-# then the functional mode on its result.
+# detailed route of the nets whose pins changed or moved, fill. The make file runs it three times: the shift mode
+# first, then the functional mode on its result, then the functional repairs alone again on the parasitics
+# extracted from that (mode func-repair), since the nets that a round changes are judged on estimates.
 #   ECO_IN, ECO_OUT  databases (absolute paths)
 #   ECO_SDC          the mode's constraints
-#   ECO_MODE         shift or func
+#   ECO_MODE         shift, func or func-repair
 #   ECO_SPEF         folder with ss_100C_1v60.spef and ff_n40C_1v95.spef (the flow's slow and fast corners)
 #   ECO_REPORT       text file that receives the slack before and after, and the counts of the edits
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -13,8 +14,8 @@ read_db $::env(ECO_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set mode $::env(ECO_MODE)
-if {$mode ni {shift func}} {
-  utl::error FLW 980 "ECO_MODE is $mode, not shift or func"
+if {$mode ni {shift func func-repair}} {
+  utl::error FLW 980 "ECO_MODE is $mode, not shift, func or func-repair"
 }
 set ::block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
@@ -116,7 +117,7 @@ if {$mode eq "shift"} {
     incr buffered
   }
   note "shift: $buffered scan inputs buffered at their pins"
-} else {
+} elseif {$mode eq "func"} {
   # In shift mode one scan clock enters at every clock port, and the first and last flops of the lane chains, on
   # trees of about 1.4 ns, stood 1.32 ns from the mean arrival of the 22 scan port registers at the slow corner
   # (limit 1.2 ns), whose core and cfg flops sit on trees of about 3.5 ns. Two clkbuf_16 stages at each lane clock
@@ -162,7 +163,8 @@ if {$mode eq "shift"} {
   repair_timing -hold -hold_margin 0.05 -verbose
 } else {
   repair_design -verbose
-  repair_timing -setup -setup_margin 0.1 -verbose
+  # the routed result of a round came out 0.3 ns short of its estimate (+0.135 against -0.167 ns at ss, run r5)
+  repair_timing -setup -setup_margin 0.3 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
 }
 
