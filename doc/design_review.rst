@@ -92,7 +92,7 @@ have passed on the design as it stands and which have not been run.
        D paths, each with its reason.
      - Early sign-off run in CI in both modes (constrained, exceptions). Full
        sign-off run, hold in shift at both corners.
-     - constrained and exceptions pass in both modes, and the exceptions are proved (run r3); shift hold misses on one scan input
+     - constrained and exceptions pass in both modes, and the exceptions are proved (run r3); shift hold passes at every corner after the ECO rounds, +0.053 ns at ff (run r6)
    * - DR-7
      - moderate
      - A port-0 write and a port-1 read of the same SRAM word in one cycle are
@@ -154,7 +154,7 @@ have passed on the design as it stands and which have not been run.
        trunk, the match is checked at ss and ff, and hold buffers are budgeted
        for the cfg-to-core paths.
      - Clock tree check at every corner. Sign-off hold at ff.
-     - cfg within 0.28 ns of core at ss and 0.13 ns at ff, hold at ff +0.033 ns (run r3)
+     - cfg within 0.39 ns of core at ss and 0.18 ns at ff; functional hold at ff -0.023 ns on the cfg-to-core paths before the ECO rounds (run r4); after them the worst functional hold at ff is +0.053 ns (run r6)
    * - SR-1
      - serious
      - Leakage is zero for any common level of g_p w_p, so the measured

@@ -831,6 +831,16 @@ of added delay on each lane input at the slow corner. The trees are about
 1.3 ns, and hold repair places the remaining delay on the data side, never on
 the clock.
 
+In shift mode the one scan clock enters at every clock port, and the port
+registers of the lane chains, on lane trees of about 1.3 ns, would stand more
+than 1.2 ns before the mean arrival of the 22 scan port registers, most of which
+sit on core and cfg trees of about 3.4 ns. The flow's ECO round on the routed
+database therefore puts two ``clkbuf_16`` stages between each ``rx_clkN`` pin and
+the roots of its lane (about 0.45 ns at the slow corner). They delay the whole
+lane domain alike, so the lane trees' skew and the pointers' bus skew are kept,
+and the lane input hold that they cost is repaired on the data side in the same
+round.
+
 The tree limits are checked by the project's tree script at the slow, typical
 and fast corners, one corner to an OpenROAD session. It measures the rising
 edge latency of every register and SRAM clock pin from the first cells on the
@@ -986,6 +996,12 @@ equal length. Chains never leave their clock domain, so no lockup latch is neede
 No chain ends on the first stage of a synchronizer, because that stage must drive
 only the second, and a chain that reaches a first stage goes on directly into its
 second stage.
+
+Each scan input that reaches its first flip-flop with nothing between gets a
+``buf_8`` beside its pin in the flow's ECO round on the routed database, since
+every digital port must meet a buffer before logic, and the round repairs the
+shift-mode hold of the scan inputs and chains on the extracted parasitics. The
+flow's own timing sees only the functional mode.
 
 The shift test drives all six clock ports from one clock with ``scan_en`` and
 ``test_mode`` at 1, shifts a pseudo-random pattern into every ``scan_in`` for the

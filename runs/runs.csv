@@ -4,3 +4,6 @@ r2,195adeb,detailed placement (global route stopped),1,43057,0.530,0.000,4.802,2
 c1,670b3d7 with the tree scripts,clock tree synthesis (trial),1,49498,-3.150,not measured,not measured,not measured,0.071,not routed,not routed,5172180,not measured
 c2,37a0911 with the tree changes,clock tree synthesis (trial),1,not measured,not measured,not measured,not measured,not measured,0.070,not routed,not routed,5172180,not measured
 r3,5e743ec with the routed mends,GDS and whole sign-off run,1,42951,-1.186,-43.960,4.924,3.437,-0.137 (shift),0,0,5098240,49.97
+r4,0295bb0 from a clean checkout,make signoff: GDS and whole sign-off run (sign-off figures),1,42951,-0.240,-5.888,4.594,27.075,-0.408 (shift),0,0,5098240,49.97
+r5,f78b61b on the build of r4,ECO round and whole sign-off run (sign-off figures),1,42951,-0.167,-3.285,4.569,26.927,+0.044,0,0,5098240,50.00
+r6,23286c1 on the build of r4,two functional ECO rounds and whole sign-off run (sign-off figures),1,42951,+0.031,0.000,4.543,26.924,+0.053,0,0,5098240,50.00

@@ -2,36 +2,38 @@
 
 Rutile-MPA is the digital input network and isolation-nulling controller of one bank of an 8-port multiport amplifier, hardened as one flat sky130hd block at a 76.8 MHz core clock. A fixed 8-point hybrid network and four time-shared complex multipliers turn eight beams into eight weighted amplifier paths. Four monitor lanes bring the coupled output ports back through elastic buffers, marker deskew and a modulated sliding DFT, and a dithered gradient loop steps the 16 weight parts against the measured leakage. Configuration is AXI4-Lite. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the review findings with their coverage are in `doc/design_review.rst`.
 
-![routed layout](runs/final_r3.png)
+![routed layout](runs/final_r6.jpg)
 
-Routed layout of run r3 (commit 5e743ec with the mends on its routed database, `runs/r3_routed.rst`): window SRAMs along the south-west, bin and log memories, datapath column and AXI column to the east.
+Routed layout of run r6 (commit 23286c1, `runs/r6_eco.rst`; the flow's final report picture): lane capture and deskew logic in the north-west, window SRAMs along the south-west, bin and log memories, datapath column and AXI column to the east.
 
 ## Status
 
-Not signed off. The whole sign-off run of run r3 ends SIGNOFF FAIL (26 checks pass) on setup in the functional mode at the slow corner, hold and port skew in the shift mode, and slew and capacitance; every miss stands in `signoff/pending` with its figure. DRC, LVS, antennas, routing, equivalence, gate simulation, crossings, power and IR drop pass. The RTL is frozen at commit d0f20a8 (see the specification, RTL freeze). Figures come from run r3 unless a row names another run.
+Not signed off. The figures below come from run r6: `make signoff` at commit 23286c1, run in the build folder of run r4, whose stages up to the base GDS it found unchanged, so it ran the eco stage, the whole sign-off command and the project's checks. Run r4 was `make signoff` from a clean checkout of commit 0295bb0 (the flow without the eco stage, `runs/r4_clean.rst`). The whole sign-off run of run r6 ends SIGNOFF OPEN: 28 checks pass, slack and clocks among them in both modes at all three corners, and the two open checks, electrical (slew and capacitance) and record (figures moved from the last recorded run), stand in `signoff/pending`. The project's tree script fails on core_clk skew, also listed there. The RTL is frozen at commit d0f20a8 (see the specification, RTL freeze).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| cells at synthesis | about 38,000 | 42,951 with `BIN_ENGINES` = 1 (8 SRAMs included) | run r3 |
-| outline | 4:1, 46% starting utilization | die 4569.64 x 1142.40 um (5.22 mm2), core 4549.40 x 1120.64 um at 45.92% | run r3 |
-| setup, func, ss | 0 or better | -1.186 ns on 43 endpoints (lane deskew control) | sign-off, run r3 |
-| hold, func, ss / tt / ff | 0 or better | +0.221 / +0.088 / +0.033 ns | sign-off, run r3 |
-| hold, shift, every corner | 0 or better | -0.137 ns at worst, one endpoint (scan_in[0]) | sign-off, run r3 |
+| cells at synthesis | about 38,000 | 42,951 with `BIN_ENGINES` = 1 (8 SRAMs included) | run r6 |
+| outline | 4:1, 46% starting utilization | die 4569.64 x 1142.40 um (5.22 mm2), core 4549.40 x 1120.64 um at 45.92%; 50.00% placed | run r6 |
+| setup, func, ss / tt / ff | 0 or better | +0.031 / +3.488 / +4.301 ns | sign-off, run r6 |
+| hold, func, ss / tt / ff | 0 or better | +0.146 / +0.139 / +0.053 ns | sign-off, run r6 |
+| setup and hold, shift, every corner | 0 or better | setup +13.845 ns at ss; hold +0.221 / +0.123 / +0.053 ns | sign-off, run r6 |
+| shift port skew, ss | 1.2 ns | 1.123 ns | sign-off, run r6 |
+| slew, capacitance | Liberty's and the constraints' limits | 130 pins over 1.0 ns at ss (2.60 ns worst), 9 SRAM dout pins over 27.56 fF (32.5 fF worst): open | sign-off, run r6 |
 | placed setup, slow corner, core_clk | no worse than -0.65 ns | +0.453 ns with the chains stitched | placement of d0f20a8 |
-| core tree, ss | insertion 3.5 ns, skew 0.7 ns | 3.414 ns, 0.757 ns | `make trees-final`, run r3 |
-| lane trees, ss | insertion 3.0 ns, skew 0.5 ns | 1.357 ns, 0.105 ns at worst | `make trees-final`, run r3 |
-| cfg tree against core at the bridge | matched at ss and ff | +0.279 ns at ss, +0.132 ns at ff | `make trees-final`, run r3 |
-| Gray pointer bits, every corner | each within 6 ns, bus skew within 1.5 ns | 1.542 ns and 0.993 ns at ss | `runs/r3_pointer_skew.txt` |
+| core tree, ss | insertion 3.5 ns, skew 0.7 ns | 3.368 ns, 0.855 ns: skew open | `make trees-final`, run r6 |
+| lane trees, ss | insertion 3.0 ns, skew 0.5 ns | 1.827 ns, 0.104 ns at worst | `make trees-final`, run r6 |
+| cfg tree against core at the bridge | matched at ss and ff | +0.385 ns at ss, +0.175 ns at ff | `make trees-final`, run r6 |
+| Gray pointer bits, every corner | each within 6 ns, bus skew within 1.5 ns | 1.542 ns and 0.994 ns at ss | `make pointer-skew-final`, run r6 (`runs/r6_pointer_skew.txt`) |
 | DAC vectors per 1000 core cycles | at least 500 | 500.1 | bench, workload run |
 | update latency, lane pins to multipliers | at most 64 cycles | 42.42 (worst over runs 42.82) | bench, acceptance runs |
-| static IR drop | within 3% per rail | 0.038% (fed over every met5 pin, an estimate) | sign-off, run r3 |
-| power, workload | none | 117.8 mW, of which 56.9 mW the SRAMs' stated power | sign-off, run r3 |
-| DRC, LVS, antennas, router violations | none | none | sign-off, run r3 |
+| static IR drop | within 3% per rail | 0.038% (fed over every met5 pin, an estimate) | sign-off, run r6 |
+| power, workload | none | 117.9 mW, of which 56.9 mW the SRAMs' stated power | sign-off, run r6 |
+| DRC, LVS, antennas, router violations | none | none | sign-off, run r6 |
 | coverage | 90% of lines and branches | 99.9% and 99.7% | bench, in CI |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | bench, in CI |
-| gate simulation, synthesized and final netlists | every run passes | passes from three random starts and all ones | sign-off, run r3 |
+| gate simulation, synthesized and final netlists | every run passes | passes from three random starts and all ones | sign-off, run r6 |
 
-Closed: the specification, interface and review documents, the reference model, the full-size RTL (frozen), constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). Open: the items in `signoff/pending` (functional setup at ss, shift hold and port skew, slew and capacitance, core tree skew). The last whole run (with `--record`, on the mended database) passes 26 checks and fails only slack, clocks and electrical; its main figures are in `runs/signoff.csv`, which later runs are compared against.
+Closed: the specification, interface and review documents, the reference model, the full-size RTL (frozen), constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, the ECO rounds on the routed database (shift-mode hold and port buffers, shift port skew, functional setup and hold), and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). `make signoff` has been run from a clean checkout once, for commit 0295bb0 (run r4), before the eco stage existed. Open: the items in `signoff/pending` (slew and capacitance, core tree skew). `runs/signoff.csv` still holds run r3's figures, against which run r6's record check stood open; a `--record` run on run r6's database is under way to renew it.
 
 ## Tools
 
@@ -53,9 +55,10 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make early` | `signoff run --early` on the globally placed database |
 | `make fourstate`, `make scan-sim`, `make check-shift-exceptions` | four-state Icarus run, scan shift simulation, shift-exception proof; each has a `-fault` target that shows it failing |
 | `make ci` | model tests, the function run, placement and the checks above with their faults, and the early run |
-| `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS (`6_final.gds`) |
+| `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS of the base variant (`base/6_final.gds`) |
+| `make eco` | ECO rounds on the routed database, timed on the sign-off command's extracted parasitics (`flow/eco.tcl`): shift mode, functional mode, and the functional repairs again on fresh parasitics; its final report and GDS are the eco variant (`eco/6_final.gds`), which sign-off reads |
 | `make check-trees`, `make pointer-skew` | tree and pointer-skew scripts on the tree database; `make trees-final` and `make pointer-skew-final` on the routed one |
-| `make signoff` | the flow to GDS, `signoff run signoff/rutile_mpa.toml`, then the project's checks on the routed design |
+| `make signoff` | the flow to GDS and its ECO rounds, `signoff run signoff/rutile_mpa.toml`, then the project's checks on the routed design |
 
 `build/` is a scratch folder and is never committed.
 
@@ -66,6 +69,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 - A lane skew of 6 words plus up to one word of clock phase comes within a core cycle of the 7-word hold limit.
 - A lane whose recovered clock stops during a core reset needs its own rx reset when the clock returns.
 - The tree and pointer-skew scripts' own extraction mode annotated too few nets on the routed database; the routed figures use the sign-off command's parasitics instead.
-- The routed database of run r3 was mended by two scripts (probe cells swapped for buffers, supplies tied on the clock trunk); both are part of the flow from the next commit, and a rebuild has not been made since.
-- The lane deskew control misses setup at ss after routing; the next step is an ECO on the routed database or a register on its fan-out.
+- The lane deskew control meets setup at ss by 0.031 ns only after two ECO rounds; its path crosses the north band twice on long-wire buffers, and a register on its fan-out (an RTL change) would be the lasting cure.
+- Each ECO round's routed result came out about 0.28 ns of setup short of its own estimate, since the nets that a round changes are judged on estimates from their pins; the 0.3 ns margin covers that on this database only.
+- The ECO rounds' repairs leave slew on SRAM inputs and on long nets with antenna diodes, and the resizer does not buffer SRAM dout pins (open in `signoff/pending`).
+- The eco stage with two functional rounds (commit 23286c1) has run only in run r4's build folder, not from a clean checkout.
 - Open sign-off items stand in `signoff/pending`.
