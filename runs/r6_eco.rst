@@ -87,7 +87,9 @@ Results (sign-off)
 
 The sign-off command ended SIGNOFF OPEN: 28 checks passed, slack and clocks among them in both modes and all
 three corners; electrical (slew and capacitance) and record stood open on their pending rows, record because the
-figures moved from run r3's. The project's checks: floorplan and chains, pointer skew at all corners, the
+figures moved from run r3's. A whole ``signoff run --record`` on the same database then ended SIGNOFF OPEN with
+the same 28 checks passed and electrical open, and wrote its main figures to ``runs/signoff.csv`` (setup +0.031 ns,
+hold +0.053 ns, power 117.9 mW). The project's checks: floorplan and chains, pointer skew at all corners, the
 shift-exception proof (172 flops), the scan shift simulation of the routed netlist (11 chains, 994 shift cycles)
 and the four-state run passed; the tree script failed on core_clk skew (0.855 ns against 0.7 ns).
 
