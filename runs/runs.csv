@@ -7,3 +7,4 @@ r3,5e743ec with the routed mends,GDS and whole sign-off run,1,42951,-1.186,-43.9
 r4,0295bb0 from a clean checkout,make signoff: GDS and whole sign-off run (sign-off figures),1,42951,-0.240,-5.888,4.594,27.075,-0.408 (shift),0,0,5098240,49.97
 r5,f78b61b on the build of r4,ECO round and whole sign-off run (sign-off figures),1,42951,-0.167,-3.285,4.569,26.927,+0.044,0,0,5098240,50.00
 r6,23286c1 on the build of r4,two functional ECO rounds and whole sign-off run (sign-off figures),1,42951,+0.031,0.000,4.543,26.924,+0.053,0,0,5098240,50.00
+r7,23286c1 from a clean checkout,make signoff: GDS with two functional ECO rounds and whole sign-off run (sign-off figures),1,42951,+0.031,0.000,4.543,26.924,+0.053,0,0,5098240,50.00

@@ -8,7 +8,7 @@ Routed layout of run r6 (commit 23286c1, `runs/r6_eco.rst`; the flow's final rep
 
 ## Status
 
-Not signed off. The figures below come from run r6: `make signoff` at commit 23286c1, run in the build folder of run r4, whose stages up to the base GDS it found unchanged, so it ran the eco stage, the whole sign-off command and the project's checks. Run r4 was `make signoff` from a clean checkout of commit 0295bb0 (the flow without the eco stage, `runs/r4_clean.rst`). The whole sign-off run of run r6 ends SIGNOFF OPEN: 28 checks pass, slack and clocks among them in both modes at all three corners, and the two open checks, electrical (slew and capacitance) and record (figures moved from run r3's recorded ones, since renewed), stood on pending rows. The project's tree script fails on core_clk skew, also listed there. The RTL is frozen at commit d0f20a8 (see the specification, RTL freeze).
+Not signed off. The figures below come from commit 23286c1: run r6 (`runs/r6_eco.rst`), `make signoff` in the build folder of run r4, and run r7 (`runs/r7_clean.rst`), `make signoff` of the same commit from a clean checkout, which gave the same final netlist and the same figures. Run r4 was `make signoff` from a clean checkout of commit 0295bb0, before the eco stage (`runs/r4_clean.rst`). The whole sign-off run of run r6 ends SIGNOFF OPEN: 28 checks pass, slack and clocks among them in both modes at all three corners, and the two open checks, electrical (slew and capacitance) and record (figures moved from run r3's recorded ones, since renewed), stood on pending rows. The project's tree script fails on core_clk skew, also listed there. The RTL is frozen at commit d0f20a8 (see the specification, RTL freeze).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -33,7 +33,7 @@ Not signed off. The figures below come from run r6: `make signoff` at commit 232
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | bench, in CI |
 | gate simulation, synthesized and final netlists | every run passes | passes from three random starts and all ones | sign-off, run r6 |
 
-Closed: the specification, interface and review documents, the reference model, the full-size RTL (frozen), constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, the ECO rounds on the routed database (shift-mode hold and port buffers, shift port skew, functional setup and hold), and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). `make signoff` has been run from a clean checkout once, for commit 0295bb0 (run r4), before the eco stage existed. Open: the items in `signoff/pending` (slew and capacitance, core tree skew). A whole `signoff run --record` on run r6's database (same result: SIGNOFF OPEN, 28 checks passed, electrical open) wrote its main figures to `runs/signoff.csv`, which later runs are compared against.
+Closed: the specification, interface and review documents, the reference model, the full-size RTL (frozen), constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, the ECO rounds on the routed database (shift-mode hold and port buffers, shift port skew, functional setup and hold), and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). `make signoff` from a clean checkout rebuilds the GDS and the sign-off figures (run r7, commit 23286c1; run r4 for the flow before the eco stage). Open: the items in `signoff/pending` (slew and capacitance, core tree skew). A whole `signoff run --record` on run r6's database (same result: SIGNOFF OPEN, 28 checks passed, electrical open) wrote its main figures to `runs/signoff.csv`, which later runs are compared against.
 
 ## Tools
 
@@ -72,5 +72,4 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 - The lane deskew control meets setup at ss by 0.031 ns only after two ECO rounds; its path crosses the north band twice on long-wire buffers, and a register on its fan-out (an RTL change) would be the lasting cure.
 - Each ECO round's routed result came out about 0.28 ns of setup short of its own estimate, since the nets that a round changes are judged on estimates from their pins; the 0.3 ns margin covers that on this database only.
 - The ECO rounds' repairs leave slew on SRAM inputs and on long nets with antenna diodes, and the resizer does not buffer SRAM dout pins (open in `signoff/pending`).
-- The eco stage with two functional rounds (commit 23286c1) has run only in run r4's build folder, not from a clean checkout.
 - Open sign-off items stand in `signoff/pending`.
