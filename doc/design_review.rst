@@ -141,7 +141,7 @@ have passed on the design as it stands and which have not been run.
      - The latency table started at the capture edge, so the latency figure
        would read 2 to 4 cycles low.
      - Counted from the launch edge of the last sample at the lane pins. Built
-       from the measured unit depths, the budget is 43.5 of 64 cycles.
+       from the measured unit depths, the budget is 44.5 of 64 cycles (with the deskew output register).
      - Bench ``acceptance``, ``FIGURE update_latency_cycles`` measured from the
        pins.
      - bench passes at 42.42 cycles

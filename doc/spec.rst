@@ -659,9 +659,9 @@ word of that lane 5 cycles after its fill register shows it.
    * - Word in hand, to the start of the frame that reads it
      - 5
      - alignment waits for a second word on the latest lane
-   * - Read slots up to lane 3, deskew output register
-     - 4
-     - one frame
+   * - Read slots up to lane 3, deskew read and output registers
+     - 5
+     - one frame, and the output register that gives the hop to the window stores a cycle of its own
    * - Window memory access and bin engine
      - 8
      - 4 and 4, measured
@@ -678,8 +678,8 @@ word of that lane 5 cycles after its fill register shows it.
      - 4
      - 3 or 4 with the vector cadence, measured
    * - Total
-     - 43.5
-     - 20.5 cycles of margin against the limit
+     - 44.5
+     - 19.5 cycles of margin against the limit
 
 Once the lanes are aligned, the launches and the read slots keep fixed periods,
 so the latency varies between updates only by the one cycle of the vector
@@ -1298,3 +1298,10 @@ RTL freeze
 The RTL is frozen at commit d0f20a8, whose synthesis gives the outline above. The scan ports were the last
 change (eleven chains). A later change to the RTL needs a reason from a report, a review or a failing test, and
 is made with the specification, the bench and the outline brought up to date.
+
+One change followed the freeze. The deskew's sample stream has an output register behind its read stage, so that
+the hop from the lane buffers to the four window stores gets a core cycle of its own (run r6's worst setup path
+ran from the alignment flag to a sample register across the north band). It adds 49 registers, which the outline
+holds, and one cycle to the update latency table. The bench's worst update latency did not move (42.42 cycles in
+the first acceptance run, 42.82 in the second), which is consistent with the transport step taking 3 cycles in
+place of 4 with the vector cadence.

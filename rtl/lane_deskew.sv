@@ -148,9 +148,38 @@ module lane_deskew (
     end
   end
 
-  // sample stream
+  // sample stream: the read stage stays beside the lane buffers, and the output register gives the hop to the
+  // four window stores a cycle of its own
+  logic        rd_valid;
+  logic [1:0]  rd_lane;
+  logic [8:0]  rd_index;
+  logic [14:0] rd_i;
+  logic [14:0] rd_q;
+  logic        rd_start;
+  logic        rd_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n || !emit) begin
+      rd_valid <= 1'b0;
+      rd_lane <= '0;
+      rd_index <= '0;
+      rd_i <= '0;
+      rd_q <= '0;
+      rd_start <= 1'b0;
+      rd_last <= 1'b0;
+    end else begin
+      rd_valid <= 1'b1;
+      rd_lane <= slot;
+      rd_index <= index;
+      rd_i <= slot_word[29:15];
+      rd_q <= slot_word[14:0];
+      rd_start <= start_now;
+      rd_last <= last_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       smp_valid <= 1'b0;
       smp_lane <= '0;
       smp_index <= '0;
@@ -159,13 +188,13 @@ module lane_deskew (
       smp_start <= 1'b0;
       smp_last <= 1'b0;
     end else begin
-      smp_valid <= 1'b1;
-      smp_lane <= slot;
-      smp_index <= index;
-      smp_i <= slot_word[29:15];
-      smp_q <= slot_word[14:0];
-      smp_start <= start_now;
-      smp_last <= last_now;
+      smp_valid <= rd_valid;
+      smp_lane <= rd_lane;
+      smp_index <= rd_index;
+      smp_i <= rd_i;
+      smp_q <= rd_q;
+      smp_start <= rd_start;
+      smp_last <= rd_last;
     end
   end
 

@@ -94,3 +94,9 @@ min = 500
 [[goal]]
 figure = "bench_update_latency_cycles"
 max = 64
+
+# outline at 4:1 and 46% starting utilization, from the synthesis of the frozen RTL:
+# 4,569.64 x 1,142.40 um die
+[[goal]]
+figure = "die_area_um2"
+max = 5220400
