@@ -555,11 +555,20 @@ update to the next, because each update rests on one measured difference. These
 are model figures only. The testbench's acceptance criterion is a fall of at
 least 1 dB.
 
-Leakage that no engine measures is not controlled. The leakage pattern of lane l
-and beam b over the paths depends only on l XOR b, and the four pairs above see
-three of its seven values. In the same model runs the leakage over all 56 pairs
-of port and other beam fell by 1.25 dB on average over ten updates, and rose by
-1.4 dB in the worst seed. The bins are chosen by software through ``BIN_INDEX``.
+Leakage that no engine measures is not controlled. With z\ :sub:`p` = g\ :sub:`p`
+w\ :sub:`p` / 256 for path p, the power gain from beam b to port l is
+
+.. math::
+
+   \Bigl| \frac{1}{8} \sum_{p=0}^{7} (-1)^{\mathrm{popcount}(p \,\mathrm{AND}\, x)} z_p \Bigr|^2,
+   \qquad x = l \oplus b
+
+so it depends only on the pattern x (1 to 7 for another beam), and each pattern
+is shared by eight of the 56 pairs of port and other beam. The four pairs above
+see patterns 1, 3 and 7. In the same model runs the leakage over all 56 pairs
+fell by 1.25 dB on average over ten updates, and rose by 1.4 dB in the worst
+seed. Software therefore rotates the bin indices as described under *Bin index
+schedule*.
 
 Settle
 ~~~~~~
@@ -587,6 +596,147 @@ update of the pair that has just ended is lost too, because its power is still i
 flight at that point. ``run`` takes effect at once. Cleared, it abandons the pair
 in progress, and set, it starts the loop at the next sample point. The cycle at
 which a write is seen is given in the *Rutile-MPA interface* document.
+
+Bin index schedule
+~~~~~~~~~~~~~~~~~~
+
+With one engine, every pair measures four of the 28 pairs of lane and other
+beam. Software rotates the tracked beams so that all seven patterns are
+measured, and the loop then lowers the leakage at every pair, including those of
+the four ports without a lane. At step u of the rotation, lane l tracks beam
+l XOR x\ :sub:`l` with
+
+.. math::
+
+   x_l = ((u + 2l) \; \mathrm{mod} \; 7) + 1
+
+and ``BIN_INDEX[l][0]`` holds the bin of that beam's channel. The table gives
+the tracked beam of each lane. The rotation repeats after seven steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - Step u
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+     - Patterns x
+   * - 0
+     - 1
+     - 2
+     - 7
+     - 4
+     - 1, 3, 5, 7
+   * - 1
+     - 2
+     - 5
+     - 4
+     - 2
+     - 2, 4, 6, 1
+   * - 2
+     - 3
+     - 4
+     - 5
+     - 1
+     - 3, 5, 7, 2
+   * - 3
+     - 4
+     - 7
+     - 3
+     - 0
+     - 4, 6, 1, 3
+   * - 4
+     - 5
+     - 6
+     - 0
+     - 7
+     - 5, 7, 2, 4
+   * - 5
+     - 6
+     - 0
+     - 1
+     - 6
+     - 6, 1, 3, 5
+   * - 6
+     - 7
+     - 3
+     - 6
+     - 5
+     - 7, 2, 4, 6
+
+The four lanes track four different patterns in every step. Over the seven
+steps each lane tracks each of its seven other beams once and each pattern is
+measured in four steps, never missing from two steps in a row. The lanes must
+not share one pattern in a step, because the dithered step then moves the six
+other patterns with nothing to hold them. In the model such a rotation raised
+the leakage over all pairs in 29 of the 40 seeds over 21 updates. The loop settings stay as
+derived above, since every pair still tracks N = 4 pairs.
+
+Step 0 is written before ``run`` is set, and step u is written after update u,
+when the update-done bit is set. The indices are sampled at the next sample
+point, so step u is used in pair u + 1 and the first two pairs both use step 0.
+Since the update commits inside the settle part of a plus dwell, software has
+the rest of that pair, about 1,130 frames (59 µs at the reset settle count), to
+write the four registers. A later write only delays the rotation by one pair.
+If the sample point falls between the four writes, that pair tracks a mix of two
+steps, which is measured correctly because both dwells of a pair use the same
+indices. A changed index restarts the fill of every lane in the first plus
+frame, which costs no measurement, because the plus window closes settle + 512
+frames later and holds only samples taken after the restart.
+
+The reference model runs this schedule with the reset loop settings and the 40
+seeds of the amplifier bank above. The table gives the change in the leakage
+over all 56 pairs from before the first update to after the last, against the
+same runs with fixed bins (lane l on beam l + 1). Each row is one run of
+``python3 -m model.amp --seeds 1 2 ... 40 --engines 1 --step-shift 21 --summary``
+with ``--updates`` and ``--schedule`` (``fixed`` or ``rotating``) set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 16 16 18
+
+   * - Bins
+     - Updates
+     - Mean change
+     - Worst seed
+     - Seeds without a fall
+     - Largest wanted-beam change
+   * - fixed
+     - 10
+     - -1.25 dB
+     - +1.40 dB
+     - 4
+     - 0.053 dB
+   * - fixed
+     - 21
+     - -1.60 dB
+     - +1.32 dB
+     - 3
+     - 0.060 dB
+   * - rotated
+     - 10
+     - -1.65 dB
+     - +0.72 dB
+     - 2
+     - 0.043 dB
+   * - rotated
+     - 21
+     - -4.00 dB
+     - -1.11 dB
+     - 0
+     - 0.048 dB
+
+Ten updates run steps 0 to 8, one turn and two steps, and two seeds then still
+end above their start. The criterion is therefore set at 21 updates, which run
+steps 0 to 19: the leakage over all 56 pairs must fall in every one of the 40
+seeds, with the wanted beams within 1 dB of their level before the first
+update. Every run length from 16 to 29 updates met it. Over 200 updates the
+first four seeds fell by 11.5 to 13.6 dB with the rotation. With fixed bins one
+of them rose by 1.0 dB and the others fell by 0.8 to 3.6 dB. Under the rotation
+successive measured sums cover different pairs, so the testbench's acceptance
+run keeps the bins fixed.
 
 Weight loads
 ~~~~~~~~~~~~

@@ -33,6 +33,35 @@ def tracked_beams(lane, engines):
     return [(lane + offset) % rm.PATHS for offset in offsets]
 
 
+def fixed_schedule(pair, engines=1):
+    """BIN_INDEX[lane][slot] for a pair when software never changes the bins."""
+    bins = beam_bins()
+    return [[bins[beam] for beam in tracked_beams(lane, engines)] for lane in range(rm.LANES)]
+
+
+def rotating_bins(step, engines=1):
+    """BIN_INDEX[lane][slot] that software writes at the given step of the rotation.
+
+    Slot s of lane l tracks beam l XOR x, with x = (step + 2 (engines l + s)) mod 7 + 1,
+    so in every seven steps each lane tracks each other beam once.
+    """
+    bins = beam_bins()
+    table = []
+    for lane in range(rm.LANES):
+        patterns = [(step + 2 * (engines * lane + slot)) % (rm.PATHS - 1) + 1 for slot in range(engines)]
+        table.append([bins[lane ^ pattern] for pattern in patterns])
+    return table
+
+
+def rotating_schedule(pair, engines=1):
+    """Bin indices of pair number pair (0 for the first pair after run is set).
+
+    Step 0 is written before run is set and step u after update u is done. That
+    write is sampled at the next sample point, so the first two pairs share step 0.
+    """
+    return rotating_bins(max(pair - 1, 0), engines)
+
+
 class AmplifierBank:
     def __init__(self, seed):
         generator = np.random.default_rng(seed)
@@ -65,12 +94,14 @@ class AmplifierBank:
         return (HYBRID.conj().T * z[None, :]) @ HYBRID / 8
 
 
-def leakage_figures(bank, weight_i, weight_q, engines):
-    """Undithered leakage in dB relative to the wanted beam, and the wanted level in dB."""
+def leakage_figures(bank, weight_i, weight_q, pairs):
+    """Undithered leakage in dB relative to the wanted beam, and the wanted level in dB.
+
+    pairs holds the tracked (lane, beam) pairs.
+    """
     coupling = bank.coupling(weight_i, weight_q)
     wanted = abs(coupling[0, 0]) ** 2
-    tracked = [abs(coupling[lane, beam]) ** 2
-               for lane in range(rm.LANES) for beam in tracked_beams(lane, engines)]
+    tracked = [abs(coupling[lane, beam]) ** 2 for lane, beam in pairs]
     off_diagonal = np.abs(coupling) ** 2
     np.fill_diagonal(off_diagonal, 0)
     return {
@@ -80,29 +111,39 @@ def leakage_figures(bank, weight_i, weight_q, engines):
     }
 
 
+def schedule_pairs(bin_index):
+    """(lane, beam) pairs tracked with the bin indices BIN_INDEX[lane][slot]."""
+    beams = {index: beam for beam, index in enumerate(beam_bins())}
+    return [(lane, beams[index]) for lane, slots in enumerate(bin_index) for index in slots]
+
+
 def closed_loop(seed, updates=10, d=DITHER, settle=SETTLE, step_shift=STEP_SHIFT, step_max=STEP_MAX,
-                power_shift=POWER_SHIFT, engines=2, loop_delay=LOOP_DELAY, control_latency=CONTROL_LATENCY):
+                power_shift=POWER_SHIFT, engines=2, loop_delay=LOOP_DELAY, control_latency=CONTROL_LATENCY,
+                schedule=fixed_schedule):
     """Run the loop from reset for a number of updates.
 
     Lane sample n carries DAC vector 2 (n - loop_delay). The weights of a dwell
     reach the multipliers control_latency lane samples after the dwell starts.
+    schedule(pair, engines) gives the bin indices of each pair. A changed index
+    restarts the fill at the first plus frame, and the plus window still holds
+    only samples after the restart, so the powers are taken as for fixed bins.
     Returns one record per update, record 0 being the state before the first.
     """
     bank = AmplifierBank(seed)
     controller = rm.Controller(d=d, step_shift=step_shift, step_max=step_max)
-    bins = beam_bins()
     dwell = settle + rm.WINDOW
     switch = loop_delay + control_latency
 
     previous_i, previous_q = rm.effective_weights(controller.weight_i, controller.weight_q)
     history = []
-    record = leakage_figures(bank, controller.weight_i, controller.weight_q, engines)
+    record = leakage_figures(bank, controller.weight_i, controller.weight_q, schedule_pairs(schedule(0, engines)))
     record.update(update=0, measured_db=None, difference=None, weight_i=list(controller.weight_i),
                   weight_q=list(controller.weight_q), carry=(0, 0))
     history.append(record)
 
     start = 0
     for update in range(1, updates + 1):
+        bin_index = schedule(update - 1, engines)
         controller.start_pair()
         powers = {}
         for polarity in (1, -1):
@@ -121,16 +162,15 @@ def closed_loop(seed, updates=10, d=DITHER, settle=SETTLE, step_shift=STEP_SHIFT
             first_offset = start + dwell - rm.WINDOW
             values = []
             for lane in range(rm.LANES):
-                for beam in tracked_beams(lane, engines):
-                    acc_i, acc_q = rm.window_sum(lane_i[window, lane], lane_q[window, lane], bins[beam],
-                                                 first_offset)
+                for index in bin_index[lane]:
+                    acc_i, acc_q = rm.window_sum(lane_i[window, lane], lane_q[window, lane], index, first_offset)
                     values.append(rm.bin_power(acc_i, acc_q, power_shift))
             powers[polarity] = values
             previous_i, previous_q = eff_i, eff_q
             start += dwell
 
         difference, _, _ = controller.finish_pair(powers[1], powers[-1])
-        record = leakage_figures(bank, controller.weight_i, controller.weight_q, engines)
+        record = leakage_figures(bank, controller.weight_i, controller.weight_q, schedule_pairs(bin_index))
         mean_power = (sum(powers[1]) + sum(powers[-1])) / 2
         record.update(update=update, measured_db=10 * math.log10(max(mean_power, 1)), difference=difference,
                       weight_i=list(controller.weight_i), weight_q=list(controller.weight_q),
@@ -148,6 +188,22 @@ def print_history(history):
                                                          record["all_db"], record["wanted_db"], difference))
 
 
+def print_summary(histories):
+    print("seed  all pairs (dB)  wanted (dB)")
+    changes = []
+    for seed, history in histories:
+        change = history[-1]["all_db"] - history[0]["all_db"]
+        wanted = max(abs(record["wanted_db"] - history[0]["wanted_db"]) for record in history)
+        changes.append(change)
+        print("%4d  %14.2f  %11.3f" % (seed, change, wanted))
+    rises = sum(1 for change in changes if change >= 0)
+    print("mean %.2f dB, worst %.2f dB, %d of %d seeds without a fall" % (np.mean(changes), max(changes), rises,
+                                                                        len(changes)))
+
+
+SCHEDULES = {"fixed": fixed_schedule, "rotating": rotating_schedule}
+
+
 def main():
     parser = argparse.ArgumentParser(description="closed nulling loop at sample level")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
@@ -158,11 +214,21 @@ def main():
     parser.add_argument("--step-max", type=int, default=STEP_MAX)
     parser.add_argument("--power-shift", type=int, default=POWER_SHIFT)
     parser.add_argument("--engines", type=int, default=2)
+    parser.add_argument("--schedule", choices=sorted(SCHEDULES), default="fixed")
+    parser.add_argument("--summary", action="store_true",
+                        help="one line per seed: change of the leakage over all 56 pairs and of the wanted beam")
     arguments = parser.parse_args()
+    histories = []
     for seed in arguments.seeds:
-        print("seed %d" % seed)
-        print_history(closed_loop(seed, arguments.updates, arguments.d, arguments.settle, arguments.step_shift,
-                                  arguments.step_max, arguments.power_shift, arguments.engines))
+        history = closed_loop(seed, arguments.updates, arguments.d, arguments.settle, arguments.step_shift,
+                              arguments.step_max, arguments.power_shift, arguments.engines,
+                              schedule=SCHEDULES[arguments.schedule])
+        histories.append((seed, history))
+        if not arguments.summary:
+            print("seed %d" % seed)
+            print_history(history)
+    if arguments.summary:
+        print_summary(histories)
 
 
 if __name__ == "__main__":

@@ -366,6 +366,47 @@ def test_loop_check_rejects_unstable_gain():
     assert not all(results)
 
 
+# bin index schedule
+
+def test_rotation_covers_every_pair():
+    seen = set()
+    for step in range(7):
+        pairs = amp.schedule_pairs(amp.rotating_bins(step))
+        assert len({lane ^ beam for lane, beam in pairs}) == 4, step
+        seen.update(pairs)
+    assert seen == {(lane, beam) for lane in range(4) for beam in range(8) if beam != lane}
+    assert amp.rotating_bins(7) == amp.rotating_bins(0)
+    assert amp.rotating_schedule(0) == amp.rotating_schedule(1) == amp.rotating_bins(0)
+    assert amp.rotating_schedule(9) == amp.rotating_bins(8)
+
+
+def test_leakage_pattern_depends_on_port_xor_beam():
+    bank = amp.AmplifierBank(7)
+    generator = np.random.default_rng(7)
+    power = np.abs(bank.coupling(generator.integers(200, 300, 8), generator.integers(-60, 60, 8))) ** 2
+    for pattern in range(1, 8):
+        assert np.allclose([power[port, port ^ pattern] for port in range(8)], power[0, pattern])
+
+
+def check_every_pair_falls(schedule):
+    # reset loop settings for one engine, steps 0 to 19 of the rotation
+    for seed in range(1, 41):
+        history = amp.closed_loop(seed, updates=21, step_shift=21, engines=1, schedule=schedule)
+        assert history[-1]["all_db"] < history[0]["all_db"], seed
+        for record in history:
+            assert abs(record["wanted_db"] - history[0]["wanted_db"]) < 1.0, seed
+
+
+def test_rotation_nulls_every_pair():
+    check_every_pair_falls(amp.rotating_schedule)
+
+
+def test_every_pair_check_rejects_fixed_bins():
+    # with fixed bins leakage over all 56 pairs rises in 3 of the 40 seeds
+    with pytest.raises(AssertionError):
+        check_every_pair_falls(amp.fixed_schedule)
+
+
 def test_coupled_ports_follow_coupling_matrix():
     bank = amp.AmplifierBank(1)
     vectors = np.arange(64)

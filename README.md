@@ -65,7 +65,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 ## Known weaknesses
 
 - The control-logic mutant bar is met with no margin. Three of its six survivors disable the same-word forwarding of an SRAM wrapper, which the ports cannot show because a read that overlaps a write may return either word. Two drop the reset of a register that nothing reads while the core is in reset (the deskew's sample data and an engine's output valid), and one keeps a disabled lane's write side enabled, whose words the deskew discards.
-- With one bin engine the four tracked pairs see 3 of the network's 7 leakage patterns, so leakage at untracked port and beam pairs is not nulled (model: 1.25 dB mean fall over all 56 pairs, 1.4 dB rise in the worst seed).
+- With one bin engine each pair tracks 4 of the 56 port and beam pairs, so leakage at every pair falls only if software rotates the bin indices as the specification's bin index schedule gives. In the model the rotation lowers the leakage over all 56 pairs by 4.0 dB on average over 21 updates and in every one of 40 seeds, but after ten updates two seeds still end up to 0.72 dB above their start. With fixed bins it rose by up to 1.4 dB.
 - A lane skew of 6 words plus up to one word of clock phase comes within a core cycle of the 7-word hold limit.
 - A lane whose recovered clock stops during a core reset needs its own rx reset when the clock returns.
 - The tree and pointer-skew scripts' own extraction mode annotated too few nets on the routed database; the routed figures use the sign-off command's parasitics instead.
