@@ -114,7 +114,8 @@
       "+test=resets +seed=2",
       "+test=config +seed=1",
       "+test=restart +seed=1",
-      "+test=lanefail +seed=1"
+      "+test=lanefail +seed=1",
+      "+test=memories +seed=1 +phases=42.97,42.97,42.97,42.97"
     ]
   },
   "spec": "doc/spec.rst",

@@ -22,15 +22,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# the flow reads a run-time copy of the LEF with antenna gate areas on the inputs
+# the flow reads a run-time copy of the LEF with antenna gate areas on the inputs, and the simulations take the
+# testbench's own model, which corrupts a port-1 read of the word that port 0 writes
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sram_models.sv"]
 
-# the flow reads a run-time copy of the LEF with antenna gate areas on the inputs
+# the flow reads a run-time copy of the LEF with antenna gate areas on the inputs, and the simulations take the
+# testbench's own model, as for the 512x32 macro
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/sram_models.sv"]
 
 # the SRAM views give address and mask pins a 0.04 ns transition limit that no cell of the kit meets, and their
 # tables end there; these pins are held to the constraints' 1.0 ns design limit instead

@@ -1208,6 +1208,7 @@ module rutile_mpa_tb;
   // bring-up
 
   task automatic start_bench();
+    string phases;
     cfg_defaults();
     model_core_reset();
     model_in_reset = 1'b0;
@@ -1224,6 +1225,13 @@ module rutile_mpa_tb;
     build_tones();
     for (int l = 0; l < 4; l++)
       u_bank.phase[l] = lane_phase();
+    if ($value$plusargs("phases=%s", phases)) begin
+      real given[4];
+      if ($sscanf(phases, "%f,%f,%f,%f", given[0], given[1], given[2], given[3]) != 4)
+        fatal($sformatf("+phases=%s: four phases in ns expected", phases));
+      for (int l = 0; l < 4; l++)
+        u_bank.phase[l] = given[l] * 1ns;
+    end
     clocks_on = 1'b1;
     u_bank.started = 1'b1;
     core_fall = 0;
@@ -1936,12 +1944,16 @@ module rutile_mpa_tb;
   // one window word against the samples sent, old or new while the writer is near
   task automatic check_window_word(int lane, int address, output bit recent);
     logic [31:0] value;
+    read_register(ADDR_WINDOW + 16'(2048 * lane + 4 * address), value);
+    check_window_value(lane, address, value, recent);
+  endtask
+
+  // a window word just read, against the samples sent
+  function automatic void check_window_value(int lane, int address, logic [31:0] value, output bit recent);
+    realtime answer = $realtime;
     longint newest;
-    realtime answer;
     logic [31:0] new_word;
     logic [31:0] old_word;
-    read_register(ADDR_WINDOW + 16'(2048 * lane + 4 * address), value);
-    answer = $realtime;
     newest = lowest_launched() - ((lowest_launched() - address) % WINDOW);
     while (latest_launch(newest) > answer)
       newest -= WINDOW;
@@ -1953,7 +1965,7 @@ module rutile_mpa_tb;
     if (value != new_word && !(recent && value == old_word))
       error($sformatf("WINDOW[%0d][%0d] 0x%08h: expected sample %0d 0x%08h%s", lane, address, value, newest,
                       new_word, recent ? $sformatf(" or the old 0x%08h", old_word) : ""));
-  endtask
+  endfunction
 
   // window read-out that meets the writer
   task automatic sweep_window(int lane);
@@ -2207,6 +2219,158 @@ module rutile_mpa_tb;
   endtask
 
 
+  // memory read-outs that meet the writer in the same cycle
+
+  // index of the first core edge after t; core edge k is at (k + 0.5) periods
+  function automatic longint edge_after(realtime t);
+    return longint'($floor(t / period - 0.5)) + 1;
+  endfunction
+
+  // an AXI read whose address handshake falls on core edge 'target', which must be a cfg edge (even)
+  task automatic read_at_edge(longint target, logic [15:0] address, output logic [31:0] value);
+    if (target % 2 != 0 || target - 1 <= core_cycle)
+      fatal($sformatf("read planned for core edge %0d at cycle %0d", target, core_cycle));
+    wait_until((target - 1) * period + period / 8);
+    read_register(address, value);
+    if (2 * (u_axi.read_handshake - 1) != target)
+      error($sformatf("read of 0x%04h taken at core edge %0d, planned for %0d", address, 2 * (u_axi.read_handshake - 1), target));
+  endtask
+
+  // A window word is written a fixed number of core edges after its launch, and port 1 is read a fixed number of
+  // edges after the handshake. Neither delay is seen at the pins, so every gap between launch and handshake is
+  // tried once, and a window whose writer falls on cfg edges is met in the same cycle by one of the reads.
+  task automatic window_collisions(int lane);
+    int tried = 0;
+    for (int gap = 4; gap <= 64; gap++) begin
+      longint known = u_bank.launched[lane];
+      longint base = edge_after(u_bank.launch_time[lane][known % u_bank.HISTORY]);
+      longint m = known;
+      longint target = base + gap;
+      logic [31:0] value;
+      bit recent;
+      if (target % 2 != 0)
+        continue;
+      while (target < core_cycle + 4) begin
+        target += FRAME;
+        m++;
+      end
+      read_at_edge(target, ADDR_WINDOW + 16'(2048 * lane + 4 * (m % WINDOW)), value);
+      check_window_value(lane, int'(m % WINDOW), value, recent);
+      tried++;
+    end
+    $display("note: window %0d read at %0d gaps to its writer", lane, tried);
+  endtask
+
+  // bin and log words being written
+  typedef enum int {MEMORY_BIN_POS, MEMORY_BIN_NEG, MEMORY_LOG_WEIGHT, MEMORY_LOG_STEP} memory_kind_e;
+
+  function automatic logic [15:0] memory_address(memory_kind_e kind, int u, int word);
+    case (kind)
+      MEMORY_BIN_POS: return ADDR_BIN_POS + 16'(4 * (16 * (u % 16) + 4 * word));
+      MEMORY_BIN_NEG: return ADDR_BIN_NEG + 16'(4 * (16 * (u % 16) + 4 * word));
+      MEMORY_LOG_WEIGHT: return ADDR_LOG_WEIGHT + 16'(4 * (8 * (u % 32) + word));
+      default: return ADDR_LOG_STEP + 16'(4 * (8 * (u % 32) + word));
+    endcase
+  endfunction
+
+  function automatic logic [31:0] memory_expected(memory_kind_e kind, int u, int word);
+    case (kind)
+      MEMORY_BIN_POS: return 32'(power_plus[word][0]);
+      MEMORY_BIN_NEG: return 32'(power_minus[word][0]);
+      MEMORY_LOG_WEIGHT: return expect_log_weight[u % 32][word];
+      default: return expect_log_step[u % 32][word];
+    endcase
+  endfunction
+
+  // The bin powers of lanes 0 to 3 are written on four edges in a row after the last sample of a dwell, and the
+  // eight log words of an update on eight. The read aims at one of two neighbouring words, whichever puts the
+  // handshake on a cfg edge, after a read of both words before the write.
+  task automatic memory_collision(memory_kind_e kind, int u, longint last, int gap);
+    int first = (kind == MEMORY_BIN_POS || kind == MEMORY_BIN_NEG) ? 1 : 3;
+    logic [31:0] previous[2];
+    logic [31:0] value;
+    logic [31:0] expected;
+    longint reference;
+    longint target;
+    int word;
+    for (int j = 0; j < 2; j++)
+      read_register(memory_address(kind, u, first + j), previous[j]);
+    for (int l = 0; l < 4; l++)
+      if (active[l])
+        wait_launch(l, last);
+    reference = edge_after(latest_launch(last));
+    word = first + int'((reference + gap + first) % 2);
+    target = reference + gap + word;
+    read_at_edge(target, memory_address(kind, u, word), value);
+    expected = memory_expected(kind, u, word);
+    if (value != expected && value != previous[word - first])
+      error($sformatf("%s word %0d of pair %0d read %0d edges after the dwell: 0x%08h, expected 0x%08h or the old 0x%08h",
+                      kind.name(), word, u, target - reference, value, expected, previous[word - first]));
+  endtask
+
+  // edges from the latest launch of a dwell's last sample to the handshake of a read that meets the write of the
+  // first bin power, or of the first log word after a minus dwell; set from the pipeline depths of the RTL, and a
+  // read that misses its write by a cycle still passes, so only the forwarding mutants show that these meet
+  localparam int BIN_GAP = 25;
+  localparam int LOG_GAP = 36;
+
+  // core edge of the launch of sample 0, extrapolated from the latest launch of a lane
+  function automatic longint launch_origin(int lane);
+    longint m = u_bank.launched[lane];
+    return edge_after(u_bank.launch_time[lane][m % u_bank.HISTORY]) - FRAME * m;
+  endfunction
+
+  task automatic test_memories();
+    longint origin[4];
+    watchdog_cycles = 80000;
+    random_skews();
+    beam_mode = BEAM_TONE;
+    loop_settings();
+    write_register(ADDR_SETTLE, 16);
+    set_ctrl(1'b1, 4'hF);
+    release_lanes();
+    wait_loop_start(6000);
+
+    // bin and log memories, one planned gap at each dwell end
+    for (int trial = 0; trial < 6; trial++) begin
+      int u;
+      longint plus_last;
+      longint minus_last;
+      wait_mid_dwell(1'b0);
+      u = updates;
+      plus_last = start_frame + pair_settle + WINDOW - 1;
+      minus_last = plus_last + pair_settle + WINDOW;
+      memory_collision(MEMORY_BIN_POS, u, plus_last, BIN_GAP);
+      if (trial % 2 == 0)
+        memory_collision(MEMORY_BIN_NEG, u, minus_last, BIN_GAP);
+      else
+        memory_collision((trial % 4 == 1) ? MEMORY_LOG_WEIGHT : MEMORY_LOG_STEP, u, minus_last, LOG_GAP);
+    end
+    wait_cycles(150);
+    check_update(updates - 1);
+
+    // window memories, once every word holds a sample of this alignment, in two alignments one core cycle apart
+    // so that every window has its writer on cfg edges in one of them
+    wait_launch(0, alignment_frame + WINDOW + 8);
+    for (int lane = 0; lane < 4; lane++)
+      window_collisions(lane);
+    for (int lane = 0; lane < 4; lane++) begin
+      origin[lane] = launch_origin(lane);
+      u_bank.fast_words[lane] = 1;
+    end
+    wait_cycles(4 * FRAME);
+    for (int lane = 0; lane < 4; lane++)
+      if (launch_origin(lane) != origin[lane] - 1)
+        fatal($sformatf("lane %0d moved by %0d core cycles, not one earlier", lane, launch_origin(lane) - origin[lane]));
+    rx_reset_pulse(0, RESET_LENGTH);
+    wait_loop_start(3 * FRAME * WINDOW);
+    clear_errors();
+    wait_launch(0, alignment_frame + WINDOW + 8);
+    for (int lane = 0; lane < 4; lane++)
+      window_collisions(lane);
+    check_errors(11'h000, 11'h4FF);
+  endtask
+
   // run
 
   longint watchdog_cycles = 80000;
@@ -2228,6 +2392,7 @@ module rutile_mpa_tb;
       "config": test_config();
       "restart": test_restart();
       "lanefail": test_lane_failure();
+      "memories": test_memories();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     beam_mode = BEAM_OFF;
