@@ -24,6 +24,7 @@ module amp_bank (
   int skew[4];
   bit stopped[4];
   int fast_words[4];
+  int slow_words[4];
   bit drop_marker[4];
   bit extra_marker[4];
 
@@ -45,6 +46,7 @@ module amp_bank (
       skew[l] = 0;
       stopped[l] = 1'b0;
       fast_words[l] = 0;
+      slow_words[l] = 0;
       drop_marker[l] = 1'b0;
       extra_marker[l] = 1'b0;
       launched[l] = -1000000;
@@ -172,6 +174,9 @@ module amp_bank (
         if (fast_words[lane] > 0) begin
           period = (FRAME - 1) * core_period;
           fast_words[lane]--;
+        end else if (slow_words[lane] > 0) begin
+          period = (FRAME + 1) * core_period;
+          slow_words[lane]--;
         end else begin
           period = FRAME * core_period;
         end

@@ -1506,6 +1506,79 @@ module rutile_mpa_tb;
       deskew_trial(offset);
   endtask
 
+  // deskew hold limit: the latest lane is moved later one core cycle at a time until the lanes miss the marker
+
+  task automatic margin_trial(output bit aligned);
+    int earliest = 0;
+    longint marker;
+    logic [31:0] status;
+    for (int l = 1; l < 4; l++)
+      if (predicted_launch(l, 0) < predicted_launch(earliest, 0))
+        earliest = l;
+    marker = next_marker(earliest, 40);
+    wait_until(predicted_launch(earliest, marker) - 16 * FRAME * period - RESET_LENGTH);
+    core_reset_now(RESET_LENGTH);
+    for (int l = 0; l < 4; l++)
+      wait_launch(l, marker + 12);
+    read_register(ADDR_STATUS, status);
+    aligned = status[0];
+    if (aligned) begin
+      wait_loop_start(100 * FRAME);
+      expect_alignment_frame(marker, marker);
+    end
+  endtask
+
+  // time from the core edge at which the sender's sample counter last stepped to the latest launch of a lane
+  function automatic realtime word_offset(int lane);
+    realtime since = u_bank.launch_time[lane][u_bank.launched[lane] % u_bank.HISTORY] - period;
+    return since - $floor(since / (FRAME * period)) * FRAME * period;
+  endfunction
+
+  task automatic test_deskew_margin();
+    string skews = "0006";
+    int late = 0;
+    int spare = -1;
+    watchdog_cycles = 60000;
+    void'($value$plusargs("skews=%s", skews));
+    if (skews.len() != 4)
+      fatal($sformatf("+skews=%s: four digits expected", skews));
+    for (int l = 0; l < 4; l++) begin
+      u_bank.skew[l] = skews[l] - "0";
+      if (u_bank.skew[l] > u_bank.skew[late])
+        late = l;
+    end
+    $display("note: lane skews %s words, phases %0.2f %0.2f %0.2f %0.2f ns", skews,
+             u_bank.phase[0], u_bank.phase[1], u_bank.phase[2], u_bank.phase[3]);
+    beam_mode = BEAM_TONE;
+    start_loop();
+    release_lanes();
+    wait_loop_start(6000);
+
+    for (int extra = 0; extra <= 3; extra++) begin
+      bit aligned;
+      realtime spread = predicted_launch(late, 0) - predicted_launch((late + 1) % 4, 0);
+      for (int l = 0; l < 4; l++)
+        if (l != late && predicted_launch(late, 0) - predicted_launch(l, 0) > spread)
+          spread = predicted_launch(late, 0) - predicted_launch(l, 0);
+      margin_trial(aligned);
+      $display("note: lane %0d %0d core cycles later than the given phase, %0.2f words behind the earliest lane: %0s",
+               late, extra, spread / (FRAME * period), aligned ? "aligned at the marker" : "missed the marker");
+      if (!aligned)
+        break;
+      spare = extra;
+
+      // one core cycle later; a word that now comes after the next sample is ready takes one more word of skew
+      wait_launch(late, u_bank.launched[late] + 1);
+      if (word_offset(late) > (FRAME - 1) * period)
+        u_bank.skew[late]++;
+      u_bank.slow_words[late] = 1;
+      wait_cycles(4 * FRAME);
+    end
+    $display("FIGURE deskew_hold_margin_cycles %0d", spare);
+    if (spare < 1)
+      error($sformatf("the lanes align with %0d core cycles to spare before the deskew hold limit, at least 1 expected", spare));
+  endtask
+
   // resets
 
   task automatic test_resets();
@@ -2393,6 +2466,7 @@ module rutile_mpa_tb;
       "restart": test_restart();
       "lanefail": test_lane_failure();
       "memories": test_memories();
+      "deskew_margin": test_deskew_margin();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     beam_mode = BEAM_OFF;
