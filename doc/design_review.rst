@@ -100,10 +100,11 @@ have passed on the design as it stands and which have not been run.
        on every word.
      - The wrapper compares the addresses and returns the new word. The interface
        states the outcome.
-     - Bench ``config``, AXI read-out of a window memory while it is written,
-       meeting the write address. Bench ``memories``, the same for the bin and log
-       memories.
-     - bench passes for the window memories; ``memories`` not written
+     - Bench ``memories``, AXI reads that meet the writer of every window, bin and
+       log memory in the same cycle, with a macro model that returns a random word
+       on port 1 in that case. Bench ``config``, window read-out sweep.
+     - bench passes; ``memories`` fails with the forwarding removed from either
+       wrapper
    * - DR-8
      - serious
      - The dithered weight overflowed. w = 511, d = 8 and s = +1 give 519, which
@@ -217,6 +218,46 @@ have passed on the design as it stands and which have not been run.
        its own reset.
      - bench passes
 
+Two findings came later from verification, and are kept here with the same
+columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 31 27 20 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - V-1
+     - moderate
+     - The mutant run met the control-logic bar with no margin. Three survivors
+       removed the same-word forwarding of an SRAM wrapper, which the bench could
+       not see because the kit's simulation model returns a clean word when port
+       1 reads the word that port 0 writes.
+     - The bench's own macro model returns a random word, neither old nor new, in
+       that case, and the ``memories`` run meets every memory's writer in the same
+       cycle. The RTL is unchanged.
+     - Mutant run of the sign-off command.
+     - see the mutant counts in the README; the forwarding survivors are caught
+   * - V-2
+     - moderate
+     - The hold limit of 7 words leaves one word for the pointer crossing, but a
+       lane skew of 6 words plus up to one word of clock phase takes most of it.
+       With lanes 0 to 2 just before a core edge and lane 3 six words behind, just
+       after one, the lanes are 6.76 words apart at the pins and align on the last
+       core edge that allows it. One core cycle later they miss the marker.
+     - None yet, and the RTL is unchanged.
+     - Bench ``deskew_margin`` with the slower crossing on every lane (skews 0006,
+       phases 19.83, 19.83, 19.83 and 6.81 ns), ``FIGURE
+       deskew_hold_margin_cycles``, at least 1 required. The case above (phases
+       19.23, 19.23, 19.23 and 6.81 ns) is run by hand, because a failing run in
+       the bench list stops the mutant check.
+     - bench passes at 1 core cycle; the case above fails at 0 and is listed as
+       open in the sign-off pending list
+
 The budget review found the following within budget: the bin engine stages at
 the slow corner (about 10.6 ns of logic per stage), the SRAM read into its
 register (about 5 ns to spare), the beam and DAC ports, the lane inputs (at least
@@ -250,8 +291,11 @@ The runs named above are those of the top-level testbench and of the flow.
    * - ``lanefail``
      - a stopped lane clock, the lane disabled and later restored
    * - ``memories``
-     - AXI read-out of the bin and log memories, including the word being
-       written (planned, not yet in the testbench)
+     - AXI reads that meet the writer of every window, bin and log memory in the
+       same cycle
+   * - ``deskew_margin``
+     - the latest lane at the worst clock phase, moved later one core cycle at a
+       time until the lanes miss the marker, ``FIGURE deskew_hold_margin_cycles``
    * - Early sign-off
      - ``signoff run --early`` in CI, in both modes
    * - Floorplan check

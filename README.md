@@ -30,7 +30,7 @@ Not signed off. The figures below come from commit 23286c1: run r6 (`runs/r6_eco
 | power, workload | none | 117.9 mW, of which 56.9 mW the SRAMs' stated power | sign-off, run r6 |
 | DRC, LVS, antennas, router violations | none | none | sign-off, run r6 |
 | coverage | 90% of lines and branches | 99.9% and 99.7% | bench, in CI |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | bench, in CI |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | bench, in CI |
 | gate simulation, synthesized and final netlists | every run passes | passes from three random starts and all ones | sign-off, run r6 |
 
 Closed: the specification, interface and review documents, the reference model, the full-size RTL (frozen), constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, the ECO rounds on the routed database (shift-mode hold and port buffers, shift port skew, functional setup and hold), and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). `make signoff` from a clean checkout rebuilds the GDS and the sign-off figures (run r7, commit 23286c1; run r4 for the flow before the eco stage). Open: the items in `signoff/pending` (slew and capacitance, core tree skew). A whole `signoff run --record` on run r6's database (same result: SIGNOFF OPEN, 28 checks passed, electrical open) wrote its main figures to `runs/signoff.csv`, which later runs are compared against.
@@ -64,9 +64,9 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 
 ## Known weaknesses
 
-- The control-logic mutant bar is met with no margin. Three of its six survivors disable the same-word forwarding of an SRAM wrapper, which the ports cannot show because a read that overlaps a write may return either word. Two drop the reset of a register that nothing reads while the core is in reset (the deskew's sample data and an engine's output valid), and one keeps a disabled lane's write side enabled, whose words the deskew discards.
+- Three mutants survive. One keeps the AXI read ready up for the cycle in which the synchronized cfg reset asserts, which the interface allows (ready low by the fourth cfg edge). One drops the reset of an engine's output valid, which differs only in the first cycle of a core reset, while its reader is held in reset too. One keeps lane 0's write side enabled while the lane is disabled, whose words the deskew discards, so it shows only when the lane is enabled just before its marker.
 - With one bin engine the four tracked pairs see 3 of the network's 7 leakage patterns, so leakage at untracked port and beam pairs is not nulled (model: 1.25 dB mean fall over all 56 pairs, 1.4 dB rise in the worst seed).
-- A lane skew of 6 words plus up to one word of clock phase comes within a core cycle of the 7-word hold limit.
+- A lane skew of 6 words plus up to one word of clock phase comes within a core cycle of the 7-word hold limit. With the slower pointer crossing on every lane the lanes align with 1 core cycle to spare (bench `deskew_margin`), and with the late lane slow and the others fast with none (`deskew_hold_margin` in `signoff/pending`).
 - A lane whose recovered clock stops during a core reset needs its own rx reset when the clock returns.
 - The tree and pointer-skew scripts' own extraction mode annotated too few nets on the routed database; the routed figures use the sign-off command's parasitics instead.
 - The lane deskew control meets setup at ss by 0.031 ns only after two ECO rounds; its path crosses the north band twice on long-wire buffers, and a register on its fan-out (an RTL change) would be the lasting cure.
