@@ -289,7 +289,8 @@ image: place
 	@test -s build/image/rutile_mpa_placed.png
 
 clean:
-	rm -rf $(WORK) $(STAMPS) $(KIT) build/eco build/fault build/image build/fourstate build/pointer_skew build/scan build/trees
+	rm -rf $(WORK) $(STAMPS) $(KIT) build/eco build/fault build/image build/fourstate build/pointer_skew build/scan build/trees \
+	  build/lane_timing build/handoff
 
 # four-state simulation in Icarus
 FOURSTATE := build/fourstate
@@ -463,3 +464,114 @@ test: model-tests bench
 
 ci: model-tests function fourstate fourstate-fault place check-floorplan check-floorplan-fault check-chains-fault \
   check-placed-fault check-shift-exceptions check-shift-exceptions-fault scan-sim scan-sim-fault early
+
+# release hand-off, from the final database, its GDS and the sign-off parasitics
+# other paths are named on the command line, and the flow is never run from here
+RELEASE_ODB ?= $(FINAL_ODB)
+RELEASE_GDS ?= $(ECO_RESULTS)/6_final.gds
+RELEASE_SPEF ?= $(SIGNOFF_SPEF)
+RELEASE_RUN ?=
+RELEASE_CORNERS := ss tt ff
+CORNER_ss := ss_100C_1v60
+CORNER_tt := tt_025C_1v80
+CORNER_ff := ff_n40C_1v95
+release_spef = $(RELEASE_SPEF)/$(CORNER_$(1)).spef
+RELEASE_INPUTS = $(RELEASE_ODB) $(RELEASE_GDS) $(foreach corner,$(RELEASE_CORNERS),$(call release_spef,$(corner)))
+RELEASE_OPENROAD := timeout 1800 openroad -no_splash -no_init -threads 2 -exit
+RELEASE_STA := timeout 1800 sta -no_splash -exit
+
+.PHONY: lane-timing handoff handoff-check handoff-fault
+
+# lane timing sheet, one corner per openroad session
+LANE_TIMING := build/lane_timing
+
+lane-timing: | $(RELEASE_INPUTS)
+	@test -n "$(strip $(RELEASE_RUN))" || { echo 'lane-timing: name the run of the database, as in RELEASE_RUN="run r6 (commit 23286c1)"'; exit 1; }
+	rm -rf $(LANE_TIMING) && mkdir -p $(LANE_TIMING)
+	$(foreach corner,$(RELEASE_CORNERS),LANE_CORNER=$(corner) LANE_DB=$(RELEASE_ODB) LANE_SPEF=$(call release_spef,$(corner)) \
+	  LANE_SDC=constraints/func.sdc LANE_OUT=$(LANE_TIMING)/$(corner).txt $(RELEASE_OPENROAD) scripts/lane_timing.tcl \
+	  > $(LANE_TIMING)/$(corner).log 2>&1 || { grep -h '^FAIL\|ERROR\|^Error' $(LANE_TIMING)/$(corner).log; \
+	  echo "lane-timing: $(corner) fails, see $(LANE_TIMING)/$(corner).log"; exit 1; };)
+	python3 scripts/lane_timing.py --run "$(RELEASE_RUN)" --out doc/lane_timing.rst \
+	  $(foreach corner,$(RELEASE_CORNERS),$(LANE_TIMING)/$(corner).txt)
+
+# hand-off views, none of them committed
+HANDOFF := build/handoff
+
+# $(1): step, $(2): corner, $(3): log name, $(4): further settings
+define handoff_view
+HANDOFF_STEP=$(1) HANDOFF_CORNER=$(2) HANDOFF_DB=$(RELEASE_ODB) HANDOFF_DIR=$(HANDOFF) $(4) \
+  $(RELEASE_OPENROAD) scripts/handoff_views.tcl > $(HANDOFF)/reports/$(3).log 2>&1 || \
+  { grep -h '^FAIL\|ERROR\|^Error' $(HANDOFF)/reports/$(3).log; echo "handoff: $(3) fails, see $(HANDOFF)/reports/$(3).log"; exit 1; }
+endef
+
+# the timing models are written from constraints without set_driving_cell, since write_timing_model would count the
+# clock driver into every arc
+handoff: | $(RELEASE_INPUTS)
+	rm -rf $(HANDOFF) && mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc reports)
+	cp $(RELEASE_GDS) $(HANDOFF)/gds/rutile_mpa.gds
+	$(foreach corner,$(RELEASE_CORNERS),cp $(call release_spef,$(corner)) $(HANDOFF)/spef/rutile_mpa_$(CORNER_$(corner)).spef;)
+	sed '/^set_driving_cell /d' constraints/func.sdc > $(HANDOFF)/reports/func_model.sdc
+	@if grep -q 'set_driving_cell' $(HANDOFF)/reports/func_model.sdc; then echo "handoff: set_driving_cell left in"; exit 1; fi
+	$(call handoff_view,physical,ss,physical)
+	$(foreach corner,$(RELEASE_CORNERS),$(call handoff_view,model,$(corner),model_$(corner),HANDOFF_SDC=$(HANDOFF)/reports/func_model.sdc \
+	  HANDOFF_SPEF=$(call release_spef,$(corner)));)
+	$(foreach mode,func shift,$(call handoff_view,sdc,ss,sdc_$(mode),HANDOFF_SDC=constraints/$(mode).sdc \
+	  HANDOFF_SDC_OUT=$(HANDOFF)/sdc/rutile_mpa_$(mode).sdc HANDOFF_SPEF=$(call release_spef,ss));)
+	cat $(HANDOFF)/reports/bridge_*.txt
+	$(MAKE) --no-print-directory handoff-check
+
+# every view is read back by a tool, and a warning fails it as an error does; the netlist with supplies keeps the
+# fill and tap cells, which have no Liberty view and are read as black boxes
+HANDOFF_WARNINGS := ^Warning|\[WARNING|^Error|\[ERROR
+PHYSICAL_ONLY := Warning 198: .* module sky130_(fd|ef)_sc_hd__(fill|tap)[a-z0-9_]* not found
+HANDOFF_LIB ?= $(HANDOFF)/lib
+HANDOFF_CHECKS ?= $(HANDOFF)/reports
+
+handoff-check:
+	@status=0; \
+	check() { \
+	  view=$$1; allowed=$$2; shift 2; log=$(HANDOFF_CHECKS)/check_$$view.log; \
+	  if "$$@" > $$log 2>&1 && ! grep -E '$(HANDOFF_WARNINGS)' $$log | grep -qvE "$$allowed"; then \
+	    grep -h '^handoff_check\|^handoff_gds\|^spef:\|^netlist:' $$log; return; fi; \
+	  status=1; grep -hE '^FAIL|$(HANDOFF_WARNINGS)' $$log | head -20; echo "handoff: the $$view view fails its read-back, see $$log"; \
+	}; \
+	ports=$(HANDOFF)/ports.txt; \
+	check gds '^$$' $(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF)/gds/rutile_mpa.gds $$ports; \
+	check lef '^$$' env CHECK_VIEW=lef CHECK_FILE=$(HANDOFF)/lef/rutile_mpa.lef CHECK_PORTS=$$ports \
+	  $(RELEASE_OPENROAD) scripts/handoff_check.tcl; \
+	check netlist '^$$' env CHECK_VIEW=netlist CHECK_FILE=$(HANDOFF)/netlist/rutile_mpa.v CHECK_PORTS=$$ports \
+	  $(RELEASE_STA) scripts/handoff_check.tcl; \
+	check netlist_pg '$(PHYSICAL_ONLY)' env CHECK_VIEW=netlist CHECK_SUPPLIES=1 CHECK_FILE=$(HANDOFF)/netlist/rutile_mpa_pg.v \
+	  CHECK_PORTS=$$ports $(RELEASE_STA) scripts/handoff_check.tcl; \
+	for corner in $(RELEASE_CORNERS); do \
+	  case $$corner in ss) name=$(CORNER_ss);; tt) name=$(CORNER_tt);; ff) name=$(CORNER_ff);; esac; \
+	  check liberty_$$corner '^$$' env CHECK_VIEW=liberty CHECK_CORNER=$$corner CHECK_FILE=$(HANDOFF_LIB)/rutile_mpa_$$name.lib \
+	    CHECK_PORTS=$$ports $(RELEASE_STA) scripts/handoff_check.tcl; \
+	  check spef_$$corner '^$$' env CHECK_VIEW=spef CHECK_CORNER=$$corner CHECK_FILE=$(HANDOFF)/spef/rutile_mpa_$$name.spef \
+	    CHECK_NETLIST=$(HANDOFF)/netlist/rutile_mpa.v CHECK_PORTS=$$ports $(RELEASE_STA) scripts/handoff_check.tcl; \
+	done; \
+	for mode in func shift; do \
+	  check sdc_$$mode '^$$' env CHECK_VIEW=sdc CHECK_FILE=$(HANDOFF)/sdc/rutile_mpa_$$mode.sdc CHECK_NETLIST=$(HANDOFF)/netlist/rutile_mpa.v \
+	    CHECK_SPEF=$(HANDOFF)/spef/rutile_mpa_$(CORNER_ss).spef CHECK_PORTS=$$ports $(RELEASE_STA) scripts/handoff_check.tcl; \
+	done; \
+	if [ $$status = 0 ]; then echo "handoff: every view read back"; fi; \
+	exit $$status
+
+# the read-back must fail on a copy of the slow model that has lost the pin of one lane reset
+handoff-fault:
+	@rm -rf build/fault/handoff && mkdir -p build/fault/handoff/lib build/fault/handoff/reports
+	cp $(HANDOFF)/lib/*.lib build/fault/handoff/lib/
+	awk 'index($$0, "pin(\"rx_rst2_n\")") { skip = 1; depth = 0 } \
+	  skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next } { print }' \
+	  $(HANDOFF)/lib/rutile_mpa_$(CORNER_ss).lib > build/fault/handoff/lib/rutile_mpa_$(CORNER_ss).lib
+	@if cmp -s $(HANDOFF)/lib/rutile_mpa_$(CORNER_ss).lib build/fault/handoff/lib/rutile_mpa_$(CORNER_ss).lib; then \
+	  echo "handoff-fault: the pin was not removed"; exit 1; fi
+	@if $(MAKE) --no-print-directory handoff-check HANDOFF_LIB=build/fault/handoff/lib HANDOFF_CHECKS=build/fault/handoff/reports > build/fault/handoff/check.log 2>&1; then \
+	  echo "handoff-check passed a model without rx_rst2_n"; exit 1; fi
+	@grep -q 'FAIL liberty: the Liberty model has no port rx_rst2_n' build/fault/handoff/check.log || \
+	  { tail -20 build/fault/handoff/check.log; echo "handoff-check failed for another reason"; exit 1; }
+	@grep -c 'fails its read-back' build/fault/handoff/check.log | grep -qx 1 || \
+	  { grep 'fails its read-back' build/fault/handoff/check.log; echo "handoff-check failed on more than the model"; exit 1; }
+	@grep '^FAIL' build/fault/handoff/check.log
+	@echo "handoff-check rejects the model without rx_rst2_n as it should"

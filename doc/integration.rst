@@ -1,0 +1,324 @@
+Rutile-MPA integration notes
+============================
+
+Rutile-MPA is hardened as one flat sky130hd block, ``rutile_mpa``, of 4,569.64 x 1,142.40 um. Four instances
+sit in the processor ASIC, one for each amplifier bank, with the long edges facing the neighbouring blocks. Its
+signals route on met1 to met4, and its supply pins are met5 straps across its whole length. The function is
+given in the *Rutile-MPA specification* and the ports and registers in the *Rutile-MPA interface* document.
+The timing that the lane sender must meet is given in the *Rutile-MPA lane timing* sheet.
+
+The figures below come from run r6 (commit 23286c1): its routed, filled and ECO-repaired database and the
+parasitics that the sign-off command extracted from it. The block is not signed off, since slew, capacitance and
+the core tree skew stay open (see the README). Figures that rest on the SRAMs' typical-only views or on their
+stated power are estimates and are marked as such.
+
+
+Pins
+----
+
+Every signal pin lies on the die edge. The positions are read from the database, in um from the lower left
+corner of the die. The pins on the north and south edges are 0.14 x 0.48 um on met2, and those on the west
+and east edges 0.80 x 0.30 um on met3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 10 30
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span (um)
+   * - north
+     - met2
+     - ``beam_data[191:0]``, ``beam_valid``
+     - 193
+     - x = 3,489.79 to 3,666.43
+   * - north
+     - met2
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - x = 2,289.19 and 2,314.03
+   * - south
+     - met2
+     - ``dac_data[191:0]``, ``dac_valid``
+     - 193
+     - x = 3,489.79 to 3,666.43
+   * - south
+     - met2
+     - ``scan_en``, ``test_mode``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - 24
+     - x = 3,089.59 to 3,110.75
+   * - west
+     - met3
+     - ``lane0_data`` to ``lane3_data``, ``rx_clk0`` to ``rx_clk3``, ``rx_rst0_n`` to ``rx_rst3_n``
+     - 136
+     - y = 674.90 to 1,137.30, lane 0 at the top
+   * - east
+     - met3
+     - AXI4-Lite, ``irq``
+     - 115
+     - y = 1.70 to 971.38
+   * - east
+     - met3
+     - ``cfg_clk``, ``cfg_rst_n``
+     - 2
+     - y = 579.70 and 581.06
+   * - across
+     - met5
+     - ``VDD``, ``VSS``
+     - 41 each
+     - straps from x = 10.12 to 4,559.52
+
+The order of the lane pins is listed in the lane timing sheet. The beam and DAC buses lie above and below the
+datapath column, and the bits within a bus are ordered by the placer, not by index. Every input is timed as
+driven by a ``sky130_fd_sc_hd__buf_4``, and every output as loaded with 15 fF.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Period
+     - Source
+     - Mean arrival at the registers, ss / tt / ff (ns)
+   * - ``core_clk``
+     - 13.02 ns
+     - payload generator
+     - 3.164 / 1.813 / 1.219
+   * - ``cfg_clk``
+     - 26.04 ns
+     - payload generator
+     - 3.580 / 2.076 / 1.399
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 52.08 ns
+     - lane CDR
+     - 1.734 to 1.888 / 1.000 to 1.080 / 0.679 to 0.725
+
+The arrivals are the sign-off command's, counted from the clock pins. The beam, DAC and AXI budgets count from
+the mean arrival of their clock at the block's registers, not from the clock pin, so the chip must add these
+arrivals when it budgets those ports against the clock at the pin.
+
+core_clk and cfg_clk must come from one generator, with cfg_clk at half the rate and every cfg_clk rising edge
+on a core_clk rising edge. The block times the paths between the two domains as synchronous paths, with no
+synchronizer. Its cfg tree is padded so that it reaches the ``cfg_bridge`` registers close to the core tree,
+and the project's tree script measures the cfg tree there 0.385 ns (ss), 0.255 ns (tt) and 0.175 ns (ff)
+later than the core tree. The block relies on that match and on the two clocks being edge-aligned at its pins.
+
+The skew between the two clock pins that the block tolerates follows from the worst slack of the paths between
+the domains. A cfg_clk edge that arrives late at its pin takes slack from the setup of cfg-to-core paths and from
+the hold of core-to-cfg paths, and an early one from the other two. The slacks below are those of the functional
+constraints on the sign-off parasitics, with their uncertainty and 5% derates, and without the driving cells on
+the clock pins. They are written by ``make handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - Corner
+     - cfg to core setup (ns)
+     - cfg to core hold (ns)
+     - core to cfg setup (ns)
+     - core to cfg hold (ns)
+     - cfg_clk late by at most (ns)
+     - cfg_clk early by at most (ns)
+   * - ss
+     - 0.700
+     - 1.036
+     - 4.591
+     - 0.595
+     - 0.595
+     - 1.036
+   * - tt
+     - 6.178
+     - 0.506
+     - 8.231
+     - 0.205
+     - 0.205
+     - 0.506
+   * - ff
+     - 8.600
+     - 0.288
+     - 9.760
+     - 0.084
+     - 0.084
+     - 0.288
+
+At its pins, cfg_clk must therefore arrive no more than 0.084 ns after and no more than 0.288 ns before
+core_clk at the fast corner, which binds. The chip's two clock routes from the generator must be matched to
+that, on the chip's own derates, at ss and ff. The limits count the same edges at the two pins. The hold
+margin of 0.084 ns is held by ``u_cfg_bridge.request``, the core-to-cfg request of the bridge.
+
+The rx clocks are asynchronous to the core and to each other, and need no match. Each lane's data is timed
+against its own clock pin, as the lane timing sheet gives it.
+
+
+Resets
+------
+
+Each domain has its own active-low reset. A reset is asserted asynchronously, reaches only a reset
+synchronizer beside its pin, and is released two to three edges of its own clock after the pin rises. Every
+reset must be held low for at least four rx periods, 208.32 ns (16 core cycles, 8 cfg cycles), with every clock
+running, because the core and lane resets also clear the far side of each lane buffer through synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Port
+     - Clock
+     - Clears
+   * - ``core_rst_n``
+     - core_clk
+     - the core state, both sides of every lane buffer, ``dac_valid``. AXI accesses to core registers and
+       memories complete with SLVERR meanwhile.
+   * - ``cfg_rst_n``
+     - cfg_clk
+     - the configuration registers, so the nulling loop stops. The AXI port gives no ready and no response
+       meanwhile.
+   * - ``rx_rst0_n`` to ``rx_rst3_n``
+     - rx_clkN
+     - that lane's input register and both sides of its buffer. The lane realigns on its next marker.
+
+The resets can be applied alone or together, in any order, so one source can drive all six at power-up. The
+specification gives the full list of what each reset clears and keeps. A lane whose clock stops while the core
+is in reset must be given its own reset once its clock runs again, before it is enabled.
+
+
+Scan
+----
+
+The block has full scan in 11 chains, each inside one clock domain, so no lockup latch is needed. In shift mode
+the chip drives all six clock ports from one 25 MHz scan clock (40 ns), and holds ``scan_en`` and ``test_mode``
+at 1. ``test_mode`` bypasses the reset synchronizers, so the resets act directly from their pins in this mode,
+and ``scan_en`` opens every clock gate. Both must be 0 in functional mode. The chain lengths are those of run
+r6's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20
+
+   * - Chain k
+     - Domain
+     - Flip-flops
+   * - 0
+     - cfg_clk
+     - 376
+   * - 1 to 6
+     - core_clk
+     - 929 or 930
+   * - 7 to 10
+     - rx_clk0 to rx_clk3
+     - 554 each
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The shift constraints give ``scan_in`` and ``scan_out``
+10 ns each way against the mean arrival of the scan clock at the registers, and hold ``scan_en`` and
+``test_mode`` static at 1. At the slow corner, shift setup has 13.845 ns of slack and the scan port registers stand within 1.123 ns
+of each other. Shift hold has 0.221, 0.123 and 0.053 ns at ss, tt and ff (sign-off, run r6). Unloading a chain
+takes as many shift cycles as it has flip-flops, 930 for the longest. The crossings between domains
+become paths of the scan clock in this mode, and a capture through them must be treated as unknown by the
+pattern generator.
+
+
+Power
+-----
+
+``VDD`` and ``VSS`` are 41 met5 straps each, 1.60 um wide, running east to west across the block at a pitch of
+27.20 um (VDD centres from y = 38.08 um, VSS from y = 24.48 um). They feed met4 straps over the standard cells
+and between the macros, and the supply pins of every SRAM. The chip grid must continue the straps at the same
+pitch and offset at the west and east edges.
+
+The sign-off command's static IR analysis feeds each rail over the whole length of its 41 met5 pins as ideal
+sources. On that feed the drop from the pins to the cells is 0.687 mV (0.038%), at 117.9 mW in the workload run
+at tt, of which 56.9 mW is the SRAMs' stated power, so the figure is an estimate. Met5 is the kit's top metal,
+so the chip can reach the straps only at their ends. Fed from both ends, a strap carries about 1.6 mA (65.5 mA
+a rail spread over 41 straps) through 81 ohm (2,843 squares at 0.0285 ohm), and its middle drops by I R / 8 =
+16 mV, about 1.0% of the 1.60 V slow-corner supply. This estimate is derived by hand and was not run through
+the IR analysis.
+
+The IR-drop limit of 3% per rail is shared between the levels, since their drops add. The block takes 1.5% per
+rail, which covers its measured drop and the end-fed strap estimate with margin. The chip grid must bring each
+rail to both ends of every strap within the other 1.5%.
+
+
+SRAMs
+-----
+
+The eight SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8`` for the four windows, ``sky130_sram_1kbyte_1rw1r_32x256_8``
+for the bin and log memories) have only a typical Liberty view. Every SRAM path is timed on that view at every
+corner, with its cell delays derated by 10% early and late, so the setup and hold figures of SRAM paths are
+estimates. The SRAMs' share of the power and the IR figures is their stated power and is an estimate too. The
+port paths of the block start and end at registers beside the pins, so the timing models' port arcs do not pass
+an SRAM. That was taken from the design and not checked on the models.
+
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views into ``build/handoff/`` from the final database, its GDS and the sign-off
+parasitics, and then reads each back. The paths default to the project's own build and can be named on the
+command line (``RELEASE_ODB``, ``RELEASE_GDS``, ``RELEASE_SPEF``). No view is committed. The views of run r6
+were built and read back in about 3.5 minutes on two cores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - View
+     - Files
+     - Made by
+     - Read back by
+   * - GDS
+     - ``gds/rutile_mpa.gds``
+     - copy of the flow's final GDS, whose pins are also drawn on the metal datatypes
+     - KLayout: one top cell ``rutile_mpa``, the die's extent, a label for each of the 667 ports
+   * - LEF abstract
+     - ``lef/rutile_mpa.lef``
+     - OpenROAD ``write_abstract_lef -bloat_occupied_layers``
+     - OpenROAD with the kit's technology LEF: class BLOCK, the die's size, every port with its direction
+       and a shape
+   * - Liberty
+     - ``lib/rutile_mpa_ss_100C_1v60.lib``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
+     - OpenROAD ``write_timing_model``, one corner per session, functional constraints without
+       ``set_driving_cell``, propagated clocks, the corner's sign-off parasitics
+     - OpenSTA: one cell ``rutile_mpa`` with every signal port and its direction, and the supply pins
+   * - Netlist
+     - ``netlist/rutile_mpa.v``, ``netlist/rutile_mpa_pg.v``
+     - OpenROAD ``write_verilog``, without supplies and with ``-include_pwr_gnd``
+     - OpenSTA, linked with the kit's cells and SRAM views: every port and the 8 SRAMs
+   * - SPEF
+     - ``spef/rutile_mpa_ss_100C_1v60.spef``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
+     - copies of the sign-off command's extraction
+     - OpenSTA ``read_spef`` on the netlist: every driver that has a load is annotated
+   * - SDC
+     - ``sdc/rutile_mpa_func.sdc``, ``sdc/rutile_mpa_shift.sdc``
+     - OpenSTA ``write_sdc`` from the project's constraints of each mode, read onto the final database with
+       propagated clocks and the ss parasitics
+     - OpenSTA ``read_sdc`` on the netlist and the ss SPEF
+
+Any error or warning fails a read-back. The netlist without supplies leaves out the fill and tap cells, which
+have no Liberty view. The netlist with supplies keeps every cell, as LVS needs, and its fill and tap cells are
+read as black boxes, the only warnings allowed. It was not run through LVS here. The 3,634 drivers without parasitics in each SPEF drive nothing (unused
+outputs of flops, tie cells and clock load cells, SRAM read data that is not used, and unread inputs).
+``make handoff-fault`` shows the read-back failing on a slow model from which the ``rx_rst2_n`` pin was removed.
+
+Some properties of the views matter at the top level:
+
+* The timing models are written without driving cells, because ``write_timing_model`` would count the clock
+  pin's driver into every arc. Their arcs include the block's own clock insertion. They were written with the
+  constraints' 5% derates and clock uncertainties loaded, and how far the arcs carry these was not checked.
+* ``write_timing_model`` gives ``VDD`` and ``VSS`` plain input pins without timing in place of supply pins.
+* The project's constraints set their beam, DAC, AXI and scan budgets against the register nearest the mean
+  clock arrival. In the written SDC that register is resolved once, at ss, to a fixed ``-reference_pin``, so
+  the SDC view needs no other file. The sign-off command resolves it at each corner.
+* The SDC views keep the port environment (``set_driving_cell``, ``set_load``).
+
+
+Bin index schedule
+------------------
+
+This section is reserved for the bin index schedule.

@@ -1,6 +1,6 @@
 # Rutile-MPA
 
-Rutile-MPA is the digital input network and isolation-nulling controller of one bank of an 8-port multiport amplifier, hardened as one flat sky130hd block at a 76.8 MHz core clock. A fixed 8-point hybrid network and four time-shared complex multipliers turn eight beams into eight weighted amplifier paths. Four monitor lanes bring the coupled output ports back through elastic buffers, marker deskew and a modulated sliding DFT, and a dithered gradient loop steps the 16 weight parts against the measured leakage. Configuration is AXI4-Lite. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the review findings with their coverage are in `doc/design_review.rst`.
+Rutile-MPA is the digital input network and isolation-nulling controller of one bank of an 8-port multiport amplifier, hardened as one flat sky130hd block at a 76.8 MHz core clock. A fixed 8-point hybrid network and four time-shared complex multipliers turn eight beams into eight weighted amplifier paths. Four monitor lanes bring the coupled output ports back through elastic buffers, marker deskew and a modulated sliding DFT, and a dithered gradient loop steps the 16 weight parts against the measured leakage. Configuration is AXI4-Lite. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the review findings with their coverage are in `doc/design_review.rst`. Chip integration is described in `doc/integration.rst`, and the lane timing that the PHY must meet in `doc/lane_timing.rst`, which `make lane-timing` generates.
 
 ![routed layout](runs/final_r6.jpg)
 
@@ -59,8 +59,10 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make eco` | ECO rounds on the routed database, timed on the sign-off command's extracted parasitics (`flow/eco.tcl`): shift mode, functional mode, and the functional repairs again on fresh parasitics; its final report and GDS are the eco variant (`eco/6_final.gds`), which sign-off reads |
 | `make check-trees`, `make pointer-skew` | tree and pointer-skew scripts on the tree database; `make trees-final` and `make pointer-skew-final` on the routed one |
 | `make signoff` | the flow to GDS and its ECO rounds, `signoff run signoff/rutile_mpa.toml`, then the project's checks on the routed design |
+| `make lane-timing RELEASE_RUN="run rN (commit ...)"` | writes `doc/lane_timing.rst` from the final database and the sign-off parasitics, one OpenROAD session per corner |
+| `make handoff` | builds GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF and SDC into `build/handoff/` and reads each back; `make handoff-fault` shows the read-back rejecting a model with a missing pin |
 
-`build/` is a scratch folder and is never committed.
+`make lane-timing` and `make handoff` read `RELEASE_ODB`, `RELEASE_GDS` and `RELEASE_SPEF`, which default to the eco variant's database and GDS and the parasitics of `make signoff` in `build/`, and never run the flow. `build/` is a scratch folder and is never committed.
 
 ## Known weaknesses
 
