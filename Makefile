@@ -56,7 +56,7 @@ SYNTH_INPUTS = $(RTL_TOP) $(filter-out rtl/rutile_mpa.sv,$(wildcard rtl/*.sv)) c
   $(SRAM_LEFS)
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc flow/config.mk flow/outline.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk flow/detail_place.tcl flow/lane_fence.tcl flow/conb_padding.tcl flow/scan_stitch.tcl flow/pins.tcl flow/check_placed.tcl flow/report_stage.tcl \
+PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk flow/detail_place.tcl flow/sram_pins.tcl flow/lane_fence.tcl flow/conb_padding.tcl flow/scan_stitch.tcl flow/pins.tcl flow/check_placed.tcl flow/report_stage.tcl \
   constraints/func.sdc constraints/shift.sdc scripts/check_floorplan.tcl
 
 $(STAMPS)/synth.sum: $(SRAM_LIBS) $(SRAM_LEFS)
@@ -68,7 +68,7 @@ $(STAMPS)/%.sum: FORCE
 	@{ echo "RTL_TOP=$(RTL_TOP) NUM_CORES=$(NUM_CORES)"; sha256sum $(INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
-CTS_INPUTS = $(STAMPS)/place.sum flow/config.mk flow/clock_trunk.tcl flow/clock_repair.tcl flow/connect_supplies.tcl flow/conb_padding.tcl \
+CTS_INPUTS = $(STAMPS)/place.sum flow/config.mk flow/clock_trunk.tcl flow/clock_repair.tcl flow/leaf_balance.tcl flow/connect_supplies.tcl flow/conb_padding.tcl \
   constraints/func.sdc
 ROUTE_INPUTS = $(STAMPS)/cts.sum flow/config.mk flow/route_layers.tcl flow/scan_enable_tree.tcl flow/antennas.tcl flow/conb_padding.tcl \
   flow/eco_dont_use.tcl
@@ -162,13 +162,13 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum $(if $(wildcard $(RESULTS)/6_final.gds
 	@touch $@
 
 # ECO rounds on the routed database: the sign-off command extracts its parasitics, the shift mode's edits and then the
-# functional mode's are routed in, the parasitics of that are extracted and the functional repairs run once more, and
-# the result is written as the filled database of the eco variant, whose final report and GDS the flow then makes as
-# for the base
+# functional mode's are routed in, and the functional repairs run again on parasitics extracted afresh from each
+# result until a round finds nothing to repair (three rounds at most). The result is written as the filled database
+# of the eco variant, whose final report and GDS the flow then makes as for the base.
 ECO_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/eco
 ECO_ROUND_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/eco_round
 ECO_SPEF := build/signoff/eco_input/parasitics
-ECO_INPUTS = $(STAMPS)/final.sum flow/config.mk flow/eco.tcl flow/conb_padding.tcl flow/connect_supplies.tcl flow/gds_pins.py \
+ECO_INPUTS = $(STAMPS)/final.sum flow/config.mk flow/eco.tcl flow/leaf_balance.tcl flow/conb_padding.tcl flow/connect_supplies.tcl flow/gds_pins.py \
   flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_eco = $(ECO_INPUTS)
 $(STAMPS)/eco.sum: $(STAMPS)/final.done
@@ -186,20 +186,31 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(if $(wildcard $(ECO_RESULTS)/6_final.gds
 	  ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_SPEF=$(CURDIR)/$(ECO_SPEF) ECO_REPORT=$(CURDIR)/build/eco/shift.txt)
 	$(call orfs_run,flow/eco.tcl,6_eco_func,ECO_MODE=func ECO_IN=$(ECO_RESULTS)/6_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/6_eco_func.odb \
 	  ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_SPEF=$(CURDIR)/$(ECO_SPEF) ECO_REPORT=$(CURDIR)/build/eco/func.txt)
-	mkdir -p $(ECO_ROUND_RESULTS) && ln -sf $(ECO_RESULTS)/6_eco_func.odb $(ECO_ROUND_RESULTS)/6_final.odb
-	signoff run signoff/rutile_mpa.toml -D variant=eco_round --only parasitics --out build/signoff/eco_round \
-	  > build/eco/parasitics_round.log 2>&1 || { tail -20 build/eco/parasitics_round.log; exit 1; }
-	grep -q '^PASS  *parasitics' build/eco/parasitics_round.log || { tail -20 build/eco/parasitics_round.log; exit 1; }
-	$(call orfs_run,flow/eco.tcl,6_eco_func_repair,ECO_MODE=func-repair ECO_IN=$(ECO_RESULTS)/6_eco_func.odb \
-	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_SPEF=$(CURDIR)/build/signoff/eco_round/parasitics \
-	  ECO_REPORT=$(CURDIR)/build/eco/func_repair.txt)
+	cp $(ECO_RESULTS)/6_eco_func.odb $(ECO_RESULTS)/6_eco_round0.odb
+	@round=0; \
+	for attempt in 1 2 3; do \
+	  rm -rf $(ECO_ROUND_RESULTS) build/signoff/eco_round build/eco/clean && mkdir -p $(ECO_ROUND_RESULTS); \
+	  ln -sf $(ECO_RESULTS)/6_eco_round$$round.odb $(ECO_ROUND_RESULTS)/6_final.odb; \
+	  signoff run signoff/rutile_mpa.toml -D variant=eco_round --only parasitics --out build/signoff/eco_round \
+	    > build/eco/parasitics_round$$attempt.log 2>&1 || { tail -20 build/eco/parasitics_round$$attempt.log; exit 1; }; \
+	  grep -q '^PASS  *parasitics' build/eco/parasitics_round$$attempt.log || { tail -20 build/eco/parasitics_round$$attempt.log; exit 1; }; \
+	  $(call orfs_run,flow/eco.tcl,6_eco_func_repair_$$attempt,ECO_MODE=func-repair ECO_IN=$(ECO_RESULTS)/6_eco_round$$round.odb \
+	    ECO_OUT=$(ECO_RESULTS)/6_eco_round$$attempt.odb ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	    ECO_SPEF=$(CURDIR)/build/signoff/eco_round/parasitics ECO_REPORT=$(CURDIR)/build/eco/func_repair_$$attempt.txt \
+	    ECO_CLEAN=$(CURDIR)/build/eco/clean) || exit 1; \
+	  if [ -f build/eco/clean ]; then echo "eco: round $$attempt found nothing to repair on fresh parasitics" \
+	    | tee build/eco/rounds.txt; break; fi; \
+	  round=$$attempt; \
+	  echo "eco: repair round $$attempt done, without fresh parasitics of its result" > build/eco/rounds.txt; \
+	done; \
+	cp $(ECO_RESULTS)/6_eco_round$$round.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	klayout -zz -rd in_gds=$(ECO_RESULTS)/6_1_merged.gds -rd out_gds=$(ECO_RESULTS)/6_final.gds -r flow/gds_pins.py
 	$(call orfs_run,flow/report_stage.tcl,6_report_eco,FLOW_VARIANT=eco REPORT_DB=6_final.odb REPORT_STAGE=final)
-	cat build/eco/shift.txt build/eco/func.txt build/eco/func_repair.txt
+	cat build/eco/shift.txt build/eco/func.txt build/eco/func_repair_*.txt build/eco/rounds.txt
 	@touch $@
 
 FLOORPLAN_DB ?= $(RESULTS)/3_place.odb

@@ -116,7 +116,7 @@
       "+test=restart +seed=1",
       "+test=lanefail +seed=1",
       "+test=memories +seed=1 +phases=42.97,42.97,42.97,42.97",
-      "+test=deskew_margin +seed=1 +skews=0006 +phases=19.83,19.83,19.83,6.81"
+      "+test=deskew_margin +seed=1 +skews=0006 +phases=19.23,19.23,19.23,6.81"
     ]
   },
   "spec": "doc/spec.rst",

@@ -249,14 +249,14 @@ columns.
        With lanes 0 to 2 just before a core edge and lane 3 six words behind, just
        after one, the lanes are 6.76 words apart at the pins and align on the last
        core edge that allows it. One core cycle later they miss the marker.
-     - None yet, and the RTL is unchanged.
-     - Bench ``deskew_margin`` with the slower crossing on every lane (skews 0006,
-       phases 19.83, 19.83, 19.83 and 6.81 ns), ``FIGURE
-       deskew_hold_margin_cycles``, at least 1 required. The case above (phases
-       19.23, 19.23, 19.23 and 6.81 ns) is run by hand, because a failing run in
-       the bench list stops the mutant check.
-     - bench passes at 1 core cycle; the case above fails at 0 and is listed as
-       open in the sign-off pending list
+     - The hold limit is raised to 8 words (a fill of 9), so the lanes keep a
+       word in hand against the phase and the slower crossing.
+     - Bench ``deskew_margin`` at the case above (skews 0006, phases 19.23, 19.23,
+       19.23 and 6.81 ns), which moves the latest lane one core cycle later per
+       realignment until the marker is missed, ``FIGURE
+       deskew_hold_margin_cycles``, at least 1 required.
+     - failed at 0 core cycles with the 7-word limit; passes at 3 with the
+       8-word limit
 
 The budget review found the following within budget: the bin engine stages at
 the slow corner (about 10.6 ns of logic per stage), the SRAM read into its

@@ -257,7 +257,7 @@ write into a full buffer drops the word and raises a slip for that lane. A read
 slot that finds the buffer empty is an underflow and is also reported as a slip.
 
 The depth follows from the deskew rules below. A held lane keeps its marker and
-up to 7 words behind it (8 entries), and once aligned the latest lane keeps about
+up to 8 words behind it (9 entries), and once aligned the latest lane keeps about
 2 words in hand while the earliest, up to 6 words ahead, keeps about 8. The
 pointer synchronizers add less than one word. Sixteen words leave about 7 words
 against overflow in both cases. When every active lane holds its marker but one
@@ -279,16 +279,19 @@ While the lanes are not aligned, each active lane is in one of two states.
 * Hunting: every non-marker word at the head of the buffer is read and discarded,
   at up to one word per core cycle. Because words arrive at one per four cycles,
   a backlog left by a dropped marker drains at three words per frame.
-* Holding: the lane keeps its marker at the head. When 7 words stand behind the
-  marker (a fill of 8) and not every active lane holds one, the marker is
+* Holding: the lane keeps its marker at the head. When 8 words stand behind the
+  marker (a fill of 9) and not every active lane holds one, the marker is
   discarded and the lane hunts again. A marker is also discarded at a fill of 12,
   even when every lane holds one, so that a lane whose clock stops just after its
   marker cannot overflow the others.
 
-The hold limit of 7 words covers the lane spread of up to 6 words plus
-one word for the pointer crossing. If hunting starts between the lanes' markers,
-the lanes that hold wait no more than 7 words before they hunt again, and all
-lanes then meet at their next markers.
+The hold limit of 8 words covers the lane spread of up to 6 words, up to one word
+of recovered clock phase and the pointer crossing. With a 7-word limit the bench
+found the lanes aligning with no core cycle to spare when the latest lane took the
+slower pointer crossing and the others the faster one (6.76 words apart at the
+pins). If hunting starts between the lanes' markers, the lanes that hold wait no
+more than 8 words before they hunt again, and all lanes then meet at their next
+markers.
 
 The lanes are aligned when every active lane holds its marker, the latest of
 them has at least 2 words in its buffer, and the lane enable field equals the

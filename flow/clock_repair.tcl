@@ -354,6 +354,15 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 utl::info FLW 945 "$padded padding stages placed at the roots of early trees"
 
+# leaf balancing
+# The tree balancing above leaves a spread of about 0.5 ns inside a wide tree, and routing added 0.26 ns to the core
+# skew on top of the estimate (0.591 against 0.855 ns at ss, runs c2 and r6). Early leaves of the core tree are
+# therefore delayed to within 0.35 ns of its latest pin on these estimates.
+source $::env(PROJECT_DIR)/flow/leaf_balance.tcl
+estimate_parasitics -placement
+set leaf_pads [balance_leaves core_clk 0.35 clock_leaf_pad {estimate_parasitics -placement}]
+utl::info FLW 949 "$leaf_pads leaf padding stages placed on the core tree"
+
 # port delays against the built tree, then repair at both corners
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -4,6 +4,7 @@ set ::core [$::block getCoreArea]
 set ::trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set ::root_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 set ::gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set ::pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set ::halo [expr {round(10.0 * $::micron)}]
 set ::edge_margin [expr {round(20.0 * $::micron)}]
 
@@ -288,11 +289,19 @@ foreach lane {0 1 2 3} {
       lappend registers $iterm
     }
   }
-  set root [add_buffer clock_rx${lane}_root [port_location rx_clk$lane] $lane_net $::root_master]
+  # In shift mode one scan clock enters at every clock port, and the lane chains' first and last flops, on trees of
+  # about 1.4 ns, stood 1.32 ns from the mean arrival of the scan port registers at ss (limit 1.2 ns), whose core
+  # and cfg flops sit on trees of about 3.4 ns. Two clkbuf_16 delay stages at each lane pin move the whole lane
+  # domain later alike (about 0.45 ns at ss), which keeps the lane trees' skew and the pointers' bus skew.
+  set feed $lane_net
+  foreach stage {0 1} {
+    set feed [add_buffer clock_rx${lane}_delay_$stage [port_location rx_clk$lane] $feed $::pad_master]
+  }
+  set root [add_buffer clock_rx${lane}_root [port_location rx_clk$lane] $feed $::root_master]
   move_sinks $registers $root
   lappend ::tap_nets $root
   if {[llength $gates]} {
-    move_sinks $gates [add_buffer clock_rx${lane}_gate [port_location rx_clk$lane] $lane_net $::root_master]
+    move_sinks $gates [add_buffer clock_rx${lane}_gate [port_location rx_clk$lane] $feed $::root_master]
   }
 }
 

@@ -59,6 +59,11 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place.tcl
+# repair_design works to 80% of the 1.0 ns slew limit and 90% of the capacitance limits, because the routed nets came
+# out longer than their estimates (130 slew misses at ss, run r6); a margin of 50% upsized 3,622 cells and overflowed
+# the global routes in the datapath column
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 # the placement optimizer after legalization moves fenced cells out of their regions (DPL-0008)
 export ENABLE_DPO = 0
 
@@ -72,6 +77,8 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+# the router needed 24 of its 30 extra rounds on run r6, so it is given 60
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 

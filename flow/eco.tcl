@@ -1,13 +1,15 @@
 # One ECO round on the routed, filled database, timed on the sign-off command's extracted parasitics of that
 # database: the edits of one mode, legalisation of the new and resized cells only, incremental global route,
-# detailed route of the nets whose pins changed or moved, fill. The make file runs it three times: the shift mode
-# first, then the functional mode on its result, then the functional repairs alone again on the parasitics
-# extracted from that (mode func-repair), since the nets that a round changes are judged on estimates.
+# detailed route of the nets whose pins changed or moved, fill. The make file runs the shift mode first, then the
+# functional mode on its result, and then the functional repairs alone (mode func-repair) on parasitics extracted
+# afresh from each result, until a round finds nothing to repair, since the nets that a round changes are judged on
+# estimates.
 #   ECO_IN, ECO_OUT  databases (absolute paths)
 #   ECO_SDC          the mode's constraints
 #   ECO_MODE         shift, func or func-repair
 #   ECO_SPEF         folder with ss_100C_1v60.spef and ff_n40C_1v95.spef (the flow's slow and fast corners)
 #   ECO_REPORT       text file that receives the slack before and after, and the counts of the edits
+#   ECO_CLEAN        func-repair only: file written, and no database, when the round finds nothing to repair
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
@@ -33,7 +35,9 @@ proc slack_line {label} {
   set text [read $channel]
   close $channel
   file delete /tmp/eco_[pid]_drv.txt
-  note "$::mode $label: [regexp -all -line {\(VIOLATED\)} $text] slew and capacitance violations"
+  set violations [regexp -all -line {\(VIOLATED\)} $text]
+  note "$::mode $label: $violations slew and capacitance violations"
+  return [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $violations == 0}]
 }
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -58,7 +62,13 @@ if {[regexp {(WARNING|ERROR) STA-} $sdc_log]} {
 }
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-slack_line before
+if {[slack_line before] && $mode eq "func-repair"} {
+  set marker [open $::env(ECO_CLEAN) w]
+  puts $marker "nothing to repair on these parasitics"
+  close $marker
+  close $report
+  exit
+}
 
 # the state that the edits are compared with
 set before_insts [dict create]
@@ -118,38 +128,10 @@ if {$mode eq "shift"} {
   }
   note "shift: $buffered scan inputs buffered at their pins"
 } elseif {$mode eq "func"} {
-  # In shift mode one scan clock enters at every clock port, and the first and last flops of the lane chains, on
-  # trees of about 1.4 ns, stood 1.32 ns from the mean arrival of the 22 scan port registers at the slow corner
-  # (limit 1.2 ns), whose core and cfg flops sit on trees of about 3.5 ns. Two clkbuf_16 stages at each lane clock
-  # port delay the whole lane domain alike (about 0.45 ns at ss), which keeps the lane trees' skew and the lane
-  # pointers' bus skew, and stays within the lanes' 3.0 ns insertion limit; the lane capture hold that it costs is
-  # repaired below on the data side.
-  set pad_master sky130_fd_sc_hd__clkbuf_16
-  set padded 0
-  foreach lane {0 1 2 3} {
-    set port_net [[$::block findBTerm rx_clk$lane] getNet]
-    set roots [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {![llength $roots]} {
-      utl::error FLW 985 "rx_clk$lane drives no tree root"
-    }
-    set box [[[lindex $roots 0] getInst] getBBox]
-    set held_roots [lmap iterm $roots {expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]}}]
-    foreach inst $held_roots {
-      $inst setDoNotTouch false
-    }
-    # port, stage 0, stage 1, roots
-    set feed $port_net
-    foreach stage {0 1} {
-      set delay [buffer_loads $feed $roots $pad_master clock_rx${lane}_delay_$stage [$box xMin] [$box yMin]]
-      $delay setDoNotTouch true
-      set feed [[$delay findITerm X] getNet]
-      incr padded
-    }
-    foreach inst $held_roots {
-      $inst setDoNotTouch true
-    }
-  }
-  note "func: $padded delay stages at the lane clock ports"
+  # the tree scripts balance the core leaves on placement estimates, which put them 0.26 ns closer than the routed
+  # tree (runs c2 and r6), so the early leaves that remain are delayed here on the extracted parasitics
+  source $::env(PROJECT_DIR)/flow/leaf_balance.tcl
+  note "func: [balance_leaves core_clk 0.55 eco_leaf_pad {}] leaf padding stages on the core tree"
 }
 
 # The repairs. With the placement as the source of estimates, each net that a repair changes is estimated again
@@ -162,9 +144,8 @@ est::set_parasitics_src placement
 if {$mode eq "shift"} {
   repair_timing -hold -hold_margin 0.05 -verbose
 } else {
-  repair_design -verbose
-  # the routed result of a round came out 0.3 ns short of its estimate (+0.135 against -0.167 ns at ss, run r5)
-  repair_timing -setup -setup_margin 0.3 -verbose
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  repair_timing -setup -setup_margin 0.05 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
 }
 

@@ -14,21 +14,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core at the starting utilization, die at the outline's aspect ratio
-set utilization [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_TARGET_ASPECT)
-set row_height 2.72
+# The outline was derived at RTL freeze (commit d0f20a8) from that synthesis: core at the starting utilization of
+# CORE_TARGET_UTILIZATION, die at the aspect ratio CORE_TARGET_ASPECT, with 22 sites and 4 rows of margin. It stays
+# as frozen; later RTL changes are placed inside it, and the starting utilization below is reported, not set.
 set site_width 0.46
+set row_height 2.72
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# core height h from (aspect (h + 2 margin_y) - 2 margin_x) h = core_area, then snapped to rows and sites
-set linear [expr {2.0 * ($aspect * $margin_y - $margin_x)}]
-set height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set height [expr {round($height / $row_height) * $row_height}]
-set width [expr {$aspect * ($height + 2 * $margin_y) - 2 * $margin_x}]
-set width [expr {round($width / $site_width) * $site_width}]
+set width 4549.40
+set height 1120.64
+set frozen_utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+if {$frozen_utilization > $::env(CORE_TARGET_UTILIZATION) + 1.0} {
+  utl::error FLW 902 [format "the synthesized netlist fills %.2f%% of the frozen core, over %s%% + 1" \
+    $frozen_utilization $::env(CORE_TARGET_UTILIZATION)]
+}
 
 set die_width [expr {$width + 2 * $margin_x}]
 set die_height [expr {$height + 2 * $margin_y}]

@@ -1,7 +1,8 @@
 source $::env(PROJECT_DIR)/flow/scan_enable_tree.tcl
 
-# capacity held back from the global router, most on the low layers where the SRAM channels meet the rows
-set_global_routing_layer_adjustment met1 0.45
+# capacity held back from the global router, most on the low layers where the SRAM channels meet the rows; met1
+# keeps 0.4, since 0.45 left 71 overflows at the north-edge beam pins once the SRAM pin buffers and leaf pads were in
+set_global_routing_layer_adjustment met1 0.4
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1

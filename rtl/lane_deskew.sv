@@ -25,8 +25,9 @@ module lane_deskew (
   output logic [3:0]       marker_err
 );
 
-  // a held marker with 7 words behind it
-  localparam logic [4:0] HOLD_FILL = 5'd8;
+  // a held marker with 8 words behind it: a 6-word lane spread, one word of recovered clock phase and the slower
+  // pointer crossing on the latest lane took 7 words to the cycle
+  localparam logic [4:0] HOLD_FILL = 5'd9;
   // the latest lane keeps one word in hand once aligned
   localparam logic [4:0] READY_FILL = 5'd2;
   // a marker is never held past this fill, even when every lane holds one, to avoid overflow
