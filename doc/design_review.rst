@@ -218,8 +218,7 @@ have passed on the design as it stands and which have not been run.
        its own reset.
      - bench passes
 
-Two findings came later from verification, and are kept here with the same
-columns.
+Later findings from verification and from the routed runs are kept here with the same columns.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +256,48 @@ columns.
        deskew_hold_margin_cycles``, at least 1 required.
      - failed at 0 core cycles with the 7-word limit; passes at 3 with the
        8-word limit
+   * - P-1
+     - moderate
+     - Setup at ss met by 0.031 ns only after two ECO rounds (run r6). The path
+       from ``u_lane_deskew.aligned`` to a sample register crossed the north band
+       twice, because the sample registers fed all four window stores.
+     - Output register on the deskew's sample stream, so the hop to the window
+       stores has a core cycle of its own.
+     - Placement trial of run r8 (worst path now inside the null controller,
+       +0.297 ns); sign-off slack of run r9.
+     - placed; routed figure not yet measured
+   * - P-2
+     - moderate
+     - Core tree skew 0.855 ns at ss against 0.7 ns (run r6), with the spread
+       inside single taps on the routed tree.
+     - Leaf balancing in the tree script and again on the extracted parasitics
+       in the functional ECO round.
+     - ``make trees-final`` of run r9.
+     - open
+   * - P-3
+     - moderate
+     - SRAM read-data pins drove up to 32.5 fF against 27.56 fF, and 130 pins
+       were over 1.0 ns of slew at ss, most on long nets with antenna diodes
+       (run r6).
+     - Buffers at the SRAM pin faces, repair margins of 20% (slew) and 10%
+       (capacitance), and electrical repair again after antenna repair.
+     - Electrical item of the sign-off run of run r9.
+     - open
+   * - P-4
+     - low
+     - The lane clock delay stages that hold the shift port skew were added by
+       the ECO stage.
+     - Built by the tree script.
+     - Clocks item of the sign-off run of run r9.
+     - moved; not yet measured
+   * - P-5
+     - low
+     - Each ECO round's routed result came out about 0.28 ns of setup short of
+       its estimate, and a fitted 0.3 ns margin covered it (runs r5, r6).
+     - Repair rounds repeat on parasitics extracted afresh until one finds
+       nothing to repair.
+     - ECO report of run r9.
+     - not yet run
 
 The budget review found the following within budget: the bin engine stages at
 the slow corner (about 10.6 ns of logic per stage), the SRAM read into its

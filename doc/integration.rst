@@ -321,4 +321,15 @@ Some properties of the views matter at the top level:
 Bin index schedule
 ------------------
 
-This section is reserved for the bin index schedule.
+With one bin engine each pair measures only four port and beam pairs, so software rotates the bin indices to reach
+all seven leakage patterns (port XOR beam) that the hybrid network produces. At step u, lane l tracks beam
+l XOR (((u + 2l) mod 7) + 1) through ``BIN_INDEX[l][0]``, so the four lanes always track four different patterns
+and each lane sees each of its seven other beams once in seven steps. Step 0 is written before ``CTRL.run`` is set
+and step u after update u (the update-done bit). The block samples the indices at the next sample point, which
+leaves about 59 us for the four writes, and a late write only delays the rotation by one pair.
+
+In the reference model with the reset loop settings and 40 seeds, the leakage over all 56 port and beam pairs fell
+by 4.00 dB on average over 21 updates and in every seed (by at least 1.11 dB), against a 1.60 dB mean fall and a
+rise of up to 1.32 dB with fixed bins, while the wanted beams moved by at most 0.048 dB. After ten updates the mean
+fall is 1.65 dB and two seeds still end up to 0.72 dB above their start, so the full benefit needs about 16 updates
+or more. The schedule and its figures are in the specification's bin index schedule section.

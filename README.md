@@ -8,7 +8,9 @@ Routed layout of run r6 (commit 23286c1, `runs/r6_eco.rst`; the flow's final rep
 
 ## Status
 
-Not signed off. The figures below come from commit 23286c1: run r6 (`runs/r6_eco.rst`), `make signoff` in the build folder of run r4, and run r7 (`runs/r7_clean.rst`), `make signoff` of the same commit from a clean checkout, which gave the same final netlist and the same figures. Run r4 was `make signoff` from a clean checkout of commit 0295bb0, before the eco stage (`runs/r4_clean.rst`). The whole sign-off run of run r6 ends SIGNOFF OPEN: 28 checks pass, slack and clocks among them in both modes at all three corners, and the two open checks, electrical (slew and capacitance) and record (figures moved from run r3's recorded ones, since renewed), stood on pending rows. The project's tree script fails on core_clk skew, also listed there. The RTL is frozen at commit d0f20a8 (see the specification, RTL freeze).
+Not signed off, and release 1.0 is not named: no `make signoff` of the current flow has finished. The figures in the table come from commit 23286c1: run r6 (`runs/r6_eco.rst`), `make signoff` in the build folder of run r4, and run r7 (`runs/r7_clean.rst`), `make signoff` of the same commit from a clean checkout, which gave the same final netlist and the same figures. The whole sign-off run of run r6 ends SIGNOFF OPEN: 28 checks pass, slack and clocks among them in both modes at all three corners, and the open checks stand on rows of `signoff/pending`.
+
+Commit 324c2df changes the RTL and the flow against those misses (run record `runs/r8_closure_trials.rst`): an output register on the deskew's sample stream, after run r6's worst setup path, and a deskew hold limit of 8 words, after the bench found the lanes aligning with no core cycle to spare; buffers at the SRAM pin faces, electrical repair again after antenna repair, the lane clock delay stages in the tree script, leaf balancing of the core tree, and ECO repair rounds that repeat on fresh parasitics in place of the fitted 0.3 ns margin. Its trial placement met setup at ss with the worst path inside the null controller (+0.297 ns with ideal clocks), and the trial's first global route ended with no overflow before the repair after it stopped on the SRAM pin buffers, then marked dont_touch (no longer so in 324c2df). The commit itself has not been routed or signed off: run r9, `make signoff` of 324c2df from a clean checkout, was still running when this landed, so every routed figure below is still run r6's, for the flow before these changes.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -33,7 +35,7 @@ Not signed off. The figures below come from commit 23286c1: run r6 (`runs/r6_eco
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | bench, in CI |
 | gate simulation, synthesized and final netlists | every run passes | passes from three random starts and all ones | sign-off, run r6 |
 
-Closed: the specification, interface and review documents, the reference model, the full-size RTL (frozen), constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, the ECO rounds on the routed database (shift-mode hold and port buffers, shift port skew, functional setup and hold), and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). `make signoff` from a clean checkout rebuilds the GDS and the sign-off figures (run r7, commit 23286c1; run r4 for the flow before the eco stage). Open: the items in `signoff/pending` (slew and capacitance, core tree skew). A whole `signoff run --record` on run r6's database (same result: SIGNOFF OPEN, 28 checks passed, electrical open) wrote its main figures to `runs/signoff.csv`, which later runs are compared against.
+Closed: the specification, interface, integration and review documents, the lane timing sheet (generated from run r6), the hand-off views (`make handoff`, built and read back from run r6's database), the reference model with the bin index rotation, the full-size RTL, constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). Open: the items in `signoff/pending` (slew and capacitance at the SRAM pins and on long nets with antenna diodes, core tree skew), each with run r6's figure and cause; their fixes are in commit 324c2df and not yet measured on a routed database. `runs/signoff.csv` still holds run r6's figures.
 
 ## Tools
 
@@ -71,7 +73,9 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 - The deskew hold limit was raised from 7 to 8 words after the bench found the lanes aligning with no core cycle to spare (late lane on the slower pointer crossing, the others on the faster one).
 - A lane whose recovered clock stops during a core reset needs its own rx reset when the clock returns.
 - The tree and pointer-skew scripts' own extraction mode annotated too few nets on the routed database; the routed figures use the sign-off command's parasitics instead.
-- The lane deskew control meets setup at ss by 0.031 ns only after two ECO rounds; its path crosses the north band twice on long-wire buffers, and a register on its fan-out (an RTL change) would be the lasting cure.
-- Each ECO round's routed result came out about 0.28 ns of setup short of its own estimate, since the nets that a round changes are judged on estimates from their pins; the 0.3 ns margin covers that on this database only.
+- In run r6 the lane deskew control met setup at ss by 0.031 ns only after two ECO rounds. Commit 324c2df gives the hop to the window stores a register of its own; its routed effect is not yet measured.
+- In run r6 each ECO round's routed result came out about 0.28 ns of setup short of its own estimate, since the nets that a round changes are judged on estimates from their pins. Commit 324c2df drops the fitted 0.3 ns margin and repeats the repairs on fresh parasitics instead, which no routed run has exercised yet.
+- The core leaf balancing in the tree script moved the earliest leaf only from 3.180 to 3.325 ns on placement estimates (latest 3.709 ns), and on run r6's extracted parasitics four passes of the ECO balancing moved it from 2.815 to 3.100 ns against a latest 3.714 ns, so the 0.7 ns skew limit rests on the eight-pass ECO balancing, not yet run.
+- The SRAM pin buffers are not dont_touch, so timing repair may resize or remove them.
 - The ECO rounds' repairs leave slew on SRAM inputs and on long nets with antenna diodes, and the resizer does not buffer SRAM dout pins (open in `signoff/pending`).
 - Open sign-off items stand in `signoff/pending`.
