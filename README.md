@@ -31,8 +31,9 @@ Commit 324c2df changes the RTL and the flow against those misses (run record `ru
 | static IR drop | within 3% per rail | 0.038% (fed over every met5 pin, an estimate) | sign-off, run r6 |
 | power, workload | none | 117.9 mW, of which 56.9 mW the SRAMs' stated power | sign-off, run r6 |
 | DRC, LVS, antennas, router violations | none | none | sign-off, run r6 |
+| deskew hold margin, worst lane phase | at least 1 core cycle | 3 (0 with the former 7-word limit) | bench `deskew_margin`, commit 324c2df |
 | coverage | 90% of lines and branches | 99.9% and 99.7% | bench, in CI |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | bench, in CI |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | bench, in CI (commit 324c2df) |
 | gate simulation, synthesized and final netlists | every run passes | passes from three random starts and all ones | sign-off, run r6 |
 
 Closed: the specification, interface, integration and review documents, the lane timing sheet (generated from run r6), the hand-off views (`make handoff`, built and read back from run r6's database), the reference model with the bin index rotation, the full-size RTL, constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). Open: the items in `signoff/pending` (slew and capacitance at the SRAM pins and on long nets with antenna diodes, core tree skew), each with run r6's figure and cause; their fixes are in commit 324c2df and not yet measured on a routed database. `runs/signoff.csv` still holds run r6's figures.
