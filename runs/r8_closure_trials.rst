@@ -97,5 +97,12 @@ cores, so the routed result was not seen.
 Not checked
 -----------
 
-Detailed routing, extraction and every sign-off check of commit 324c2df; run r9 (``make signoff`` of that commit from
-a clean checkout) was started for them. No layout picture was made, since no stage past global route finished.
+Detailed routing, extraction and every sign-off check of commit 324c2df. Run r9 (``make signoff`` of that commit from
+a clean checkout) routed globally with no overflow (21.52% of the resources), and the antenna repair inserted 2,447
+diodes in its first round. Once the repair had finished, the next step, the new electrical repair in
+``flow/antennas.tcl``, stopped:
+
+  [INFO GRT-0015] Inserted 18 diodes.
+  [ERROR EST-0104] inconsistent parasitics state
+
+So the flow of 324c2df does not reach detailed routing. No layout picture was made, since no stage past global route finished.

@@ -9,4 +9,4 @@ r5,f78b61b on the build of r4,ECO round and whole sign-off run (sign-off figures
 r6,23286c1 on the build of r4,two functional ECO rounds and whole sign-off run (sign-off figures),1,42951,+0.031,0.000,4.543,26.924,+0.053,0,0,5098240,50.00
 r7,23286c1 from a clean checkout,make signoff: GDS with two functional ECO rounds and whole sign-off run (sign-off figures),1,42951,+0.031,0.000,4.543,26.924,+0.053,0,0,5098240,50.00
 r8,324c2df trials in the main build,placement and global route trials (placement estimates),1,not measured,+0.297 (placed),0.000,4.294,1.838,0.166,0 (met1 0.4; 71 at 0.45),not routed,5098240,49
-r9,324c2df from a clean checkout,make signoff (still running when this was recorded; no figures yet),1,not measured,not measured,not measured,not measured,not measured,not measured,not measured,not measured,5098240,not measured
+r9,324c2df from a clean checkout,make signoff: stopped in global route (EST-0104 in the repair after antennas),1,not measured,not measured,not measured,not measured,not measured,not measured,0 (usage 21.52%),not routed,5098240,not measured

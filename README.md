@@ -10,7 +10,7 @@ Routed layout of run r6 (commit 23286c1, `runs/r6_eco.rst`; the flow's final rep
 
 Not signed off, and release 1.0 is not named: no `make signoff` of the current flow has finished. The figures in the table come from commit 23286c1: run r6 (`runs/r6_eco.rst`), `make signoff` in the build folder of run r4, and run r7 (`runs/r7_clean.rst`), `make signoff` of the same commit from a clean checkout, which gave the same final netlist and the same figures. The whole sign-off run of run r6 ends SIGNOFF OPEN: 28 checks pass, slack and clocks among them in both modes at all three corners, and the open checks stand on rows of `signoff/pending`.
 
-Commit 324c2df changes the RTL and the flow against those misses (run record `runs/r8_closure_trials.rst`): an output register on the deskew's sample stream, after run r6's worst setup path, and a deskew hold limit of 8 words, after the bench found the lanes aligning with no core cycle to spare; buffers at the SRAM pin faces, electrical repair again after antenna repair, the lane clock delay stages in the tree script, leaf balancing of the core tree, and ECO repair rounds that repeat on fresh parasitics in place of the fitted 0.3 ns margin. Its trial placement met setup at ss with the worst path inside the null controller (+0.297 ns with ideal clocks), and the trial's first global route ended with no overflow before the repair after it stopped on the SRAM pin buffers, then marked dont_touch (no longer so in 324c2df). The commit itself has not been routed or signed off: run r9, `make signoff` of 324c2df from a clean checkout, was still running when this landed, so every routed figure below is still run r6's, for the flow before these changes.
+Commit 324c2df changes the RTL and the flow against those misses (run record `runs/r8_closure_trials.rst`): an output register on the deskew's sample stream, after run r6's worst setup path, and a deskew hold limit of 8 words, after the bench found the lanes aligning with no core cycle to spare; buffers at the SRAM pin faces, electrical repair again after antenna repair, the lane clock delay stages in the tree script, leaf balancing of the core tree, and ECO repair rounds that repeat on fresh parasitics in place of the fitted 0.3 ns margin. Its trial placement met setup at ss with the worst path inside the null controller (+0.297 ns with ideal clocks), and the trial's first global route ended with no overflow before the repair after it stopped on the SRAM pin buffers, then marked dont_touch (no longer so in 324c2df). The commit itself has not been routed or signed off: run r9, `make signoff` of 324c2df from a clean checkout, reached global routing with no overflow and the antenna repair, and then stopped in the new electrical repair after antennas (`flow/antennas.tcl`) with `[ERROR EST-0104] inconsistent parasitics state` from `estimate_parasitics -global_routing`. That step must be reworked before the flow routes again, so every routed figure below is still run r6's, for the flow before these changes.
 
 | target | limit | measured | source |
 |---|---|---|---|
