@@ -2289,6 +2289,43 @@ module rutile_mpa_tb;
     check_status(1'b1, 1'b1, 4'hF);
     checked_update();
     check_errors(11'h000, 11'h4FF);
+    enable_after_marker();
+  endtask
+
+  // Lane 0 is enabled in the core cycle after its marker was taken at the pins, so that word is never written and
+  // the lanes must meet at the next marker. Lanes 1 to 3 trail lane 0 by five to six words, so the enable reaches
+  // them before their markers do.
+  task automatic enable_after_marker();
+    realtime word = FRAME * period;
+    longint reference = u_bank.launched[0] + 40;
+    longint marker;
+
+    // every lane disabled, which takes effect once an rx reset has dropped the alignment
+    set_ctrl(1'b0, 4'h0);
+    rx_reset_pulse(1, RESET_LENGTH);
+    wait_cycles(20 * FRAME);
+    check_status(1'b0, 1'b0, 4'h0);
+    clear_errors();
+
+    // trailing lanes
+    for (int lane = 1; lane < 4; lane++) begin
+      real behind = (predicted_launch(lane, reference) - predicted_launch(0, reference)) / word;
+      u_bank.skew[lane] += 5 - int'($floor(behind));
+    end
+    wait_cycles(8 * FRAME);
+    for (int lane = 1; lane < 4; lane++) begin
+      real behind = (predicted_launch(lane, reference) - predicted_launch(0, reference)) / word;
+      if (behind < 5.0 || behind >= 6.0)
+        fatal($sformatf("lane %0d is %0.2f words behind lane 0, not 5 to 6", lane, behind));
+    end
+
+    marker = next_marker(0, 20);
+    wait_until(predicted_launch(0, marker) + word + 0.6 * period);
+    set_ctrl(1'b1, 4'hF);
+    wait_loop_start(3 * FRAME * WINDOW);
+    expect_alignment_frame(marker + WINDOW, marker + WINDOW);
+    checked_update();
+    check_errors(11'h000, 11'h4FF);
   endtask
 
 
