@@ -235,12 +235,20 @@ Later findings from verification and from the routed runs are kept here with the
      - The mutant run met the control-logic bar with no margin. Three survivors
        removed the same-word forwarding of an SRAM wrapper, which the bench could
        not see because the kit's simulation model returns a clean word when port
-       1 reads the word that port 0 writes.
+       1 reads the word that port 0 writes. A later survivor kept the write side
+       of lane 0 enabled while the lane was disabled. The deskew discards those
+       words, so the bench never saw them.
      - The bench's own macro model returns a random word, neither old nor new, in
        that case, and the ``memories`` run meets every memory's writer in the same
-       cycle. The RTL is unchanged.
+       cycle. The ``lanefail`` run enables lane 0 just after its marker was taken
+       at the pins, so the lanes must meet at the next marker. The RTL is
+       unchanged.
      - Mutant run of the sign-off command.
-     - see the mutant counts in the README; the forwarding survivors are caught
+     - 29 of 30 and 19 of 20 in control (commit e253b6b). The forwarding and
+       lane 0 survivors are caught. The two that remain are equivalent at the
+       ports: the read ready falls at the third cfg edge of a cfg reset, which
+       the interface allows, and the engine's lost reset changes only a cycle in
+       which its reader is held in reset too.
    * - V-2
      - moderate
      - The hold limit of 7 words leaves one word for the pointer crossing, but a
@@ -330,7 +338,8 @@ The runs named above are those of the top-level testbench and of the flow.
    * - ``restart``
      - lane restarts inside a pair, the update abandoned
    * - ``lanefail``
-     - a stopped lane clock, the lane disabled and later restored
+     - a stopped lane clock, the lane disabled and later restored, and a lane
+       enabled just after its marker passed the pins
    * - ``memories``
      - AXI reads that meet the writer of every window, bin and log memory in the
        same cycle

@@ -33,7 +33,7 @@ Commit 324c2df changes the RTL and the flow against those misses (run record `ru
 | DRC, LVS, antennas, router violations | none | none | sign-off, run r6 |
 | deskew hold margin, worst lane phase | at least 1 core cycle | 3 (0 with the former 7-word limit) | bench `deskew_margin`, commit 324c2df |
 | coverage | 90% of lines and branches | 99.9% and 99.7% | bench, in CI |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | bench, in CI (commit 324c2df) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench mutant check, commit e253b6b |
 | gate simulation, synthesized and final netlists | every run passes | passes from three random starts and all ones | sign-off, run r6 |
 
 Closed: the specification, interface, integration and review documents, the lane timing sheet (generated from run r6), the hand-off views (`make handoff`, built and read back from run r6's database), the reference model with the bin index rotation, the full-size RTL, constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). Open: the items in `signoff/pending` (slew and capacitance at the SRAM pins and on long nets with antenna diodes, core tree skew), each with run r6's figure and cause; their fixes are in commit 324c2df and not yet measured on a routed database. `runs/signoff.csv` still holds run r6's figures.
@@ -69,7 +69,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 
 ## Known weaknesses
 
-- Three mutants survive. One keeps the AXI read ready up for the cycle in which the synchronized cfg reset asserts, which the interface allows (ready low by the fourth cfg edge). One drops the reset of an engine's output valid, which differs only in the first cycle of a core reset, while its reader is held in reset too. One keeps lane 0's write side enabled while the lane is disabled, whose words the deskew discards, so it shows only when the lane is enabled just before its marker.
+- Two mutants survive, and both are equivalent at the ports under the rules of the interface and the specification. One holds the synchronized reset at 1 in `axi_arready` of `axi_slave`, so the read ready falls at the third cfg edge after `cfg_rst_n` falls rather than the second. The design's own ready falls at the third edge when its reset synchronizer takes three edges, the interface requires ready low only by the fourth, and a master that is reset with the port offers no transfer in that cycle. The other drops the reset of `acc_valid` in the bin engine. It differs only in the first cycle of a core reset, while `bin_power` is held in reset by the same signal, and it then changes only the capture register of one lane in `bin_power`, which is written again before any later read, and what the data pins of the bin memories carry while no write is made. From the RTL, only a core reset of a single cycle inside the block would show it, and the minimum length at the port is 16 core cycles. Runs of this mutant from random register contents (`+verilator+rand+reset+2`, runs `resets` and `workload`, seeds 1 to 3) passed as well, and the sign-off command's proof stopped at its frame limit. The third survivor of commit 324c2df, which kept lane 0's write side enabled while the lane was disabled, is caught since commit e253b6b by the `lanefail` run, which enables lane 0 just after its marker was taken at the pins.
 - With one bin engine each pair tracks 4 of the 56 port and beam pairs, so leakage at every pair falls only if software rotates the bin indices as the specification's bin index schedule gives. In the model the rotation lowers the leakage over all 56 pairs by 4.0 dB on average over 21 updates and in every one of 40 seeds, but after ten updates two seeds still end up to 0.72 dB above their start. With fixed bins it rose by up to 1.4 dB.
 - The deskew hold limit was raised from 7 to 8 words after the bench found the lanes aligning with no core cycle to spare (late lane on the slower pointer crossing, the others on the faster one).
 - A lane whose recovered clock stops during a core reset needs its own rx reset when the clock returns.
