@@ -108,7 +108,9 @@ utl::info FLW 942 "$hung sram clock pins on leaf buffers of their own"
 # split in two across its longer side, and the second half goes on a copy of its driver. The tree builder leaves
 # such nets where a cluster of 30 registers is spread out. Where a net also feeds tree stages (the 16-drive cells),
 # its registers move to the net of the nearest of those stages instead, which is the depth of the rest of their tree.
-# Splitting the stages lengthened the net above them and made the latest tree later.
+# Splitting the stages lengthened the net above them and made the latest tree later. The estimates miss routed clock
+# wire: a register 430 um from its leaf buffer read under 0.18 ns here and 0.30 ns at typical once routed (run r10).
+# A net with a clock pin more than 150 um from its driver is therefore split as well.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -183,9 +185,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     if {![llength $registers] || ([llength $loads] < 2)} continue
     set worst [tcl::mathfunc::max {*}[lmap iterm $registers {get_property [pin_of $iterm] slew_max}]]
-    if {$worst > 0.18 && [llength $stages]} {
+    lassign [center_of $inst] driver_x driver_y
+    set reach [tcl::mathfunc::max {*}[lmap iterm $registers {
+      lassign [center_of [$iterm getInst]] x y
+      expr {abs($x - $driver_x) + abs($y - $driver_y)}
+    }]]
+    set heavy_net [expr {$worst > 0.18 || $reach > 150 * [$::block getDbUnitsPerMicron]}]
+    if {$heavy_net && [llength $stages]} {
       lappend stray [list $registers $stages]
-    } elseif {$worst > 0.18} {
+    } elseif {$heavy_net} {
       lappend heavy [list $inst $registers]
     }
   }

@@ -157,8 +157,9 @@ foreach iterm [sinks_of $core_net] {
 # feed a buf_16 tap for each half of their two columns, placed among the tap's registers as the root of their
 # local tree. Every register is thus four inverters and one buffer from the pin. The clock gates of a column hang
 # on an inverter of their own among them, so that the gate stands in for the tap on gated branches. Their inverters
-# are fed from a gate feed inverter beside level 2, driven from level 1, because their wires on the level 2 nets had
-# made every tap of that half 0.4 ns later.
+# are fed from a gate feed inverter on the spine above their column, driven from level 1, because their wires on the
+# level 2 nets had made every tap of that half 0.4 ns later. One feed for both gated columns of a level 2 branch
+# drove about 2.5 mm of wire and left 1.6 ns of slew at its gates at ss (run r10), so each column has its own.
 # Trunk cells are marked dont_touch, because the flow clones every clock inverter next to its loads.
 set ::spine_y [expr {($::macros_top + [$::core yMax]) / 2}]
 if {[$::core yMax] - $::macros_top < 4 * $::edge_margin} {
@@ -192,16 +193,6 @@ proc split_gates {gates} {
     _north [lmap pair [lrange $sorted $middle end] {lindex $pair 0}]]
 }
 
-proc has_gates {x span} {
-  for {set column 0} {$column < $::columns} {incr column} {
-    set middle [expr {[$::core xMin] + ($column + 0.5) * $::column_width}]
-    if {abs($middle - $x) < $span / 2.0 && [dict exists $::groups $column,gates]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc build_trunk {x span depth input {feed ""}} {
   if {$depth == 4} {
     set column [expr {int(($x - [$::core xMin]) / $::column_width)}]
@@ -216,17 +207,17 @@ proc build_trunk {x span depth input {feed ""}} {
     return
   }
   set output [trunk_cell $depth $x $input]
-  if {$depth == 2 && [has_gates $x $span]} {
-    set feed [add_buffer clock_core_gate_feed_[expr {int(($x - [$::core xMin]) / $::column_width)}] \
-      [list [expr {round($x)}] $::spine_y] $input]
+  if {$depth == 2} {
+    set feed $input
   }
   if {$depth == 3} {
     foreach side {-1 1} {
       set gate_x [expr {$x + $side * $span / 4.0}]
       set column [expr {int(($gate_x - [$::core xMin]) / $::column_width)}]
       if {[dict exists $::groups $column,gates]} {
+        set column_feed [add_buffer clock_core_gate_feed_$column [list [expr {round($gate_x)}] $::spine_y] $feed]
         dict for {part gates} [split_gates [strong_gates [dict get $::groups $column,gates]]] {
-          move_sinks $gates [add_buffer clock_core_gates_$column$part [centroid $gates] $feed]
+          move_sinks $gates [add_buffer clock_core_gates_$column$part [centroid $gates] $column_feed]
         }
       }
     }

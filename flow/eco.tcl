@@ -129,9 +129,11 @@ if {$mode eq "shift"} {
   note "shift: $buffered scan inputs buffered at their pins"
 } elseif {$mode eq "func"} {
   # the tree scripts balance the core leaves on placement estimates, which put them 0.26 ns closer than the routed
-  # tree (runs c2 and r6), so the early leaves that remain are delayed here on the extracted parasitics
+  # tree (runs c2 and r6), so the early leaves that remain are delayed here on the extracted parasitics. At most 200
+  # stages are added, because a late branch is the tree's to fix: in run r10, 1,527 stages chased a gated branch at
+  # 4.59 ns and the round's routing failed.
   source $::env(PROJECT_DIR)/flow/leaf_balance.tcl
-  note "func: [balance_leaves core_clk 0.55 eco_leaf_pad {}] leaf padding stages on the core tree"
+  note "func: [balance_leaves core_clk 0.55 eco_leaf_pad {} 200] leaf padding stages on the core tree"
 }
 
 # The repairs. With the placement as the source of estimates, each net that a repair changes is estimated again

@@ -54,8 +54,9 @@ proc pad_leaf_input {net name master} {
   return 1
 }
 
-# window: skew aimed at (ns); prefix: name of the new stages; refresh: command that updates the parasitics
-proc balance_leaves {port window prefix refresh} {
+# window: skew aimed at (ns); prefix: name of the new stages; refresh: command that updates the parasitics;
+# limit: most stages added
+proc balance_leaves {port window prefix refresh {limit 100000}} {
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
   set count 0
   for {set pass 0} {$pass < 8} {incr pass} {
@@ -73,7 +74,7 @@ proc balance_leaves {port window prefix refresh} {
     dict for {net span} $spans {
       lassign $span first last
       set stages [expr {$first < $latest - $window - 0.25 && $last < $latest - 0.36 ? 2 : 1}]
-      if {$first < $latest - $window - 0.05 && $last < $latest - 0.18} {
+      if {$first < $latest - $window - 0.05 && $last < $latest - 0.18 && $count < $limit} {
         for {set stage 0} {$stage < $stages} {incr stage} {
           incr added [pad_leaf_input $net ${prefix}_$count $master]
           incr count
