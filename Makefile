@@ -396,7 +396,7 @@ FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 
 signoff: eco
 	@mkdir -p build/signoff
-	signoff run signoff/rutile_mpa.toml --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
+	signoff run signoff/rutile_mpa.toml --record --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
 	  echo "sign-off command exit $${PIPESTATUS[0]}" | tee -a build/signoff/full.log
 	$(MAKE) --no-print-directory signoff-checks
 

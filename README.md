@@ -61,7 +61,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS of the base variant (`base/6_final.gds`) |
 | `make eco` | ECO rounds on the routed database, timed on the sign-off command's extracted parasitics (`flow/eco.tcl`): shift mode, functional mode, and the functional repairs again on fresh parasitics; its final report and GDS are the eco variant (`eco/6_final.gds`), which sign-off reads |
 | `make check-trees`, `make pointer-skew` | tree and pointer-skew scripts on the tree database; `make trees-final` and `make pointer-skew-final` on the routed one |
-| `make signoff` | the flow to GDS and its ECO rounds, `signoff run signoff/rutile_mpa.toml`, then the project's checks on the routed design |
+| `make signoff` | the flow to GDS and its ECO rounds, `signoff run signoff/rutile_mpa.toml --record` (which renews `runs/signoff.csv`), then the project's checks on the routed design |
 | `make lane-timing RELEASE_RUN="run rN (commit ...)"` | writes `doc/lane_timing.rst` from the final database and the sign-off parasitics, one OpenROAD session per corner |
 | `make handoff` | builds GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF and SDC into `build/handoff/` and reads each back; `make handoff-fault` shows the read-back rejecting a model with a missing pin |
 
