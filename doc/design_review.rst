@@ -272,16 +272,22 @@ Later findings from verification and from the routed runs are kept here with the
      - Output register on the deskew's sample stream, so the hop to the window
        stores has a core cycle of its own.
      - Placement trial of run r8 (worst path now inside the null controller,
-       +0.297 ns); sign-off slack of run r9.
-     - placed; routed figure not yet measured
+       +0.297 ns); sign-off of the routed base of runs r10 and r11.
+     - run r11 before the ECO: -0.078 ns at ss on 2 endpoints, both inside the
+       null controller; run r10 still had the deskew control across the north
+       band (-0.196 ns)
    * - P-2
      - moderate
      - Core tree skew 0.855 ns at ss against 0.7 ns (run r6), with the spread
        inside single taps on the routed tree.
      - Leaf balancing in the tree script and again on the extracted parasitics
-       in the functional ECO round.
-     - ``make trees-final`` of run r9.
-     - open
+       in the functional ECO round. One gate feed inverter for each gated
+       column, since a feed shared by two columns drove about 2.5 mm of wire
+       and left 1.6 ns of slew at its gates (run r10).
+     - ``make trees-final`` of the run that closes the ECO stage.
+     - core leaves 2.964 to 3.603 ns at ss on the routed base of run r11 (3.047
+       to 4.593 ns in run r10); open until the tree script runs on a closed
+       database
    * - P-3
      - moderate
      - SRAM read-data pins drove up to 32.5 fF against 27.56 fF, and 130 pins
@@ -289,23 +295,25 @@ Later findings from verification and from the routed runs are kept here with the
        (run r6).
      - Buffers at the SRAM pin faces, repair margins of 20% (slew) and 10%
        (capacitance), and electrical repair again after antenna repair.
-     - Electrical item of the sign-off run of run r9.
-     - open
+     - Electrical item of the sign-off runs of runs r10 and r11.
+     - capacitance closed at the SRAM pins (run r10); slew open, with 60 pins
+       over at ss on run r11's base, on nets that the last antenna round loaded
    * - P-4
      - low
      - The lane clock delay stages that hold the shift port skew were added by
        the ECO stage.
      - Built by the tree script.
-     - Clocks item of the sign-off run of run r9.
-     - moved; not yet measured
+     - Clocks item of the sign-off runs of runs r10 and r11.
+     - passes on run r11's base (1.319 ns in run r10, from the gate feed)
    * - P-5
      - low
      - Each ECO round's routed result came out about 0.28 ns of setup short of
        its estimate, and a fitted 0.3 ns margin covered it (runs r5, r6).
      - Repair rounds repeat on parasitics extracted afresh until one finds
-       nothing to repair.
-     - ECO report of run r9.
-     - not yet run
+       nothing to repair. The setup repair runs without buffer removal, which
+       merged routed nets and stopped the router (GRT-0703, run r11).
+     - ECO reports of run r11.
+     - see ``runs/r11_routed.rst``
 
 The budget review found the following within budget: the bin engine stages at
 the slow corner (about 10.6 ns of logic per stage), the SRAM read into its

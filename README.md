@@ -10,7 +10,9 @@ Routed layout of run r6 (commit 23286c1, `runs/r6_eco.rst`; the flow's final rep
 
 Not signed off, and release 1.0 is not named: no `make signoff` of the current flow has finished. The figures in the table come from commit 23286c1: run r6 (`runs/r6_eco.rst`), `make signoff` in the build folder of run r4, and run r7 (`runs/r7_clean.rst`), `make signoff` of the same commit from a clean checkout, which gave the same final netlist and the same figures. The whole sign-off run of run r6 ends SIGNOFF OPEN: 28 checks pass, slack and clocks among them in both modes at all three corners, and the open checks stand on rows of `signoff/pending`.
 
-Commit 324c2df changes the RTL and the flow against those misses (run record `runs/r8_closure_trials.rst`): an output register on the deskew's sample stream, after run r6's worst setup path, and a deskew hold limit of 8 words, after the bench found the lanes aligning with no core cycle to spare; buffers at the SRAM pin faces, electrical repair again after antenna repair, the lane clock delay stages in the tree script, leaf balancing of the core tree, and ECO repair rounds that repeat on fresh parasitics in place of the fitted 0.3 ns margin. Its trial placement met setup at ss with the worst path inside the null controller (+0.297 ns with ideal clocks), and the trial's first global route ended with no overflow before the repair after it stopped on the SRAM pin buffers, then marked dont_touch (no longer so in 324c2df). The commit itself has not been routed or signed off: run r9, `make signoff` of 324c2df from a clean checkout, reached global routing with no overflow and the antenna repair, and then stopped in the new electrical repair after antennas (`flow/antennas.tcl`) with `[ERROR EST-0104] inconsistent parasitics state` from `estimate_parasitics -global_routing`. That step must be reworked before the flow routes again, so every routed figure below is still run r6's, for the flow before these changes.
+Commit 324c2df changes the RTL and the flow against those misses (run record `runs/r8_closure_trials.rst`): an output register on the deskew's sample stream, after run r6's worst setup path, and a deskew hold limit of 8 words, after the bench found the lanes aligning with no core cycle to spare; buffers at the SRAM pin faces, electrical repair again after antenna repair, the lane clock delay stages in the tree script, leaf balancing of the core tree, and ECO repair rounds that repeat on fresh parasitics in place of the fitted 0.3 ns margin. Run r9, `make signoff` of 324c2df from a clean checkout, stopped in global routing on EST-0104, which commit 6a37d22 fixes.
+
+Runs r10 and r11 (`runs/r10_routed.rst`, `runs/r11_routed.rst`) continued in the build folder of run r9, reusing its unchanged stages by their content stamps, and routed the new flow with no overflow and no router violations. The sign-off command passed DRC, LVS, antennas, IR drop, equivalence and gate simulation on both routed bases. Run r10 closed the SRAM capacitance class and found one gate feed net driving about 2.5 mm of clock wire, which made the gated trees 1.5 ns late, and its ECO padding ran away. Commit a93bd99 gives each gated column its own gate feed. On run r11's routed base, before any ECO round, the core leaves span 2.964 to 3.603 ns at ss, the shift port skew passes, and the worst setup path (-0.078 ns) lies inside the null controller. Its first ECO attempt stopped in the setup repair (GRT-0703, after buffer removal), and commit bef9595 repairs setup without buffer removal. The table below still gives run r6's sign-off figures except where a row names run r11.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -19,8 +21,8 @@ Commit 324c2df changes the RTL and the flow against those misses (run record `ru
 | setup, func, ss / tt / ff | 0 or better | +0.031 / +3.488 / +4.301 ns | sign-off, run r6 |
 | hold, func, ss / tt / ff | 0 or better | +0.146 / +0.139 / +0.053 ns | sign-off, run r6 |
 | setup and hold, shift, every corner | 0 or better | setup +13.845 ns at ss; hold +0.221 / +0.123 / +0.053 ns | sign-off, run r6 |
-| shift port skew, ss | 1.2 ns | 1.123 ns | sign-off, run r6 |
-| slew, capacitance | Liberty's and the constraints' limits | 130 pins over 1.0 ns at ss (2.60 ns worst), 9 SRAM dout pins over 27.56 fF (32.5 fF worst): open | sign-off, run r6 |
+| shift port skew, ss | 1.2 ns | passes on run r11's base (1.123 ns in run r6) | sign-off, runs r6 and r11 |
+| slew, capacitance | Liberty's and the constraints' limits | run r11's base before the ECO: 60 pins over 1.0 ns at ss (1.703 ns worst, one net's antenna diodes), one net at 356.8 fF against 353.4 fF, no SRAM pin over its limit (run r6: 130 pins over 1.0 ns, 9 SRAM dout pins over 27.56 fF): open | sign-off of run r11's base |
 | placed setup, slow corner, core_clk | no worse than -0.65 ns | +0.453 ns with the chains stitched | placement of d0f20a8 |
 | core tree, ss | insertion 3.5 ns, skew 0.7 ns | 3.368 ns, 0.855 ns: skew open | `make trees-final`, run r6 |
 | lane trees, ss | insertion 3.0 ns, skew 0.5 ns | 1.827 ns, 0.104 ns at worst | `make trees-final`, run r6 |
@@ -36,7 +38,7 @@ Commit 324c2df changes the RTL and the flow against those misses (run record `ru
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench mutant check, commit e253b6b |
 | gate simulation, synthesized and final netlists | every run passes | passes from three random starts and all ones | sign-off, run r6 |
 
-Closed: the specification, interface, integration and review documents, the lane timing sheet (generated from run r6), the hand-off views (`make handoff`, built and read back from run r6's database), the reference model with the bin index rotation, the full-size RTL, constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). Open: the items in `signoff/pending` (slew and capacitance at the SRAM pins and on long nets with antenna diodes, core tree skew), each with run r6's figure and cause; their fixes are in commit 324c2df and not yet measured on a routed database. `runs/signoff.csv` still holds run r6's figures.
+Closed: the specification, interface, integration and review documents, the lane timing sheet (generated from run r6), the hand-off views (`make handoff`, built and read back from run r6's database), the reference model with the bin index rotation, the full-size RTL, constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). Open: the items in `signoff/pending` (slew on nets that the last antenna round loads, clock pin slew at one leaf, setup at ss before the ECO, core tree skew), each with its latest figure and cause, and a `make signoff` of the current flow from a clean checkout. `runs/signoff.csv` still holds run r6's figures.
 
 ## Tools
 
@@ -74,9 +76,9 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 - The deskew hold limit was raised from 7 to 8 words after the bench found the lanes aligning with no core cycle to spare (late lane on the slower pointer crossing, the others on the faster one).
 - A lane whose recovered clock stops during a core reset needs its own rx reset when the clock returns.
 - The tree and pointer-skew scripts' own extraction mode annotated too few nets on the routed database; the routed figures use the sign-off command's parasitics instead.
-- In run r6 the lane deskew control met setup at ss by 0.031 ns only after two ECO rounds. Commit 324c2df gives the hop to the window stores a register of its own; its routed effect is not yet measured.
-- In run r6 each ECO round's routed result came out about 0.28 ns of setup short of its own estimate, since the nets that a round changes are judged on estimates from their pins. Commit 324c2df drops the fitted 0.3 ns margin and repeats the repairs on fresh parasitics instead, which no routed run has exercised yet.
-- The core leaf balancing in the tree script moved the earliest leaf only from 3.180 to 3.325 ns on placement estimates (latest 3.709 ns), and on run r6's extracted parasitics four passes of the ECO balancing moved it from 2.815 to 3.100 ns against a latest 3.714 ns, so the 0.7 ns skew limit rests on the eight-pass ECO balancing, not yet run.
+- In run r6 the lane deskew control met setup at ss by 0.031 ns only after two ECO rounds. Commit 324c2df gives the hop to the window stores a register of its own. In run r10 the deskew control was still spread along the north band (-0.196 ns from `lane_active` to `frame_tick` before the ECO), and in run r11 it met setup while the null controller missed by 0.078 ns before the ECO. Neither routed base met setup at ss without an ECO round, and no region keeps the deskew control beside the lane buffers.
+- In run r6 each ECO round's routed result came out about 0.28 ns of setup short of its own estimate, since the nets that a round changes are judged on estimates from their pins. Commit 324c2df drops the fitted 0.3 ns margin and repeats the repairs on fresh parasitics instead. See `runs/r11_routed.rst` for how far run r11 exercised it.
+- The tree step judges the clock on placement estimates, which give clock wires less resistance than the router's layers. They showed neither the 1.6 ns slew of run r10's shared gate feed nor the 0.30 ns at a leaf pin 430 um from its buffer. The ECO's leaf balancing reads the extracted parasitics, and it is capped at 200 stages since it added 1,527 in run r10.
 - The SRAM pin buffers are not dont_touch, so timing repair may resize or remove them.
-- The ECO rounds' repairs leave slew on SRAM inputs and on long nets with antenna diodes, and the resizer does not buffer SRAM dout pins (open in `signoff/pending`).
+- The last antenna round of the global-route hook follows the electrical repair, so the diodes that it adds (19 on one net in run r11) are repaired only by the functional ECO round.
 - Open sign-off items stand in `signoff/pending`.
