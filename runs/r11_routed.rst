@@ -67,3 +67,36 @@ The shift round added 4 hold buffers. The first functional round added 2 leaf st
 Its first move set is buffer removal, which merges two routed nets, so that the kept wire misses the other net's
 pins. Commit bef9595 runs the setup repair without buffer removal. The second attempt's functional round then
 reached +0.075 ns of setup on its estimates with 19 cells added and 159 resized, and 528 nets were routed again.
+
+The sessions' own figures (``build/eco/*.txt``, each session on the parasitics that the sign-off command extracted
+from the database before it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - before
+     - after the edits
+     - edits
+   * - shift
+     - hold -0.183 ns
+     - hold +0.064 ns
+     - 4 cells added; 8 nets routed again
+   * - func
+     - setup -0.078 ns, hold +0.064 ns, 61 slew and capacitance misses
+     - setup +0.075 ns, 27 misses
+     - 2 leaf stages, 19 cells added, 159 resized; 528 nets routed again
+   * - func-repair, round 1
+     - setup +0.080 ns, hold +0.068 ns, 27 misses
+     - unchanged
+     - 2 cells added, 12 resized; 46 nets routed again
+   * - func-repair, round 2
+     - setup +0.080 ns, hold +0.068 ns, 27 misses
+     - unchanged
+     - 2 resized; 4 nets routed again
+
+The routed result of the functional round came out 0.005 ns better than its own estimate, so the repeat on fresh
+parasitics did what the fitted 0.3 ns margin of run r6 had stood in for. The 27 misses that no round removes are
+one net and its 26 antenna diodes (``net14362``, a buf_12 at x 2,942 um driving a mux2_1 630 um east along the top
+of the SRAM row, 1.20 ns of slew at ss). ``repair_design`` does not buffer it on the extracted parasitics. A forced
+split of such a net in the ECO stage is the next step, and it has not been written.
