@@ -41,7 +41,7 @@ Sign-off of the base variant
      - 153.7 ps against 150 ps, 6 pins (``u_bin_pos.written[16]``)
    * - scan_clk port skew, ss
      - 1.319 ns
-     - passes (limit 1.2 ns)
+     - 1.113 ns, passes (limit 1.2 ns)
    * - core leaves on the sign-off parasitics, ss (ECO session)
      - 3.047 to 4.593 ns
      - 2.964 to 3.603 ns

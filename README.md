@@ -21,7 +21,7 @@ Runs r10 and r11 (`runs/r10_routed.rst`, `runs/r11_routed.rst`) continued in the
 | setup, func, ss / tt / ff | 0 or better | +0.031 / +3.488 / +4.301 ns | sign-off, run r6 |
 | hold, func, ss / tt / ff | 0 or better | +0.146 / +0.139 / +0.053 ns | sign-off, run r6 |
 | setup and hold, shift, every corner | 0 or better | setup +13.845 ns at ss; hold +0.221 / +0.123 / +0.053 ns | sign-off, run r6 |
-| shift port skew, ss | 1.2 ns | passes on run r11's base (1.123 ns in run r6) | sign-off, runs r6 and r11 |
+| shift port skew, ss | 1.2 ns | 1.113 ns on run r11's base (1.123 ns in run r6) | sign-off, runs r6 and r11 |
 | slew, capacitance | Liberty's and the constraints' limits | run r11's base before the ECO: 60 pins over 1.0 ns at ss (1.703 ns worst, one net's antenna diodes), one net at 356.8 fF against 353.4 fF, no SRAM pin over its limit (run r6: 130 pins over 1.0 ns, 9 SRAM dout pins over 27.56 fF): open | sign-off of run r11's base |
 | placed setup, slow corner, core_clk | no worse than -0.65 ns | +0.453 ns with the chains stitched | placement of d0f20a8 |
 | core tree, ss | insertion 3.5 ns, skew 0.7 ns | 3.368 ns, 0.855 ns: skew open | `make trees-final`, run r6 |
