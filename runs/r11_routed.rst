@@ -94,9 +94,13 @@ from the database before it):
      - setup +0.080 ns, hold +0.068 ns, 27 misses
      - unchanged
      - 2 resized; 4 nets routed again
+   * - func-repair, round 3
+     - setup +0.080 ns, hold +0.068 ns, 27 misses
+     - unchanged
+     - none
 
 The routed result of the functional round came out 0.005 ns better than its own estimate, so the repeat on fresh
-parasitics did what the fitted 0.3 ns margin of run r6 had stood in for. The 27 misses that no round removes are
+parasitics did what the fitted 0.3 ns margin of run r6 had stood in for. The rounds stopped after the third, as the stage allows, since none was clean. The 27 misses that no round removes are
 one net and its 26 antenna diodes (``net14362``, a buf_12 at x 2,942 um driving a mux2_1 630 um east along the top
 of the SRAM row, 1.20 ns of slew at ss). ``repair_design`` does not buffer it on the extracted parasitics. A forced
 split of such a net in the ECO stage is the next step, and it has not been written.
