@@ -273,9 +273,10 @@ Later findings from verification and from the routed runs are kept here with the
        stores has a core cycle of its own.
      - Placement trial of run r8 (worst path now inside the null controller,
        +0.297 ns); sign-off of the routed base of runs r10 and r11.
-     - run r11 before the ECO: -0.078 ns at ss on 2 endpoints, both inside the
-       null controller; run r10 still had the deskew control across the north
-       band (-0.196 ns)
+     - run r11: -0.078 ns at ss on 2 endpoints inside the null controller
+       before the ECO, +0.080 ns after one functional round; run r10 still had
+       the deskew control across the north band (-0.196 ns); open, since the
+       routed base does not meet setup on its own
    * - P-2
      - moderate
      - Core tree skew 0.855 ns at ss against 0.7 ns (run r6), with the spread
@@ -296,15 +297,15 @@ Later findings from verification and from the routed runs are kept here with the
      - Buffers at the SRAM pin faces, repair margins of 20% (slew) and 10%
        (capacitance), and electrical repair again after antenna repair.
      - Electrical item of the sign-off runs of runs r10 and r11.
-     - capacitance closed at the SRAM pins (run r10); slew open, with 60 pins
-       over at ss on run r11's base, on nets that the last antenna round loaded
+     - capacitance closed at the SRAM pins (run r10); slew open, with 27 pins
+       over at ss after run r11's ECO, all on one net with 26 antenna diodes
    * - P-4
      - low
      - The lane clock delay stages that hold the shift port skew were added by
        the ECO stage.
      - Built by the tree script.
      - Clocks item of the sign-off runs of runs r10 and r11.
-     - passes on run r11's base (1.319 ns in run r10, from the gate feed)
+     - 1.112 ns in run r11 (1.319 ns in run r10, from the gate feed)
    * - P-5
      - low
      - Each ECO round's routed result came out about 0.28 ns of setup short of
@@ -313,7 +314,8 @@ Later findings from verification and from the routed runs are kept here with the
        nothing to repair. The setup repair runs without buffer removal, which
        merged routed nets and stopped the router (GRT-0703, run r11).
      - ECO reports of run r11.
-     - see ``runs/r11_routed.rst``
+     - run r11: the functional round's routed result came within 0.005 ns of
+       its estimate, and setup and hold pass at sign-off
 
 The budget review found the following within budget: the bin engine stages at
 the slow corner (about 10.6 ns of logic per stage), the SRAM read into its

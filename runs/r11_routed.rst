@@ -104,3 +104,45 @@ parasitics did what the fitted 0.3 ns margin of run r6 had stood in for. The rou
 one net and its 26 antenna diodes (``net14362``, a buf_12 at x 2,942 um driving a mux2_1 630 um east along the top
 of the SRAM row, 1.20 ns of slew at ss). ``repair_design`` does not buffer it on the extracted parasitics. A forced
 split of such a net in the ECO stage is the next step, and it has not been written.
+
+Sign-off of the ECO result
+--------------------------
+
+The whole sign-off run of ``make signoff`` (eco variant, ``--record``, which wrote ``runs/signoff.csv``) ends::
+
+  SIGNOFF OPEN rutile_mpa (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+  fail slew/func/ss_100C_1v60: 27 pins over; worst ANTENNA_272/DIODE 1.197 ns (at most 1)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run r6
+     - run r11
+   * - setup, func, ss / tt / ff
+     - +0.031 / +3.488 / +4.301 ns
+     - +0.080 / +3.180 / +4.113 ns
+   * - hold, func, ss / tt / ff
+     - +0.146 / +0.139 / +0.053 ns
+     - +0.116 / +0.130 / +0.068 ns
+   * - hold, shift, ss / tt / ff
+     - +0.221 / +0.123 / +0.053 ns
+     - +0.345 / +0.130 / +0.068 ns
+   * - scan_clk port skew, ss
+     - 1.123 ns
+     - 1.112 ns
+   * - slew over 1.0 ns at ss
+     - 130 pins
+     - 27 pins, one net
+   * - capacitance
+     - 9 SRAM pins over
+     - none
+   * - clock pin slew
+     - met
+     - met
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+
+The clock pin slew that the base missed at tt (153.7 ps) passes after the ECO. This run was not made from a clean
+checkout, and the sign-off command read the pending file of commit bef9595.

@@ -11,4 +11,4 @@ r7,23286c1 from a clean checkout,make signoff: GDS with two functional ECO round
 r8,324c2df trials in the main build,placement and global route trials (placement estimates),1,not measured,+0.297 (placed),0.000,4.294,1.838,0.166,0 (met1 0.4; 71 at 0.45),not routed,5098240,49
 r9,324c2df from a clean checkout,make signoff: stopped in global route (EST-0104 in the repair after antennas),1,not measured,not measured,not measured,not measured,not measured,not measured,0 (usage 21.52%),not routed,5098240,not measured
 r10,6a37d22 (route) and 89f3bed (ECO) on the build of r9,make signoff: routed base signed off (the functional ECO round failed),1,54651,-0.196,-2.307,5.005 (flow report),2.996 (flow report),-0.436 (shift),0 (usage 21.52%),0,5098240,50.42
-r11,a93bd99 (trees) and bef9595 (ECO) on the build of r9,make signoff: routed base signed off; ECO met setup +0.080 and hold on fresh parasitics (session figures),1,53746 (base),-0.078 (base) / +0.080 (ECO session),-0.083 (base),not measured,not measured,-0.183 (shift base) / +0.068 (ECO session),0 (usage 21.49%),0,5098240,50.24 (base)
+r11,a93bd99 (trees) and bef9595 (ECO) on the build of r9,make signoff: SIGNOFF OPEN (slew on one net open; sign-off figures),1,53788,+0.080,0.000,not measured,not measured,+0.068,0 (usage 21.49%),0,5098240,50.26

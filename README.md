@@ -2,27 +2,27 @@
 
 Rutile-MPA is the digital input network and isolation-nulling controller of one bank of an 8-port multiport amplifier, hardened as one flat sky130hd block at a 76.8 MHz core clock. A fixed 8-point hybrid network and four time-shared complex multipliers turn eight beams into eight weighted amplifier paths. Four monitor lanes bring the coupled output ports back through elastic buffers, marker deskew and a modulated sliding DFT, and a dithered gradient loop steps the 16 weight parts against the measured leakage. Configuration is AXI4-Lite. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the review findings with their coverage are in `doc/design_review.rst`. Chip integration is described in `doc/integration.rst`, and the lane timing that the PHY must meet in `doc/lane_timing.rst`, which `make lane-timing` generates.
 
-![routed layout](runs/final_r6.jpg)
+![routed layout](runs/final_r11.jpg)
 
-Routed layout of run r6 (commit 23286c1, `runs/r6_eco.rst`; the flow's final report picture): lane capture and deskew logic in the north-west, window SRAMs along the south-west, bin and log memories, datapath column and AXI column to the east.
+Routed layout of run r11 before its ECO rounds (commits a93bd99 and bef9595, `runs/r11_routed.rst`; the flow's final report picture): lane capture and deskew logic in the north-west, window SRAMs along the south-west, bin and log memories, datapath column and AXI column to the east.
 
 ## Status
 
-Not signed off, and release 1.0 is not named: no `make signoff` of the current flow has finished. The figures in the table come from commit 23286c1: run r6 (`runs/r6_eco.rst`), `make signoff` in the build folder of run r4, and run r7 (`runs/r7_clean.rst`), `make signoff` of the same commit from a clean checkout, which gave the same final netlist and the same figures. The whole sign-off run of run r6 ends SIGNOFF OPEN: 28 checks pass, slack and clocks among them in both modes at all three corners, and the open checks stand on rows of `signoff/pending`.
+Not signed off, and release 1.0 is not named. The last whole sign-off run is run r11 (`runs/r11_routed.rst`), `make signoff` of commit bef9595 in the build folder of run r9, which reused the unchanged stages by their content stamps. It ends SIGNOFF OPEN: 28 checks pass, slack and clocks among them in both modes at all three corners, and the one open check, slew, stands on its row of `signoff/pending`. `runs/signoff.csv` holds that run's figures. No `make signoff` of the current flow has run from a clean checkout, and the tree and pointer-skew scripts' results of run r11 are given below where they finished.
 
 Commit 324c2df changes the RTL and the flow against those misses (run record `runs/r8_closure_trials.rst`): an output register on the deskew's sample stream, after run r6's worst setup path, and a deskew hold limit of 8 words, after the bench found the lanes aligning with no core cycle to spare; buffers at the SRAM pin faces, electrical repair again after antenna repair, the lane clock delay stages in the tree script, leaf balancing of the core tree, and ECO repair rounds that repeat on fresh parasitics in place of the fitted 0.3 ns margin. Run r9, `make signoff` of 324c2df from a clean checkout, stopped in global routing on EST-0104, which commit 6a37d22 fixes.
 
-Runs r10 and r11 (`runs/r10_routed.rst`, `runs/r11_routed.rst`) continued in the build folder of run r9, reusing its unchanged stages by their content stamps, and routed the new flow with no overflow and no router violations. The sign-off command passed DRC, LVS, antennas, IR drop, equivalence and gate simulation on both routed bases. Run r10 closed the SRAM capacitance class and found one gate feed net driving about 2.5 mm of clock wire, which made the gated trees 1.5 ns late, and its ECO padding ran away. Commit a93bd99 gives each gated column its own gate feed. On run r11's routed base, before any ECO round, the core leaves span 2.964 to 3.603 ns at ss, the shift port skew passes, and the worst setup path (-0.078 ns) lies inside the null controller. Its first ECO attempt stopped in the setup repair (GRT-0703, after buffer removal), and commit bef9595 repairs setup without buffer removal. The table below still gives run r6's sign-off figures except where a row names run r11.
+Runs r10 and r11 (`runs/r10_routed.rst`, `runs/r11_routed.rst`) continued in the build folder of run r9, reusing its unchanged stages by their content stamps, and routed the new flow with no overflow and no router violations. The sign-off command passed DRC, LVS, antennas, IR drop, equivalence and gate simulation on both routed bases. Run r10 closed the SRAM capacitance class and found one gate feed net driving about 2.5 mm of clock wire, which made the gated trees 1.5 ns late, and its ECO padding ran away. Commit a93bd99 gives each gated column its own gate feed. On run r11's routed base, before any ECO round, the core leaves span 2.964 to 3.603 ns at ss, the shift port skew passes, and the worst setup path (-0.078 ns) lies inside the null controller. Its first ECO attempt stopped in the setup repair (GRT-0703, after buffer removal), and commit bef9595 repairs setup without buffer removal. Rows that name run r6 are from commit 23286c1 and were not measured again.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | cells at synthesis | about 38,000 | 42,951 with `BIN_ENGINES` = 1 (8 SRAMs included) | run r6 |
 | outline | 4:1, 46% starting utilization | die 4569.64 x 1142.40 um (5.22 mm2), core 4549.40 x 1120.64 um at 45.92%; 50.00% placed | run r6 |
-| setup, func, ss / tt / ff | 0 or better | +0.031 / +3.488 / +4.301 ns | sign-off, run r6 |
-| hold, func, ss / tt / ff | 0 or better | +0.146 / +0.139 / +0.053 ns | sign-off, run r6 |
-| setup and hold, shift, every corner | 0 or better | setup +13.845 ns at ss; hold +0.221 / +0.123 / +0.053 ns | sign-off, run r6 |
-| shift port skew, ss | 1.2 ns | 1.113 ns on run r11's base (1.123 ns in run r6) | sign-off, runs r6 and r11 |
-| slew, capacitance | Liberty's and the constraints' limits | run r11's base before the ECO: 60 pins over 1.0 ns at ss (1.703 ns worst, one net's antenna diodes), one net at 356.8 fF against 353.4 fF, no SRAM pin over its limit (run r6: 130 pins over 1.0 ns, 9 SRAM dout pins over 27.56 fF): open | sign-off of run r11's base |
+| setup, func, ss / tt / ff | 0 or better | +0.080 / +3.180 / +4.113 ns | sign-off, run r11 |
+| hold, func, ss / tt / ff | 0 or better | +0.116 / +0.130 / +0.068 ns | sign-off, run r11 |
+| setup and hold, shift, every corner | 0 or better | setup +13.286 ns at ss; hold +0.345 / +0.130 / +0.068 ns | sign-off, run r11 |
+| shift port skew, ss | 1.2 ns | 1.112 ns | sign-off, run r11 |
+| slew, capacitance | Liberty's and the constraints' limits | capacitance met; 27 pins over 1.0 ns at ss (1.197 ns worst), all on one net with 26 antenna diodes: open | sign-off, run r11 |
 | placed setup, slow corner, core_clk | no worse than -0.65 ns | +0.453 ns with the chains stitched | placement of d0f20a8 |
 | core tree, ss | insertion 3.5 ns, skew 0.7 ns | 3.368 ns, 0.855 ns: skew open | `make trees-final`, run r6 |
 | lane trees, ss | insertion 3.0 ns, skew 0.5 ns | 1.827 ns, 0.104 ns at worst | `make trees-final`, run r6 |
@@ -30,15 +30,15 @@ Runs r10 and r11 (`runs/r10_routed.rst`, `runs/r11_routed.rst`) continued in the
 | Gray pointer bits, every corner | each within 6 ns, bus skew within 1.5 ns | 1.542 ns and 0.994 ns at ss | `make pointer-skew-final`, run r6 (`runs/r6_pointer_skew.txt`) |
 | DAC vectors per 1000 core cycles | at least 500 | 500.1 | bench, workload run |
 | update latency, lane pins to multipliers | at most 64 cycles | 42.42 (worst over runs 42.82) | bench, acceptance runs |
-| static IR drop | within 3% per rail | 0.038% (fed over every met5 pin, an estimate) | sign-off, run r6 |
-| power, workload | none | 117.9 mW, of which 56.9 mW the SRAMs' stated power | sign-off, run r6 |
-| DRC, LVS, antennas, router violations | none | none | sign-off, run r6 |
+| static IR drop | within 3% per rail | 0.038% (fed over every met5 pin, an estimate) | sign-off, run r11 |
+| power, workload | none | 120.3 mW, of which 56.9 mW the SRAMs' stated power | sign-off, run r11 |
+| DRC, LVS, antennas, router violations | none | none | sign-off, run r11 |
 | deskew hold margin, worst lane phase | at least 1 core cycle | 3 (0 with the former 7-word limit) | bench `deskew_margin`, commit 324c2df |
 | coverage | 90% of lines and branches | 99.9% and 99.7% | bench, in CI |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench mutant check, commit e253b6b |
-| gate simulation, synthesized and final netlists | every run passes | passes from three random starts and all ones | sign-off, run r6 |
+| gate simulation, synthesized and final netlists | every run passes | passes | sign-off, run r11 |
 
-Closed: the specification, interface, integration and review documents, the lane timing sheet (generated from run r6), the hand-off views (`make handoff`, built and read back from run r6's database), the reference model with the bin index rotation, the full-size RTL, constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). Open: the items in `signoff/pending` (slew on nets that the last antenna round loads, clock pin slew at one leaf, setup at ss before the ECO, core tree skew), each with its latest figure and cause, and a `make signoff` of the current flow from a clean checkout. `runs/signoff.csv` still holds run r6's figures.
+Closed: the specification, interface, integration and review documents, the lane timing sheet (generated from run r6), the hand-off views (`make handoff`, built and read back from run r6's database), the reference model with the bin index rotation, the full-size RTL, constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). Open: the items in `signoff/pending` (slew on one net loaded with antenna diodes, core tree skew), each with its latest figure, cause and attempts, setup at ss that is met only after the ECO round (-0.078 ns on the routed base), and a `make signoff` of the current flow from a clean checkout.
 
 ## Tools
 
