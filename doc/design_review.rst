@@ -286,9 +286,8 @@ Later findings from verification and from the routed runs are kept here with the
        column, since a feed shared by two columns drove about 2.5 mm of wire
        and left 1.6 ns of slew at its gates (run r10).
      - ``make trees-final`` of the run that closes the ECO stage.
-     - core leaves 2.964 to 3.603 ns at ss on the routed base of run r11 (3.047
-       to 4.593 ns in run r10); open until the tree script runs on a closed
-       database
+     - 0.571 ns of skew and 3.270 ns of insertion at ss in run r11 (3.047 to
+       4.593 ns of leaf spread in run r10); closed
    * - P-3
      - moderate
      - SRAM read-data pins drove up to 32.5 fF against 27.56 fF, and 130 pins

@@ -146,3 +146,5 @@ The whole sign-off run of ``make signoff`` (eco variant, ``--record``, which wro
 
 The clock pin slew that the base missed at tt (153.7 ps) passes after the ECO. This run was not made from a clean
 checkout, and the sign-off command read the pending file of commit bef9595.
+
+The tree script (`make trees-final`, `runs/r11_trees.txt`) gave the core tree 3.270 ns of insertion and 0.571 ns of skew at ss, and the pointer-skew script passed at every corner (`runs/r11_pointer_skew.txt`). The core tree skew row is removed from `signoff/pending`.

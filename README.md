@@ -8,7 +8,7 @@ Routed layout of run r11 before its ECO rounds (commits a93bd99 and bef9595, `ru
 
 ## Status
 
-Not signed off, and release 1.0 is not named. The last whole sign-off run is run r11 (`runs/r11_routed.rst`), `make signoff` of commit bef9595 in the build folder of run r9, which reused the unchanged stages by their content stamps. It ends SIGNOFF OPEN: 28 checks pass, slack and clocks among them in both modes at all three corners, and the one open check, slew, stands on its row of `signoff/pending`. `runs/signoff.csv` holds that run's figures. No `make signoff` of the current flow has run from a clean checkout, and the tree and pointer-skew scripts' results of run r11 are given below where they finished.
+Not signed off, and release 1.0 is not named. The last whole sign-off run is run r11 (`runs/r11_routed.rst`), `make signoff` of commit bef9595 in the build folder of run r9, which reused the unchanged stages by their content stamps. It ends SIGNOFF OPEN: 28 checks pass, slack and clocks among them in both modes at all three corners, and the one open check, slew, stands on its row of `signoff/pending`. `runs/signoff.csv` holds that run's figures. No `make signoff` of the current flow has run from a clean checkout, In run r11 the project's checks on the routed design (floorplan, tree and pointer-skew scripts, shift-exception proof, scan shift simulation, four-state simulation) all passed.
 
 Commit 324c2df changes the RTL and the flow against those misses (run record `runs/r8_closure_trials.rst`): an output register on the deskew's sample stream, after run r6's worst setup path, and a deskew hold limit of 8 words, after the bench found the lanes aligning with no core cycle to spare; buffers at the SRAM pin faces, electrical repair again after antenna repair, the lane clock delay stages in the tree script, leaf balancing of the core tree, and ECO repair rounds that repeat on fresh parasitics in place of the fitted 0.3 ns margin. Run r9, `make signoff` of 324c2df from a clean checkout, stopped in global routing on EST-0104, which commit 6a37d22 fixes.
 
@@ -24,10 +24,10 @@ Runs r10 and r11 (`runs/r10_routed.rst`, `runs/r11_routed.rst`) continued in the
 | shift port skew, ss | 1.2 ns | 1.112 ns | sign-off, run r11 |
 | slew, capacitance | Liberty's and the constraints' limits | capacitance met; 27 pins over 1.0 ns at ss (1.197 ns worst), all on one net with 26 antenna diodes: open | sign-off, run r11 |
 | placed setup, slow corner, core_clk | no worse than -0.65 ns | +0.453 ns with the chains stitched | placement of d0f20a8 |
-| core tree, ss | insertion 3.5 ns, skew 0.7 ns | 3.368 ns, 0.855 ns: skew open | `make trees-final`, run r6 |
-| lane trees, ss | insertion 3.0 ns, skew 0.5 ns | 1.827 ns, 0.104 ns at worst | `make trees-final`, run r6 |
-| cfg tree against core at the bridge | matched at ss and ff | +0.385 ns at ss, +0.175 ns at ff | `make trees-final`, run r6 |
-| Gray pointer bits, every corner | each within 6 ns, bus skew within 1.5 ns | 1.542 ns and 0.994 ns at ss | `make pointer-skew-final`, run r6 (`runs/r6_pointer_skew.txt`) |
+| core tree, ss | insertion 3.5 ns, skew 0.7 ns | 3.270 ns, 0.571 ns | `make trees-final`, run r11 (`runs/r11_trees.txt`) |
+| lane trees, ss | insertion 3.0 ns, skew 0.5 ns | 1.784 ns, 0.108 ns at worst | `make trees-final`, run r11 |
+| cfg tree against core at the bridge | matched at ss and ff | +0.348 ns at ss, +0.179 ns at ff | `make trees-final`, run r11 |
+| Gray pointer bits, every corner | each within 6 ns, bus skew within 1.5 ns | 1.482 ns and 0.902 ns at ss | `make pointer-skew-final`, run r11 (`runs/r11_pointer_skew.txt`) |
 | DAC vectors per 1000 core cycles | at least 500 | 500.1 | bench, workload run |
 | update latency, lane pins to multipliers | at most 64 cycles | 42.42 (worst over runs 42.82) | bench, acceptance runs |
 | static IR drop | within 3% per rail | 0.038% (fed over every met5 pin, an estimate) | sign-off, run r11 |
@@ -38,7 +38,7 @@ Runs r10 and r11 (`runs/r10_routed.rst`, `runs/r11_routed.rst`) continued in the
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench mutant check, commit e253b6b |
 | gate simulation, synthesized and final netlists | every run passes | passes | sign-off, run r11 |
 
-Closed: the specification, interface, integration and review documents, the lane timing sheet (generated from run r6), the hand-off views (`make handoff`, built and read back from run r6's database), the reference model with the bin index rotation, the full-size RTL, constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). Open: the items in `signoff/pending` (slew on one net loaded with antenna diodes, core tree skew), each with its latest figure, cause and attempts, setup at ss that is met only after the ECO round (-0.078 ns on the routed base), and a `make signoff` of the current flow from a clean checkout.
+Closed: the specification, interface, integration and review documents, the lane timing sheet (generated from run r6), the hand-off views (`make handoff`, built and read back from run r6's database), the reference model with the bin index rotation, the full-size RTL, constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). Open: the item in `signoff/pending` (slew on one net loaded with antenna diodes) with its figure, cause and attempts, setup at ss that is met only after the ECO round (-0.078 ns on the routed base), and a `make signoff` of the current flow from a clean checkout.
 
 ## Tools
 
