@@ -168,7 +168,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum $(if $(wildcard $(RESULTS)/6_final.gds
 ECO_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/eco
 ECO_ROUND_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/eco_round
 ECO_SPEF := build/signoff/eco_input/parasitics
-ECO_INPUTS = $(STAMPS)/final.sum flow/config.mk flow/eco.tcl flow/leaf_balance.tcl flow/conb_padding.tcl flow/connect_supplies.tcl flow/gds_pins.py \
+ECO_INPUTS = $(STAMPS)/final.sum flow/config.mk flow/eco.tcl flow/split_nets.tcl flow/leaf_balance.tcl flow/conb_padding.tcl flow/connect_supplies.tcl flow/gds_pins.py \
   flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_eco = $(ECO_INPUTS)
 $(STAMPS)/eco.sum: $(STAMPS)/final.done

@@ -147,6 +147,9 @@ if {$mode eq "shift"} {
   repair_timing -hold -hold_margin 0.05 -verbose
 } else {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  source $::env(PROJECT_DIR)/flow/split_nets.tcl
+  set prefix eco_split_[file rootname [file tail $::env(ECO_REPORT)]]
+  note "$mode: [split_slow_nets $prefix sky130_fd_sc_hd__buf_8] nets over the slew limit split"
   # removing a buffer merges two routed nets, whose kept wire then misses the other's pins, and the incremental
   # router stops on it (GRT-0703, run r11)
   repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
