@@ -12,7 +12,9 @@ Each run draws the lane skews with one lane at 0 words, one at 6 words and two a
 random from 0 to 6, and draws every recovered-clock phase at random within one lane
 word, at least 0.3 ns from every core clock edge. The run starts the loop with the
 reset settings, lets the lanes align from reset and waits for eleven updates. The
-lines below are those that the runs printed (commit 2631253, RTL of efe71b6).
+lines below are those that the runs printed in the sign-off run of run r12, the release
+``make signoff`` of commit 2a1fe41 (RTL of 324c2df, with the 8-word deskew hold limit). The
+same lines were printed by the earlier runs of commit 2631253 (RTL of efe71b6) and of run r11.
 
 .. list-table::
    :header-rows: 1

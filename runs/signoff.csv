@@ -2,16 +2,16 @@ name,figure,value
 rutile_mpa,bench_dac_vectors_per_kcycle,500.1
 rutile_mpa,bench_deskew_hold_margin_cycles,3
 rutile_mpa,bench_update_latency_cycles,42.42
-rutile_mpa,cell_area_um2,610501
+rutile_mpa,cell_area_um2,610443
 rutile_mpa,core_area_um2,5.09824e+06
 rutile_mpa,die_area_um2,5.22036e+06
 rutile_mpa,excepted_endpoints,5132
 rutile_mpa,exceptions,21
-rutile_mpa,hold_slack_ns,0.068249
+rutile_mpa,hold_slack_ns,0.06825
 rutile_mpa,max_delays_ns,6
 rutile_mpa,period_ns,13.02
-rutile_mpa,power_mw,120.338
-rutile_mpa,setup_slack_ns,0.080144
+rutile_mpa,power_mw,120.336
+rutile_mpa,setup_slack_ns,0.078428
 rutile_mpa,synth_cells,43190
 rutile_mpa,timed_endpoints,40024
-rutile_mpa,wire_length_um,3.28076e+06
+rutile_mpa,wire_length_um,3.27952e+06
