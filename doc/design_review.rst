@@ -92,7 +92,7 @@ have passed on the design as it stands and which have not been run.
        D paths, each with its reason.
      - Early sign-off run in CI in both modes (constrained, exceptions). Full
        sign-off run, hold in shift at both corners.
-     - constrained and exceptions pass in both modes, and the exceptions are proved (run r3); shift hold passes at every corner after the ECO rounds, +0.053 ns at ff (run r6)
+     - constrained and exceptions pass in both modes, and the exceptions are proved (run r3); shift hold passes at every corner after the ECO rounds, +0.068 ns at ff in the release run r12 (+0.053 ns in run r6)
    * - DR-7
      - moderate
      - A port-0 write and a port-1 read of the same SRAM word in one cycle are
@@ -155,7 +155,7 @@ have passed on the design as it stands and which have not been run.
        trunk, the match is checked at ss and ff, and hold buffers are budgeted
        for the cfg-to-core paths.
      - Clock tree check at every corner. Sign-off hold at ff.
-     - cfg within 0.39 ns of core at ss and 0.18 ns at ff; functional hold at ff -0.023 ns on the cfg-to-core paths before the ECO rounds (run r4); after them the worst functional hold at ff is +0.053 ns (run r6)
+     - cfg within 0.39 ns of core at ss and 0.18 ns at ff; functional hold at ff -0.023 ns on the cfg-to-core paths before the ECO rounds (run r4); after them the worst functional hold at ff is +0.068 ns, and the tree script puts cfg 0.347 ns behind core at ss and 0.179 ns at ff (release run r12)
    * - SR-1
      - serious
      - Leakage is zero for any common level of g_p w_p, so the measured
@@ -272,11 +272,14 @@ Later findings from verification and from the routed runs are kept here with the
      - Output register on the deskew's sample stream, so the hop to the window
        stores has a core cycle of its own.
      - Placement trial of run r8 (worst path now inside the null controller,
-       +0.297 ns); sign-off of the routed base of runs r10 and r11.
-     - run r11: -0.078 ns at ss on 2 endpoints inside the null controller
-       before the ECO, +0.080 ns after one functional round; run r10 still had
-       the deskew control across the north band (-0.196 ns); open, since the
-       routed base does not meet setup on its own
+       +0.297 ns); sign-off of the routed base of runs r10 and r11; ECO
+       reports and sign-off of run r12.
+     - run r12 (release): +0.078 ns at ss after one functional ECO round, whose
+       routed result agreed with its estimate within 0.003 ns; the routed base
+       before the ECO misses by 0.078 ns on 2 endpoints inside the null
+       controller (as in run r11), and run r10 still had the deskew control
+       across the north band (-0.196 ns). The deskew path is closed; setup of
+       the routed base on its own is open
    * - P-2
      - moderate
      - Core tree skew 0.855 ns at ss against 0.7 ns (run r6), with the spread
@@ -286,25 +289,30 @@ Later findings from verification and from the routed runs are kept here with the
        column, since a feed shared by two columns drove about 2.5 mm of wire
        and left 1.6 ns of slew at its gates (run r10).
      - ``make trees-final`` of the run that closes the ECO stage.
-     - 0.571 ns of skew and 3.270 ns of insertion at ss in run r11 (3.047 to
-       4.593 ns of leaf spread in run r10); closed
+     - 0.575 ns of skew and 3.272 ns of insertion at ss in run r12 (0.571 and
+       3.270 ns in run r11, 3.047 to 4.593 ns of leaf spread in run r10);
+       closed
    * - P-3
      - moderate
      - SRAM read-data pins drove up to 32.5 fF against 27.56 fF, and 130 pins
        were over 1.0 ns of slew at ss, most on long nets with antenna diodes
        (run r6).
      - Buffers at the SRAM pin faces, repair margins of 20% (slew) and 10%
-       (capacitance), and electrical repair again after antenna repair.
-     - Electrical item of the sign-off runs of runs r10 and r11.
-     - capacitance closed at the SRAM pins (run r10); slew open, with 27 pins
-       over at ss after run r11's ECO, all on one net with 26 antenna diodes
+       (capacitance), and electrical repair again after antenna repair. A net
+       that stays over the slew limit on extracted parasitics after the ECO's
+       electrical repair is split by a buffer halfway to its far loads.
+     - Electrical item of the sign-off runs of runs r10, r11 and r12.
+     - closed in run r12: no pin over at any corner (worst 0.822 ns at ss);
+       capacitance closed since run r10. Run r11 had left 27 pins over on one
+       net with 26 antenna diodes
    * - P-4
      - low
      - The lane clock delay stages that hold the shift port skew were added by
        the ECO stage.
      - Built by the tree script.
-     - Clocks item of the sign-off runs of runs r10 and r11.
-     - 1.112 ns in run r11 (1.319 ns in run r10, from the gate feed)
+     - Clocks item of the sign-off runs of runs r10, r11 and r12.
+     - 1.112 ns in runs r11 and r12 (1.319 ns in run r10, from the gate feed);
+       closed
    * - P-5
      - low
      - Each ECO round's routed result came out about 0.28 ns of setup short of
@@ -312,9 +320,10 @@ Later findings from verification and from the routed runs are kept here with the
      - Repair rounds repeat on parasitics extracted afresh until one finds
        nothing to repair. The setup repair runs without buffer removal, which
        merged routed nets and stopped the router (GRT-0703, run r11).
-     - ECO reports of run r11.
-     - run r11: the functional round's routed result came within 0.005 ns of
-       its estimate, and setup and hold pass at sign-off
+     - ECO reports of runs r11 and r12.
+     - run r12: the functional round's routed result came within 0.003 ns of
+       its estimate, and the first repair round on fresh parasitics found
+       nothing to repair; closed
 
 The budget review found the following within budget: the bin engine stages at
 the slow corner (about 10.6 ns of logic per stage), the SRAM read into its

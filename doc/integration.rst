@@ -7,10 +7,10 @@ signals route on met1 to met4, and its supply pins are met5 straps across its wh
 given in the *Rutile-MPA specification* and the ports and registers in the *Rutile-MPA interface* document.
 The timing that the lane sender must meet is given in the *Rutile-MPA lane timing* sheet.
 
-The figures below come from run r6 (commit 23286c1): its routed, filled and ECO-repaired database and the
-parasitics that the sign-off command extracted from it. The block is not signed off, since slew, capacitance and
-the core tree skew stay open (see the README). Figures that rest on the SRAMs' typical-only views or on their
-stated power are estimates and are marked as such.
+The figures below come from run r12, the ``make signoff`` of commit 2a1fe41 from a clean checkout, which the
+sign-off command signed off (SIGNOFF PASS): its routed, filled and ECO-repaired database and the parasitics that
+the sign-off command extracted from it. Figures that rest on the SRAMs' typical-only views or on their stated
+power are estimates and are marked as such.
 
 
 Pins
@@ -89,24 +89,24 @@ Clocks
    * - ``core_clk``
      - 13.02 ns
      - payload generator
-     - 3.164 / 1.813 / 1.219
+     - 3.171 / 1.813 / 1.215
    * - ``cfg_clk``
      - 26.04 ns
      - payload generator
-     - 3.580 / 2.076 / 1.399
+     - 3.588 / 2.104 / 1.417
    * - ``rx_clk0`` to ``rx_clk3``
      - 52.08 ns
      - lane CDR
-     - 1.734 to 1.888 / 1.000 to 1.080 / 0.679 to 0.725
+     - 1.723 to 1.843 / 0.992 to 1.058 / 0.671 to 0.712
 
-The arrivals are the sign-off command's, counted from the clock pins. The beam, DAC and AXI budgets count from
+The arrivals are the sign-off command's means over the port registers of each clock, counted from the clock pins. The beam, DAC and AXI budgets count from
 the mean arrival of their clock at the block's registers, not from the clock pin, so the chip must add these
 arrivals when it budgets those ports against the clock at the pin.
 
 core_clk and cfg_clk must come from one generator, with cfg_clk at half the rate and every cfg_clk rising edge
 on a core_clk rising edge. The block times the paths between the two domains as synchronous paths, with no
 synchronizer. Its cfg tree is padded so that it reaches the ``cfg_bridge`` registers close to the core tree,
-and the project's tree script measures the cfg tree there 0.385 ns (ss), 0.255 ns (tt) and 0.175 ns (ff)
+and the project's tree script measures the cfg tree there 0.347 ns (ss), 0.262 ns (tt) and 0.179 ns (ff)
 later than the core tree. The block relies on that match and on the two clocks being edge-aligned at its pins.
 
 The skew between the two clock pins that the block tolerates follows from the worst slack of the paths between
@@ -127,31 +127,32 @@ the clock pins. They are written by ``make handoff``.
      - cfg_clk late by at most (ns)
      - cfg_clk early by at most (ns)
    * - ss
-     - 0.700
-     - 1.036
-     - 4.591
-     - 0.595
-     - 0.595
-     - 1.036
+     - 2.753
+     - 0.937
+     - 4.941
+     - 0.845
+     - 0.845
+     - 0.937
    * - tt
-     - 6.178
-     - 0.506
-     - 8.231
-     - 0.205
-     - 0.205
-     - 0.506
+     - 7.256
+     - 0.431
+     - 8.418
+     - 0.242
+     - 0.242
+     - 0.431
    * - ff
-     - 8.600
-     - 0.288
-     - 9.760
-     - 0.084
-     - 0.084
-     - 0.288
+     - 9.230
+     - 0.243
+     - 9.933
+     - 0.090
+     - 0.090
+     - 0.243
 
-At its pins, cfg_clk must therefore arrive no more than 0.084 ns after and no more than 0.288 ns before
+At its pins, cfg_clk must therefore arrive no more than 0.090 ns after and no more than 0.243 ns before
 core_clk at the fast corner, which binds. The chip's two clock routes from the generator must be matched to
 that, on the chip's own derates, at ss and ff. The limits count the same edges at the two pins. The hold
-margin of 0.084 ns is held by ``u_cfg_bridge.request``, the core-to-cfg request of the bridge.
+margin of 0.090 ns (0.0895 ns) is held by ``u_axi_slave.axi_rdata[23]``, a read data register of the AXI port
+loaded from the core side of the bridge.
 
 The rx clocks are asynchronous to the core and to each other, and need no match. Each lane's data is timed
 against its own clock pin, as the lane timing sheet gives it.
@@ -196,7 +197,7 @@ The block has full scan in 11 chains, each inside one clock domain, so no lockup
 the chip drives all six clock ports from one 25 MHz scan clock (40 ns), and holds ``scan_en`` and ``test_mode``
 at 1. ``test_mode`` bypasses the reset synchronizers, so the resets act directly from their pins in this mode,
 and ``scan_en`` opens every clock gate. Both must be 0 in functional mode. The chain lengths are those of run
-r6's database.
+r12's database, as the floorplan check and the scan shift simulation read them.
 
 .. list-table::
    :header-rows: 1
@@ -210,16 +211,16 @@ r6's database.
      - 376
    * - 1 to 6
      - core_clk
-     - 929 or 930
+     - 936 or 937
    * - 7 to 10
      - rx_clk0 to rx_clk3
      - 554 each
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The shift constraints give ``scan_in`` and ``scan_out``
 10 ns each way against the mean arrival of the scan clock at the registers, and hold ``scan_en`` and
-``test_mode`` static at 1. At the slow corner, shift setup has 13.845 ns of slack and the scan port registers stand within 1.123 ns
-of each other. Shift hold has 0.221, 0.123 and 0.053 ns at ss, tt and ff (sign-off, run r6). Unloading a chain
-takes as many shift cycles as it has flip-flops, 930 for the longest. The crossings between domains
+``test_mode`` static at 1. At the slow corner, shift setup has 13.286 ns of slack and the scan port registers stand within 1.112 ns
+of each other. Shift hold has 0.344, 0.130 and 0.068 ns at ss, tt and ff (sign-off, run r12). Unloading a chain
+takes as many shift cycles as it has flip-flops, 937 for the longest. The crossings between domains
 become paths of the scan clock in this mode, and a capture through them must be treated as unknown by the
 pattern generator.
 
@@ -233,11 +234,11 @@ and between the macros, and the supply pins of every SRAM. The chip grid must co
 pitch and offset at the west and east edges.
 
 The sign-off command's static IR analysis feeds each rail over the whole length of its 41 met5 pins as ideal
-sources. On that feed the drop from the pins to the cells is 0.687 mV (0.038%), at 117.9 mW in the workload run
+sources. On that feed the drop from the pins to the cells is 0.687 mV (0.038%), at 120.3 mW in the workload run
 at tt, of which 56.9 mW is the SRAMs' stated power, so the figure is an estimate. Met5 is the kit's top metal,
-so the chip can reach the straps only at their ends. Fed from both ends, a strap carries about 1.6 mA (65.5 mA
-a rail spread over 41 straps) through 81 ohm (2,843 squares at 0.0285 ohm), and its middle drops by I R / 8 =
-16 mV, about 1.0% of the 1.60 V slow-corner supply. This estimate is derived by hand and was not run through
+so the chip can reach the straps only at their ends. Fed from both ends, a strap carries about 1.6 mA (66.8 mA
+a rail at 120.3 mW and 1.80 V, spread over 41 straps) through 81 ohm (2,843 squares at 0.0285 ohm), and its
+middle drops by I R / 8 = 16.5 mV, about 1.0% of the 1.60 V slow-corner supply. This estimate is derived by hand and was not run through
 the IR analysis.
 
 The IR-drop limit of 3% per rail is shared between the levels, since their drops add. The block takes 1.5% per
@@ -261,8 +262,8 @@ Hand-off views
 
 ``make handoff`` builds the views into ``build/handoff/`` from the final database, its GDS and the sign-off
 parasitics, and then reads each back. The paths default to the project's own build and can be named on the
-command line (``RELEASE_ODB``, ``RELEASE_GDS``, ``RELEASE_SPEF``). No view is committed. The views of run r6
-were built and read back in about 3.5 minutes on two cores.
+command line (``RELEASE_ODB``, ``RELEASE_GDS``, ``RELEASE_SPEF``). No view is committed. The views of run r12
+were built and read back from its database, GDS and sign-off parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +303,7 @@ were built and read back in about 3.5 minutes on two cores.
 
 Any error or warning fails a read-back. The netlist without supplies leaves out the fill and tap cells, which
 have no Liberty view. The netlist with supplies keeps every cell, as LVS needs, and its fill and tap cells are
-read as black boxes, the only warnings allowed. It was not run through LVS here. The 3,634 drivers without parasitics in each SPEF drive nothing (unused
+read as black boxes, the only warnings allowed. It was not run through LVS here. The 3,699 drivers without parasitics in each SPEF drive nothing (unused
 outputs of flops, tie cells and clock load cells, SRAM read data that is not used, and unread inputs).
 ``make handoff-fault`` shows the read-back failing on a slow model from which the ``rx_rst2_n`` pin was removed.
 

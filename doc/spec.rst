@@ -1444,6 +1444,14 @@ static IR analysis of each routed run. The limit is the block's own share, from
 its met5 pins to the cells, and the chip grid's drop to those pins comes on top of
 it.
 
+As built in release 1.0 (run r12), each rail has 41 met5 straps of 1.60 um at a
+pitch of 27.20 um. The sign-off command's static analysis, with every met5 pin as
+an ideal source, gives 0.687 mV (0.038%) at the workload's 120.3 mW, of which the
+SRAMs' stated power is 56.9 mW, so the figure is an estimate. Fed only from both
+ends, each strap would drop about 16.5 mV (1.0%) at its middle, an estimate made
+by hand that the integration notes derive. The block takes 1.5% of the 3% per rail
+and leaves the rest to the chip grid.
+
 
 RTL freeze
 ----------
@@ -1452,9 +1460,11 @@ The RTL is frozen at commit d0f20a8, whose synthesis gives the outline above. Th
 change (eleven chains). A later change to the RTL needs a reason from a report, a review or a failing test, and
 is made with the specification, the bench and the outline brought up to date.
 
-One change followed the freeze. The deskew's sample stream has an output register behind its read stage, so that
+Two changes followed the freeze. The deskew's sample stream has an output register behind its read stage, so that
 the hop from the lane buffers to the four window stores gets a core cycle of its own (run r6's worst setup path
 ran from the alignment flag to a sample register across the north band). It adds 49 registers, which the outline
 holds, and one cycle to the update latency table. The bench's worst update latency did not move (42.42 cycles in
 the first acceptance run, 42.82 in the second), which is consistent with the transport step taking 3 cycles in
-place of 4 with the vector cadence.
+place of 4 with the vector cadence. The second raised the deskew hold limit from 7 to 8 words,
+after the bench's ``deskew_margin`` run found the lanes aligning with no core cycle to spare at a 6-word skew
+with the latest lane on the slower pointer crossing; the margin at that worst phase is now 3 core cycles.
