@@ -105,6 +105,20 @@ the pointer-skew script at ss, tt and ff (``runs/r12_pointer_skew.txt``: worst b
 ns at ss), the shift-exception proof (172 flops), the scan shift simulation of the final netlist (11 chains, 1,001
 shift cycles) and the four-state simulation (1,124 core cycles).
 
+Release bars
+------------
+
+In the same checkout, after ``make signoff`` and with ``runs/signoff.csv`` as its ``--record`` had written it,
+``signoff run signoff/rutile_mpa.toml --release -j 8 --out build/signoff/release`` ran every check again with the
+release bars (about 22 minutes) and ended::
+
+  SIGNOFF PASS rutile_mpa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check, which compares the run's main figures with ``runs/signoff.csv`` within 2%, passed 18 of 18 items.
+
+The hand-off views (``make handoff``) and the lane timing sheet (``make lane-timing``) were built from this run's
+database, GDS and sign-off parasitics, and every view read back.
+
 What this run does not show
 ---------------------------
 

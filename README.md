@@ -2,43 +2,46 @@
 
 Rutile-MPA is the digital input network and isolation-nulling controller of one bank of an 8-port multiport amplifier, hardened as one flat sky130hd block at a 76.8 MHz core clock. A fixed 8-point hybrid network and four time-shared complex multipliers turn eight beams into eight weighted amplifier paths. Four monitor lanes bring the coupled output ports back through elastic buffers, marker deskew and a modulated sliding DFT, and a dithered gradient loop steps the 16 weight parts against the measured leakage. Configuration is AXI4-Lite. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the review findings with their coverage are in `doc/design_review.rst`. Chip integration is described in `doc/integration.rst`, and the lane timing that the PHY must meet in `doc/lane_timing.rst`, which `make lane-timing` generates.
 
-![routed layout](runs/final_r11.jpg)
+![routed layout](runs/final_r12_small.jpg)
 
-Routed layout of run r11 before its ECO rounds (commits a93bd99 and bef9595, `runs/r11_routed.rst`; the flow's final report picture): lane capture and deskew logic in the north-west, window SRAMs along the south-west, bin and log memories, datapath column and AXI column to the east.
+Routed layout of run r12, release 1.0 (commit 2a1fe41, `runs/r12_signoff.rst`; the flow's final report picture of the ECO-repaired database): lane capture and deskew logic in the north-west, window SRAMs along the south-west, bin and log memories, datapath column and AXI column to the east.
 
-## Status
+## Release 1.0
 
-Not signed off, and release 1.0 is not named. The last whole sign-off run is run r11 (`runs/r11_routed.rst`), `make signoff` of commit bef9595 in the build folder of run r9, which reused the unchanged stages by their content stamps. It ends SIGNOFF OPEN: 28 checks pass, slack and clocks among them in both modes at all three corners, and the one open check, slew, stands on its row of `signoff/pending`. `runs/signoff.csv` holds that run's figures. No `make signoff` of the current flow has run from a clean checkout, In run r11 the project's checks on the routed design (floorplan, tree and pointer-skew scripts, shift-exception proof, scan shift simulation, four-state simulation) all passed.
+Release 1.0 is commit 2a1fe41, tagged `v1.0`. Its `make signoff` from a clean checkout with an empty build folder (run r12, `runs/r12_signoff.rst`) ends **SIGNOFF PASS**: 29 checks of the sign-off command pass, DRC and LVS among them, with slack, clocks and electrical limits in both modes at all three corners; frozen, rebuilt, levels, faults and record do not apply. `signoff/pending` is empty, `runs/signoff.csv` holds that run's figures, and the project's checks on the routed design (floorplan, tree and pointer-skew scripts, shift-exception proof, scan shift simulation, four-state simulation) all pass. `signoff run signoff/rutile_mpa.toml --release` on that checkout after its `make signoff` (with `runs/signoff.csv` as `--record` had just written it) also ends SIGNOFF PASS, 30 checks passed with the record check among them.
 
-Commit 324c2df changes the RTL and the flow against those misses (run record `runs/r8_closure_trials.rst`): an output register on the deskew's sample stream, after run r6's worst setup path, and a deskew hold limit of 8 words, after the bench found the lanes aligning with no core cycle to spare; buffers at the SRAM pin faces, electrical repair again after antenna repair, the lane clock delay stages in the tree script, leaf balancing of the core tree, and ECO repair rounds that repeat on fresh parasitics in place of the fitted 0.3 ns margin. Run r9, `make signoff` of 324c2df from a clean checkout, stopped in global routing on EST-0104, which commit 6a37d22 fixes.
-
-Runs r10 and r11 (`runs/r10_routed.rst`, `runs/r11_routed.rst`) continued in the build folder of run r9, reusing its unchanged stages by their content stamps, and routed the new flow with no overflow and no router violations. The sign-off command passed DRC, LVS, antennas, IR drop, equivalence and gate simulation on both routed bases. Run r10 closed the SRAM capacitance class and found one gate feed net driving about 2.5 mm of clock wire, which made the gated trees 1.5 ns late, and its ECO padding ran away. Commit a93bd99 gives each gated column its own gate feed. On run r11's routed base, before any ECO round, the core leaves span 2.964 to 3.603 ns at ss, the shift port skew passes, and the worst setup path (-0.078 ns) lies inside the null controller. Its first ECO attempt stopped in the setup repair (GRT-0703, after buffer removal), and commit bef9595 repairs setup without buffer removal. Rows that name run r6 are from commit 23286c1 and were not measured again.
+Every figure in the table comes from run r12, commit 2a1fe41, unless the source column names another run or commit. Later commits change only the run records and documents.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| cells at synthesis | about 38,000 | 42,951 with `BIN_ENGINES` = 1 (8 SRAMs included) | run r6 |
-| outline | 4:1, 46% starting utilization | die 4569.64 x 1142.40 um (5.22 mm2), core 4549.40 x 1120.64 um at 45.92%; 50.00% placed | run r6 |
-| setup, func, ss / tt / ff | 0 or better | +0.080 / +3.180 / +4.113 ns | sign-off, run r11 |
-| hold, func, ss / tt / ff | 0 or better | +0.116 / +0.130 / +0.068 ns | sign-off, run r11 |
-| setup and hold, shift, every corner | 0 or better | setup +13.286 ns at ss; hold +0.345 / +0.130 / +0.068 ns | sign-off, run r11 |
-| shift port skew, ss | 1.2 ns | 1.112 ns | sign-off, run r11 |
-| slew, capacitance | Liberty's and the constraints' limits | capacitance met; 27 pins over 1.0 ns at ss (1.197 ns worst), all on one net with 26 antenna diodes: open | sign-off, run r11 |
+| cells at synthesis | about 38,000 | 43,190 with `BIN_ENGINES` = 1 (8 SRAMs included; 40,528 logic cells) | sign-off, run r12 |
+| outline | 4:1, 46% starting utilization | die 4569.64 x 1142.40 um (5.22 mm2), core 4549.40 x 1120.64 um at 45.92% at the floorplan (run r6, same outline); 50.26% with the tree, repairs and ECO | sign-off, run r12 |
+| setup, func, ss / tt / ff | 0 or better | +0.078 / +3.180 / +4.113 ns | sign-off, run r12 |
+| hold, func, ss / tt / ff | 0 or better | +0.116 / +0.130 / +0.068 ns | sign-off, run r12 |
+| setup and hold, shift, every corner | 0 or better | setup +13.286 ns at ss; hold +0.344 / +0.130 / +0.068 ns | sign-off, run r12 |
+| shift port skew, ss | 1.2 ns | 1.112 ns | sign-off, run r12 |
+| slew, capacitance, fanout | Liberty's and the constraints' limits | met at every corner; worst slew 0.822 ns at ss | sign-off, run r12 |
+| clock pin slew, tt | 150 ps | 147.7 ps | sign-off, run r12 |
 | placed setup, slow corner, core_clk | no worse than -0.65 ns | +0.453 ns with the chains stitched | placement of d0f20a8 |
-| core tree, ss | insertion 3.5 ns, skew 0.7 ns | 3.270 ns, 0.571 ns | `make trees-final`, run r11 (`runs/r11_trees.txt`) |
-| lane trees, ss | insertion 3.0 ns, skew 0.5 ns | 1.784 ns, 0.108 ns at worst | `make trees-final`, run r11 |
-| cfg tree against core at the bridge | matched at ss and ff | +0.348 ns at ss, +0.179 ns at ff | `make trees-final`, run r11 |
-| Gray pointer bits, every corner | each within 6 ns, bus skew within 1.5 ns | 1.482 ns and 0.902 ns at ss | `make pointer-skew-final`, run r11 (`runs/r11_pointer_skew.txt`) |
-| DAC vectors per 1000 core cycles | at least 500 | 500.1 | bench, workload run |
-| update latency, lane pins to multipliers | at most 64 cycles | 42.42 (worst over runs 42.82) | bench, acceptance runs |
-| static IR drop | within 3% per rail | 0.038% (fed over every met5 pin, an estimate) | sign-off, run r11 |
-| power, workload | none | 120.3 mW, of which 56.9 mW the SRAMs' stated power | sign-off, run r11 |
-| DRC, LVS, antennas, router violations | none | none | sign-off, run r11 |
-| deskew hold margin, worst lane phase | at least 1 core cycle | 3 (0 with the former 7-word limit) | bench `deskew_margin`, commit 324c2df |
-| coverage | 90% of lines and branches | 99.9% and 99.7% | bench, in CI |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench mutant check, commit e253b6b |
-| gate simulation, synthesized and final netlists | every run passes | passes | sign-off, run r11 |
+| core tree, ss | insertion 3.5 ns, skew 0.7 ns | 3.272 ns, 0.575 ns | `make trees-final`, run r12 (`runs/r12_trees.txt`) |
+| lane trees, ss | insertion 3.0 ns, skew 0.5 ns | 1.784 ns, 0.109 ns at worst | `make trees-final`, run r12 |
+| cfg tree against core at the bridge | matched at ss and ff | +0.347 ns at ss, +0.179 ns at ff | `make trees-final`, run r12 |
+| Gray pointer bits, every corner | each within 6 ns, bus skew within 1.5 ns | 1.482 ns and 0.902 ns at ss | `make pointer-skew-final`, run r12 (`runs/r12_pointer_skew.txt`) |
+| DAC vectors per 1000 core cycles | at least 500 | 500.1 | bench, workload run, run r12 |
+| update latency, lane pins to multipliers | at most 64 cycles | 42.42 (worst over runs 42.82) | bench, acceptance runs, run r12 (`runs/acceptance_bench.rst`) |
+| static IR drop | within 3% per rail | 0.038% (fed over every met5 pin, an estimate) | sign-off, run r12 |
+| power, workload | none | 120.3 mW, of which 56.9 mW the SRAMs' stated power | sign-off, run r12 |
+| DRC, LVS, antennas, router violations | none | none | sign-off, run r12 |
+| deskew hold margin, worst lane phase | at least 1 core cycle | 3 (0 with the former 7-word limit) | bench `deskew_margin`, run r12 |
+| coverage | 90% of lines and branches | 99.9% and 99.7% | sign-off, run r12 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off, run r12 |
+| gate simulation, synthesized and final netlists | every run passes | passes | sign-off, run r12 |
 
-Closed: the specification, interface, integration and review documents, the lane timing sheet (generated from run r6), the hand-off views (`make handoff`, built and read back from run r6's database), the reference model with the bin index rotation, the full-size RTL, constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, and the project's checks (floorplan and chains, shift-exception proof, four-state simulation, tree and pointer-skew scripts). Open: the item in `signoff/pending` (slew on one net loaded with antenna diodes) with its figure, cause and attempts, setup at ss that is met only after the ECO round (-0.078 ns on the routed base), and a `make signoff` of the current flow from a clean checkout.
+Closed: sign-off of the block (run r12), the specification, interface, integration and review documents, the lane timing sheet and the hand-off views (`make lane-timing` and `make handoff` from run r12's database, GDS and sign-off parasitics; every view read back), the acceptance records (`runs/acceptance_bench.rst`, `runs/r12_pointer_skew.txt`), the reference model with the bin index rotation, the full-size RTL, constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, and the project's checks.
+
+Open, none of them a sign-off item: the routed base before the ECO stage misses setup at ss by 0.078 ns on 2 endpoints inside the null controller, so setup at ss (+0.078 ns) rests on one functional ECO round timed on fresh parasitics; the SRAM paths, power and IR figures rest on the SRAMs' typical-only views and stated power and are estimates; the netlist with supplies of the hand-off views was not run through LVS; and the weaknesses listed below.
+
+How the block got here: run r6 (commit 23286c1) missed slew, capacitance and the core tree skew, and met setup only through a fitted ECO margin. Commit 324c2df changed the RTL and the flow against those misses (`runs/r8_closure_trials.rst`). Runs r10 and r11 (`runs/r10_routed.rst`, `runs/r11_routed.rst`) closed capacitance, the core tree, the gate feeds and the ECO's estimate gap, and left 27 slew misses on one long net loaded with antenna diodes, which `repair_design` did not buffer. Commit e2c6124 splits such a net in the ECO stage, and run r12 signed off.
 
 ## Tools
 
@@ -76,9 +79,10 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 - The deskew hold limit was raised from 7 to 8 words after the bench found the lanes aligning with no core cycle to spare (late lane on the slower pointer crossing, the others on the faster one).
 - A lane whose recovered clock stops during a core reset needs its own rx reset when the clock returns.
 - The tree and pointer-skew scripts' own extraction mode annotated too few nets on the routed database; the routed figures use the sign-off command's parasitics instead.
-- In run r6 the lane deskew control met setup at ss by 0.031 ns only after two ECO rounds. Commit 324c2df gives the hop to the window stores a register of its own. In run r10 the deskew control was still spread along the north band (-0.196 ns from `lane_active` to `frame_tick` before the ECO), and in run r11 it met setup while the null controller missed by 0.078 ns before the ECO. Neither routed base met setup at ss without an ECO round, and no region keeps the deskew control beside the lane buffers.
-- In run r6 each ECO round's routed result came out about 0.28 ns of setup short of its own estimate, since the nets that a round changes are judged on estimates from their pins. Commit 324c2df drops the fitted 0.3 ns margin and repeats the repairs on fresh parasitics instead. See `runs/r11_routed.rst` for how far run r11 exercised it.
+- In run r6 the lane deskew control met setup at ss by 0.031 ns only after two ECO rounds. Commit 324c2df gives the hop to the window stores a register of its own. In run r10 the deskew control was still spread along the north band (-0.196 ns from `lane_active` to `frame_tick` before the ECO), and in runs r11 and r12 it met setup while the null controller missed by 0.078 ns before the ECO. No routed base has met setup at ss without an ECO round, and no region keeps the deskew control beside the lane buffers. The release's setup margin at ss is 0.078 ns.
+- In run r6 each ECO round's routed result came out about 0.28 ns of setup short of its own estimate, since the nets that a round changes are judged on estimates from their pins. Commit 324c2df drops the fitted 0.3 ns margin and repeats the repairs on fresh parasitics instead. In run r12 the functional round's routed result came within 0.003 ns of its estimate and the first repeat found nothing to repair.
 - The tree step judges the clock on placement estimates, which give clock wires less resistance than the router's layers. They showed neither the 1.6 ns slew of run r10's shared gate feed nor the 0.30 ns at a leaf pin 430 um from its buffer. The ECO's leaf balancing reads the extracted parasitics, and it is capped at 200 stages since it added 1,527 in run r10.
 - The SRAM pin buffers are not dont_touch, so timing repair may resize or remove them.
 - The last antenna round of the global-route hook follows the electrical repair, so the diodes that it adds (19 on one net in run r11) are repaired only by the functional ECO round.
-- Open sign-off items stand in `signoff/pending`.
+- `repair_design` judges a net that it would buffer on placement estimates, so a routed net far longer than its Steiner tree stays over the slew limit. `flow/split_nets.tcl` then places a buffer halfway along the straight line from the driver to the far loads, not along the routed path. It has split one net (run r11's `net14362`, in the trial round and in run r12) and has not been exercised on others.
+- `signoff/pending` is empty at release 1.0.
