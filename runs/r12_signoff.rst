@@ -126,7 +126,7 @@ The routed base still misses setup at ss before the ECO stage (-0.078 ns, 2 endp
 to ``u_null_ctrl.weight_q[71]``), so setup rests on the functional ECO round, now timed on fresh parasitics with no
 fitted margin. Read on run r11's base (the same database up to the ECO) with its ss parasitics, that path is local:
 both registers hang on leaves of one tap (``clock_core_tap_6_north_east``), and of its 12.2 ns from clock to data,
-1.16 ns is the scan flop's clock-to-output (sedfxbp_2) and about 6 ns a chain of six maj3_1 carry stages of the
+1.16 ns is the scan flop's clock-to-output (sedfxbp_2) and 4.5 ns five maj3_1 carry stages of the
 weight update's addition, in single-drive cells. The cause is logic depth, not distance; an RTL split of that
 addition or stronger cells on the chain before routing were not tried. The setup margin at ss is 0.078 ns. SRAM paths are timed on the typical-only SRAM views and are
 estimates. The split is a fix in the ECO stage for a net that the tree of ``repair_design`` misjudges; the antenna

@@ -39,7 +39,7 @@ Every figure in the table comes from run r12, commit 2a1fe41, unless the source 
 
 Closed: sign-off of the block (run r12), the specification, interface, integration and review documents, the lane timing sheet and the hand-off views (`make lane-timing` and `make handoff` from run r12's database, GDS and sign-off parasitics; every view read back), the acceptance records (`runs/acceptance_bench.rst`, `runs/r12_pointer_skew.txt`), the reference model with the bin index rotation, the full-size RTL, constraints for both modes, scan chains with their shift simulation, designed clock trees, routing and GDS, and the project's checks.
 
-Open, none of them a sign-off item: the routed base before the ECO stage misses setup at ss by 0.078 ns on 2 endpoints inside the null controller (a local path of six maj3_1 carry stages in the weight update's addition, `runs/r12_signoff.rst`), so setup at ss (+0.078 ns) rests on one functional ECO round timed on fresh parasitics; the SRAM paths, power and IR figures rest on the SRAMs' typical-only views and stated power and are estimates; the netlist with supplies of the hand-off views was not run through LVS; and the weaknesses listed below.
+Open, none of them a sign-off item: the routed base before the ECO stage misses setup at ss by 0.078 ns on 2 endpoints inside the null controller (a local path through five maj3_1 carry stages in the weight update's addition, `runs/r12_signoff.rst`), so setup at ss (+0.078 ns) rests on one functional ECO round timed on fresh parasitics; the SRAM paths, power and IR figures rest on the SRAMs' typical-only views and stated power and are estimates; the netlist with supplies of the hand-off views was not run through LVS; and the weaknesses listed below.
 
 How the block got here: run r6 (commit 23286c1) missed slew, capacitance and the core tree skew, and met setup only through a fitted ECO margin. Commit 324c2df changed the RTL and the flow against those misses (`runs/r8_closure_trials.rst`). Runs r10 and r11 (`runs/r10_routed.rst`, `runs/r11_routed.rst`) closed capacitance, the core tree, the gate feeds and the ECO's estimate gap, and left 27 slew misses on one long net loaded with antenna diodes, which `repair_design` did not buffer. Commit e2c6124 splits such a net in the ECO stage, and run r12 signed off.
 
