@@ -213,6 +213,124 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(if $(wildcard $(ECO_RESULTS)/6_final.gds
 	cat build/eco/shift.txt build/eco/func.txt build/eco/func_repair_*.txt build/eco/rounds.txt
 	@touch $@
 
+# Release 1.1, bin index rotation: the patches under eco/ applied to a copy of the sources, the copy synthesized
+# with release 1.0's script (the netlist that the ECO database is proved equal to), the patch module synthesized on
+# its own for the ECO's cells, and the ECO rounds on release 1.0's final database. The edit round splices the patch
+# in and routes it, the shift round mends hold in shift mode, and repair rounds follow on parasitics extracted
+# afresh until one finds nothing to repair (three at most).
+ROTATE := build/rotate
+ROTATE_SRC := $(ROTATE)/src
+ROTATE_PATCHES := $(sort $(wildcard eco/*.patch))
+ROTATE_SYNTH := $(WORK)/results/sky130hd/rutile_mpa/rotate_synth
+ROTATE_PATCH := $(WORK)/results/sky130hd/rutile_mpa/rotate_patch
+ROTATE_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/rotate
+ROTATE_ROUND_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/rotate_round
+ROTATE_FINAL := $(ROTATE_RESULTS)/6_final.odb
+ROTATE_SPEF := build/signoff/rotate/parasitics
+
+.PHONY: rotate-src rotate-synth rotate-eco rotate-signoff rotate-signoff-checks rotate-function
+
+INPUTS_rotate_src = $(ROTATE_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/fourstate/*.sv)
+INPUTS_rotate_synth = eco/rotate_rtl.patch $(wildcard rtl/*.sv) constraints/func.sdc flow/config.mk flow/patch_netlist.py $(SRAM_LIBS) \
+  $(SRAM_LEFS)
+INPUTS_rotate_eco = $(STAMPS)/eco.sum $(STAMPS)/rotate_synth.sum flow/config.mk flow/rotate_eco.tcl flow/conb_padding.tcl \
+  flow/connect_supplies.tcl flow/gds_pins.py flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc
+$(STAMPS)/rotate_synth.sum: $(STAMPS)/rotate_src.done
+$(STAMPS)/rotate_eco.sum: $(STAMPS)/rotate_synth.done $(STAMPS)/eco.done
+
+rotate-src: $(STAMPS)/rotate_src.done
+
+$(STAMPS)/rotate_src.done: $(STAMPS)/rotate_src.sum $(if $(wildcard $(ROTATE_SRC)/rtl/bin_rotate.sv),,FORCE)
+	@test -n "$(ROTATE_PATCHES)" || { echo "rotate-src: no patch under eco/"; exit 1; }
+	rm -rf $(ROTATE_SRC) && mkdir -p $(ROTATE_SRC)
+	cp -r rtl tb $(ROTATE_SRC)/
+	$(foreach patch,$(ROTATE_PATCHES),patch -d $(ROTATE_SRC) -p1 --no-backup-if-mismatch --quiet < $(patch) &&) true
+	@touch $@
+
+rotate-synth: $(STAMPS)/rotate_synth.done
+
+$(STAMPS)/rotate_synth.done: $(STAMPS)/rotate_synth.sum $(if $(wildcard $(ROTATE_PATCH)/patch.tcl),,FORCE)
+	$(ORFS) FLOW_VARIANT=rotate_synth clean_synth
+	$(ORFS) FLOW_VARIANT=rotate_synth VERILOG_FILES="$(abspath $(ROTATE_SRC)/rtl/rutile_mpa.sv) \
+	  $(filter-out %/rutile_mpa.sv,$(abspath $(wildcard $(ROTATE_SRC)/rtl/*.sv)))" synth
+	rm -rf $(ROTATE_PATCH)
+	$(ORFS) FLOW_VARIANT=rotate_patch DESIGN_NAME=bin_rotate VERILOG_FILES=$(abspath $(ROTATE_SRC)/rtl/bin_rotate.sv) \
+	  $(ROTATE_PATCH)/1_2_yosys.v
+	yosys -q -p "read_liberty -lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib; \
+	  read_verilog $(ROTATE_PATCH)/1_2_yosys.v; hierarchy -top bin_rotate; write_json $(ROTATE_PATCH)/patch.json"
+	python3 flow/patch_netlist.py $(ROTATE_PATCH)/patch.json bin_rotate $(ROTATE_PATCH)/patch.tcl
+	@touch $@
+
+rotate-eco: $(STAMPS)/rotate_eco.done
+
+# $(1): variant, $(2): output folder, $(3): log
+define rotate_parasitics
+signoff run signoff/rutile_mpa_rotate.toml -D variant=$(1) --only parasitics --out $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+grep -q '^PASS  *parasitics' $(3) || { tail -20 $(3); exit 1; }
+endef
+
+# $(1): mode, $(2): input, $(3): output, $(4): constraints, $(5): parasitics, $(6): further settings
+define rotate_round
+$(call orfs_run,flow/rotate_eco.tcl,6_rotate_$(1),ROTATE_MODE=$(1) ROTATE_IN=$(2) ROTATE_OUT=$(3) \
+  ROTATE_SDC=$(CURDIR)/constraints/$(4).sdc ROTATE_SPEF=$(CURDIR)/$(5) ROTATE_START=$(CURDIR)/$(ROTATE)/start_insts.txt \
+  ROTATE_REPORT=$(CURDIR)/$(ROTATE)/$(1).txt $(6))
+endef
+
+$(STAMPS)/rotate_eco.done: $(STAMPS)/rotate_eco.sum $(if $(wildcard $(ROTATE_RESULTS)/6_final.gds),,FORCE)
+	rm -rf $(ROTATE_RESULTS) $(ROTATE_ROUND_RESULTS) $(ROTATE)/eco* $(ROTATE)/*.txt build/signoff/rotate_*
+	mkdir -p $(ROTATE_RESULTS) $(ROTATE_ROUND_RESULTS)
+	ln -sf $(ECO_RESULTS)/6_final.odb $(ROTATE_ROUND_RESULTS)/6_final.odb
+	$(call rotate_parasitics,rotate_round,build/signoff/rotate_start,$(ROTATE)/parasitics_start.log)
+	$(call rotate_round,edit,$(ECO_RESULTS)/6_final.odb,$(ROTATE_RESULTS)/6_rotate_edit.odb,func,build/signoff/rotate_start/parasitics,\
+	  ROTATE_PATCH=$(ROTATE_PATCH)/patch.tcl ROTATE_CHAINS=$(RESULTS)/scan_chains.txt ROTATE_CHAINS_OUT=$(ROTATE_RESULTS)/scan_chains.txt)
+	ln -sf $(ROTATE_RESULTS)/6_rotate_edit.odb $(ROTATE_ROUND_RESULTS)/6_final.odb
+	$(call rotate_parasitics,rotate_round,build/signoff/rotate_edit,$(ROTATE)/parasitics_edit.log)
+	$(call rotate_round,shift,$(ROTATE_RESULTS)/6_rotate_edit.odb,$(ROTATE_RESULTS)/6_rotate_round0.odb,shift,build/signoff/rotate_edit/parasitics)
+	@round=0; \
+	for attempt in 1 2 3; do \
+	  ln -sf $(ROTATE_RESULTS)/6_rotate_round$$round.odb $(ROTATE_ROUND_RESULTS)/6_final.odb; \
+	  rm -f $(ROTATE)/clean; \
+	  $(call rotate_parasitics,rotate_round,build/signoff/rotate_round$$attempt,$(ROTATE)/parasitics_round$$attempt.log); \
+	  $(call rotate_round,repair,$(ROTATE_RESULTS)/6_rotate_round$$round.odb,$(ROTATE_RESULTS)/6_rotate_round$$attempt.odb,func,\
+	    build/signoff/rotate_round$$attempt/parasitics,ROTATE_CLEAN=$(CURDIR)/$(ROTATE)/clean) || exit 1; \
+	  mv $(ROTATE)/repair.txt $(ROTATE)/repair_$$attempt.txt; \
+	  if [ -f $(ROTATE)/clean ]; then echo "rotate: repair round $$attempt found nothing to repair on fresh parasitics" \
+	    | tee $(ROTATE)/rounds.txt; break; fi; \
+	  round=$$attempt; \
+	  echo "rotate: repair round $$attempt done, without fresh parasitics of its result" > $(ROTATE)/rounds.txt; \
+	done; \
+	cp $(ROTATE_RESULTS)/6_rotate_round$$round.odb $(ROTATE_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_final.sdc $(ROTATE_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ROTATE_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=rotate do-6_report
+	$(ORFS) FLOW_VARIANT=rotate do-gds
+	klayout -zz -rd in_gds=$(ROTATE_RESULTS)/6_1_merged.gds -rd out_gds=$(ROTATE_RESULTS)/6_final.gds -r flow/gds_pins.py
+	$(call orfs_run,flow/report_stage.tcl,6_report_rotate,FLOW_VARIANT=rotate REPORT_DB=6_final.odb REPORT_STAGE=final)
+	cat $(ROTATE)/edit.txt $(ROTATE)/shift.txt $(ROTATE)/repair_*.txt $(ROTATE)/rounds.txt
+	@touch $@
+
+# the bench, mutants and coverage of the patched design
+rotate-function: rotate-src
+	signoff run signoff/rutile_mpa_rotate.toml --only lock,design,bench,mutants,coverage --out build/signoff/rotate_function
+
+rotate-signoff: rotate-eco
+	signoff run signoff/rutile_mpa_rotate.toml --record --out build/signoff/rotate 2>&1 | tee build/signoff/rotate.log; \
+	  echo "sign-off command exit $${PIPESTATUS[0]}" | tee -a build/signoff/rotate.log
+	$(MAKE) --no-print-directory rotate-signoff-checks
+
+rotate-signoff-checks: rotate-eco
+	@status=0; \
+	for check in "check-floorplan FLOORPLAN_DB=$(ROTATE_FINAL) SCAN_CHAINS=$(ROTATE_RESULTS)/scan_chains.txt" \
+	  "trees-final FINAL_ODB=$(ROTATE_FINAL) SIGNOFF_SPEF=$(ROTATE_SPEF) TREES_FINAL=$(ROTATE)/trees_final" \
+	  "pointer-skew-final FINAL_ODB=$(ROTATE_FINAL) SIGNOFF_SPEF=$(ROTATE_SPEF) SKEW_FINAL=$(ROTATE)/pointer_skew_final" \
+	  "check-shift-exceptions SHIFT_DB=$(ROTATE_FINAL)" \
+	  "scan-sim SCAN_NETLIST=$(ROTATE_RESULTS)/6_final.v SCAN_CHAINS=$(ROTATE_RESULTS)/scan_chains.txt SCAN_OUT=$(ROTATE)/scan" \
+	  "fourstate FOURSTATE_RTL=$(ROTATE_SRC)/rtl FOURSTATE=$(ROTATE)/fourstate"; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+	done; \
+	exit $$status
+
 FLOORPLAN_DB ?= $(RESULTS)/3_place.odb
 
 check-floorplan: place
@@ -278,8 +396,10 @@ SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
 $(RESULTS)/3_place.v: $(STAMPS)/place.done
 	$(call orfs_run,scripts/write_netlist.tcl,3_5_write_netlist,NETLIST_DB=$(RESULTS)/3_place.odb NETLIST_OUT=$@)
 
+SCAN_OUT ?= build/scan
+
 scan-sim: $(SCAN_NETLIST)
-	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) build/scan
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_OUT)
 
 # the simulation must fail on a netlist in which the first chain skips its second flop
 scan-sim-fault: place
@@ -301,7 +421,7 @@ image: place
 
 clean:
 	rm -rf $(WORK) $(STAMPS) $(KIT) build/eco build/fault build/image build/fourstate build/pointer_skew build/scan build/trees \
-	  build/lane_timing build/handoff
+	  build/lane_timing build/handoff $(ROTATE)
 
 # four-state simulation in Icarus
 FOURSTATE := build/fourstate
@@ -331,8 +451,10 @@ timeout 300 vvp -n $(2)/sim.vvp > $(2)/sim.log 2>&1 || { tail -20 $(2)/sim.log; 
 @grep '^FOURSTATE' $(2)/sim.log
 endef
 
+FOURSTATE_RTL ?= rtl
+
 fourstate: $(FOURSTATE_MODELS)
-	$(call fourstate_run,rtl,$(FOURSTATE)/design)
+	$(call fourstate_run,$(FOURSTATE_RTL),$(FOURSTATE)/design)
 	@tail -n 2 $(FOURSTATE)/design/sim.log | grep -q '^FOURSTATE PASS' || { echo "fourstate: no pass"; exit 1; }
 
 # the check must fail on a copy of the RTL whose axi_bvalid register has lost its reset
@@ -394,11 +516,15 @@ FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-checks
 
+# release 1.0 first, then release 1.1's ECO on it; the checks of both run even where one fails
 signoff: eco
 	@mkdir -p build/signoff
 	signoff run signoff/rutile_mpa.toml --record --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
 	  echo "sign-off command exit $${PIPESTATUS[0]}" | tee -a build/signoff/full.log
-	$(MAKE) --no-print-directory signoff-checks
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory rotate-signoff || status=1; \
+	exit $$status
 
 signoff-checks: eco
 	@status=0; \
@@ -422,28 +548,32 @@ SPEF_ff := $(SPEF_fast)
 
 .PHONY: trees-final pointer-skew-final
 
+TREES_FINAL ?= build/trees_final
+
 trees-final: eco
-	rm -rf build/trees_final && mkdir -p build/trees_final
+	rm -rf $(TREES_FINAL) && mkdir -p $(TREES_FINAL)
 	$(foreach corner,$(TREE_CORNERS),test -s $(SPEF_$(corner)) || { echo "no $(corner) parasitics from the sign-off run"; exit 1; };)
 	$(foreach corner,$(TREE_CORNERS),$(call orfs_run,scripts/check_trees.tcl,trees_final_$(corner),TREES_DB=$(FINAL_ODB) \
-	  TREES_CORNER=$(corner) TREES_PARASITICS=$(CURDIR)/$(SPEF_$(corner)) TREES_OUT=$(CURDIR)/build/trees_final/$(corner).txt) \
-	  > build/trees_final/$(corner).log 2>&1 || { tail -20 build/trees_final/$(corner).log; exit 1; };)
-	$(call orfs_run,scripts/check_trees.tcl,trees_final_summary,TREES_SUMMARY=$(CURDIR)/build/trees_final) \
-	  > build/trees_final/summary.log 2>&1; status=$$?; \
-	  grep -E '^(tree|core_clk|cfg_clk|rx_clk|corner|slow|typical|fast|FAIL|check_trees)' build/trees_final/summary.log; exit $$status
+	  TREES_CORNER=$(corner) TREES_PARASITICS=$(CURDIR)/$(SPEF_$(corner)) TREES_OUT=$(CURDIR)/$(TREES_FINAL)/$(corner).txt) \
+	  > $(TREES_FINAL)/$(corner).log 2>&1 || { tail -20 $(TREES_FINAL)/$(corner).log; exit 1; };)
+	$(call orfs_run,scripts/check_trees.tcl,trees_final_summary,TREES_SUMMARY=$(CURDIR)/$(TREES_FINAL)) \
+	  > $(TREES_FINAL)/summary.log 2>&1; status=$$?; \
+	  grep -E '^(tree|core_clk|cfg_clk|rx_clk|corner|slow|typical|fast|FAIL|check_trees)' $(TREES_FINAL)/summary.log; exit $$status
+
+SKEW_FINAL ?= build/pointer_skew_final
 
 pointer-skew-final: eco
-	rm -rf build/pointer_skew_final && mkdir -p build/pointer_skew_final
+	rm -rf $(SKEW_FINAL) && mkdir -p $(SKEW_FINAL)
 	@status=0; \
 	for corner in ss tt ff; do \
 	  case $$corner in ss) spef=$(SPEF_ss);; tt) spef=$(SPEF_tt);; ff) spef=$(SPEF_ff);; esac; \
 	  test -s $$spef || { echo "no $$corner parasitics from the sign-off run"; status=1; continue; }; \
 	  SKEW_CORNER=$$corner SKEW_DB=$(FINAL_ODB) SKEW_SDC=constraints/func.sdc SKEW_PARASITICS=spef SKEW_SPEF=$$spef \
 	    SKEW_CLOCKS=propagated SKEW_BIT_LIMIT=$(SKEW_BIT_LIMIT) SKEW_BUS_LIMIT=$(SKEW_BUS_LIMIT) \
-	    SKEW_REPORT=build/pointer_skew_final/$$corner.txt timeout 3600 openroad -no_splash -no_init -threads 2 \
-	    -exit scripts/check_pointer_skew.tcl > build/pointer_skew_final/$$corner.log 2>&1 || status=1; \
-	  grep "^PASS $$corner: 8 of 8 buses" build/pointer_skew_final/$$corner.txt 2>/dev/null || { status=1; \
-	    echo "pointer-skew: $$corner fails, see build/pointer_skew_final/$$corner.log"; }; \
+	    SKEW_REPORT=$(SKEW_FINAL)/$$corner.txt timeout 3600 openroad -no_splash -no_init -threads 2 \
+	    -exit scripts/check_pointer_skew.tcl > $(SKEW_FINAL)/$$corner.log 2>&1 || status=1; \
+	  grep "^PASS $$corner: 8 of 8 buses" $(SKEW_FINAL)/$$corner.txt 2>/dev/null || { status=1; \
+	    echo "pointer-skew: $$corner fails, see $(SKEW_FINAL)/$$corner.log"; }; \
 	done; \
 	exit $$status
 
@@ -473,7 +603,7 @@ early: place
 
 test: model-tests bench
 
-ci: model-tests function fourstate fourstate-fault place check-floorplan check-floorplan-fault check-chains-fault \
+ci: model-tests function rotate-function fourstate fourstate-fault place check-floorplan check-floorplan-fault check-chains-fault \
   check-placed-fault check-shift-exceptions check-shift-exceptions-fault scan-sim scan-sim-fault early
 
 # release hand-off, from the final database, its GDS and the sign-off parasitics

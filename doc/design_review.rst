@@ -4,9 +4,12 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Findings DR-1 to
 DR-12 come from that review and SR-1 to SR-5 from a second review of the revised
-plan. Every finding was fixed in the plan, and the specification describes the
-fixed design. The status column says which of the named runs
-have passed on the design as it stands and which have not been run.
+plan. The release 1.1 change (bin index rotation in hardware, as a functional
+ECO) was reviewed the same way against the requirements, the plan and the
+released specification and interface, and gave DR-13 to DR-17. Every finding
+was fixed in the plan, and the specification describes the fixed design. The
+status column says which of the named runs have passed on the design as it
+stands and which are planned or have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +220,77 @@ have passed on the design as it stands and which have not been run.
        The other lanes align and updates continue. The lane then returns after
        its own reset.
      - bench passes
+   * - DR-13
+     - serious
+     - A rotation step that advances at the sample point splits the
+       controller's copy of the bin indices from the engines. The copy is loaded
+       from the index in use at the sample point, and the engines take the index
+       9 to 13 cycles later. At the second sample point the step becomes 1 while
+       copy and index still agree, so no fill restart is tagged and the engines
+       stay on step 0. At the third the restart is tagged and they take step 2.
+       The pairs run steps 0, 0, 0, 2, 3 in place of 0, 0, 1, 2, 3, and every
+       dropped update repeats the skip. Feeding the step plus one to the
+       multiplexer instead puts the sample point's logic into the engines' phase
+       path.
+     - The step advances at the commit of an update, on the condition that
+       increments ``UPDATES``, about 24 cycles after the sample point and after
+       the last start sample. The select of the index multiplexer comes from
+       registers only.
+     - Bench ``rotate`` runs, rotation over at least 14 updates with the step of
+       every pair checked against the schedule and the model, the index in use
+       stable from each sample point to the last start sample, and a weight
+       load that drops an update in mid-rotation without advancing the step.
+     - planned
+   * - DR-14
+     - moderate
+     - With ``rotate`` in ``CTRL``, a weight load written as documented
+       (``CTRL`` = 0x000000F3, which carries ``run`` and ``lane_enable``) clears
+       the rotation, resets the step and falls back to ``BIN_INDEX``, which can
+       hold bin 0 on every lane. No error bit shows it.
+     - ``rotate`` has a word of its own, ``ROTATE`` at 0x001C.
+     - Bench ``rotate`` run with a weight load and a lane enable write in
+       mid-rotation, after which the rotation continues.
+     - planned
+   * - DR-15
+     - moderate
+     - The claim that the block behaves as release 1.0 with ``rotate`` at 0
+       fails at the map. 0x001C and 0x00A0 now answer OKAY and keep writes,
+       where release 1.0 answered SLVERR and read 0.
+     - Release 1.0 behaviour is claimed except at the new words and field. The
+       bench checks of those addresses change in the bench patch.
+     - The release 1.0 bench on the release 1.0 RTL, unchanged. The patched
+       bench on the patched RTL, with the unmapped-address check changed for the
+       new words and SLVERR still checked on every remaining unmapped word.
+     - release 1.0 bench passes on the release 1.0 RTL (run r12), patched bench
+       planned
+   * - DR-16
+     - moderate
+     - Copying the whole fan-in cones of the changed registers into the ECO
+       rebuilds the engines' phase multiplexers and adders, the OR of the window
+       stream and the whole cfg read multiplexer. Hundreds of unchanged cells on
+       paths that release 1.0 closed are replaced by unsized ones, long nets are
+       left on small drivers and the ECO's goals are missed.
+     - The ECO is made at the nets. The loads of ``BIN_INDEX[l][0]`` are cut and
+       driven from the new multiplexer, the read-back legs and decode terms of
+       the new words are added, and every other cell is kept. Only the new cells
+       are repaired before the incremental route, and the goals are derived from
+       that patch.
+     - Sign-off of the ECO database: the frozen check with the placement of
+       unchanged cells kept, equivalence with the resynthesized patched netlist,
+       and the goals on cells added, cells removed and nets rerouted.
+     - planned
+   * - DR-17
+     - moderate
+     - One clock gate per cfg word would hang eight new gates for ``BEAM_BIN``
+       on leaf nets and put 72 flip-flops a gate delay behind the rest of the
+       cfg domain. Their write paths are then exposed to hold failures at ff,
+       and so are the new scan hops in shift mode.
+     - No new clock gates. The new registers are enable scan flip-flops on
+       existing leaf nets of their domain, and the shift-mode hold round is run
+       again.
+     - Sign-off of the ECO database, hold in both modes at ff. Tree script on the
+       ECO database.
+     - planned
 
 Later findings from verification and from the routed runs are kept here with the same columns.
 
@@ -330,7 +404,11 @@ the slow corner (about 10.6 ns of logic per stage), the SRAM read into its
 register (about 5 ns to spare), the beam and DAC ports, the lane inputs (at least
 1.64 ns of added input delay for hold at ss with a 3.0 ns tree, and 0.57 ns of
 hold margin at ff), a core trunk of about 2.8 ns, the pointer bounds, the pins per
-edge, and a met5 grid for the 3% drop.
+edge, and a met5 grid for the 3% drop. The review of release 1.1 found no fault
+in the synchronous cfg-to-core paths of the new registers, in the setup of the
+index multiplexer path with its select from registers, in the scan chain lengths,
+in the space of the AXI column, or in the behaviour of the rotation step under
+each reset alone.
 
 The runs named above are those of the top-level testbench and of the flow.
 
@@ -364,6 +442,13 @@ The runs named above are those of the top-level testbench and of the flow.
    * - ``deskew_margin``
      - the latest lane at the worst clock phase, moved later one core cycle at a
        time until the lanes miss the marker, ``FIGURE deskew_hold_margin_cycles``
+   * - ``rotate`` runs
+     - release 1.1 bench on the patched RTL (planned): the step sequence over at
+       least 14 updates, a dropped update, a weight load and a lane enable write
+       in mid-rotation, the new and the remaining unmapped words, each reset
+       alone in mid-rotation, writes of ``ROTATE`` and ``BEAM_BIN`` against the
+       sample point, and leakage over all 56 pairs against the model's rotating
+       schedule
    * - Early sign-off
      - ``signoff run --early`` in CI, in both modes
    * - Floorplan check
@@ -371,3 +456,8 @@ The runs named above are those of the top-level testbench and of the flow.
        orientation, chains, routing layers)
    * - Clock tree check
      - insertion, skew and the cfg-to-core match at every corner
+   * - ECO sign-off
+     - ``signoff run`` of the release 1.1 configuration
+       (``signoff/rutile_mpa_rotate.toml``) on the ECO database (planned), with
+       its frozen check, equivalence, goals and the tree, pointer-skew, scan
+       shift and four-state scripts on that database

@@ -12,6 +12,10 @@ sign-off command signed off (SIGNOFF PASS): its routed, filled and ECO-repaired 
 the sign-off command extracted from it. Figures that rest on the SRAMs' typical-only views or on their stated
 power are estimates and are marked as such.
 
+Release 1.1 adds bin index rotation in hardware as a functional ECO on that database. The ECO keeps the ports,
+the pins and their order, and the outline. The figures below remain those of release 1.0 until the ECO database
+is signed off.
+
 
 Pins
 ----
@@ -224,6 +228,9 @@ takes as many shift cycles as it has flip-flops, 937 for the longest. The crossi
 become paths of the scan clock in this mode, and a capture through them must be treated as unknown by the
 pattern generator.
 
+Release 1.1 adds 73 flip-flops to chain 0 and 3 to one core chain. The lengths of its chains are entered here from
+the ECO database once it is signed off.
+
 
 Power
 -----
@@ -322,15 +329,29 @@ Some properties of the views matter at the top level:
 Bin index schedule
 ------------------
 
-With one bin engine each pair measures only four port and beam pairs, so software rotates the bin indices to reach
-all seven leakage patterns (port XOR beam) that the hybrid network produces. At step u, lane l tracks beam
-l XOR (((u + 2l) mod 7) + 1) through ``BIN_INDEX[l][0]``, so the four lanes always track four different patterns
-and each lane sees each of its seven other beams once in seven steps. Step 0 is written before ``CTRL.run`` is set
-and step u after update u (the update-done bit). The block samples the indices at the next sample point, which
-leaves about 59 us for the four writes, and a late write only delays the rotation by one pair.
+With one bin engine each pair measures only four port and beam pairs, so the bin indices are rotated to reach all
+seven leakage patterns (port XOR beam) that the hybrid network produces. At step u, lane l tracks beam
+l XOR (((u + 2l) mod 7) + 1), so the four lanes always track four different patterns and each lane sees each of its
+seven other beams once in seven steps.
+
+In release 1.1 the block rotates the indices itself. Software writes the bin of each beam's channel to
+``BEAM_BIN[0]`` to ``BEAM_BIN[7]`` once, sets ``ROTATE.rotate`` and then sets ``CTRL.run``, and writes nothing
+more for the rotation. The block advances the step at every update that it makes (the update-done bit) and uses
+the new step from the next pair, so the first two pairs use step 0, as under the software schedule. ``STATUS[10:8]``
+shows the step that the next pair will use. An abandoned pair, or an update that a weight load drops, does not
+advance the step, and clearing ``run`` or ``rotate`` returns it to 0. ``ROTATE`` is a word of its own, so weight
+loads and lane enables written to ``CTRL`` as before leave the rotation running. ``BIN_INDEX[l][0]`` is not used
+while ``rotate`` is 1, and keeps its value for a return to ``rotate`` = 0.
+
+With ``rotate`` at 0 the software schedule of release 1.0 still works. Software writes the four
+``BIN_INDEX[l][0]`` for step 0 before it sets ``CTRL.run``, and for step u after update u (the update-done bit).
+The block samples the indices at the next sample point, which leaves about 59 us for the four writes, and a late
+write only delays the rotation by one pair.
 
 In the reference model with the reset loop settings and 40 seeds, the leakage over all 56 port and beam pairs fell
 by 4.00 dB on average over 21 updates and in every seed (by at least 1.11 dB), against a 1.60 dB mean fall and a
 rise of up to 1.32 dB with fixed bins, while the wanted beams moved by at most 0.048 dB. After ten updates the mean
 fall is 1.65 dB and two seeds still end up to 0.72 dB above their start, so the full benefit needs about 16 updates
-or more. The schedule and its figures are in the specification's bin index schedule section.
+or more. The block's rotation takes the same steps in the same pairs as a software rotation whose writes are all
+in time, so the figures apply to both. The schedule and its figures are in the specification's bin index schedule
+section.

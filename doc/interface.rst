@@ -7,6 +7,12 @@ registers and in its memories. The function behind them is given in the
 resource, the outcome is given below, or it is stated that either order is
 correct.
 
+This document describes release 1.1, which adds bin index rotation in hardware
+to release 1.0 as a functional ECO. The rotation is set up through the
+``ROTATE`` and ``BEAM_BIN`` registers and shows its step in ``STATUS[10:8]``.
+With ``ROTATE.rotate`` at 0 the block behaves as release 1.0 everywhere except
+at those words and that field.
+
 
 Ports
 -----
@@ -381,13 +387,20 @@ domain that holds the register, which decides the reset that clears it.
      - cfg
      - 0x00000000
      - [10:0] enable of each ``ERRORS`` bit
+   * - 0x001C
+     - ``ROTATE``
+     - RW
+     - cfg
+     - 0x00000000
+     - [0] ``rotate``, 1 to take slot 0 of every lane from ``BEAM_BIN`` by the
+       rotation step
    * - 0x0020
      - ``STATUS``
      - RO
      - core
      - 0x00000000
      - [0] aligned. [1] loop running. [2] polarity, 1 in a minus dwell.
-       [7:4] active lanes
+       [7:4] active lanes. [10:8] rotation step
    * - 0x0024
      - ``ERRORS``
      - RW1C
@@ -407,12 +420,19 @@ domain that holds the register, which decides the reset that clears it.
      - cfg
      - 0x00000000
      - [8:0] bin index of lane l, slot s. Slots at or above ``BIN_ENGINES`` read 0.
+       Slot 0 is not used while ``rotate`` is 1, but keeps its value.
    * - 0x0080 + 4p
      - ``WEIGHT_SET[p]``
      - RW
      - cfg
      - 0x01000000
      - weight word of path p, loaded on request
+   * - 0x00A0 + 4b
+     - ``BEAM_BIN[b]``
+     - RW
+     - cfg
+     - 0x00000000
+     - [8:0] bin of the channel of beam b (b = 0 to 7)
    * - 0x00C0 + 4p
      - ``WEIGHT[p]``
      - RO
@@ -432,6 +452,17 @@ load request must carry their current values.
 ``STATUS.loop running`` is 1 from the sample point of the first pair, one frame
 before its plus dwell, until the loop stops or a pair is abandoned.
 ``STATUS.polarity`` is 1 during the frames of a minus dwell.
+
+While ``rotate`` is 1, slot 0 of lane l uses ``BEAM_BIN[l XOR x]`` in place of
+``BIN_INDEX[l][0]``, with x = ((step + 2l) mod 7) + 1, where step is the rotation
+step. Slots 1 and up keep ``BIN_INDEX``. ``STATUS.rotation step`` (0 to 6) is the
+step that the next sample point takes. It is 0 while ``run`` or ``rotate`` is 0,
+and advances by one, modulo 7, at the core edge at which ``UPDATES`` increments
+and update done is set. A pair that is abandoned, or whose update a weight load
+drops, does not advance it. A loss of alignment holds it, and it returns to 0
+when ``run`` or ``rotate`` is cleared. Writing 1 to ``ROTATE`` while it is 1
+leaves the step as it is. The schedule is given in the specification under
+*Bin index schedule*.
 
 The ``ERRORS`` bits are sticky. Writing 1 to a bit clears it, and writing 0
 leaves it.
@@ -490,8 +521,9 @@ Memory map
      - + 4(8u + p), as ``LOG_WEIGHT``
 
 Every memory is read-only from AXI. The addresses not listed here or under
-Registers are unmapped (0x001C, 0x002C to 0x003C, 0x00A0 to 0x00BC, 0x00E0 to
-0x0FFC and 0x4000 to 0xFFFC).
+Registers are unmapped (0x002C to 0x003C, 0x00E0 to 0x0FFC and 0x4000 to
+0xFFFC). The words of ``ROTATE`` and ``BEAM_BIN`` (0x001C and 0x00A0 to 0x00BC)
+were unmapped in release 1.0, which answered them with SLVERR and read data 0.
 
 The update number u of a pair is the value of ``UPDATES`` at the end of each of
 its dwells, counted modulo 16 in the bin memories and modulo 32 in the log. The
@@ -513,7 +545,8 @@ number.
    * - ``BIN_POS``, ``BIN_NEG``
      - the bin power P of lane l, slot s at the end of the plus or minus dwell of
        pair u, unsigned. Written only for active lanes and slots below
-       ``BIN_ENGINES``.
+       ``BIN_ENGINES``. With ``rotate`` at 1, slot 0 holds the power of the beam
+       that the pair's rotation step selects.
    * - ``LOG_WEIGHT``
      - the stored weight of path p after update u, as a weight word
    * - ``LOG_STEP``
@@ -545,6 +578,12 @@ Requests that meet
      - The value of one core cycle, taken while the bridge serves the read. An
        ``UPDATES`` value and the ``WEIGHT`` words read after it belong to that
        update or a later one.
+   * - AXI read of ``STATUS`` and the commit of an update in the same core cycle
+     - The rotation step before or after the commit. Either is correct. The step
+       advances at the same edge as ``UPDATES`` and update done, so a ``STATUS``
+       read served after a read that shows an update's ``UPDATES`` value or its
+       update done bit shows the step after that update or a later one (0 once
+       ``run`` or ``rotate`` is 0).
    * - AXI read and write of one register that meet (handshakes in the same
        cfg cycle)
      - The read is served first and returns the value before the write.
@@ -572,6 +611,16 @@ Requests that meet
      - An engine takes the bin index when a lane's start sample reaches it, so
        the new index may be used in that pair. Either way the fill restarts again
        at the next sample point.
+   * - Write of ``ROTATE`` or ``BEAM_BIN`` and the sample point of a pair
+     - As for ``BIN_INDEX``. A write answered before the frame of the sample point
+       is used in that pair, and one answered during that frame in that pair or in
+       the next. Either is correct.
+   * - Write of ``ROTATE`` or ``BEAM_BIN`` during the first three frames of a plus
+       dwell
+     - As for ``BIN_INDEX``. The new index may be used in that pair, and the fill
+       restarts again at the next sample point.
+   * - ``rotate`` or ``run`` cleared in the core cycle of a commit
+     - The rotation step is 0 afterwards. The clear wins over the advance.
    * - Write of ``lane_enable`` and the first frame of a plus dwell
      - A write answered before that frame is applied there. A write answered
        during that frame is applied there or at the next plus dwell. Either is
@@ -591,7 +640,7 @@ Requests that meet
        ``WEIGHT_SET`` is written before the request.
    * - Weight load while the loop runs
      - The load is taken at the next sample point, and the update of the pair
-       that ends there is dropped.
+       that ends there is dropped. The rotation step does not advance.
    * - Weight load while the loop is not running
      - Taken within 16 core cycles of the request.
    * - Beam vector during a core reset
@@ -629,3 +678,10 @@ clears inside the block.
        alignment at its next read slot.
      - Lane N words are written again within eight rx cycles, and the lanes
        realign on their next markers.
+
+The cfg reset clears ``ROTATE`` and every ``BEAM_BIN`` word to 0, so slot 0 of
+every lane returns to ``BIN_INDEX``. The core reset clears the rotation step.
+Because ``run`` and ``rotate`` are 0 after a cfg reset, the step reads 0 after
+either reset, and a rotation started again begins at step 0. A core reset alone
+keeps ``ROTATE`` and ``BEAM_BIN``, and the loop resumes at step 0 once the lanes
+realign.

@@ -15,6 +15,12 @@ The block is hardened as one flat block in sky130hd (cells from
 sign-off level are both named ``rutile_mpa``. Its ports, registers and memory
 map are specified in the *Rutile-MPA interface* document.
 
+This document describes release 1.1, which adds bin index rotation in hardware
+to release 1.0 as a functional ECO on the release 1.0 database (see *Bin index
+schedule* and *RTL freeze*). With ``ROTATE.rotate`` at 0 the block behaves as
+release 1.0, except at the new ``ROTATE`` and ``BEAM_BIN`` words and the
+rotation step in ``STATUS[10:8]``.
+
 Two data flows meet only at the weight registers. The transmit path runs from
 the beam bus on the north edge to the DAC bus on the south edge. The monitor
 path runs from the lanes at the west end, through the window memories and the
@@ -117,6 +123,10 @@ Every figure below that depends on the engine count is given for one engine.
      - core
      - 16-bit Galois LFSR for the dither signs, instantiated inside ``null_ctrl``
        as ``u_lfsr``
+   * - ``bin_rotate``
+     - cfg, core
+     - ``ROTATE`` and ``BEAM_BIN`` registers, rotation step and the bin index
+       multiplexer of slot 0 (release 1.1), instantiated as ``u_bin_rotate``
    * - ``update_log``
      - core
      - Writes each update's weights and steps to the log memories
@@ -330,9 +340,10 @@ Bin engines
 ~~~~~~~~~~~
 
 Each engine computes one bin of every lane with the modulated form of the
-sliding DFT. Engine e of lane l uses the bin index in ``BIN_INDEX[l][e]``, taken
-when that lane's start sample reaches the engine. Each lane keeps a 9-bit phase p, which is 0 at the start
-sample and advances by its bin index k after every sample. For every sample the
+sliding DFT. Engine e of lane l uses the bin index of lane l, slot e, taken
+when that lane's start sample reaches the engine. This is ``BIN_INDEX[l][e]``,
+except for slot 0 while ``rotate`` is 1 (see *Bin index schedule*). Each lane
+keeps a 9-bit phase p, which is 0 at the start sample and advances by its bin index k after every sample. For every sample the
 engine forms
 
 .. math::
@@ -402,7 +413,8 @@ plus, minus, plus, minus, and one update is made from each plus and minus pair.
 
 Every pair begins at its sample point, the first cycle of the frame before its
 plus dwell. There the controller samples ``DITHER``, ``SETTLE``, ``STEP``,
-``POWER`` and the bin indices, takes a pending weight load and advances the LFSR.
+``POWER`` and the bin indices in use, takes a pending weight load and advances
+the LFSR.
 If a bin index differs from the value sampled at the previous sample point, the
 first plus frame is tagged as a fill restart. The sample point lies one frame
 ahead of the dwell because the deskew takes a frame's tags when that frame
@@ -478,7 +490,8 @@ change in the same cycle. The limit uses the d of the pair being updated. If d i
 raised for the next pair, a weight at the old limit is held at the rail by the
 saturation in the multiplier column until the next update limits it. The update
 counter then increments, the eight new weights and the eight steps are written to
-the log memories, and the update-done error bit is set.
+the log memories, and the update-done error bit is set. The rotation step
+advances at the same edge (see *Bin index schedule*).
 
 The zero-mean step is needed because leakage is zero whenever g\ :sub:`p`
 w\ :sub:`p` is the same for every path p, at any common level, including zero. A
@@ -570,7 +583,7 @@ so it depends only on the pattern x (1 to 7 for another beam), and each pattern
 is shared by eight of the 56 pairs of port and other beam. The four pairs above
 see patterns 1, 3 and 7. In the same model runs the leakage over all 56 pairs
 fell by 1.25 dB on average over ten updates, and rose by 1.4 dB in the worst
-seed. Software therefore rotates the bin indices as described under *Bin index
+seed. The bin indices are therefore rotated as described under *Bin index
 schedule*.
 
 Settle
@@ -590,8 +603,9 @@ When written settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``DITHER``, ``SETTLE``, ``STEP``, ``POWER`` and the bin indices are sampled at
-each sample point and hold for that pair. The step settings and d of a pair are
-also used for its own update, which commits during the next pair. A new bin index
+each sample point and hold for that pair. Writes of ``ROTATE`` and ``BEAM_BIN``
+change the bin indices in use and follow the same rule. The step settings and d
+of a pair are also used for its own update, which commits during the next pair. A new bin index
 restarts the fill of every lane in the first plus frame. The lane enable field is
 applied one frame later, in the cycle after the first plus frame starts. If it
 differs from the active set, the lanes realign and the pair is abandoned. The
@@ -604,17 +618,17 @@ Bin index schedule
 ~~~~~~~~~~~~~~~~~~
 
 With one engine, every pair measures four of the 28 pairs of lane and other
-beam. Software rotates the tracked beams so that all seven patterns are
-measured, and the loop then lowers the leakage at every pair, including those of
-the four ports without a lane. At step u of the rotation, lane l tracks beam
+beam. The tracked beams are rotated so that all seven patterns are measured,
+and the loop then lowers the leakage at every pair, including those of the four
+ports without a lane. At step u of the rotation, lane l tracks beam
 l XOR x\ :sub:`l` with
 
 .. math::
 
    x_l = ((u + 2l) \; \mathrm{mod} \; 7) + 1
 
-and ``BIN_INDEX[l][0]`` holds the bin of that beam's channel. The table gives
-the tracked beam of each lane. The rotation repeats after seven steps.
+and slot 0 of lane l uses the bin of that beam's channel. The table gives the
+tracked beam of each lane. The rotation repeats after seven steps.
 
 .. list-table::
    :header-rows: 1
@@ -677,22 +691,70 @@ other patterns with nothing to hold them. In the model such a rotation raised
 the leakage over all pairs in 29 of the 40 seeds over 21 updates. The loop settings stay as
 derived above, since every pair still tracks N = 4 pairs.
 
-Step 0 is written before ``run`` is set, and step u is written after update u,
-when the update-done bit is set. The indices are sampled at the next sample
-point, so step u is used in pair u + 1 and the first two pairs both use step 0.
-Since the update commits inside the settle part of a plus dwell, software has
-the rest of that pair, about 1,130 frames (59 µs at the reset settle count), to
-write the four registers. A later write only delays the rotation by one pair.
-If the sample point falls between the four writes, that pair tracks a mix of two
-steps, which is measured correctly because both dwells of a pair use the same
-indices. A changed index restarts the fill of every lane in the first plus
-frame, which costs no measurement, because the plus window closes settle + 512
-frames later and holds only samples taken after the restart.
+A changed index restarts the fill of every lane in the first plus frame, which
+costs no measurement, because the plus window closes settle + 512 frames later
+and holds only samples taken after the restart. Under the rotation this happens
+in every pair that takes a new step.
 
-The reference model runs this schedule with the reset loop settings and the 40
-seeds of the amplifier bank above. The table gives the change in the leakage
-over all 56 pairs from before the first update to after the last, against the
-same runs with fixed bins (lane l on beam l + 1). Each row is one run of
+Rotation in hardware
+^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 rotates the indices in the block. Software writes the bin of each
+beam's channel to ``BEAM_BIN[b]`` once and sets ``ROTATE.rotate``. While
+``rotate`` is 1, ``u_bin_rotate`` drives the index of slot 0 of lane l with
+``BEAM_BIN[l XOR x_l]``, x\ :sub:`l` taken at the current step u, in place of
+``BIN_INDEX[l][0]``. ``BIN_INDEX`` keeps its stored values and reads them back,
+and slots 1 and up (none in this design) keep using it. The select of the
+multiplexer comes only from the registers of u and ``rotate``, never from the
+sample point's logic, so that logic stays out of the engines' phase path.
+
+The step u is a 3-bit core register. It is 0 while ``run`` or ``rotate`` is 0 and
+after a core reset, and advances by one, modulo 7, when an update commits, on
+exactly the condition that increments ``UPDATES`` and sets update done, at the
+same edge. A pair that is abandoned, or whose update a weight load drops, does
+not advance it. A loss of alignment stops the loop without clearing u, so the
+rotation goes on from the same step once the lanes realign. ``STATUS[10:8]``
+shows u, the step that the next sample point takes.
+
+The commit lands early in the plus dwell, after the last engine has taken its
+start sample of the pair and more than 1,000 frames before the next
+sample point. Every sample point therefore sees a settled index, the
+controller's copy and the engines' start samples agree for the whole pair, and a
+changed index tags the fill restart exactly as a software write after update done
+does. Step u is used in pair u + 1 and the first two pairs both use step 0, as
+under software rotation. Note that a step advanced at the sample point would
+not work. The controller loads its copy from the index in use at the sample
+point and the engines take the index 9 to 13 cycles later, so the second sample
+point would see no change and leave the engines on step 0, and the third would
+move them to step 2 (steps 0, 0, 0, 2 in place of 0, 0, 1, 2).
+
+Writes of ``ROTATE`` and ``BEAM_BIN`` follow the rule for ``BIN_INDEX`` writes
+against the sample point. ``rotate`` has a word of its own because every
+``CTRL`` write also writes ``run`` and ``lane_enable``, and a weight load or a
+lane enable written as in release 1.0 must not stop the rotation.
+
+Rotation by software
+^^^^^^^^^^^^^^^^^^^^
+
+With ``rotate`` at 0, as in release 1.0, software writes the four
+``BIN_INDEX[l][0]`` itself. Step 0 is written before ``run`` is set, and step u
+is written after update u, when the update-done bit is set. The indices are
+sampled at the next sample point, so step u is used in pair u + 1 and the first
+two pairs both use step 0. Since the update commits inside the settle part of a
+plus dwell, software has the rest of that pair, about 1,130 frames (59 µs at the
+reset settle count), to write the four registers. A later write only delays the
+rotation by one pair. If the sample point falls between the four writes, that
+pair tracks a mix of two steps, which is measured correctly because both dwells
+of a pair use the same indices.
+
+Model results
+^^^^^^^^^^^^^
+
+The reference model runs this schedule, with every step written in time, using
+the reset loop settings and the 40 seeds of the amplifier bank above. The
+rotation in hardware follows the same steps in the same pairs, so the figures
+hold for both. The table gives the change in the leakage over all 56 pairs from
+before the first update to after the last, against the same runs with fixed bins (lane l on beam l + 1). Each row is one run of
 ``python3 -m model.amp --seeds 1 2 ... 40 --engines 1 --step-shift 21 --summary``
 with ``--updates`` and ``--schedule`` (``fixed`` or ``rotating``) set.
 
@@ -752,8 +814,8 @@ after an update, so it is taken within 16 core cycles.
 
 While the loop runs, the load is taken at the next sample point. The update of
 the pair that ends there is dropped, with no step, no log entry and the update
-counter and remainders unchanged, because its difference was measured around the
-old weights. Loaded weights are not limited to plus or minus (511 - d). The
+counter, remainders and rotation step unchanged, because its difference was
+measured around the old weights. Loaded weights are not limited to plus or minus (511 - d). The
 multiplier column saturates the effective weight, and the next update limits the
 stored weight. A load does not clear the carried remainders.
 
@@ -769,7 +831,8 @@ waiting for a stream that never comes (for example with no active lane).
 
 An abandoned pair leaves the stored weights, the carried remainders and the
 update counter as they are, writes nothing to the log and removes the dither.
-The loop begins again at a new sample point, with new signs, once ``run`` is 1
+The rotation step is kept as well, except when the pair ends because ``run``
+falls, which returns it to 0. The loop begins again at a new sample point, with new signs, once ``run`` is 1
 and the lanes are aligned. This covers every lane restart (a lane reset, a slip,
 a marker error and a change of the lane set), since each of them drops
 alignment.
@@ -1034,15 +1097,17 @@ lane then realigns on its next marker.
      - Stored weights (I = 256, Q = 0), LFSR state, carried remainders, dwell
        sequence, alignment and the active lane set, fill counters (the
        accumulators restart at the next start sample), bin power and update log
-       sequencing, update counter, sticky error bits,
+       sequencing, update counter, rotation step, sticky error bits,
        both sides of every lane buffer, ``dac_data`` and ``dac_valid`` (0)
-     - Configuration registers and a pending weight load, which is taken after
-       the reset. SRAM contents are not cleared. Beam input is ignored. AXI
-       accesses to core registers and memories complete with SLVERR.
+     - Configuration registers (``ROTATE`` and ``BEAM_BIN`` included) and a
+       pending weight load, which is taken after the reset. SRAM contents are
+       not cleared. Beam input is ignored. AXI accesses to core registers and
+       memories complete with SLVERR.
    * - cfg
-     - Every configuration register to its reset value, so ``run`` becomes 0 and
-       the loop stops. Interrupt enables, ``irq``, a pending weight load, the cfg
-       half of the bridge
+     - Every configuration register to its reset value, ``ROTATE`` and
+       ``BEAM_BIN`` included, so ``run`` and ``rotate`` become 0, the loop stops
+       and the rotation step returns to 0. Interrupt enables, ``irq``, a pending
+       weight load, the cfg half of the bridge
      - Core state, stored weights and memories. The stopped loop abandons an
        update in progress. The AXI port gives no ready and no response.
    * - rx_rstN_n
@@ -1128,9 +1193,9 @@ flip-flop is ``scan_en``. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
      - Chains
      - Flip-flops per chain
    * - ``core_clk``
-     - 5,266
+     - 5,620
      - 6
-     - 877 or 878
+     - 936 or 937
    * - ``cfg_clk``
      - 376
      - 1
@@ -1140,7 +1205,7 @@ flip-flop is ``scan_en``. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
      - 1 each
      - 554
 
-The counts are from the placed database of the current RTL. Each domain has one
+The counts are those of the release 1.0 database (run r12). Each domain has one
 chain, and each further chain goes to the domain whose chains are then the longest.
 No chain may exceed 1,100 flip-flops, and six core chains leave room for pipeline
 registers that the RTL may still gain. Within a domain the flip-flops are ordered
@@ -1149,6 +1214,12 @@ equal length. Chains never leave their clock domain, so no lockup latch is neede
 No chain ends on the first stage of a synchronizer, because that stage must drive
 only the second, and a chain that reaches a first stage goes on directly into its
 second stage.
+
+Release 1.1 adds 73 flip-flops to the ``cfg_clk`` chain (``ROTATE`` and the
+eight ``BEAM_BIN`` words) and 3 to one ``core_clk`` chain (the rotation step),
+which keeps every chain under 1,100. The chain lengths of the release 1.1
+database are entered here from its scan shift simulation once the ECO stage has
+run.
 
 Each scan input that reaches its first flip-flop with nothing between gets a
 ``buf_8`` beside its pin in the flow's ECO round on the routed database, since
@@ -1468,3 +1539,11 @@ the first acceptance run, 42.82 in the second), which is consistent with the tra
 place of 4 with the vector cadence. The second raised the deskew hold limit from 7 to 8 words,
 after the bench's ``deskew_margin`` run found the lanes aligning with no core cycle to spare at a 6-word skew
 with the latest lane on the slower pointer crossing; the margin at that worst phase is now 3 core cycles.
+
+Release 1.1 changes the RTL again, for the bin index rotation (see *Bin index schedule*), as a functional ECO on
+the release 1.0 database. The release 1.0 RTL, constraints and flow scripts stay as frozen, so ``make`` still
+rebuilds the release 1.0 database. The changes to the RTL and the testbench are patches under ``eco/``, which the
+build applies to a copy of ``rtl/`` and ``tb/``. The patch adds ``bin_rotate`` and its connections. Its registers
+are plain enable flip-flops without clock gates of their own, because a new gate hung on a leaf net would put its
+flip-flops a gate delay behind the rest of the domain and expose the write paths and the new scan hops to hold
+failures at the fast corner.
