@@ -228,12 +228,12 @@ ROTATE_ROUND_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/rotate_round
 ROTATE_FINAL := $(ROTATE_RESULTS)/6_final.odb
 ROTATE_SPEF := build/signoff/rotate/parasitics
 
-.PHONY: rotate-src rotate-synth rotate-eco rotate-signoff rotate-signoff-checks rotate-function
+.PHONY: rotate-src rotate-synth rotate-eco rotate-signoff rotate-signoff-checks rotate-function rotate-image
 
 INPUTS_rotate_src = $(ROTATE_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/fourstate/*.sv)
 INPUTS_rotate_synth = eco/rotate_rtl.patch $(wildcard rtl/*.sv) constraints/func.sdc flow/config.mk flow/patch_netlist.py $(SRAM_LIBS) \
   $(SRAM_LEFS)
-INPUTS_rotate_eco = $(STAMPS)/eco.sum $(STAMPS)/rotate_synth.sum flow/config.mk flow/rotate_eco.tcl flow/conb_padding.tcl \
+INPUTS_rotate_eco = $(STAMPS)/eco.sum $(STAMPS)/rotate_synth.sum flow/config.mk flow/rotate_eco.tcl flow/rotate_route.tcl flow/conb_padding.tcl \
   flow/connect_supplies.tcl flow/gds_pins.py flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc
 $(STAMPS)/rotate_synth.sum: $(STAMPS)/rotate_src.done
 $(STAMPS)/rotate_eco.sum: $(STAMPS)/rotate_synth.done $(STAMPS)/eco.done
@@ -308,6 +308,14 @@ $(STAMPS)/rotate_eco.done: $(STAMPS)/rotate_eco.sum $(if $(wildcard $(ROTATE_RES
 	$(call orfs_run,flow/report_stage.tcl,6_report_rotate,FLOW_VARIANT=rotate REPORT_DB=6_final.odb REPORT_STAGE=final)
 	cat $(ROTATE)/edit.txt $(ROTATE)/shift.txt $(ROTATE)/repair_*.txt $(ROTATE)/rounds.txt
 	@touch $@
+
+# picture of the ECO database with its added cells marked
+rotate-image: rotate-eco
+	@mkdir -p $(ROTATE)/image
+	$(call orfs_run,flow/image.tcl,6_rotate_image,FLOW_VARIANT=rotate IMAGE_DB=6_final.odb IMAGE_DUMP=$(CURDIR)/$(ROTATE)/image/final.txt)
+	klayout -zz -rd dump_file=$(ROTATE)/image/final.txt -rd start_file=$(ROTATE)/start_insts.txt \
+	  -rd out_file=$(ROTATE)/image/rotate_cells.png -rd width=2400 -rd height=640 -r scripts/eco_cells_image.py
+	@test -s $(ROTATE)/image/rotate_cells.png
 
 # the bench, mutants and coverage of the patched design
 rotate-function: rotate-src

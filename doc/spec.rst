@@ -125,8 +125,8 @@ Every figure below that depends on the engine count is given for one engine.
        as ``u_lfsr``
    * - ``bin_rotate``
      - cfg, core
-     - ``ROTATE`` and ``BEAM_BIN`` registers, rotation step and the bin index
-       multiplexer of slot 0 (release 1.1), instantiated as ``u_bin_rotate``
+     - ``ROTATE`` and ``BEAM_BIN`` registers, rotation step and the bin of the
+       beam that each lane tracks (release 1.1), instantiated as ``u_bin_rotate``
    * - ``update_log``
      - core
      - Writes each update's weights and steps to the log memories
@@ -701,12 +701,16 @@ Rotation in hardware
 
 Release 1.1 rotates the indices in the block. Software writes the bin of each
 beam's channel to ``BEAM_BIN[b]`` once and sets ``ROTATE.rotate``. While
-``rotate`` is 1, ``u_bin_rotate`` drives the index of slot 0 of lane l with
-``BEAM_BIN[l XOR x_l]``, x\ :sub:`l` taken at the current step u, in place of
-``BIN_INDEX[l][0]``. ``BIN_INDEX`` keeps its stored values and reads them back,
-and slots 1 and up (none in this design) keep using it. The select of the
-multiplexer comes only from the registers of u and ``rotate``, never from the
-sample point's logic, so that logic stays out of the engines' phase path.
+``rotate`` is 1, the index of slot 0 of lane l is ``BEAM_BIN[l XOR x_l]``,
+x\ :sub:`l` taken at the current step u, in place of ``BIN_INDEX[l][0]``.
+``BIN_INDEX`` keeps its stored values and reads them back, and slots 1 and up
+(none in this design) keep using it. ``u_bin_rotate`` holds, beside u, a 3-bit
+register per lane with the beam l XOR x\ :sub:`l`, loaded at the same edges as u
+from u's next value, and gives the ``BEAM_BIN`` word of that beam. A two-way
+multiplexer at the top level then picks that word or ``BIN_INDEX[l][0]`` by
+``rotate``. Every select of the index therefore comes from registers alone,
+never from the sample point's logic or from a decode of u, so neither lies in
+the engines' phase path, which takes the index.
 
 The step u is a 3-bit core register. It is 0 while ``run`` or ``rotate`` is 0 and
 after a core reset, and advances by one, modulo 7, when an update commits, on

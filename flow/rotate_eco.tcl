@@ -853,44 +853,4 @@ foreach net [$::block getNets] {
 note "$mode: $touched nets routed again"
 write_db [file rootname $::env(ROTATE_OUT)]_placed.odb
 
-# Guides for the nets without wires come from the global router with the capacities of release 1.0's global route
-# (the flow's route hook), around the wires that stay; the incremental router had not settled them after 20
-# minutes. It counts the kept wires against whole tracks and leaves some overflow, which the detailed router
-# clears, so congestion is allowed here.
-source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment met1 0.4
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -congestion_report_file [file rootname $::env(ROTATE_REPORT)]_congestion.rpt -allow_congestion \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
-
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set drc_report [file rootname $::env(ROTATE_REPORT)]_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  check_placement -verbose
-  detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-source $::env(PROJECT_DIR)/flow/connect_supplies.tcl
-check_placement -verbose
-if {![design_is_routed]} {
-  utl::error FLW 1006 "nets are left unrouted"
-}
-note "$mode: [check_antennas] antenna violations after routing"
-orfs_write_db $::env(ROTATE_OUT)
-close $::report
+source $::env(PROJECT_DIR)/flow/rotate_route.tcl
