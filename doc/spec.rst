@@ -730,7 +730,7 @@ under software rotation. Note that a step advanced at the sample point would
 not work. The controller loads its copy from the index in use at the sample
 point and the engines take the index 9 to 13 cycles later, so the second sample
 point would see no change and leave the engines on step 0, and the third would
-move them to step 2 (steps 0, 0, 0, 2 in place of 0, 0, 1, 2).
+move them to step 2, so step 1 would be skipped.
 
 Writes of ``ROTATE`` and ``BEAM_BIN`` follow the rule for ``BIN_INDEX`` writes
 against the sample point. ``rotate`` has a word of its own because every
@@ -805,7 +805,11 @@ update. Every run length from 16 to 29 updates met it. Over 200 updates the
 first four seeds fell by 11.5 to 13.6 dB with the rotation. With fixed bins one
 of them rose by 1.0 dB and the others fell by 0.8 to 3.6 dB. Under the rotation
 successive measured sums cover different pairs, so the testbench's acceptance
-run keeps the bins fixed.
+runs of release 1.0 keep the bins fixed. The run ``rotation_acceptance`` of
+release 1.1 sets ``rotate`` and writes nothing after the start. It checks the
+tracked beams of every pair against the model's rotating schedule over 21
+updates, and prints the change of the leakage over all 56 pairs, computed from
+the weights and the testbench's amplifier model, which must fall.
 
 Weight loads
 ~~~~~~~~~~~~
@@ -1220,10 +1224,11 @@ only the second, and a chain that reaches a first stage goes on directly into it
 second stage.
 
 Release 1.1 adds 73 flip-flops to the ``cfg_clk`` chain (``ROTATE`` and the
-eight ``BEAM_BIN`` words) and 3 to one ``core_clk`` chain (the rotation step),
-which keeps every chain under 1,100. The chain lengths of the release 1.1
-database are entered here from its scan shift simulation once the ECO stage has
-run.
+eight ``BEAM_BIN`` words) and 15 to one ``core_clk`` chain (the rotation step and
+the four registered beam selects). The ECO stage inserts each group, in a walk
+from flop to nearest flop, ahead of the chain's flop nearest to it and writes the
+new chain list, so chain 0 has 449 flip-flops and chain 5 has 951, every chain
+staying under 1,100.
 
 Each scan input that reaches its first flip-flop with nothing between gets a
 ``buf_8`` beside its pin in the flow's ECO round on the routed database, since

@@ -108,16 +108,16 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=acceptance +seed=1",
-      "+test=acceptance +seed=2",
       "+test=deskew +seed=1 +skews=0006",
-      "+test=deskew +seed=2 +skews=0246",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
       "+test=config +seed=1",
       "+test=restart +seed=1",
       "+test=lanefail +seed=1",
       "+test=memories +seed=1 +phases=42.97,42.97,42.97,42.97",
-      "+test=deskew_margin +seed=1 +skews=0006 +phases=19.23,19.23,19.23,6.81"
+      "+test=deskew_margin +seed=1 +skews=0006 +phases=19.23,19.23,19.23,6.81",
+      "+test=rotation +seed=1",
+      "+test=rotation_access +seed=1",
+      "+test=rotation_acceptance +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

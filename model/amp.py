@@ -62,6 +62,19 @@ def rotating_schedule(pair, engines=1):
     return rotating_bins(max(pair - 1, 0), engines)
 
 
+def hardware_schedule(pair, engines=1):
+    """Bin indices of a pair under the rotation in hardware, with every update committed.
+
+    Slot 0 of each lane comes from BEAM_BIN at the pair's rotation step, and slots
+    1 and up keep the fixed BIN_INDEX values.
+    """
+    rotation = rm.BinRotation(beam_bins())
+    rotation.set_run(True)
+    rotation.set_rotate(True)
+    rotation.step = rm.pair_steps([rm.PAIR_COMMIT] * (pair + 1))[pair]
+    return rotation.indices(fixed_schedule(pair, engines))
+
+
 class AmplifierBank:
     def __init__(self, seed):
         generator = np.random.default_rng(seed)
@@ -201,7 +214,7 @@ def print_summary(histories):
                                                                         len(changes)))
 
 
-SCHEDULES = {"fixed": fixed_schedule, "rotating": rotating_schedule}
+SCHEDULES = {"fixed": fixed_schedule, "rotating": rotating_schedule, "hardware": hardware_schedule}
 
 
 def main():

@@ -257,6 +257,28 @@ def update_records(generator):
     return records
 
 
+# bin index rotation
+
+# pairs of the testbench's rotation run: eight updates, a lane reset in mid-dwell, a weight load and a new lane set
+ROTATION_RUN = ([rm.PAIR_COMMIT] * 8 + [rm.PAIR_ABANDONED] + [rm.PAIR_COMMIT] * 2 + [rm.PAIR_DROPPED]
+                + [rm.PAIR_COMMIT] * 2 + [rm.PAIR_LOST, rm.PAIR_CUT] + [rm.PAIR_COMMIT] * 3)
+ROTATION_ACCEPTANCE_PAIRS = 22
+
+
+def rotation_records():
+    return [pack_fields([(step, 4), (lane, 4), (rm.rotation_pattern(lane, step), 4), (rm.rotation_beam(lane, step), 4)])
+            for step in range(rm.ROTATION_STEPS) for lane in range(rm.LANES)]
+
+
+def rotation_pair_records():
+    records = []
+    for scenario, outcomes in enumerate((ROTATION_RUN, [rm.PAIR_COMMIT] * ROTATION_ACCEPTANCE_PAIRS)):
+        for pair, (outcome, step) in enumerate(zip(outcomes, rm.pair_steps(outcomes))):
+            beams = [(rm.rotation_beam(lane, step), 4) for lane in range(rm.LANES)]
+            records.append(pack_fields([(scenario, 4), (pair, 8), (outcome, 4), (step, 4)] + beams))
+    return records
+
+
 def generate(directory):
     os.makedirs(directory, exist_ok=True)
     generator = np.random.default_rng(SEED)
@@ -271,6 +293,8 @@ def generate(directory):
         "engine.hex": engine_records(generator),
         "power.hex": power_records(generator),
         "update.hex": update_records(generator),
+        "rotation.hex": rotation_records(),
+        "rotation_pairs.hex": rotation_pair_records(),
     }
     for name, records in files.items():
         write_hex(os.path.join(directory, name), records)

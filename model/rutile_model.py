@@ -349,3 +349,96 @@ class Controller:
         self.weight_i, self.weight_q, step_i, step_q, self.carry_i, self.carry_q = result
         self.update_count += 1
         return difference, step_i, step_q
+
+
+# bin index rotation
+
+ROTATION_STEPS = 7
+
+
+def rotation_pattern(lane, step):
+    """Pattern x_l that lane l tracks at rotation step u."""
+    return (step + 2 * lane) % ROTATION_STEPS + 1
+
+
+def rotation_beam(lane, step):
+    return lane ^ rotation_pattern(lane, step)
+
+
+class BinRotation:
+    """ROTATE, BEAM_BIN and the rotation step u beside the update logic.
+
+    u is 0 while run or rotate is 0 and after a core reset. It advances by one,
+    modulo 7, when an update commits. A dropped update, an abandoned pair and a
+    loss of alignment have no commit, so they keep u.
+    """
+
+    def __init__(self, beam_bin=None):
+        self.beam_bin = list(beam_bin) if beam_bin is not None else [0] * PATHS
+        self.rotate = False
+        self.run = False
+        self.step = 0
+
+    def set_run(self, run):
+        self.run = bool(run)
+        if not self.run:
+            self.step = 0
+
+    def set_rotate(self, rotate):
+        self.rotate = bool(rotate)
+        if not self.rotate:
+            self.step = 0
+
+    def core_reset(self):
+        self.step = 0
+
+    def cfg_reset(self):
+        self.beam_bin = [0] * PATHS
+        self.set_rotate(False)
+        self.set_run(False)
+
+    def commit(self):
+        if self.run and self.rotate:
+            self.step = (self.step + 1) % ROTATION_STEPS
+
+    def indices(self, bin_index):
+        """Bin indices in use, bin_index[lane][slot] with slot 0 taken from BEAM_BIN while rotate is 1."""
+        table = [list(slots) for slots in bin_index]
+        if self.rotate:
+            for lane, slots in enumerate(table):
+                slots[0] = self.beam_bin[rotation_beam(lane, self.step)] % WINDOW
+        return table
+
+
+# how a pair ends
+PAIR_COMMIT = 0
+PAIR_ABANDONED = 1
+PAIR_DROPPED = 2
+PAIR_LOST = 3
+PAIR_CUT = 4
+
+
+def pair_steps(outcomes):
+    """Step taken by the sample point of each pair of a running loop with rotate at 1.
+
+    Back to back, the update of a pair commits after the next pair's sample
+    point. An abandoned pair ends in mid-dwell, so its successor starts at a new
+    alignment after the commit of the pair before it. A dropped update has no
+    commit. A lost update is one whose successor is cut at its first plus frame
+    by a change of the lane set, and the loop starts again at a new alignment.
+    """
+    rotation = BinRotation()
+    rotation.set_run(True)
+    rotation.set_rotate(True)
+    steps = []
+    waiting = False
+    for outcome in outcomes:
+        steps.append(rotation.step)
+        if waiting:
+            rotation.commit()
+            waiting = False
+        if outcome == PAIR_COMMIT:
+            waiting = True
+        elif outcome not in (PAIR_ABANDONED, PAIR_DROPPED, PAIR_LOST, PAIR_CUT):
+            raise ValueError("unknown pair outcome %r" % outcome)
+    return steps

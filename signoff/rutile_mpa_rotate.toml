@@ -24,6 +24,14 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["FILLER_*"]
 reason = "fill is removed before the new cells are placed and put back after routing"
 
+# release 1.0's second seeds, which the twelve-run bench of the patched design leaves for its rotation runs
+[[extra_bench]]
+top = "rutile_mpa_tb"
+files = ["build/rotate/src/tb/rutile_tb_pkg.sv", "build/rotate/src/tb/amp_bank.sv", "build/rotate/src/tb/axi_master.sv",
+  "build/rotate/src/tb/rutile_mpa_tb.sv"]
+plusargs = ["+test=acceptance +seed=2", "+test=resets +seed=2", "+test=deskew +seed=2 +skews=0246"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -407,6 +407,96 @@ def test_every_pair_check_rejects_fixed_bins():
         check_every_pair_falls(amp.fixed_schedule)
 
 
+# bin index rotation in hardware
+
+COMMIT = rm.PAIR_COMMIT
+
+
+def test_hardware_rotation_repeats_software_schedule():
+    steps = rm.pair_steps([COMMIT] * 30)
+    assert steps[:4] == [0, 0, 1, 2]
+    for pair, step in enumerate(steps):
+        assert amp.rotating_schedule(pair) == amp.rotating_bins(step), pair
+        assert amp.hardware_schedule(pair) == amp.rotating_schedule(pair), pair
+
+
+def test_rotation_replaces_slot_zero_only():
+    rotation = rm.BinRotation(amp.beam_bins())
+    bin_index = [[7 + lane, 300 + lane] for lane in range(4)]
+    assert rotation.indices(bin_index) == bin_index
+    rotation.set_run(True)
+    rotation.set_rotate(True)
+    for step in range(8):
+        table = rotation.indices(bin_index)
+        assert [slots[0] for slots in table] == [slots[0] for slots in amp.rotating_bins(step % 7)]
+        assert [slots[1] for slots in table] == [300 + lane for lane in range(4)]
+        assert bin_index[0][0] == 7
+        rotation.commit()
+    assert amp.hardware_schedule(5, engines=2)[2][1] == amp.fixed_schedule(5, engines=2)[2][1]
+
+
+def test_rotation_step_clears_with_run_rotate_and_core_reset():
+    rotation = rm.BinRotation(amp.beam_bins())
+    rotation.commit()
+    assert rotation.step == 0
+    rotation.set_run(True)
+    rotation.set_rotate(True)
+    for _ in range(9):
+        rotation.commit()
+    assert rotation.step == 2
+    rotation.core_reset()
+    assert rotation.step == 0 and rotation.rotate
+    rotation.commit()
+    rotation.set_run(False)
+    assert rotation.step == 0
+    rotation.commit()
+    assert rotation.step == 0
+    rotation.set_run(True)
+    rotation.commit()
+    rotation.set_rotate(True)
+    assert rotation.step == 1
+    rotation.set_rotate(False)
+    rotation.commit()
+    assert rotation.step == 0
+    rotation.set_rotate(True)
+    rotation.commit()
+    rotation.cfg_reset()
+    assert (rotation.step, rotation.rotate, rotation.run, rotation.beam_bin) == (0, False, False, [0] * 8)
+
+
+def test_rotation_step_holds_without_commit():
+    dropped = [COMMIT] * 3 + [rm.PAIR_DROPPED] + [COMMIT] * 2 + [rm.PAIR_ABANDONED] + [COMMIT] * 2
+    assert rm.pair_steps(dropped) == [0, 0, 1, 2, 3, 3, 4, 5, 5]
+    lost = [COMMIT] * 4 + [rm.PAIR_LOST, rm.PAIR_CUT] + [COMMIT] * 3
+    assert rm.pair_steps(lost) == [0, 0, 1, 2, 3, 4, 4, 4, 5]
+    with pytest.raises(ValueError):
+        rm.pair_steps([9])
+
+
+def sample_point_advance(pairs):
+    # u advanced at the sample point, with the copy loaded before the engines take the index
+    step = 0
+    copy = None
+    engines = None
+    result = []
+    for pair in range(pairs):
+        if copy is None or step != copy:
+            engines = None
+        copy = step
+        if pair > 0:
+            step = (step + 1) % 7
+        if engines is None:
+            engines = step
+        result.append(engines)
+    return result
+
+
+def test_dr13_step_sequence_rejects_advance_at_sample_point():
+    hazard = sample_point_advance(6)
+    assert hazard[:4] != rm.pair_steps([COMMIT] * 4)
+    assert hazard[2] == 2 and hazard[1] == 0
+
+
 def test_coupled_ports_follow_coupling_matrix():
     bank = amp.AmplifierBank(1)
     vectors = np.arange(64)
@@ -487,3 +577,31 @@ def test_engine_cases_fill_rule():
         if position // 4 - starts[lane] < 512:
             assert field(word, 88, 32) == 0
     assert sorted(starts) == [0, 1, 2, 3] and starts[2] == 900
+
+
+def test_rotation_cases_follow_model():
+    table = read_records(os.path.join(CASES, "rotation.hex"))
+    assert len(table) == 28
+    for word in table:
+        step, lane = field(word, 12, 4), field(word, 8, 4)
+        assert field(word, 4, 4) == rm.rotation_pattern(lane, step)
+        assert field(word, 0, 4) == lane ^ field(word, 4, 4)
+    pairs = read_records(os.path.join(CASES, "rotation_pairs.hex"))
+    scenarios = {}
+    for word in pairs:
+        scenarios.setdefault(field(word, 32, 4), []).append(word)
+    assert sorted(scenarios) == [0, 1]
+    for scenario, words in scenarios.items():
+        assert [field(word, 24, 8) for word in words] == list(range(len(words)))
+        steps = rm.pair_steps([field(word, 20, 4) for word in words])
+        assert [field(word, 16, 4) for word in words] == steps
+        for word in words:
+            assert [field(word, 12 - 4 * lane, 4) for lane in range(4)] == [
+                rm.rotation_beam(lane, field(word, 16, 4)) for lane in range(4)]
+    run = [field(word, 20, 4) for word in scenarios[0]]
+    assert sum(1 for outcome in run if outcome == COMMIT) >= 14
+    assert {rm.PAIR_DROPPED, rm.PAIR_ABANDONED, rm.PAIR_LOST} <= set(run)
+    beams = {index: beam for beam, index in enumerate(amp.beam_bins())}
+    for pair, word in enumerate(scenarios[1]):
+        software = [beams[slots[0]] for slots in amp.rotating_schedule(pair)]
+        assert [field(word, 12 - 4 * lane, 4) for lane in range(4)] == software
