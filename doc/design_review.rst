@@ -235,12 +235,14 @@ stands and which are planned or have not been run.
      - The step advances at the commit of an update, on the condition that
        increments ``UPDATES``, about 24 cycles after the sample point and after
        the last start sample. The select of the index multiplexer comes from
-       registers only.
-     - Bench ``rotate`` runs, rotation over at least 14 updates with the step of
-       every pair checked against the schedule and the model, the index in use
-       stable from each sample point to the last start sample, and a weight
-       load that drops an update in mid-rotation without advancing the step.
-     - planned
+       registers only: the rotate bit and a registered beam select per lane,
+       loaded with the step.
+     - Bench ``rotation``, 19 pairs and 15 updates with the step and tracked
+       beams of every pair checked against the model's schedule and ``STATUS``,
+       the index that each engine took checked through the bin powers, a pair
+       abandoned by a lane reset, and a weight load that drops update 11
+       without advancing the step.
+     - bench passes (run r13)
    * - DR-14
      - moderate
      - With ``rotate`` in ``CTRL``, a weight load written as documented
@@ -248,9 +250,9 @@ stands and which are planned or have not been run.
        the rotation, resets the step and falls back to ``BIN_INDEX``, which can
        hold bin 0 on every lane. No error bit shows it.
      - ``rotate`` has a word of its own, ``ROTATE`` at 0x001C.
-     - Bench ``rotate`` run with a weight load and a lane enable write in
+     - Bench ``rotation``, ``CTRL`` = 0x000000F3 and a lane enable write in
        mid-rotation, after which the rotation continues.
-     - planned
+     - bench passes (run r13)
    * - DR-15
      - moderate
      - The claim that the block behaves as release 1.0 with ``rotate`` at 0
@@ -261,8 +263,9 @@ stands and which are planned or have not been run.
      - The release 1.0 bench on the release 1.0 RTL, unchanged. The patched
        bench on the patched RTL, with the unmapped-address check changed for the
        new words and SLVERR still checked on every remaining unmapped word.
-     - release 1.0 bench passes on the release 1.0 RTL (run r12), patched bench
-       planned
+     - release 1.0 bench passes on the release 1.0 RTL (run r12); the patched
+       bench passes on the patched RTL, ``rotation_access`` checking every
+       unmapped word below 0x1000 and a sample above 0x4000 (run r13)
    * - DR-16
      - moderate
      - Copying the whole fan-in cones of the changed registers into the ECO
@@ -270,11 +273,13 @@ stands and which are planned or have not been run.
        stream and the whole cfg read multiplexer. Hundreds of unchanged cells on
        paths that release 1.0 closed are replaced by unsized ones, long nets are
        left on small drivers and the ECO's goals are missed.
-     - The ECO is made at the nets. The loads of ``BIN_INDEX[l][0]`` are cut and
-       driven from the new multiplexer, the read-back legs and decode terms of
-       the new words are added, and every other cell is kept. Only the new cells
-       are repaired before the incremental route, and the goals are derived from
-       that patch.
+     - The ECO is made at the nets. A new multiplexer beside each
+       ``BIN_INDEX[l][0]`` register takes over the register's net to the engines
+       and the null controller, and the register keeps only its read-back and
+       scan loads. The read-back legs and decode terms of the new words are
+       added in front of the response registers, and every other cell is kept.
+       Only the new cells are repaired, and the goals are derived from that
+       patch.
      - Sign-off of the ECO database: the frozen check with the placement of
        unchanged cells kept, equivalence with the resynthesized patched netlist,
        and the goals on cells added, cells removed and nets rerouted.
@@ -442,13 +447,18 @@ The runs named above are those of the top-level testbench and of the flow.
    * - ``deskew_margin``
      - the latest lane at the worst clock phase, moved later one core cycle at a
        time until the lanes miss the marker, ``FIGURE deskew_hold_margin_cycles``
-   * - ``rotate`` runs
-     - release 1.1 bench on the patched RTL (planned): the step sequence over at
-       least 14 updates, a dropped update, a weight load and a lane enable write
-       in mid-rotation, the new and the remaining unmapped words, each reset
-       alone in mid-rotation, writes of ``ROTATE`` and ``BEAM_BIN`` against the
-       sample point, and leakage over all 56 pairs against the model's rotating
-       schedule
+   * - ``rotation``
+     - release 1.1 bench on the patched RTL: the step and tracked beams of 19
+       pairs over 15 updates against the model, an abandoned pair, a dropped
+       update, a weight load and a lane enable write in mid-rotation
+   * - ``rotation_access``
+     - the new and the remaining unmapped words, each reset alone in
+       mid-rotation with an access in the first cycle after it, writes of
+       ``ROTATE`` and ``BEAM_BIN`` against the sample point
+   * - ``rotation_acceptance``
+     - rotation with no writes after the start, skews of 0 to 6 words and random
+       phases, 21 updates against the model's rotating schedule, leakage over
+       all 56 pairs (``FIGURE rotation_leakage_change_db``)
    * - Early sign-off
      - ``signoff run --early`` in CI, in both modes
    * - Floorplan check
@@ -458,6 +468,6 @@ The runs named above are those of the top-level testbench and of the flow.
      - insertion, skew and the cfg-to-core match at every corner
    * - ECO sign-off
      - ``signoff run`` of the release 1.1 configuration
-       (``signoff/rutile_mpa_rotate.toml``) on the ECO database (planned), with
+       (``signoff/rutile_mpa_rotate.toml``) on the ECO database (run r13), with
        its frozen check, equivalence, goals and the tree, pointer-skew, scan
        shift and four-state scripts on that database

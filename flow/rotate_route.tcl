@@ -18,9 +18,6 @@ proc route_guides {} {
     {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 route_guides
-repair_antennas -iterations 5
-check_placement -verbose
-route_guides
 
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
@@ -32,12 +29,36 @@ append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report [file rootname $::env(ROTATE_REPORT)]_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
+
+# A pin beside a changed cell can lose its access points (DRT-1231) on a net that the round did not touch. That
+# net's wires are destroyed too, so that the router takes the pin afresh, and the route is run again.
+proc route_detailed {} {
+  global arguments drc_report
+  for {set attempt 0} {$attempt < 6} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin]} {
+      error $message
+    }
+    set net [[[$::block findInst $inst_name] findITerm $pin] getNet]
+    note "$::mode: $inst_name/$pin has no access point, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    route_guides
+  }
+  utl::error FLW 1007 "detailed routing stopped on pin access six times"
+}
+route_detailed
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   check_placement -verbose
   route_guides
-  detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
+  route_detailed
 }
 
 filler_placement $::env(FILL_CELLS)
