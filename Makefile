@@ -285,7 +285,10 @@ $(STAMPS)/rotate_eco.done: $(STAMPS)/rotate_eco.sum $(if $(wildcard $(ROTATE_RES
 	  ROTATE_PATCH=$(ROTATE_PATCH)/patch.tcl ROTATE_CHAINS=$(RESULTS)/scan_chains.txt ROTATE_CHAINS_OUT=$(ROTATE_RESULTS)/scan_chains.txt)
 	ln -sf $(ROTATE_RESULTS)/6_rotate_edit.odb $(ROTATE_ROUND_RESULTS)/6_final.odb
 	$(call rotate_parasitics,rotate_round,build/signoff/rotate_edit,$(ROTATE)/parasitics_edit.log)
-	$(call rotate_round,shift,$(ROTATE_RESULTS)/6_rotate_edit.odb,$(ROTATE_RESULTS)/6_rotate_round0.odb,shift,build/signoff/rotate_edit/parasitics)
+	rm -f $(ROTATE)/clean
+	$(call rotate_round,shift,$(ROTATE_RESULTS)/6_rotate_edit.odb,$(ROTATE_RESULTS)/6_rotate_round0.odb,shift,build/signoff/rotate_edit/parasitics,\
+	  ROTATE_CLEAN=$(CURDIR)/$(ROTATE)/clean)
+	if [ -f $(ROTATE)/clean ]; then cp $(ROTATE_RESULTS)/6_rotate_edit.odb $(ROTATE_RESULTS)/6_rotate_round0.odb; fi
 	@round=0; \
 	for attempt in 1 2 3; do \
 	  ln -sf $(ROTATE_RESULTS)/6_rotate_round$$round.odb $(ROTATE_ROUND_RESULTS)/6_final.odb; \

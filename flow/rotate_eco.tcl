@@ -10,7 +10,7 @@
 #   ROTATE_CHAINS   edit: release 1.0's chain list in, ROTATE_CHAINS_OUT the new one
 #   ROTATE_START    list of release 1.0's instances, written by the edit round and read by the others
 #   ROTATE_REPORT   text file for slack, counts and edits
-#   ROTATE_CLEAN    repair only: written, with no database, when the round finds nothing to repair
+#   ROTATE_CLEAN    shift and repair: written, with no database, when the round finds nothing to repair
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ROTATE_IN)
@@ -762,7 +762,7 @@ if {$mode eq "edit"} {
 
 # only new cells are judged by the repairs; the extracted parasitics stand for every unchanged net
 set clean [slack_line before]
-if {$mode eq "repair" && $clean} {
+if {$mode ne "edit" && $clean} {
   set marker [open $::env(ROTATE_CLEAN) w]
   puts $marker "nothing to repair on these parasitics"
   close $marker

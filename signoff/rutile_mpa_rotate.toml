@@ -24,6 +24,22 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["FILLER_*"]
 reason = "fill is removed before the new cells are placed and put back after routing"
 
+# Goals from the net-level patch: the patch module's 511 cells and the splice's 104 (36 index muxes, 19 legs and
+# decode gates, 45 input taps, 4 scan buffers), with room for the repair and hold buffers and antenna diodes that
+# the rounds add; no release 1.0 cell removed; the nets of the patch and the splice (about 800) and those that the
+# later rounds touch.
+[[goal]]
+figure = "cells_added"
+max = 1015
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1200
+
 # release 1.0's second seeds, which the twelve-run bench of the patched design leaves for its rotation runs
 [[extra_bench]]
 top = "rutile_mpa_tb"

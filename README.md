@@ -8,9 +8,9 @@ Routed layout of run r12, release 1.0 (commit 2a1fe41, `runs/r12_signoff.rst`; t
 
 ## Release 1.0
 
-Release 1.0 is commit 2a1fe41, tagged `v1.0`. Its `make signoff` from a clean checkout with an empty build folder (run r12, `runs/r12_signoff.rst`) ends **SIGNOFF PASS**: 29 checks of the sign-off command pass, DRC and LVS among them, with slack, clocks and electrical limits in both modes at all three corners; frozen, rebuilt, levels, faults and record do not apply. `signoff/pending` is empty, `runs/signoff.csv` holds that run's figures, and the project's checks on the routed design (floorplan, tree and pointer-skew scripts, shift-exception proof, scan shift simulation, four-state simulation) all pass. `signoff run signoff/rutile_mpa.toml --release` on that checkout after its `make signoff` (with `runs/signoff.csv` as `--record` had just written it) also ends SIGNOFF PASS, 30 checks passed with the record check among them.
+Release 1.0 is commit 2a1fe41. Its `make signoff` from a clean checkout with an empty build folder (run r12, `runs/r12_signoff.rst`) ends **SIGNOFF PASS**: 29 checks of the sign-off command pass, DRC and LVS among them, with slack, clocks and electrical limits in both modes at all three corners; frozen, rebuilt, levels, faults and record do not apply. `signoff/pending` is empty, `runs/signoff.csv` holds that run's figures, and the project's checks on the routed design (floorplan, tree and pointer-skew scripts, shift-exception proof, scan shift simulation, four-state simulation) all pass. `signoff run signoff/rutile_mpa.toml --release` on that checkout after its `make signoff` (with `runs/signoff.csv` as `--record` had just written it) also ends SIGNOFF PASS, 30 checks passed with the record check among them.
 
-Every figure in the table comes from run r12, commit 2a1fe41, unless the source column names another run or commit. Later commits change only the run records and documents.
+Every figure in the table comes from run r12, commit 2a1fe41, unless the source column names another run or commit. Run r13 signed the release 1.0 database off again at commit e9070f8 with the same figures (`runs/r13_rotate_eco.rst`), and `runs/signoff.csv` kept its release 1.0 rows.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -43,6 +43,12 @@ Open, none of them a sign-off item: the routed base before the ECO stage misses 
 
 How the block got here: run r6 (commit 23286c1) missed slew, capacitance and the core tree skew, and met setup only through a fitted ECO margin. Commit 324c2df changed the RTL and the flow against those misses (`runs/r8_closure_trials.rst`). Runs r10 and r11 (`runs/r10_routed.rst`, `runs/r11_routed.rst`) closed capacitance, the core tree, the gate feeds and the ECO's estimate gap, and left 27 slew misses on one long net loaded with antenna diodes, which `repair_design` did not buffer. Commit e2c6124 splits such a net in the ECO stage, and run r12 signed off.
 
+## Release 1.1
+
+Release 1.1 moves the rotation of the bin indices into the block (`ROTATE` at 0x001C, `BEAM_BIN[b]` at 0x00A0 + 4b, the step in `STATUS[10:8]`; `doc/interface.rst`), made as a functional ECO on release 1.0's final database. Release 1.0's RTL, constraints and flow scripts are unchanged, and `make` still rebuilds and signs off the release 1.0 database. The RTL and testbench changes are patches under `eco/`, which `make rotate-src` applies to a copy in `build/rotate/src`; `make rotate-synth` synthesizes the copy with release 1.0's script, and `make rotate-eco` runs the ECO script (`flow/rotate_eco.tcl`) on the eco variant's database. Its sign-off configuration is `signoff/rutile_mpa_rotate.toml`, with the same locked limits, a `[frozen]` table and goals on the cells and nets that the ECO touches. The run record is `runs/r13_rotate_eco.rst`.
+
+@@R11@@
+
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 with numpy and pytest, and the sky130A kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
@@ -62,11 +68,15 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make check-floorplan-fault` | shows that the floorplan check rejects a rotated macro |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make fourstate`, `make scan-sim`, `make check-shift-exceptions` | four-state Icarus run, scan shift simulation, shift-exception proof; each has a `-fault` target that shows it failing |
-| `make ci` | model tests, the function run, placement and the checks above with their faults, and the early run |
+| `make ci` | model tests, the function runs of both releases, placement and the checks above with their faults, and the early run |
 | `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS of the base variant (`base/6_final.gds`) |
 | `make eco` | ECO rounds on the routed database, timed on the sign-off command's extracted parasitics (`flow/eco.tcl`): shift mode, functional mode, and the functional repairs again on fresh parasitics; its final report and GDS are the eco variant (`eco/6_final.gds`), which sign-off reads |
 | `make check-trees`, `make pointer-skew` | tree and pointer-skew scripts on the tree database; `make trees-final` and `make pointer-skew-final` on the routed one |
-| `make signoff` | the flow to GDS and its ECO rounds, `signoff run signoff/rutile_mpa.toml --record` (which renews `runs/signoff.csv`), then the project's checks on the routed design |
+| `make signoff` | the flow to GDS and its ECO rounds, `signoff run signoff/rutile_mpa.toml --record` (which renews `runs/signoff.csv`), the project's checks on the routed design, then the same for release 1.1 (`make rotate-signoff`) |
+| `make rotate-src`, `make rotate-synth` | release 1.1's patched sources in `build/rotate/src`, their synthesis with release 1.0's script, and the patch module's cells for the ECO |
+| `make rotate-function` | bench, mutants and coverage of the patched design |
+| `make rotate-eco` | the release 1.1 ECO on the eco variant's database: edit round, shift-mode round and functional repair rounds, each on parasitics extracted by the sign-off command; the rotate variant (`rotate/6_final.gds`) |
+| `make rotate-signoff` | `signoff run signoff/rutile_mpa_rotate.toml --record` and the project's checks on the rotate variant; `make rotate-image` draws the cells that the ECO added |
 | `make lane-timing RELEASE_RUN="run rN (commit ...)"` | writes `doc/lane_timing.rst` from the final database and the sign-off parasitics, one OpenROAD session per corner |
 | `make handoff` | builds GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF and SDC into `build/handoff/` and reads each back; `make handoff-fault` shows the read-back rejecting a model with a missing pin |
 
