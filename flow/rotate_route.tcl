@@ -54,7 +54,9 @@ proc route_detailed {} {
   utl::error FLW 1007 "detailed routing stopped on pin access six times"
 }
 route_detailed
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# ROTATE_ANTENNA_ROUNDS (default 3) bounds the antenna rounds; 0 leaves the antennas to the sign-off check
+set antenna_rounds [expr {[info exists ::env(ROTATE_ANTENNA_ROUNDS)] ? $::env(ROTATE_ANTENNA_ROUNDS) : 3}]
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas
   check_placement -verbose
   route_guides

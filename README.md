@@ -10,7 +10,7 @@ Routed layout of run r12, release 1.0 (commit 2a1fe41, `runs/r12_signoff.rst`; t
 
 Release 1.0 is commit 2a1fe41. Its `make signoff` from a clean checkout with an empty build folder (run r12, `runs/r12_signoff.rst`) ends **SIGNOFF PASS**: 29 checks of the sign-off command pass, DRC and LVS among them, with slack, clocks and electrical limits in both modes at all three corners; frozen, rebuilt, levels, faults and record do not apply. `signoff/pending` is empty, `runs/signoff.csv` holds that run's figures, and the project's checks on the routed design (floorplan, tree and pointer-skew scripts, shift-exception proof, scan shift simulation, four-state simulation) all pass. `signoff run signoff/rutile_mpa.toml --release` on that checkout after its `make signoff` (with `runs/signoff.csv` as `--record` had just written it) also ends SIGNOFF PASS, 30 checks passed with the record check among them.
 
-Every figure in the table comes from run r12, commit 2a1fe41, unless the source column names another run or commit. Run r13 signed the release 1.0 database off again at commit e9070f8 with the same figures (`runs/r13_rotate_eco.rst`), and `runs/signoff.csv` kept its release 1.0 rows.
+Every figure in the table comes from run r12, commit 2a1fe41, unless the source column names another run or commit. Run r13 signed the release 1.0 database off again on run r12's build with the same figures (`runs/r13_rotate_eco.rst`), and `runs/signoff.csv` kept its rows.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -47,7 +47,19 @@ How the block got here: run r6 (commit 23286c1) missed slew, capacitance and the
 
 Release 1.1 moves the rotation of the bin indices into the block (`ROTATE` at 0x001C, `BEAM_BIN[b]` at 0x00A0 + 4b, the step in `STATUS[10:8]`; `doc/interface.rst`), made as a functional ECO on release 1.0's final database. Release 1.0's RTL, constraints and flow scripts are unchanged, and `make` still rebuilds and signs off the release 1.0 database. The RTL and testbench changes are patches under `eco/`, which `make rotate-src` applies to a copy in `build/rotate/src`; `make rotate-synth` synthesizes the copy with release 1.0's script, and `make rotate-eco` runs the ECO script (`flow/rotate_eco.tcl`) on the eco variant's database. Its sign-off configuration is `signoff/rutile_mpa_rotate.toml`, with the same locked limits, a `[frozen]` table and goals on the cells and nets that the ECO touches. The run record is `runs/r13_rotate_eco.rst`.
 
-@@R11@@
+**Release 1.1 is not signed off, and release 1.0 (commit 2a1fe41) is still the signed-off design.** In run r13 the patched design passed its function checks, and the ECO's edit round placed, repaired and routed the patch (its first detailed route converged to no violations), but the antenna rounds that follow left 60 shorts on met1 and met2 and the ECO stage did not finish in the session. There is no release 1.1 database, GDS, sign-off run, hand-off view or lane timing sheet. The open items stand in `signoff/pending`.
+
+| target | limit | release 1.0, run r13 (build of run r12, commit 2a1fe41) | release 1.1, run r13 (commit e9070f8) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (same figures as run r12) | not run: no ECO database |
+| setup, func, ss | 0 or better | +0.078 ns | +0.078 ns, estimate of the edit round |
+| hold, func, ff | 0 or better | +0.068 ns | +0.025 ns, estimate of the edit round |
+| slew, capacitance, fanout | Liberty's and the constraints' limits | met | no miss in the edit round's estimate |
+| DRC, LVS, router violations | none | none | 60 shorts after the first antenna round; DRC and LVS not run |
+| bench, coverage, mutants | every run passes; 90%; 26 of 30 and 14 of 20 | pass (run r12) | pass: lines 99.9%, branches 99.7%, mutants 29 of 30 and 19 of 20 |
+| leakage over all 56 pairs, rotation with no software writes | falls | - | -1.41 dB over 21 updates (bench `rotation_acceptance`, from the weights) |
+| cells added, removed, nets rerouted | goals 1,015, 0 and 1,200 | - | 811 added (671 in the edit round and 140 diodes), 0 removed, 790 nets rerouted in the edit round, unfinished |
+| project scripts on the routed database | pass | pass | not run |
 
 ## Tools
 
@@ -95,4 +107,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 - The SRAM pin buffers are not dont_touch, so timing repair may resize or remove them.
 - The last antenna round of the global-route hook follows the electrical repair, so the diodes that it adds (19 on one net in run r11) are repaired only by the functional ECO round.
 - `repair_design` judges a net that it would buffer on placement estimates, so a routed net far longer than its Steiner tree stays over the slew limit. `flow/split_nets.tcl` then places a buffer halfway along the straight line from the driver to the far loads, not along the routed path. It has split one net (run r11's `net14362`, in the trial round and in run r12) and has not been exercised on others.
-- `signoff/pending` is empty at release 1.0.
+- `signoff/pending` was empty at release 1.0. It now holds the rotate configuration's checks that need the release 1.1 ECO database, which run r13 did not complete.
+- Release 1.1's ECO stage has not produced a database. Its antenna repair on the global routes places diodes among the wires that the ECO keeps, and the detailed router left 60 shorts around them in run r13 (`runs/r13_rotate_eco.rst`).
+- The content stamps of floorplan and placement hash the flow's results by absolute path, so a build folder moved to another checkout path reruns those stages unless the stamps are rewritten.
+- The CI run now holds both releases' function runs, which brings it past its 20-minute aim.
