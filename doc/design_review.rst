@@ -283,7 +283,7 @@ stands and which are planned or have not been run.
      - Sign-off of the ECO database: the frozen check with the placement of
        unchanged cells kept, equivalence with the resynthesized patched netlist,
        and the goals on cells added, cells removed and nets rerouted.
-     - planned
+     - open: the ECO database was not completed (run r13)
    * - DR-17
      - moderate
      - One clock gate per cfg word would hang eight new gates for ``BEAM_BIN``
@@ -295,7 +295,7 @@ stands and which are planned or have not been run.
        again.
      - Sign-off of the ECO database, hold in both modes at ff. Tree script on the
        ECO database.
-     - planned
+     - open: the ECO database was not completed (run r13)
 
 Later findings from verification and from the routed runs are kept here with the same columns.
 
@@ -468,6 +468,6 @@ The runs named above are those of the top-level testbench and of the flow.
      - insertion, skew and the cfg-to-core match at every corner
    * - ECO sign-off
      - ``signoff run`` of the release 1.1 configuration
-       (``signoff/rutile_mpa_rotate.toml``) on the ECO database (run r13), with
+       (``signoff/rutile_mpa_rotate.toml``) on the ECO database (not run: run r13 did not complete the database), with
        its frozen check, equivalence, goals and the tree, pointer-skew, scan
        shift and four-state scripts on that database
