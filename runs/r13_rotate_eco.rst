@@ -99,6 +99,38 @@ The first trials were made on a scratch build and are not run records of their o
   guides (DRT-0352); antenna repair ahead of the first detailed route cost a neighbour its pin access (DRT-1231).
   The guides are now made again after each antenna round, and a pin without access has its net routed again.
 
+The edit round without antenna rounds
+-------------------------------------
+
+After ``make rotate-eco`` was stopped, the edit round was run once more by hand with the same script and
+``ROTATE_ANTENNA_ROUNDS=0`` into a scratch variant: the same edits, estimates and counts (671 cells added, 790 nets
+routed again), a detailed route that converged to no violations after 40 passes, and 73 antenna violations left.
+The sign-off command was then run on that database with ``--only`` and every check that needs no GDS. It ends::
+
+  SIGNOFF FAIL rutile_mpa_rotate (not signed off): 2 passed; failed: placement, macros, grid, routing, corners, sdc,
+  exceptions; open: equiv, structure, crossings, frozen, antenna, parasitics, slack, clocks, electrical, constrained,
+  goals; not run: design, bench, coverage, mutants, gatesim, rtl, power, ir, drc, lvs, rebuilt, levels, faults, record
+
+The checks listed as failed passed, and failed only because ``signoff/pending`` then held a row for them; those rows
+are gone. The open ones, with the command's own lines:
+
+- ``final.v:175412: ERROR: Cannot add cell `\eco_rotate_rd_valid' because a signal with the same name was already
+  created``. The ECO names five splice gates as their output nets (``eco_rotate_wr_valid``, ``eco_rotate_rd_valid``,
+  ``eco_rotate_read_keep``, ``eco_rotate_write_keep``, ``eco_rotate_status``), so the written netlist does not read,
+  and equivalence, structure, crossings and the frozen check could not run. The same five nets have no parasitics.
+- ``setup/func/ss_100C_1v60: -0.60834 ns, u_bin_rotate.tracked_beam[2]$_DFF_P_/Q to
+  g_engine[0].u_bin_engine.g_lane[3].next_phase[8]$_DFF_P_/D; 8 of 20288 endpoints miss``, and hold -0.013 ns at ff
+  on one release 1.0 scan hop (``axi_rdata[17]`` to ``g_weight_set[0].value_q[0]/SCD``).
+- ``slew/func/ss_100C_1v60: 627 pins over; worst u_bin_rotate.beam_bin[68]$_SDFFE_PN0P_/D 4.595 ns``, behind
+  ``eco_rotate_712`` with 132 fF, and 51 capacitance misses (``u_cfg_reset_sync.u_sync.q`` 274 fF). The repairs had
+  met every limit on placement estimates of the new nets, which the routed nets do not follow.
+- Clock pin slew 365 ps at tt on 125 new cfg register pins, and shift port skew 1.248 ns at ss (limit 1.2 ns).
+- 73 nets over the antenna rule, and loops cut by the timer at five input taps, whose cause was not found.
+
+These are release 1.1's best figures and stand in ``signoff/pending``. The next attempt names the splice gates'
+nets apart from the gates, judges the repairs of the new nets on the extracted parasitics of a first route (as
+``flow/split_nets.tcl`` does for release 1.0), and takes the clock of the new cfg registers from more leaves.
+
 Release 1.0 in this run
 -----------------------
 
@@ -116,10 +148,9 @@ What failed or went unchecked
   before the first detailed route, with the diodes legalized under the same locks as the patch and their
   neighbours' nets routed again, or jumper insertion on the long patch nets, judged on the edit round's placed
   database (``6_rotate_edit_placed.odb``, which the round writes) rather than by a whole ECO run.
-- Nothing of the rotate configuration's layout and timing was checked by the sign-off command: equivalence of the
-  ECO database with the patched netlist, the frozen check and its goals, timing, electrical, DRC, LVS, and the
-  project's tree, pointer-skew, scan shift and four-state scripts on the ECO database. They stand in
-  ``signoff/pending``.
+- The rotate configuration was judged only on the scratch edit round's database above. Equivalence, the frozen check
+  and its goals, gate simulation, power, IR, DRC and LVS did not run on any ECO database, and neither did the
+  project's tree, pointer-skew, scan shift and four-state scripts. They stand in ``signoff/pending``.
 - The shift and repair rounds of ``make rotate-eco`` and the hand-off views and lane timing sheet of release 1.1
   were not run.
 - Release 1.0 was not rebuilt from an empty build folder in this run (run r12 did that, and its stages' inputs are

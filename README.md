@@ -47,15 +47,18 @@ How the block got here: run r6 (commit 23286c1) missed slew, capacitance and the
 
 Release 1.1 moves the rotation of the bin indices into the block (`ROTATE` at 0x001C, `BEAM_BIN[b]` at 0x00A0 + 4b, the step in `STATUS[10:8]`; `doc/interface.rst`), made as a functional ECO on release 1.0's final database. Release 1.0's RTL, constraints and flow scripts are unchanged, and `make` still rebuilds and signs off the release 1.0 database. The RTL and testbench changes are patches under `eco/`, which `make rotate-src` applies to a copy in `build/rotate/src`; `make rotate-synth` synthesizes the copy with release 1.0's script, and `make rotate-eco` runs the ECO script (`flow/rotate_eco.tcl`) on the eco variant's database. Its sign-off configuration is `signoff/rutile_mpa_rotate.toml`, with the same locked limits, a `[frozen]` table and goals on the cells and nets that the ECO touches. The run record is `runs/r13_rotate_eco.rst`.
 
-**Release 1.1 is not signed off, and release 1.0 (commit 2a1fe41) is still the signed-off design.** In run r13 the patched design passed its function checks, and the ECO's edit round placed, repaired and routed the patch (its first detailed route converged to no violations), but the antenna rounds that follow left 60 shorts on met1 and met2 and the ECO stage did not finish in the session. There is no release 1.1 database, GDS, sign-off run, hand-off view or lane timing sheet. The open items stand in `signoff/pending`.
+**Release 1.1 is not signed off, and release 1.0 (commit 2a1fe41) is still the signed-off design.** In run r13 the patched design passed its function checks, and the ECO's edit round placed, repaired and routed the patch (its first detailed route converged to no violations), but the antenna rounds that follow left 60 shorts on met1 and met2 and the ECO stage did not finish in the session. There is no completed release 1.1 database, GDS, full sign-off run, hand-off view or lane timing sheet. The edit round, run again without antenna rounds, was judged by the sign-off command on every check that needs no GDS; its figures are in the table and in `signoff/pending`, and the next attempt's changes are in the run record.
 
 | target | limit | release 1.0, run r13 (build of run r12, commit 2a1fe41) | release 1.1, run r13 (commit e9070f8) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (same figures as run r12) | not run: no ECO database |
-| setup, func, ss | 0 or better | +0.078 ns | +0.078 ns, estimate of the edit round |
-| hold, func, ff | 0 or better | +0.068 ns | +0.025 ns, estimate of the edit round |
-| slew, capacitance, fanout | Liberty's and the constraints' limits | met | no miss in the edit round's estimate |
-| DRC, LVS, router violations | none | none | 60 shorts after the first antenna round; DRC and LVS not run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (same figures as run r12) | SIGNOFF FAIL with `--only`, on the edit round's database without antenna rounds (every check that needs no GDS) |
+| setup, func, ss | 0 or better | +0.078 ns | -0.608 ns, `tracked_beam[2]` to the engines' `next_phase[8]`, 8 endpoints (+0.078 ns in the round's estimate) |
+| hold, func and shift, ff | 0 or better | +0.068 ns | -0.013 ns on one release 1.0 scan hop |
+| slew, capacitance, fanout | Liberty's and the constraints' limits | met | 627 slew and 51 capacitance misses at ss, worst 4.595 ns |
+| clock pin slew, tt; shift port skew, ss | 150 ps; 1.2 ns | 147.7 ps; 1.112 ns | 365 ps on 125 new register pins; 1.248 ns |
+| equivalence, frozen, structure | proved; kept | pass | not run: the written netlist names five gates as their nets and does not read |
+| antennas | none | none | 73 nets without antenna rounds; with them the router left 60 shorts |
+| DRC, LVS, router violations | none | none | router: none without antenna rounds; DRC and LVS not run |
 | bench, coverage, mutants | every run passes; 90%; 26 of 30 and 14 of 20 | pass (run r12) | pass: lines 99.9%, branches 99.7%, mutants 29 of 30 and 19 of 20 |
 | leakage over all 56 pairs, rotation with no software writes | falls | - | -1.41 dB over 21 updates (bench `rotation_acceptance`, from the weights) |
 | cells added, removed, nets rerouted | goals 1,015, 0 and 1,200 | - | 811 added (671 in the edit round and 140 diodes), 0 removed, 790 nets rerouted in the edit round, unfinished |
