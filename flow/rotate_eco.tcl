@@ -247,13 +247,13 @@ if {$mode eq "edit"} {
     }
     return [list [expr {$sum_x / [llength $nets]}] [expr {$sum_y / [llength $nets]}]]
   }
-  set wr_valid [make_net eco_rotate_wr_valid]
+  set wr_valid [make_net eco_rotate_wr_valid_net]
   set gate [make_inst sky130_fd_sc_hd__and3b_1 eco_rotate_wr_valid {*}[driver_center [list $bvalid $aw_held $w_held]]]
   connect $gate A_N $bvalid
   connect $gate B $aw_held
   connect $gate C $w_held
   connect $gate X $wr_valid
-  set rd_valid [make_net eco_rotate_rd_valid]
+  set rd_valid [make_net eco_rotate_rd_valid_net]
   set gate [make_inst sky130_fd_sc_hd__and2b_1 eco_rotate_rd_valid {*}[driver_center [list $rvalid $ar_held]]]
   connect $gate A_N $rvalid
   connect $gate B $ar_held
@@ -326,19 +326,19 @@ if {$mode eq "edit"} {
     leg "u_axi_slave.axi_rdata\\\\\\\[$bit\\\\\\\]\$*" sky130_fd_sc_hd__a31o_1 eco_rotate_rdata_$bit \
       [list A1 $rd_valid A2 $cfg_rst_n A3 [dict get $outputs "read_data\[$bit\]"] B1 old]
   }
-  set read_keep [make_net eco_rotate_read_keep]
+  set read_keep [make_net eco_rotate_read_keep_net]
   set gate [make_inst sky130_fd_sc_hd__nand2_1 eco_rotate_read_keep {*}$middle]
   connect $gate A $rd_valid
   connect $gate B [dict get $outputs read_hit]
   connect $gate Y $read_keep
   leg {u_axi_slave.axi_rresp\\\[1\\\]$*} sky130_fd_sc_hd__and2_1 eco_rotate_rresp [list A old B $read_keep]
-  set write_keep [make_net eco_rotate_write_keep]
+  set write_keep [make_net eco_rotate_write_keep_net]
   set gate [make_inst sky130_fd_sc_hd__nand2_1 eco_rotate_write_keep {*}$middle]
   connect $gate A $wr_valid
   connect $gate B [dict get $outputs write_hit]
   connect $gate Y $write_keep
   leg {u_axi_slave.axi_bresp\\\[1\\\]$*} sky130_fd_sc_hd__and2_1 eco_rotate_bresp [list A old B $write_keep]
-  set status [make_net eco_rotate_status]
+  set status [make_net eco_rotate_status_net]
   set targets {}
   for {set bit 0} {$bit < 4} {incr bit} {
     lappend targets [register_q "u_cfg_bridge.target\\\\\\\[$bit\\\\\\\]"]
