@@ -127,8 +127,8 @@ are gone. The open ones, with the command's own lines:
 - Clock pin slew 365 ps at tt on 125 new cfg register pins, and shift port skew 1.248 ns at ss (limit 1.2 ns).
 - 73 nets over the antenna rule, and loops cut by the timer at five input taps, whose cause was not found.
 
-These are release 1.1's best figures and stand in ``signoff/pending``. The next attempt names the splice gates'
-nets apart from the gates, judges the repairs of the new nets on the extracted parasitics of a first route (as
+These are release 1.1's best figures and stand in ``signoff/pending``. Commit 7acb373 names the splice gates' nets
+apart from the gates (not run since). The next attempt judges the repairs of the new nets on the extracted parasitics of a first route (as
 ``flow/split_nets.tcl`` does for release 1.0), and takes the clock of the new cfg registers from more leaves.
 
 Release 1.0 in this run
