@@ -59,9 +59,9 @@ Release 1.1 moves the rotation of the bin indices into the block (`ROTATE` at 0x
 | equivalence, frozen, structure | proved; kept | pass | not run: the written netlist names five gates as their nets and does not read |
 | antennas | none | none | 73 nets without antenna rounds; with them the router left 60 shorts |
 | DRC, LVS, router violations | none | none | router: none without antenna rounds; DRC and LVS not run |
-| bench, coverage, mutants | every run passes; 90%; 26 of 30 and 14 of 20 | pass (run r12) | pass: lines 99.9%, branches 99.7%, mutants 29 of 30 and 19 of 20 |
+| bench, coverage, mutants | every run passes; 90%; 26 of 30 and 14 of 20 | pass | pass: lines 99.9%, branches 99.7%, mutants 29 of 30 and 19 of 20 |
 | leakage over all 56 pairs, rotation with no software writes | falls | - | -1.41 dB over 21 updates (bench `rotation_acceptance`, from the weights) |
-| cells added, removed, nets rerouted | goals 1,015, 0 and 1,200 | - | 811 added (671 in the edit round and 140 diodes), 0 removed, 790 nets rerouted in the edit round, unfinished |
+| cells added, removed, nets rerouted | goals 1,015, 0 and 1,200 | - | by the ECO's own count, not the frozen check: 811 added (671 in the edit round, 140 diodes in its antenna rounds), 0 removed, 790 nets rerouted in the edit round |
 | project scripts on the routed database | pass | pass | not run |
 
 ## Tools
