@@ -127,6 +127,9 @@ are gone. The open ones, with the command's own lines:
 - Clock pin slew 365 ps at tt on 125 new cfg register pins, and shift port skew 1.248 ns at ss (limit 1.2 ns).
 - 73 nets over the antenna rule, and loops cut by the timer at five input taps, whose cause was not found.
 
+A later run of the command with ``--only drc,lvs`` on the same database and its GDS passed both: the kit's DRC deck
+finds nothing, and every pin and port is on its net.
+
 These are release 1.1's best figures and stand in ``signoff/pending``. Commit 7acb373 names the splice gates' nets
 apart from the gates (not run since). The next attempt judges the repairs of the new nets on the extracted parasitics of a first route (as
 ``flow/split_nets.tcl`` does for release 1.0), and takes the clock of the new cfg registers from more leaves.
@@ -149,7 +152,7 @@ What failed or went unchecked
   neighbours' nets routed again, or jumper insertion on the long patch nets, judged on the edit round's placed
   database (``6_rotate_edit_placed.odb``, which the round writes) rather than by a whole ECO run.
 - The rotate configuration was judged only on the scratch edit round's database above. Equivalence, the frozen check
-  and its goals, gate simulation, power, IR, DRC and LVS did not run on any ECO database, and neither did the
+  and its goals, gate simulation, power and IR did not run on any ECO database, and neither did the
   project's tree, pointer-skew, scan shift and four-state scripts. They stand in ``signoff/pending``.
 - The shift and repair rounds of ``make rotate-eco`` and the hand-off views and lane timing sheet of release 1.1
   were not run.

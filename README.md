@@ -51,14 +51,14 @@ Release 1.1 moves the rotation of the bin indices into the block (`ROTATE` at 0x
 
 | target | limit | release 1.0, run r13 (build of run r12, commit 2a1fe41) | release 1.1, run r13 (commit e9070f8) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (same figures as run r12) | SIGNOFF FAIL with `--only`, on the edit round's database without antenna rounds (every check that needs no GDS) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (same figures as run r12) | SIGNOFF FAIL with `--only`, on the edit round's database without antenna rounds (every check that needs no GDS, then DRC and LVS) |
 | setup, func, ss | 0 or better | +0.078 ns | -0.608 ns, `tracked_beam[2]` to the engines' `next_phase[8]`, 8 endpoints (+0.078 ns in the round's estimate) |
 | hold, func and shift, ff | 0 or better | +0.068 ns | -0.013 ns on one release 1.0 scan hop |
 | slew, capacitance, fanout | Liberty's and the constraints' limits | met | 627 slew and 51 capacitance misses at ss, worst 4.595 ns |
 | clock pin slew, tt; shift port skew, ss | 150 ps; 1.2 ns | 147.7 ps; 1.112 ns | 365 ps on 125 new register pins; 1.248 ns |
 | equivalence, frozen, structure | proved; kept | pass | not run: the written netlist names five gates as their nets and does not read |
 | antennas | none | none | 73 nets without antenna rounds; with them the router left 60 shorts |
-| DRC, LVS, router violations | none | none | router: none without antenna rounds; DRC and LVS not run |
+| DRC, LVS, router violations | none | none | none on the edit round's database without antenna rounds (DRC and LVS by the sign-off command) |
 | bench, coverage, mutants | every run passes; 90%; 26 of 30 and 14 of 20 | pass | pass: lines 99.9%, branches 99.7%, mutants 29 of 30 and 19 of 20 |
 | leakage over all 56 pairs, rotation with no software writes | falls | - | -1.41 dB over 21 updates (bench `rotation_acceptance`, from the weights) |
 | cells added, removed, nets rerouted | goals 1,015, 0 and 1,200 | - | by the ECO's own count, not the frozen check: 811 added (671 in the edit round, 140 diodes in its antenna rounds), 0 removed, 790 nets rerouted in the edit round |
