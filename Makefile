@@ -217,7 +217,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(if $(wildcard $(ECO_RESULTS)/6_final.gds
 # with release 1.0's script (the netlist that the ECO database is proved equal to), the patch module synthesized on
 # its own for the ECO's cells, and the ECO rounds on release 1.0's final database. The edit round splices the patch
 # in and routes it, the shift round mends hold in shift mode, repair rounds follow on parasitics extracted afresh
-# until one finds nothing to repair (three at most), and the antenna round repairs the last database's antennas.
+# until one finds nothing to repair (three at most), the antenna round repairs the last database's antennas, and
+# closing rounds repair what fresh parasitics of the antenna-repaired database show (three at most).
 ROTATE := build/rotate
 ROTATE_SRC := $(ROTATE)/src
 ROTATE_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -240,7 +241,8 @@ INPUTS_rotate_eco = $(STAMPS)/rotate_rounds.sum $(ROTATE_SCRIPTS) flow/gds_pins.
 # Antenna rounds of the last stage, which its stamp records: with three, run r14 kept one patch net at a ratio of 771
 # on met3 (limit 400) after 35, 8 and 2 violations; the rounds stop early once none is left.
 ROTATE_ANTENNA_ROUNDS := 5
-SETTINGS_rotate_eco = ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS)
+ROTATE_CLOSING_ROUNDS := 3
+SETTINGS_rotate_eco = ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS) ROTATE_CLOSING_ROUNDS=$(ROTATE_CLOSING_ROUNDS)
 $(STAMPS)/rotate_synth.sum: $(STAMPS)/rotate_src.done
 $(STAMPS)/rotate_edit.sum: $(STAMPS)/rotate_synth.done $(STAMPS)/eco.done
 $(STAMPS)/rotate_rounds.sum: $(STAMPS)/rotate_edit.done
@@ -277,11 +279,12 @@ signoff run signoff/rutile_mpa_rotate.toml -D variant=$(1) --only parasitics --o
 grep -q '^PASS  *parasitics' $(3) || { tail -20 $(3); exit 1; }
 endef
 
-# $(1): mode, $(2): input, $(3): output, $(4): constraints, $(5): parasitics, $(6): further settings
+# $(1): mode, $(2): input, $(3): output, $(4): constraints, $(5): parasitics, $(6): further settings, $(7): name of
+# the report (the mode's by default)
 define rotate_round
-$(call orfs_run,flow/rotate_eco.tcl,6_rotate_$(1),ROTATE_MODE=$(1) ROTATE_IN=$(2) ROTATE_OUT=$(3) \
+$(call orfs_run,flow/rotate_eco.tcl,6_rotate_$(or $(7),$(1)),ROTATE_MODE=$(1) ROTATE_IN=$(2) ROTATE_OUT=$(3) \
   ROTATE_SDC=$(CURDIR)/constraints/$(4).sdc ROTATE_SPEF=$(CURDIR)/$(5) ROTATE_START=$(CURDIR)/$(ROTATE)/start_insts.txt \
-  ROTATE_REPORT=$(CURDIR)/$(ROTATE)/$(1).txt $(6))
+  ROTATE_REPORT=$(CURDIR)/$(ROTATE)/$(or $(7),$(1)).txt $(6))
 endef
 
 # each stage keeps its database and is made again when its inputs' content changes
@@ -320,17 +323,37 @@ $(STAMPS)/rotate_rounds.done: $(STAMPS)/rotate_rounds.sum $(if $(wildcard $(ROTA
 	cp $(ROTATE_RESULTS)/6_rotate_round$$round.odb $(ROTATE_RESULTS)/6_rotate_last.odb
 	@touch $@
 
+# The antenna round's routes move patch wires (run r14 ended with one patch net over the slew limit after it), so
+# closing rounds follow on the antenna-repaired database: each extracts it afresh and, where that shows anything to
+# repair, repairs, routes and repairs antennas again, until one finds nothing to repair ($(ROTATE_CLOSING_ROUNDS) at most).
 $(STAMPS)/rotate_eco.done: $(STAMPS)/rotate_eco.sum $(if $(wildcard $(ROTATE_RESULTS)/6_final.gds),,FORCE)
-	rm -rf $(ROTATE_RESULTS)/6_1_* $(ROTATE_RESULTS)/6_final.* $(ROTATE)/antenna*
-	$(call rotate_round,antenna,$(ROTATE_RESULTS)/6_rotate_last.odb,$(ROTATE_RESULTS)/6_1_fill.odb,func,build/signoff/rotate_start/parasitics,\
+	rm -rf $(ROTATE_RESULTS)/6_1_* $(ROTATE_RESULTS)/6_final.* $(ROTATE_RESULTS)/6_rotate_closing* $(ROTATE)/antenna* \
+	  $(ROTATE)/closing* $(ROTATE)/parasitics_closing* $(ROTATE)/clean build/signoff/rotate_closing*
+	mkdir -p $(ROTATE_ROUND_RESULTS)
+	$(call rotate_round,antenna,$(ROTATE_RESULTS)/6_rotate_last.odb,$(ROTATE_RESULTS)/6_rotate_closing0.odb,func,build/signoff/rotate_start/parasitics,\
 	  ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS))
+	@round=0; closed=0; \
+	for attempt in $(shell seq $(ROTATE_CLOSING_ROUNDS)); do \
+	  ln -sf $(ROTATE_RESULTS)/6_rotate_closing$$round.odb $(ROTATE_ROUND_RESULTS)/6_final.odb; \
+	  rm -f $(ROTATE)/clean; \
+	  $(call rotate_parasitics,rotate_round,build/signoff/rotate_closing$$attempt,$(ROTATE)/parasitics_closing$$attempt.log); \
+	  previous=$(ROTATE_RESULTS)/6_rotate_closing$$round.odb; next=$(ROTATE_RESULTS)/6_rotate_closing$$attempt.odb; \
+	  $(call rotate_round,repair,$$previous,$$next,func,build/signoff/rotate_closing$$attempt/parasitics,\
+	    ROTATE_CLEAN=$(CURDIR)/$(ROTATE)/clean ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS),closing_$$attempt) || exit 1; \
+	  if [ -f $(ROTATE)/clean ]; then closed=1; break; fi; \
+	  round=$$attempt; \
+	done; \
+	if [ $$closed = 1 ]; then echo "rotate: closing round $$attempt found nothing to repair on fresh parasitics"; \
+	else echo "rotate: closing round $$round done, without fresh parasitics of its result"; fi | tee $(ROTATE)/closing.txt; \
+	cp $(ROTATE_RESULTS)/6_rotate_closing$$round.odb $(ROTATE_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_final.sdc $(ROTATE_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ROTATE_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=rotate do-6_report
 	$(ORFS) FLOW_VARIANT=rotate do-gds
 	klayout -zz -rd in_gds=$(ROTATE_RESULTS)/6_1_merged.gds -rd out_gds=$(ROTATE_RESULTS)/6_final.gds -r flow/gds_pins.py
 	$(call orfs_run,flow/report_stage.tcl,6_report_rotate,FLOW_VARIANT=rotate REPORT_DB=6_final.odb REPORT_STAGE=final)
-	cat $(ROTATE)/edit.txt $(ROTATE)/shift.txt $(ROTATE)/repair_*.txt $(ROTATE)/rounds.txt $(ROTATE)/antenna.txt
+	cat $(ROTATE)/edit.txt $(ROTATE)/shift.txt $(ROTATE)/repair_*.txt $(ROTATE)/rounds.txt $(ROTATE)/antenna.txt \
+	  $(ROTATE)/closing_[0-9].txt $(ROTATE)/closing.txt
 	@touch $@
 
 # picture of the ECO database with its added cells marked

@@ -898,6 +898,88 @@ if {$mode eq "edit"} {
 
 # only new cells are judged by the repairs; the extracted parasitics stand for every unchanged net
 set clean [slack_line before]
+
+# Every later detailed route moves the wires of patch nets, and the antenna round's most: in run r14 one patch net
+# went from 18.5 fF of extracted capacitance to 29.5 fF in it, and its a21oi_1 driver from under 0.8 ns of slew
+# to 1.04 ns at ss (limit 1.0 ns), with no repair after it. Repair rounds therefore keep the flow's slew margin
+# (SLEW_MARGIN) on the extracted parasitics of every net that a cell of the patch drives, by sizing the driver up
+# one step; the estimates that repair_design judges by put such nets well under their routed slew. Cells of
+# release 1.0 are not sized, and a driver already at its largest size is reported.
+proc slew_limit {} {
+  set channel [open $::env(ROTATE_SDC)]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $text -> limit]} {
+    utl::error FLW 1009 "$::env(ROTATE_SDC) sets no max transition on the design"
+  }
+  return $limit
+}
+proc next_size {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+    return ""
+  }
+  set larger {}
+  foreach cell [get_lib_cells -quiet ${stem}*] {
+    set name [get_name $cell]
+    if {[regexp "^[string map {. \\.} $stem](\[0-9\]+)\$" $name -> other] && $other > $size} {
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        lappend larger [list $other $name]
+      }
+    }
+  }
+  if {[llength $larger] == 0} {
+    return ""
+  }
+  return [lindex [lsort -integer -index 0 $larger] 0 1]
+}
+proc size_up_slow_patch_drivers {guard} {
+  set sized 0
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_insts [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set worst 0.0
+      set net [get_nets -quiet [[$iterm getNet] getName]]
+      if {$net eq ""} {
+        utl::error FLW 1010 "no timing net [[$iterm getNet] getName]"
+      }
+      foreach pin [get_pins -quiet -of_objects $net] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst <= $guard} continue
+      set master [[$inst getMaster] getName]
+      set larger [next_size $master]
+      if {$larger eq ""} {
+        note "$::mode: [$inst getName] ($master) drives [format %.3f $worst] ns of slew, over the margin's\
+ [format %.3f $guard] ns, and has no larger size"
+        continue
+      }
+      replace_cell [$inst getName] $larger
+      note "$::mode: [$inst getName] drives [format %.3f $worst] ns of slew on extracted parasitics, over the margin's\
+ [format %.3f $guard] ns: $master sized up to $larger"
+      incr sized
+    }
+  }
+  return $sized
+}
+if {$mode eq "repair"} {
+  set guard [expr {[slew_limit] * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+  set sized [size_up_slow_patch_drivers $guard]
+  note "$mode: $sized drivers of patch nets sized up to keep [format %.3f $guard] ns of slew"
+  if {$sized > 0} {
+    set clean 0
+  }
+}
+
 if {$mode ne "edit" && $clean} {
   set marker [open $::env(ROTATE_CLEAN) w]
   puts $marker "nothing to repair on these parasitics"
