@@ -978,6 +978,15 @@ if {$mode eq "repair"} {
   if {$sized > 0} {
     set clean 0
   }
+  # A round that repairs antennas (the closing rounds) is not clean while its database breaks an antenna rule: the
+  # antenna round or an earlier closing round can end with violations left after its last repair.
+  if {[info exists ::env(ROTATE_ANTENNA_ROUNDS)] && $::env(ROTATE_ANTENNA_ROUNDS) > 0} {
+    set antennas [check_antennas]
+    note "$mode: $antennas antenna violations on the round's input"
+    if {$antennas > 0} {
+      set clean 0
+    }
+  }
 }
 
 if {$mode ne "edit" && $clean} {

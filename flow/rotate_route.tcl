@@ -13,9 +13,24 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The nets of the wide rule are routed globally without it and take it back for the detailed route. With the rule
+# on, a global route whose congestion lasted through its extra iterations took the rule off one of them and then
+# stopped on another (GRT-0183, heap underflow in maze routing on net11078, in run r15's second closing round); the
+# guides carry no width, and the detailed router routes such a net at the rule's width inside them.
 proc route_guides {} {
+  set wide {}
+  foreach net [$::block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "rotate_wide"} {
+      $net setNonDefaultRule NULL
+      lappend wide $net
+    }
+  }
   global_route -congestion_report_file [file rootname $::env(ROTATE_REPORT)]_congestion.rpt -allow_congestion \
     {*}$::env(GLOBAL_ROUTE_ARGS)
+  foreach net $wide {
+    $net setNonDefaultRule [$::block findNonDefaultRule rotate_wide]
+  }
 }
 # The nets of the wide rule are routed afresh in every detailed route. A later round's detailed route that found
 # their wide wires in place left all three of them open, with min-area errors on met3 and met4, and with the rule
