@@ -242,7 +242,7 @@ stands and which are planned or have not been run.
        the index that each engine took checked through the bin powers, a pair
        abandoned by a lane reset, and a weight load that drops update 11
        without advancing the step.
-     - bench passes (runs r13 and r14)
+     - bench passes (runs r13 to r15)
    * - DR-14
      - moderate
      - With ``rotate`` in ``CTRL``, a weight load written as documented
@@ -252,7 +252,7 @@ stands and which are planned or have not been run.
      - ``rotate`` has a word of its own, ``ROTATE`` at 0x001C.
      - Bench ``rotation``, ``CTRL`` = 0x000000F3 and a lane enable write in
        mid-rotation, after which the rotation continues.
-     - bench passes (runs r13 and r14)
+     - bench passes (runs r13 to r15)
    * - DR-15
      - moderate
      - The claim that the block behaves as release 1.0 with ``rotate`` at 0
@@ -265,8 +265,8 @@ stands and which are planned or have not been run.
        new words and SLVERR still checked on every remaining unmapped word.
      - release 1.0 bench passes on the release 1.0 RTL (run r12); the patched
        bench passes on the patched RTL, ``rotation_access`` checking every
-       unmapped word below 0x1000 and a sample above 0x4000 (runs r13 and
-       r14)
+       unmapped word below 0x1000 and a sample above 0x4000 (runs r13 to
+       r15)
    * - DR-16
      - moderate
      - Copying the whole fan-in cones of the changed registers into the ECO
@@ -286,7 +286,7 @@ stands and which are planned or have not been run.
        and the goals on cells added, cells removed and nets rerouted.
      - pass: frozen check (ports, pins, pin order, outline, every release 1.0
        cell's place), equivalence with the patched netlist and the goals
-       (671 cells added, none removed, 925 nets rerouted) on the ECO database (run r14)
+       (669 cells added, none removed, 1,151 nets rerouted) on the ECO database (run r15)
    * - DR-17
      - moderate
      - One clock gate per cfg word would hang eight new gates for ``BEAM_BIN``
@@ -298,9 +298,9 @@ stands and which are planned or have not been run.
        again.
      - Sign-off of the ECO database, hold in both modes at ff. Tree script on the
        ECO database.
-     - pass: hold in both modes at every corner (+0.064 ns at ff), the clock
+     - pass: hold in both modes at every corner (+0.068 ns at ff), the clock
        checks, and the tree script's figures within their limits on the ECO
-       database (run r14)
+       database (run r15)
 
 Later findings from verification and from the routed runs are kept here with the same columns.
 
@@ -473,6 +473,6 @@ The runs named above are those of the top-level testbench and of the flow.
      - insertion, skew and the cfg-to-core match at every corner
    * - ECO sign-off
      - ``signoff run`` of the release 1.1 configuration
-       (``signoff/rutile_mpa_rotate.toml``) on the ECO database (not run: run r13 did not complete the database), with
+       (``signoff/rutile_mpa_rotate.toml``) on the ECO database (run r15: SIGNOFF PASS), with
        its frozen check, equivalence, goals and the tree, pointer-skew, scan
        shift and four-state scripts on that database

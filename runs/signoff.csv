@@ -20,16 +20,16 @@ rutile_mpa_rotate,bench_deskew_hold_margin_cycles,3
 rutile_mpa_rotate,bench_rotation_leakage_change_db,-1.41
 rutile_mpa_rotate,bench_rotation_wanted_change_db,0.032
 rutile_mpa_rotate,bench_update_latency_cycles,42.42
-rutile_mpa_rotate,cell_area_um2,620031
+rutile_mpa_rotate,cell_area_um2,620152
 rutile_mpa_rotate,core_area_um2,5.09824e+06
 rutile_mpa_rotate,die_area_um2,5.22036e+06
 rutile_mpa_rotate,excepted_endpoints,5147
 rutile_mpa_rotate,exceptions,21
-rutile_mpa_rotate,hold_slack_ns,0.064274
+rutile_mpa_rotate,hold_slack_ns,0.068264
 rutile_mpa_rotate,max_delays_ns,6
 rutile_mpa_rotate,period_ns,13.02
-rutile_mpa_rotate,power_mw,120.585
-rutile_mpa_rotate,setup_slack_ns,0.074309
+rutile_mpa_rotate,power_mw,120.592
+rutile_mpa_rotate,setup_slack_ns,0.078854
 rutile_mpa_rotate,synth_cells,44098
 rutile_mpa_rotate,timed_endpoints,40376
-rutile_mpa_rotate,wire_length_um,3.39916e+06
+rutile_mpa_rotate,wire_length_um,3.3972e+06
