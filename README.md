@@ -8,9 +8,9 @@ Routed layout of run r12, release 1.0 (commit 2a1fe41, `runs/r12_signoff.rst`; t
 
 ## Release 1.0
 
-Release 1.0 is commit 2a1fe41. Its `make signoff` from a clean checkout with an empty build folder (run r12, `runs/r12_signoff.rst`) ends **SIGNOFF PASS**: 29 checks of the sign-off command pass, DRC and LVS among them, with slack, clocks and electrical limits in both modes at all three corners; frozen, rebuilt, levels, faults and record do not apply. `signoff/pending` held no row, `runs/signoff.csv` holds that run's figures (and, since run r14, the rotate configuration's), and the project's checks on the routed design (floorplan, tree and pointer-skew scripts, shift-exception proof, scan shift simulation, four-state simulation) all pass. `signoff run signoff/rutile_mpa.toml --release` on that checkout after its `make signoff` (with `runs/signoff.csv` as `--record` had just written it) also ends SIGNOFF PASS, 30 checks passed with the record check among them.
+Release 1.0 is commit 2a1fe41. Its `make signoff` from a clean checkout with an empty build folder (run r12, `runs/r12_signoff.rst`) ends **SIGNOFF PASS**: 29 checks of the sign-off command pass, DRC and LVS among them, with slack, clocks and electrical limits in both modes at all three corners; frozen, rebuilt, levels, faults and record do not apply. `signoff/pending` held no row, `runs/signoff.csv` holds that run's figures (and the rotate configuration's, from run r15), and the project's checks on the routed design (floorplan, tree and pointer-skew scripts, shift-exception proof, scan shift simulation, four-state simulation) all pass. `signoff run signoff/rutile_mpa.toml --release` on that checkout after its `make signoff` (with `runs/signoff.csv` as `--record` had just written it) also ends SIGNOFF PASS, 30 checks passed with the record check among them.
 
-Every figure in the table comes from run r12, commit 2a1fe41, unless the source column names another run or commit. Run r13 signed the release 1.0 database off again on run r12's build with the same figures (`runs/r13_rotate_eco.rst`), and `runs/signoff.csv` kept its rows.
+Every figure in the table comes from run r12, commit 2a1fe41, unless the source column names another run or commit. Run r13 signed the release 1.0 database off again on run r12's build with the same figures (`runs/r13_rotate_eco.rst`), and run r16 rebuilt and signed it off from a clean checkout of commit 25623f6 with the same figures (`runs/r16_clean.rst`); `runs/signoff.csv` kept its rows both times.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -45,35 +45,35 @@ How the block got here: run r6 (commit 23286c1) missed slew, capacitance and the
 
 ## Release 1.1
 
-Release 1.1 moves the rotation of the bin indices into the block (`ROTATE` at 0x001C, `BEAM_BIN[b]` at 0x00A0 + 4b, the step in `STATUS[10:8]`; `doc/interface.rst`), made as a functional ECO on release 1.0's final database. Release 1.0's RTL, constraints and flow scripts are unchanged, and `make` still rebuilds and signs off the release 1.0 database. The RTL and testbench changes are patches under `eco/`, which `make rotate-src` applies to a copy in `build/rotate/src`; `make rotate-synth` synthesizes the copy with release 1.0's script, and `make rotate-eco` runs the ECO script (`flow/rotate_eco.tcl`, routing in `flow/rotate_route.tcl`) on the eco variant's database in three stamped stages. Its sign-off configuration is `signoff/rutile_mpa_rotate.toml`, with the same locked limits, a `[frozen]` table and goals on the cells and nets that the ECO touches. The run records are `runs/r13_rotate_eco.rst` (the first attempt) and `runs/r14_rotate_eco.rst` (the completed ECO).
+Release 1.1 moves the rotation of the bin indices into the block (`ROTATE` at 0x001C, `BEAM_BIN[b]` at 0x00A0 + 4b, the step in `STATUS[10:8]`; `doc/interface.rst`), made as a functional ECO on release 1.0's final database. Release 1.0's RTL, constraints and flow scripts are unchanged, and `make` still rebuilds and signs off the release 1.0 database. The RTL and testbench changes are patches under `eco/`, which `make rotate-src` applies to a copy in `build/rotate/src`; `make rotate-synth` synthesizes the copy with release 1.0's script, and `make rotate-eco` runs the ECO script (`flow/rotate_eco.tcl`, routing in `flow/rotate_route.tcl`) on the eco variant's database in three stamped stages. Its sign-off configuration is `signoff/rutile_mpa_rotate.toml`, with the same locked limits, a `[frozen]` table and goals on the cells and nets that the ECO touches. The run records are `runs/r13_rotate_eco.rst` (the first attempt), `runs/r14_rotate_eco.rst` (the first completed database, SIGNOFF OPEN on one patch net's slew), `runs/r15_rotate_eco.rst` (the database signed off) and `runs/r16_clean.rst` (both releases from a clean checkout).
 
-**Release 1.1 is not signed off, and release 1.0 (commit 2a1fe41) is still the signed-off design.** Release 1.1's database is the result of run r14: `make rotate-eco` of commits fee4275 and 87a9fa1 (the scripts of commit fee4275; the last stage with five antenna rounds). The sign-off command with `--record` on it ends **SIGNOFF OPEN**: every check passes, DRC, LVS, equivalence with the patched netlist, the frozen check and the goals among them, except two pins of one patch net at 1.04 ns of slew at ss (limit 1.0 ns), which stand in `signoff/pending`. The project's scripts pass on the same database, and `make handoff RELEASE=1.1` and `make lane-timing RELEASE=1.1` built release 1.1's views and lane timing sheet (`doc/lane_timing_1_1.rst`) from it, every view read back. Release 1.0 was not rebuilt from an empty build folder in run r14, and no clean `make signoff` of both releases was run.
+Release 1.1 is commit a9eb625. Run r16 (`runs/r16_clean.rst`), a `make signoff` of commit 25623f6 (a9eb625 with run r15's record, which changes no input of the flow) from a clean clone with an empty build folder, rebuilt both releases: release 1.0 ends SIGNOFF PASS with 29 checks and release 1.1 ends SIGNOFF PASS with 30. In both, the lock check compared the locked limits and passed, `--record` left `runs/signoff.csv` unchanged, so runs r12's and r15's figures were reproduced one for one, and the project's scripts passed on both databases, with `make signoff` ending with exit 0. `make lane-timing RELEASE=1.1` and `make handoff RELEASE=1.1` on run r16's database passed too (every view read back; the sheet differs from the committed one only in the run it names).
 
-Figures are the sign-off command's unless the source names another check. Release 1.0's are run r12's (commit 2a1fe41); release 1.1's are run r14's.
+Figures are the sign-off command's unless the source names another check. Release 1.0's are run r12's (commit 2a1fe41); release 1.1's are run r15's (commit a9eb625), and run r16 (commit 25623f6, clean checkout) gave the same.
 
-| target | limit | release 1.0, run r12 (commit 2a1fe41) | release 1.1, run r14 (commits fee4275 and 87a9fa1) |
+| target | limit | release 1.0, run r12 (commit 2a1fe41; run r16 the same) | release 1.1, run r15 (commit a9eb625; run r16 the same) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 29 checks passed; open: electrical (two pins of one patch net) |
-| setup, func, ss | 0 or better | +0.078 ns, null controller's weight update | +0.074 ns, `u_null_ctrl.frame_count[1]` to `weight_i[24]` (the null controller, as in release 1.0); +3.179 ns at tt, +4.112 ns at ff |
-| hold, func and shift, ff | 0 or better | +0.068 ns | +0.064 ns at ff in both modes, `g_weight_set[4].value_q[8]` to the bridge's `request_wdata[3]` scan hop |
-| slew, capacitance, fanout | Liberty's and the constraints' limits | met | 2 pins over at ss in both modes, 1.04 ns at `eco_rotate_566/C` on the net of `eco_rotate_565` (routed last by the antenna round); every other pin met |
-| clock pin slew, tt; shift port skew, ss | 150 ps; 1.2 ns | 147.7 ps; 1.112 ns | 147.7 ps (a release 1.0 pin; every new register pin below it); 1.114 ns |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| setup, func, ss | 0 or better | +0.078 ns, null controller's weight update | +0.079 ns, `u_window_store1.win_lane[0]` to an engine's `next_phase[8]`, release 1.0 cells only (`runs/r15_rotate_eco.rst`); +3.180 ns at tt, +4.109 ns at ff |
+| hold, func and shift, ff | 0 or better | +0.068 ns | +0.068 ns in both modes |
+| slew, capacitance, fanout | Liberty's and the constraints' limits | met | met at every corner in both modes |
+| clock pin slew, tt; shift port skew, ss | 150 ps; 1.2 ns | 147.7 ps; 1.112 ns | 148.1 ps; 1.130 ns |
 | equivalence, frozen, structure, crossings | proved; kept | pass | pass: equal to the patched netlist; ports, pins, pin order, outline and every release 1.0 cell's place kept |
-| cells added, removed, nets rerouted | goals 1,015, 0 and 1,200 | - | 671 added, 0 removed, 925 nets rerouted (frozen check); no release 1.0 cell moved or resized |
+| cells added, removed, nets rerouted | goals 1,015, 0 and 1,200 | - | 669 added, 0 removed, 1,151 nets rerouted (frozen check; 117 antenna diodes not counted); no release 1.0 cell moved or resized |
 | antennas, DRC, LVS, router violations | none | none | none |
 | power, IR drop | none; 3% per rail | 120.3 mW; 0.038% | 120.6 mW; 0.038% |
 | bench, coverage, mutants, gate simulation | every run passes; 90%; 26 of 30 and 14 of 20 | pass | pass: lines 99.9%, branches 99.7%, mutants 29 of 30 and 19 of 20, both netlists simulated |
 | leakage over all 56 pairs, rotation with no software writes | falls | - | -1.41 dB over 21 updates (bench `rotation_acceptance`, from the weights) |
-| core tree, ss; cfg against core at the bridge | 3.5 ns and 0.7 ns; matched | 3.272 ns, 0.575 ns; +0.347 ns | 3.357 ns, 0.660 ns; +0.138 ns (`make trees-final`, `runs/r14_trees.txt`) |
+| core tree, ss; cfg against core at the bridge | 3.5 ns and 0.7 ns; matched | 3.272 ns, 0.575 ns; +0.347 ns | 3.369 ns, 0.672 ns; +0.388 ns (`make trees-final`, `runs/r15_trees.txt`) |
 | project scripts on the routed database | pass | pass | pass: floorplan, trees, pointer skew (1.482 ns and 0.902 ns at ss), shift-exception proof, scan shift over 11 chains in 1,016 cycles, four-state simulation |
 
-Closed for release 1.1: the patched RTL and bench with their function checks, the ECO database (run r14) with every sign-off check but one, the project's scripts on it, its hand-off views and lane timing sheet, the documents at release 1.1, and review findings DR-13 to DR-17 (`doc/design_review.rst`).
+Closed for release 1.1: the patched RTL and bench with their function checks, the ECO database (run r15) with every sign-off check, the rebuild and sign-off of both releases by one `make signoff` from a clean checkout (run r16), the project's scripts on it, its hand-off views and lane timing sheet (`make handoff RELEASE=1.1` and `make lane-timing RELEASE=1.1` from run r15's database, every view read back), the documents at release 1.1, and review findings DR-13 to DR-17 (`doc/design_review.rst`).
 
-Open for release 1.1: the slew of one patch net (two pins at 1.04 ns at ss, limit 1.0 ns), which a repair round after the antenna round would have to mend, and a clean `make signoff` of both releases from an empty build folder, which was not run.
+Open for release 1.1, none of them a sign-off item: setup at ss (+0.079 ns) rests, as in release 1.0, on the ECO rounds timed on fresh parasitics; the antenna round of the ECO does not converge within its five repairs and relies on the first closing round; the wide-rule nets' wires were checked by the sign-off command alone; and the weaknesses listed below.
 
-![release 1.1 cells](runs/rotate_cells_r14.jpg)
+![release 1.1 cells](runs/rotate_cells_r15.jpg)
 
-The cells that the release 1.1 ECO added in run r14 (`make rotate-image`), in red over release 1.0's: the patch in the datapath column's north-east corner beside the east stack, the index muxes and legs at their registers, the taps at the AXI column's drivers, and antenna diodes.
+The cells that the release 1.1 ECO added in run r15 (`make rotate-image`), in red over release 1.0's: the patch in the datapath column's north-east corner beside the east stack, the index muxes and legs at their registers, the taps at the AXI column's drivers, and antenna diodes.
 
 ## Tools
 
@@ -101,7 +101,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make signoff` | the flow to GDS and its ECO rounds, `signoff run signoff/rutile_mpa.toml --record` (which renews `runs/signoff.csv`), the project's checks on the routed design, then the same for release 1.1 (`make rotate-signoff`) |
 | `make rotate-src`, `make rotate-synth` | release 1.1's patched sources in `build/rotate/src`, their synthesis with release 1.0's script, and the patch module's cells for the ECO |
 | `make rotate-function` | bench, mutants and coverage of the patched design |
-| `make rotate-eco` | the release 1.1 ECO on the eco variant's database in three stamped stages: the edit round; the shift-mode round and the functional repair rounds, each on parasitics extracted by the sign-off command; the antenna round with the final report and GDS of the rotate variant (`rotate/6_final.gds`) |
+| `make rotate-eco` | the release 1.1 ECO on the eco variant's database in three stamped stages: the edit round; the shift-mode round and the functional repair rounds, each on parasitics extracted by the sign-off command; the antenna round and up to three closing rounds on the antenna-repaired database's fresh parasitics, with the final report and GDS of the rotate variant (`rotate/6_final.gds`) |
 | `make rotate-signoff` | `signoff run signoff/rutile_mpa_rotate.toml --record` and the project's checks on the rotate variant; `make rotate-image` draws the cells that the ECO added |
 | `make lane-timing RELEASE_RUN="run rN (commit ...)"` | writes `doc/lane_timing.rst` from the final database and the sign-off parasitics, one OpenROAD session per corner; with `RELEASE=1.1`, `doc/lane_timing_1_1.rst` from the rotate variant |
 | `make handoff` | builds GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF and SDC into `build/handoff/` and reads each back; with `RELEASE=1.1`, release 1.1's views into `build/rotate/handoff/`; `make handoff-fault` shows the read-back rejecting a model with a missing pin |
@@ -121,9 +121,9 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 - The SRAM pin buffers are not dont_touch, so timing repair may resize or remove them.
 - The last antenna round of the global-route hook follows the electrical repair, so the diodes that it adds (19 on one net in run r11) are repaired only by the functional ECO round.
 - `repair_design` judges a net that it would buffer on placement estimates, so a routed net far longer than its Steiner tree stays over the slew limit. `flow/split_nets.tcl` then places a buffer halfway along the straight line from the driver to the far loads, not along the routed path. It has split one net (run r11's `net14362`, in the trial round and in run r12) and has not been exercised on others.
-- `signoff/pending` was empty at release 1.0. It now holds release 1.1's one open item: two pins of one patch net at 1.04 ns of slew at ss after the antenna round, which no repair round follows (`runs/r14_rotate_eco.rst`).
-- Release 1.1's ECO adds 4 to 20 fF beside three long release 1.0 nets that stood within 0.05 ns of the slew limit, and routes them again at twice the width; the router left such nets open when it found their wide wires in place, so every detailed route of the ECO routes them afresh. Their cells are held, so no buffer was tried.
-- Release 1.1's core tree at ss is 3.357 ns with 0.660 ns of skew, against 3.272 ns and 0.575 ns in release 1.0, within the 3.5 ns and 0.7 ns limits; the new registers load five cfg and two core leaves with up to 16 sinks each.
+- In run r14 the antenna round's routes took one patch net from 18.5 to 29.5 fF and over the slew limit, with no repair after it. Repair rounds now keep patch nets within the flow's slew margin (0.8 ns) on extracted parasitics by sizing their drivers up one step a round, and closing rounds follow the antenna round until fresh parasitics show nothing to repair (three in run r15). The margin is chased net by net: 20 drivers were sized up in run r15, and a driver already at its largest size is only reported. The antenna round itself did not converge in five repairs in run r15 (five violations left, repaired by the first closing round), and why each detailed route makes new antenna violations was not traced.
+- Release 1.1's ECO adds 4 to 20 fF beside three long release 1.0 nets that stood within 0.05 ns of the slew limit, and routes them again at twice the width; the router left such nets open when it found their wide wires in place, so every detailed route of the ECO routes them afresh. Their cells are held, so no buffer was tried. The global router is run with their rule taken off, since with it on it stopped once on GRT-0183 (a heap underflow on one of them) after its extra iterations had taken the rule off another; the detailed router routes them at the rule's width inside guides made for one width.
+- Release 1.1's core tree at ss is 3.369 ns with 0.672 ns of skew (runs r15 and r16), against 3.272 ns and 0.575 ns in release 1.0, within the 3.5 ns and 0.7 ns limits; the new registers load five cfg and two core leaves with up to 16 sinks each.
 - In run r14 one trial of the ECO was stopped on congestion reports that were run r13's, left in the build folder; the stages now clear their reports.
 - The content stamps of floorplan and placement hash the flow's results by absolute path, so a build folder moved to another checkout path reruns those stages unless the stamps are rewritten.
-- The CI run now holds both releases' function runs, which brings it past its 20-minute aim.
+- The CI run holds both releases' function runs. `.ci/run` from a clean clone of commit 25623f6, with an empty HOME, passed in 1,146 s, 54 s within its 20-minute aim, on seven cores while run r16 used the other eight (972 s at commit c44580f on another machine).
