@@ -23,7 +23,8 @@ from a clean checkout is run r16 (``runs/r16_clean.rst``).
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks
    * - setup, func, ss (worst path)
-     - +0.078 ns, null controller's weight update
+     - +0.078 ns, ``u_window_store1.win_lane[0]`` to
+       ``g_engine[0].u_bin_engine.g_lane[3].next_phase[8]`` (run r12's record)
      - +0.079 ns, ``u_window_store1.win_lane[0]`` to
        ``g_engine[0].u_bin_engine.g_lane[3].next_phase[8]``, release 1.0 cells only (below)
    * - setup, func, tt / ff
@@ -214,12 +215,13 @@ chains in 1,016 cycles; four-state simulation, 1,124 core cycles with no control
 Worst setup path at ss
 ----------------------
 
-Release 1.0 (run r12): +0.078 ns inside the null controller, through five maj3_1 carry stages of the weight
-update's addition. Release 1.1 (run r15): +0.079 ns from ``u_window_store1.win_lane[0]``
+Release 1.1 (run r15): +0.079 ns from ``u_window_store1.win_lane[0]``
 to ``g_engine[0].u_bin_engine.g_lane[3].next_phase[8]``, the window select through its buffer tree into an engine's
-phase addition, through release 1.0's cells only. Release 1.0 timed this path at +0.078 ns or better (its own
-figure there was not read), and the null controller path that was worst at +0.078 ns now has more than +0.079 ns.
-What moved either path was not traced. No cell of the patch, the step counter among them, is on either path.
+phase addition, through release 1.0's cells only. Release 1.0's worst path at ss after its ECO stage is the same
+path at +0.078 ns, as run r12's record gives; the null controller's weight update missed by 0.078 ns only on the
+routed base before the ECO stage. (This section first named the null controller as release 1.0's worst path
+after the ECO stage, which was wrong; run r16 read both sign-off reports, ``runs/r16_clean.rst``.) No cell of the
+patch, the step counter among them, is on either release's worst path.
 
 Layout
 ------

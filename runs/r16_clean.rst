@@ -12,7 +12,7 @@ machine, was cut off when that machine was shut down; its logs were lost, and no
 Both configurations end **SIGNOFF PASS** (release 1.0 with 29 checks, release 1.1 with 30), the lock check passed in
 both, ``--record`` left ``runs/signoff.csv`` unchanged in both (so the figures of runs r12 and r15 were reproduced
 one for one), and the project's scripts passed on both databases. ``make lane-timing RELEASE=1.1`` and ``make
-handoff RELEASE=1.1`` were then run on the release 1.1 result from the same checkout; see below.
+handoff RELEASE=1.1`` ran on the release 1.1 result from the same checkout, beside its sign-off; see below.
 
 Timeline
 --------
@@ -119,14 +119,39 @@ RELEASE=1.1`` ran from the same checkout. The lane timing sheet that it wrote di
 was kept. Every hand-off view was read back and passed (GDS, LEF, both netlists, Liberty and SPEF at ss, tt and
 ff, and the SDC of both modes).
 
+Worst setup paths at ss
+-----------------------
+
+Read from the sign-off command's reports (``timing/func/ss_100C_1v60/setup.rpt`` of each configuration), the four
+worst paths of the report's groups, slack in ns::
+
+  release 1.0
+  0.0784 u_window_store1.win_lane[0]         -> g_engine[0].u_bin_engine.g_lane[3].next_phase[8]
+  0.0848 u_window_store1.win_lane[0]         -> g_engine[0].u_bin_engine.g_lane[1].next_phase[8]
+  0.0899 u_null_ctrl.step_i[70]              -> u_null_ctrl.weight_i[43]
+  0.0913 u_hybrid_net.stage1_i[0]            -> u_hybrid_net.out_data[133]
+  release 1.1
+  0.0789 u_window_store1.win_lane[0]         -> g_engine[0].u_bin_engine.g_lane[3].next_phase[8]
+  0.0853 u_window_store1.win_lane[0]         -> g_engine[0].u_bin_engine.g_lane[1].next_phase[8]
+  0.0857 u_null_ctrl.frame_count[1]          -> u_null_ctrl.weight_i[24]
+  0.0858 u_null_ctrl.step_i[70]              -> u_null_ctrl.weight_i[43]
+
+Both releases have the same worst path, the window select into an engine's phase addition, as run r12's record
+gives for release 1.0. The null controller's weight update, which missed by 0.078 ns on the routed base before
+release 1.0's ECO stage, has +0.090 ns in release 1.0 and +0.086 ns in release 1.1; the path from
+``frame_count[1]`` has no cell of the patch on it. Run r15's record had named the null controller as release 1.0's
+worst path after the ECO stage, and the README's table did too; both are corrected. Why the null controller's
+paths lost 4 ps in release 1.1 was not traced.
+
 What failed or went unchecked
 -----------------------------
 
-- ``make signoff`` does not run ``make handoff`` or ``make lane-timing``; they were run by hand after it (above),
-  and ``make rotate-image`` was not run, so this record has no picture of its own. The pictures of the same
-  database are run r15's (``runs/rotate_cells_r15.jpg``, ``runs/final_r15.jpg``); since the ECO's lines and every
-  sign-off figure are equal, the layouts are taken to be the same, but the two databases were not compared file
-  by file, since run r15's build folder was on another machine.
+- ``make signoff`` does not run ``make handoff``, ``make lane-timing`` or ``make rotate-image``; the first two ran as
+  separate targets beside it once its parasitics were written (above), and ``make rotate-image`` after it, at
+  04:30. The picture of the added cells that ``make rotate-image`` drew (786 cells, as in run r15), scaled to 1,600 pixels by ``flow/shrink_image.py`` as run r15's
+  was, is byte for byte the same file as ``runs/rotate_cells_r15.jpg``, so no picture of this run is committed
+  beside it. The two databases were not compared file by file, since run r15's build folder was on another
+  machine.
 - The hand-off views were read back by tools, as ``make handoff`` does; they were not compared with run r15's.
 - The CI run, ``.ci/run`` from a clean clone of commit 25623f6 with an empty HOME, passed in 1,146 s (its aim is
   20 minutes) on seven cores while this run held the other eight.

@@ -54,7 +54,7 @@ Figures are the sign-off command's unless the source names another check. Releas
 | target | limit | release 1.0, run r12 (commit 2a1fe41; run r16 the same) | release 1.1, run r15 (commit a9eb625; run r16 the same) |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| setup, func, ss | 0 or better | +0.078 ns, null controller's weight update | +0.079 ns, `u_window_store1.win_lane[0]` to an engine's `next_phase[8]`, release 1.0 cells only (`runs/r15_rotate_eco.rst`); +3.180 ns at tt, +4.109 ns at ff |
+| setup, func, ss | 0 or better | +0.078 ns, `u_window_store1.win_lane[0]` to an engine's `next_phase[8]` (the null controller's weight update missed by 0.078 ns before the ECO stage) | +0.079 ns, `u_window_store1.win_lane[0]` to an engine's `next_phase[8]`, release 1.0 cells only (`runs/r15_rotate_eco.rst`); +3.180 ns at tt, +4.109 ns at ff |
 | hold, func and shift, ff | 0 or better | +0.068 ns | +0.068 ns in both modes |
 | slew, capacitance, fanout | Liberty's and the constraints' limits | met | met at every corner in both modes |
 | clock pin slew, tt; shift port skew, ss | 150 ps; 1.2 ns | 147.7 ps; 1.112 ns | 148.1 ps; 1.130 ns |
