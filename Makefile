@@ -386,6 +386,134 @@ rotate-signoff-checks: rotate-eco
 	done; \
 	exit $$status
 
+# Release 1.2, power recovery on release 1.1's final database: the sign-off command's power of that database by
+# instance (the measurement that ranks the cells), the edit that sizes cells down and routes their nets, repair
+# rounds on parasitics extracted afresh (release 1.1's repair mode, holding every cell that the edit left), and the
+# antenna and closing rounds with fill and GDS as in release 1.1.
+POWER := build/power
+POWER_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/power
+POWER_ROUND_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/power_round
+POWER_FINAL := $(POWER_RESULTS)/6_final.odb
+POWER_SPEF := build/signoff/power/parasitics
+POWER_START := build/signoff/power_start
+POWER_SCRIPTS = flow/config.mk flow/power_eco.tcl flow/rotate_eco.tcl flow/rotate_route.tcl flow/conb_padding.tcl \
+  flow/connect_supplies.tcl
+# setup floor at ss for a cell that is sized down, and the number of cells tried, largest internal power first
+POWER_SETUP_FLOOR := 0.5
+POWER_SIZE_CANDIDATES := 2000
+POWER_LEVERS := size
+
+.PHONY: power-measure power-eco power-signoff power-signoff-checks power-image
+
+INPUTS_power_measure = $(STAMPS)/rotate_eco.sum signoff/rutile_mpa_power.toml scripts/power_breakdown.py
+INPUTS_power_edit = $(STAMPS)/power_measure.sum $(POWER_SCRIPTS) constraints/func.sdc
+INPUTS_power_rounds = $(STAMPS)/power_edit.sum $(POWER_SCRIPTS) constraints/func.sdc constraints/shift.sdc
+INPUTS_power_eco = $(STAMPS)/power_rounds.sum $(POWER_SCRIPTS) flow/gds_pins.py flow/report_stage.tcl
+SETTINGS_power_edit = POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) POWER_SIZE_CANDIDATES=$(POWER_SIZE_CANDIDATES) POWER_LEVERS=$(POWER_LEVERS)
+SETTINGS_power_eco = ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS) ROTATE_CLOSING_ROUNDS=$(ROTATE_CLOSING_ROUNDS)
+$(STAMPS)/power_measure.sum: $(STAMPS)/rotate_eco.done
+$(STAMPS)/power_edit.sum: $(STAMPS)/power_measure.done
+$(STAMPS)/power_rounds.sum: $(STAMPS)/power_edit.done
+$(STAMPS)/power_eco.sum: $(STAMPS)/power_rounds.done
+
+# $(1): variant, $(2): output folder, $(3): log
+define power_parasitics
+signoff run signoff/rutile_mpa_power.toml -D variant=$(1) --only parasitics --out $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+grep -q '^PASS  *parasitics' $(3) || { tail -20 $(3); exit 1; }
+endef
+
+# $(1): mode, $(2): input, $(3): output, $(4): constraints, $(5): parasitics, $(6): further settings, $(7): report name
+define power_round
+$(call orfs_run,flow/rotate_eco.tcl,6_power_$(or $(7),$(1)),ROTATE_MODE=$(1) ROTATE_IN=$(2) ROTATE_OUT=$(3) \
+  ROTATE_SDC=$(CURDIR)/constraints/$(4).sdc ROTATE_SPEF=$(CURDIR)/$(5) ROTATE_START=$(CURDIR)/$(POWER)/start_insts.txt \
+  ROTATE_REPORT=$(CURDIR)/$(POWER)/$(or $(7),$(1)).txt $(6))
+endef
+
+power-measure: $(STAMPS)/power_measure.done
+
+$(STAMPS)/power_measure.done: $(STAMPS)/power_measure.sum $(if $(wildcard $(POWER)/measure.txt),,FORCE)
+	rm -rf $(POWER) $(POWER_START) $(POWER_ROUND_RESULTS)
+	mkdir -p $(POWER) $(POWER_ROUND_RESULTS)
+	ln -sf $(ROTATE_FINAL) $(POWER_ROUND_RESULTS)/6_final.odb
+	ln -sf $(ROTATE_RESULTS)/6_final.gds $(POWER_ROUND_RESULTS)/6_final.gds
+	signoff run signoff/rutile_mpa_power.toml -D variant=power_round --only parasitics,power --out $(POWER_START) \
+	  > $(POWER)/measure.log 2>&1 || { tail -20 $(POWER)/measure.log; exit 1; }
+	grep -q '^PASS  *power' $(POWER)/measure.log || { tail -20 $(POWER)/measure.log; exit 1; }
+	test -s $(ROTATE_RESULTS)/6_final.v
+	python3 scripts/power_breakdown.py --instances $(POWER_START)/power/instances.tsv --netlist $(ROTATE_RESULTS)/6_final.v \
+	  --report $(POWER_START)/report.json --run "release 1.1's final database" --out $(POWER)/measure.txt
+	@touch $@
+
+power-eco: $(STAMPS)/power_eco.done
+
+$(STAMPS)/power_edit.done: $(STAMPS)/power_edit.sum $(if $(wildcard $(POWER_RESULTS)/6_power_edit.odb),,FORCE)
+	rm -rf $(POWER_RESULTS) $(POWER)/edit* $(POWER)/start_insts.txt $(POWER)/changes.txt
+	mkdir -p $(POWER_RESULTS)
+	$(call orfs_run,flow/power_eco.tcl,6_power_edit,POWER_IN=$(ROTATE_FINAL) POWER_OUT=$(POWER_RESULTS)/6_power_edit.odb \
+	  POWER_SDC=$(CURDIR)/constraints/func.sdc POWER_SPEF=$(CURDIR)/$(POWER_START)/parasitics \
+	  POWER_TABLE=$(CURDIR)/$(POWER_START)/power/instances.tsv POWER_REPORT=$(CURDIR)/$(POWER)/edit.txt \
+	  POWER_CHANGES=$(CURDIR)/$(POWER)/changes.txt POWER_START=$(CURDIR)/$(POWER)/start_insts.txt \
+	  POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) \
+	  POWER_SIZE_CANDIDATES=$(POWER_SIZE_CANDIDATES) POWER_LEVERS="$(POWER_LEVERS)")
+	@touch $@
+
+$(STAMPS)/power_rounds.done: $(STAMPS)/power_rounds.sum $(if $(wildcard $(POWER_RESULTS)/6_power_last.odb),,FORCE)
+	rm -rf $(POWER_RESULTS)/6_power_round* $(POWER_RESULTS)/6_power_last.odb $(POWER)/shift* $(POWER)/repair* \
+	  $(POWER)/rounds.txt $(POWER)/clean build/signoff/power_edit build/signoff/power_round*
+	mkdir -p $(POWER_ROUND_RESULTS)
+	ln -sf $(POWER_RESULTS)/6_power_edit.odb $(POWER_ROUND_RESULTS)/6_final.odb
+	$(call power_parasitics,power_round,build/signoff/power_edit,$(POWER)/parasitics_edit.log)
+	$(call power_round,shift,$(POWER_RESULTS)/6_power_edit.odb,$(POWER_RESULTS)/6_power_round0.odb,shift,build/signoff/power_edit/parasitics,\
+	  ROTATE_CLEAN=$(CURDIR)/$(POWER)/clean)
+	if [ -f $(POWER)/clean ]; then cp $(POWER_RESULTS)/6_power_edit.odb $(POWER_RESULTS)/6_power_round0.odb; fi
+	@round=0; \
+	for attempt in 1 2 3; do \
+	  ln -sf $(POWER_RESULTS)/6_power_round$$round.odb $(POWER_ROUND_RESULTS)/6_final.odb; \
+	  rm -f $(POWER)/clean; \
+	  $(call power_parasitics,power_round,build/signoff/power_round$$attempt,$(POWER)/parasitics_round$$attempt.log); \
+	  previous=$(POWER_RESULTS)/6_power_round$$round.odb; next=$(POWER_RESULTS)/6_power_round$$attempt.odb; \
+	  $(call power_round,repair,$$previous,$$next,func,build/signoff/power_round$$attempt/parasitics,ROTATE_CLEAN=$(CURDIR)/$(POWER)/clean) \
+	    || exit 1; \
+	  mv $(POWER)/repair.txt $(POWER)/repair_$$attempt.txt; \
+	  if [ -f $(POWER)/clean ]; then echo "power: repair round $$attempt found nothing to repair on fresh parasitics" \
+	    | tee $(POWER)/rounds.txt; break; fi; \
+	  round=$$attempt; \
+	  echo "power: repair round $$attempt done, without fresh parasitics of its result" > $(POWER)/rounds.txt; \
+	done; \
+	cp $(POWER_RESULTS)/6_power_round$$round.odb $(POWER_RESULTS)/6_power_last.odb
+	@touch $@
+
+$(STAMPS)/power_eco.done: $(STAMPS)/power_eco.sum $(if $(wildcard $(POWER_RESULTS)/6_final.gds),,FORCE)
+	rm -rf $(POWER_RESULTS)/6_1_* $(POWER_RESULTS)/6_final.* $(POWER_RESULTS)/6_power_closing* $(POWER)/antenna* \
+	  $(POWER)/closing* $(POWER)/parasitics_closing* $(POWER)/clean build/signoff/power_closing*
+	mkdir -p $(POWER_ROUND_RESULTS)
+	$(call power_round,antenna,$(POWER_RESULTS)/6_power_last.odb,$(POWER_RESULTS)/6_power_closing0.odb,func,$(POWER_START)/parasitics,\
+	  ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS))
+	@round=0; closed=0; \
+	for attempt in $(shell seq $(ROTATE_CLOSING_ROUNDS)); do \
+	  ln -sf $(POWER_RESULTS)/6_power_closing$$round.odb $(POWER_ROUND_RESULTS)/6_final.odb; \
+	  rm -f $(POWER)/clean; \
+	  $(call power_parasitics,power_round,build/signoff/power_closing$$attempt,$(POWER)/parasitics_closing$$attempt.log); \
+	  previous=$(POWER_RESULTS)/6_power_closing$$round.odb; next=$(POWER_RESULTS)/6_power_closing$$attempt.odb; \
+	  $(call power_round,repair,$$previous,$$next,func,build/signoff/power_closing$$attempt/parasitics,\
+	    ROTATE_CLEAN=$(CURDIR)/$(POWER)/clean ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS),closing_$$attempt) || exit 1; \
+	  if [ -f $(POWER)/clean ]; then closed=1; break; fi; \
+	  round=$$attempt; \
+	done; \
+	if [ $$closed = 1 ]; then echo "power: closing round $$attempt found nothing to repair on fresh parasitics"; \
+	else echo "power: closing round $$round done, without fresh parasitics of its result"; fi | tee $(POWER)/closing.txt; \
+	cp $(POWER_RESULTS)/6_power_closing$$round.odb $(POWER_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_final.sdc $(POWER_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(POWER_RESULTS)/6_final.sdc
+	cp $(ROTATE_RESULTS)/scan_chains.txt $(POWER_RESULTS)/scan_chains.txt
+	$(ORFS) FLOW_VARIANT=power do-6_report
+	$(ORFS) FLOW_VARIANT=power do-gds
+	klayout -zz -rd in_gds=$(POWER_RESULTS)/6_1_merged.gds -rd out_gds=$(POWER_RESULTS)/6_final.gds -r flow/gds_pins.py
+	$(call orfs_run,flow/report_stage.tcl,6_report_power,FLOW_VARIANT=power REPORT_DB=6_final.odb REPORT_STAGE=final)
+	cat $(POWER)/edit.txt $(POWER)/shift.txt $(POWER)/repair_*.txt $(POWER)/rounds.txt $(POWER)/antenna.txt \
+	  $(POWER)/closing_[0-9].txt $(POWER)/closing.txt
+	@touch $@
+
 FLOORPLAN_DB ?= $(RESULTS)/3_place.odb
 
 check-floorplan: place

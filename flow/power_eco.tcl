@@ -1,0 +1,241 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(POWER_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::block [ord::get_db_block]
+set ::mode edit
+set ::report [open $::env(POWER_REPORT) w]
+
+proc note {text} {
+  puts $::report $text
+  flush $::report
+  utl::info FLW 1101 $text
+}
+
+foreach {corner file} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+  read_spef -corner $corner [file join $::env(POWER_SPEF) $file.spef]
+}
+set ::clock_tree_built 1
+read_sdc $::env(POWER_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+
+# release 1.1's cells and places, which the later rounds hold
+set before [dict create]
+foreach inst [$::block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set floor $::env(POWER_SETUP_FLOOR)
+set hold_floor $::env(HOLD_SLACK_MARGIN)
+set channel [open $::env(POWER_SDC)]
+regexp -line {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $channel] -> slew_limit
+close $channel
+set slew_guard [expr {$slew_limit * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+set levers $::env(POWER_LEVERS)
+note "edit: levers $levers, setup floor $floor ns at ss, hold floor $hold_floor ns at ff, slew guard [format %.3f $slew_guard] ns"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# tt power of each instance in release 1.1's sign-off run, largest first
+set channel [open $::env(POWER_TABLE)]
+gets $channel
+set ranked {}
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] name cell internal switching leakage total
+  lappend ranked [list $name $internal]
+}
+close $channel
+set ranked [lsort -real -decreasing -index 1 $ranked]
+
+# cells that stay as they are
+proc held {inst} {
+  set master [$inst getMaster]
+  if {[$inst isDoNotTouch] || [$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} {
+    return 1
+  }
+  if {[regexp {^(clk|clock|sram_|input|output)} [$inst getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach load [$net getITerms] {
+      set load_master [[$load getInst] getMaster]
+      if {[$load_master isBlock] || [[$load getMTerm] getName] in {CLK GATE GATE_N}} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    }
+  }
+  return ""
+}
+
+proc worst_load_slew {pin} {
+  set worst [get_property $pin slew_max]
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    set slew [get_property $load slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# smaller sizes of a cell, smallest first, that the flow may use
+proc smaller_sizes {master} {
+  if {![regexp {^(sky130_fd_sc_hd__.*_)([0-9]+)$} $master -> stem size]} {
+    return {}
+  }
+  set found {}
+  foreach cell [get_lib_cells -quiet */${stem}*] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $stem](\[0-9\]+)\$" $name -> other] || $other >= $size} continue
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      lappend found [list $other $name]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 -unique $found] {lindex $entry 1}]
+}
+
+# The smallest size that keeps every path through the cell at the floor at ss and the net's slews within the flow's
+# margin is kept. Hold at ff is judged on the cell's own pins, since a slower cell makes its own paths later.
+set resized {}
+if {"size" in $levers} {
+  set candidates {}
+  foreach entry $ranked {
+    set inst [$::block findInst [lindex $entry 0]]
+    if {$inst eq "NULL" || [held $inst]} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(dlygate|dlymetal|clkdlybuf)} $master] || [llength [smaller_sizes $master]] == 0} continue
+    lappend candidates $inst
+    if {[llength $candidates] >= $::env(POWER_SIZE_CANDIDATES)} break
+  }
+  set tried 0
+  foreach inst $candidates {
+    set master [[$inst getMaster] getName]
+    if {[get_property [output_pin $inst] slack_max] < $floor} continue
+    incr tried
+    set name [$inst getName]
+    foreach size [smaller_sizes $master] {
+      replace_cell $name $size
+      set pin [output_pin $inst]
+      if {[get_property $pin slack_max] >= $floor && [worst_load_slew $pin] <= $slew_guard \
+        && [get_property $pin slack_min] >= $hold_floor} {
+        lappend resized [list $name $master $size]
+        break
+      }
+      replace_cell $name $master
+    }
+  }
+  note "edit: $tried logic cells and buffers tried, [llength $resized] sized down"
+}
+
+# hold delay cells: the shortest delay cell that keeps hold at the floor at ff and setup at the floor at ss
+set delay_cells {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1 \
+  sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__dlymetal6s6s_1}
+if {"hold" in $levers} {
+  set shortened 0
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $delay_cells $master]
+    if {$index <= 0 || [$inst isDoNotTouch]} continue
+    if {[output_pin $inst] eq ""} continue
+    set name [$inst getName]
+    foreach size [lrange $delay_cells 0 [expr {$index - 1}]] {
+      replace_cell $name $size
+      set pin [output_pin $inst]
+      if {[get_property $pin slack_min] >= $hold_floor && [get_property $pin slack_max] >= $floor} {
+        lappend resized [list $name $master $size]
+        incr shortened
+        break
+      }
+      replace_cell $name $master
+    }
+  }
+  note "edit: $shortened hold delay cells shortened"
+}
+
+set channel [open $::env(POWER_CHANGES) w]
+foreach change $resized {
+  puts $channel [join $change " "]
+}
+close $channel
+note [format "edit: worst setup %.3f ns, worst hold %.3f ns after the edit, on release 1.1's parasitics" \
+  [worst_slack -max] [worst_slack -min]]
+report_check_types -max_slew -max_capacitance -violators -digits 3 > [file rootname $::env(POWER_REPORT)]_electrical.txt
+
+# the later rounds hold every cell that the edit left as it was
+set changed [dict create]
+foreach change $resized {
+  dict set changed [lindex $change 0] 1
+}
+set channel [open $::env(POWER_START) w]
+foreach inst [$::block getInsts] {
+  if {![dict exists $changed [$inst getName]]} {
+    puts $channel [$inst getName]
+  }
+}
+close $channel
+
+# unchanged cells are locked while the resized ones are legalized
+set locked {}
+foreach inst [$::block getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source $::env(PROJECT_DIR)/flow/conb_padding.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+source $::env(PROJECT_DIR)/flow/connect_supplies.tcl
+
+set moved 0
+foreach inst [$::block getInsts] {
+  set name [$inst getName]
+  if {[lrange [dict get $before $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+set touched 0
+foreach net [$::block getNets] {
+  if {[$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+      break
+    }
+  }
+}
+note "edit: [dict size $changed] cells resized, $moved moved by legalization, $touched nets routed again"
+write_db [file rootname $::env(POWER_OUT)]_placed.odb
+
+set ::env(ROTATE_REPORT) $::env(POWER_REPORT)
+set ::env(ROTATE_OUT) $::env(POWER_OUT)
+source $::env(PROJECT_DIR)/flow/rotate_route.tcl
