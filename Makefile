@@ -400,7 +400,7 @@ POWER_SCRIPTS = flow/config.mk flow/power_eco.tcl flow/rotate_eco.tcl flow/rotat
   flow/connect_supplies.tcl
 # setup floor at ss for a cell that is sized down, and the number of cells tried, largest internal power first
 POWER_SETUP_FLOOR := 0.5
-POWER_SIZE_CANDIDATES := 2000
+POWER_SIZE_CANDIDATES := 3000
 POWER_LEVERS := size
 
 .PHONY: power-measure power-eco power-signoff power-signoff-checks power-image
@@ -513,6 +513,56 @@ $(STAMPS)/power_eco.done: $(STAMPS)/power_eco.sum $(if $(wildcard $(POWER_RESULT
 	cat $(POWER)/edit.txt $(POWER)/shift.txt $(POWER)/repair_*.txt $(POWER)/rounds.txt $(POWER)/antenna.txt \
 	  $(POWER)/closing_[0-9].txt $(POWER)/closing.txt
 	@touch $@
+
+# picture of the power ECO database with its resized and added cells marked
+power-image: power-eco
+	@mkdir -p $(POWER)/image
+	$(call orfs_run,flow/image.tcl,6_power_image,FLOW_VARIANT=power IMAGE_DB=6_final.odb IMAGE_DUMP=$(CURDIR)/$(POWER)/image/final.txt)
+	klayout -zz -rd dump_file=$(POWER)/image/final.txt -rd start_file=$(POWER)/start_insts.txt \
+	  -rd out_file=$(POWER)/image/power_cells.png -rd width=2400 -rd height=640 -r scripts/eco_cells_image.py
+	@test -s $(POWER)/image/power_cells.png
+
+power-signoff: power-eco
+	signoff run signoff/rutile_mpa_power.toml --record --out build/signoff/power 2>&1 | tee build/signoff/power.log; \
+	  echo "sign-off command exit $${PIPESTATUS[0]}" | tee -a build/signoff/power.log
+	$(MAKE) --no-print-directory power-signoff-checks
+
+power-signoff-checks: power-eco
+	@status=0; \
+	for check in "check-floorplan FLOORPLAN_DB=$(POWER_FINAL) SCAN_CHAINS=$(POWER_RESULTS)/scan_chains.txt" \
+	  "trees-final FINAL_ODB=$(POWER_FINAL) SIGNOFF_SPEF=$(POWER_SPEF) TREES_FINAL=$(POWER)/trees_final" \
+	  "pointer-skew-final FINAL_ODB=$(POWER_FINAL) SIGNOFF_SPEF=$(POWER_SPEF) SKEW_FINAL=$(POWER)/pointer_skew_final" \
+	  "check-shift-exceptions SHIFT_DB=$(POWER_FINAL)" \
+	  "scan-sim SCAN_NETLIST=$(POWER_RESULTS)/6_final.v SCAN_CHAINS=$(POWER_RESULTS)/scan_chains.txt SCAN_OUT=$(POWER)/scan" \
+	  "fourstate FOURSTATE_RTL=$(ROTATE_SRC)/rtl FOURSTATE=$(POWER)/fourstate" \
+	  check-resized; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+	done; \
+	exit $$status
+
+# every cell that the power ECO sized down keeps the setup floor at ss on the sign-off parasitics
+.PHONY: check-resized check-resized-fault
+
+check-resized: power-eco
+	$(call orfs_run,scripts/check_resized.tcl,check_resized,RESIZED_DB=$(POWER_FINAL) RESIZED_START=$(ROTATE_FINAL) \
+	  RESIZED_SPEF=$(CURDIR)/$(POWER_SPEF)/ss_100C_1v60.spef RESIZED_SDC=$(CURDIR)/constraints/func.sdc \
+	  RESIZED_FLOOR=$(POWER_SETUP_FLOOR) RESIZED_REPORT=$(CURDIR)/$(POWER)/resized.txt)
+
+# the check must fail when the cell on release 1.1's worst setup path counts as sized down
+check-resized-fault: power-eco
+	@mkdir -p build/fault
+	$(call orfs_run,scripts/resize_worst.tcl,fault_resize,FAULT_IN=$(ROTATE_FINAL) FAULT_OUT=$(CURDIR)/build/fault/start_resized.odb \
+	  FAULT_SPEF=$(CURDIR)/$(POWER_SPEF)/ss_100C_1v60.spef FAULT_SDC=$(CURDIR)/constraints/func.sdc)
+	@if $(call orfs_run,scripts/check_resized.tcl,fault_check_resized,RESIZED_DB=$(POWER_FINAL) \
+	  RESIZED_START=$(CURDIR)/build/fault/start_resized.odb RESIZED_SPEF=$(CURDIR)/$(POWER_SPEF)/ss_100C_1v60.spef \
+	  RESIZED_SDC=$(CURDIR)/constraints/func.sdc RESIZED_FLOOR=$(POWER_SETUP_FLOOR) \
+	  RESIZED_REPORT=$(CURDIR)/build/fault/resized.txt) > build/fault/check_resized.log 2>&1; then \
+	  echo "check_resized passed a cell below the floor"; exit 1; fi
+	@grep -q '^FAIL .* below the floor' build/fault/check_resized.log || { tail -20 build/fault/check_resized.log; \
+	  echo "check_resized failed for another reason"; exit 1; }
+	@grep '^FAIL' build/fault/check_resized.log
+	@echo "check_resized rejects the cell below the floor as it should"
 
 FLOORPLAN_DB ?= $(RESULTS)/3_place.odb
 
@@ -699,15 +749,34 @@ FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-checks
 
-# release 1.0 first, then release 1.1's ECO on it; the checks of both run even where one fails
+# Release 1.0 first. Its sign-off and checks then run beside release 1.1's ECO, and release 1.1's beside release 1.2's
+# ECO; each release's log is build/signoff/release_N.log, and the checks of every release run even where one fails.
 signoff: eco
 	@mkdir -p build/signoff
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base > build/signoff/release_1.0.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory rotate-eco > build/signoff/rotate_eco.log 2>&1 || status=1; \
+	if [ $$status = 0 ]; then \
+	  $(MAKE) --no-print-directory rotate-signoff > build/signoff/release_1.1.log 2>&1 & rotate=$$!; \
+	  $(MAKE) --no-print-directory power-signoff > build/signoff/release_1.2.log 2>&1 || status=1; \
+	  wait $$rotate || status=1; \
+	else \
+	  tail -20 build/signoff/rotate_eco.log; \
+	fi; \
+	wait $$base || status=1; \
+	for release in 1.0 1.1 1.2; do \
+	  test -f build/signoff/release_$$release.log || continue; \
+	  echo "== release $$release"; \
+	  grep -E '^SIGNOFF |^sign-off command exit|^(PASS|FAIL)[: ]|^FAILED: ' build/signoff/release_$$release.log; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-base
+
+signoff-base: eco
 	signoff run signoff/rutile_mpa.toml --record --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
 	  echo "sign-off command exit $${PIPESTATUS[0]}" | tee -a build/signoff/full.log
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	$(MAKE) --no-print-directory rotate-signoff || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks: eco
 	@status=0; \
@@ -805,8 +874,14 @@ RELEASE_GDS ?= $(ROTATE_RESULTS)/6_final.gds
 RELEASE_SPEF ?= $(ROTATE_SPEF)
 LANE_TIMING_DOC ?= doc/lane_timing_1_1.rst
 RELEASE_BUILD := $(ROTATE)
+else ifeq ($(RELEASE),1.2)
+RELEASE_ODB ?= $(POWER_FINAL)
+RELEASE_GDS ?= $(POWER_RESULTS)/6_final.gds
+RELEASE_SPEF ?= $(POWER_SPEF)
+LANE_TIMING_DOC ?= doc/lane_timing_1_2.rst
+RELEASE_BUILD := $(POWER)
 else
-$(error RELEASE is $(RELEASE), not 1.0 or 1.1)
+$(error RELEASE is $(RELEASE), not 1.0, 1.1 or 1.2)
 endif
 RELEASE_RUN ?=
 RELEASE_CORNERS := ss tt ff
