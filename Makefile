@@ -447,12 +447,13 @@ $(STAMPS)/power_measure.done: $(STAMPS)/power_measure.sum $(if $(wildcard $(POWE
 power-eco: $(STAMPS)/power_eco.done
 
 $(STAMPS)/power_edit.done: $(STAMPS)/power_edit.sum $(if $(wildcard $(POWER_RESULTS)/6_power_edit.odb),,FORCE)
-	rm -rf $(POWER_RESULTS) $(POWER)/edit* $(POWER)/start_insts.txt $(POWER)/changes.txt
+	rm -rf $(POWER_RESULTS) $(POWER)/edit* $(POWER)/start_insts.txt $(POWER)/unchanged_insts.txt $(POWER)/changes.txt
 	mkdir -p $(POWER_RESULTS)
 	$(call orfs_run,flow/power_eco.tcl,6_power_edit,POWER_IN=$(ROTATE_FINAL) POWER_OUT=$(POWER_RESULTS)/6_power_edit.odb \
 	  POWER_SDC=$(CURDIR)/constraints/func.sdc POWER_SPEF=$(CURDIR)/$(POWER_START)/parasitics \
 	  POWER_TABLE=$(CURDIR)/$(POWER_START)/power/instances.tsv POWER_REPORT=$(CURDIR)/$(POWER)/edit.txt \
 	  POWER_CHANGES=$(CURDIR)/$(POWER)/changes.txt POWER_START=$(CURDIR)/$(POWER)/start_insts.txt \
+	  POWER_UNCHANGED=$(CURDIR)/$(POWER)/unchanged_insts.txt \
 	  POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) \
 	  POWER_SIZE_CANDIDATES=$(POWER_SIZE_CANDIDATES) POWER_LEVERS="$(POWER_LEVERS)")
 	@touch $@
@@ -518,7 +519,7 @@ $(STAMPS)/power_eco.done: $(STAMPS)/power_eco.sum $(if $(wildcard $(POWER_RESULT
 power-image: power-eco
 	@mkdir -p $(POWER)/image
 	$(call orfs_run,flow/image.tcl,6_power_image,FLOW_VARIANT=power IMAGE_DB=6_final.odb IMAGE_DUMP=$(CURDIR)/$(POWER)/image/final.txt)
-	klayout -zz -rd dump_file=$(POWER)/image/final.txt -rd start_file=$(POWER)/start_insts.txt \
+	klayout -zz -rd dump_file=$(POWER)/image/final.txt -rd start_file=$(POWER)/unchanged_insts.txt \
 	  -rd out_file=$(POWER)/image/power_cells.png -rd width=2400 -rd height=640 -r scripts/eco_cells_image.py
 	@test -s $(POWER)/image/power_cells.png
 

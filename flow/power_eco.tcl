@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(POWER_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::block [ord::get_db_block]
+set ::db [ord::get_db]
 set ::mode edit
 set ::report [open $::env(POWER_REPORT) w]
 
@@ -74,10 +75,16 @@ proc held {inst} {
   return 0
 }
 
+# database names keep bus brackets escaped, which a pin pattern needs once
+proc pin_pattern {inst iterm} {
+  set name [string map {\\[ [ \\] ]} [$inst getName]]
+  return [string map {[ \\[ ] \\]} "$name/[[$iterm getMTerm] getName]"]
+}
+
 proc output_pin {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+      return [get_pins [pin_pattern $inst $iterm]]
     }
   }
   return ""
@@ -114,6 +121,65 @@ proc smaller_sizes {master} {
     }
   }
   return [lmap entry [lsort -integer -index 0 -unique $found] {lindex $entry 1}]
+}
+
+# A repair buffer goes where the driver of its input keeps every path at the floor at ss, hold at ff and its net's
+# slews within the margin without it; the merged net is judged on placement estimates.
+proc pin_of {iterm} {
+  return [get_pins [pin_pattern [$iterm getInst] $iterm]]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+set removed {}
+if {"buffers" in $levers && ![info exists ::env(POWER_TRIAL)]} {
+  utl::error FLW 1103 "buffer removal is judged in trials only, since the edit reroutes only the nets of resized cells"
+}
+if {"buffers" in $levers} {
+  est::set_parasitics_src placement
+  set tried 0
+  foreach entry $ranked {
+    if {$tried >= $::env(POWER_BUFFER_CANDIDATES)} break
+    set inst [$::block findInst [lindex $entry 0]]
+    if {$inst eq "NULL" || [held $inst] || ![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]] > 0 || [$input isDoNotTouch] \
+      || [$output isDoNotTouch]} continue
+    set driver [driver_of $input]
+    if {$driver eq "NULL" || [get_property [pin_of $driver] slack_max] < $floor} continue
+    incr tried
+    set name [$inst getName]
+    set master [$inst getMaster]
+    set place [list {*}[$inst getLocation] [$inst getOrient]]
+    set output_name [$output getName]
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    remove_buffers $name
+    set pin [pin_of $driver]
+    if {[get_property $pin slack_max] >= $floor && [worst_load_slew $pin] <= $slew_guard \
+      && [get_property $pin slack_min] >= $hold_floor} {
+      lappend removed [list $name [$master getName]]
+      continue
+    }
+    set merged [$driver getNet]
+    set buffer [odb::dbInst_create $::block $master $name]
+    $buffer setLocation [lindex $place 0] [lindex $place 1]
+    $buffer setOrient [lindex $place 2]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block $output_name]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $merged
+    [$buffer findITerm X] connect $net
+  }
+  note "edit: $tried repair buffers tried, [llength $removed] removed"
 }
 
 # The smallest size that keeps every path through the cell at the floor at ss and the net's slews within the flow's
@@ -183,33 +249,38 @@ note [format "edit: worst setup %.3f ns, worst hold %.3f ns after the edit, on r
   [worst_slack -max] [worst_slack -min]]
 report_check_types -max_slew -max_capacitance -violators -digits 3 > [file rootname $::env(POWER_REPORT)]_electrical.txt
 
-# the later rounds hold every cell that the edit left as it was
+if {[info exists ::env(POWER_TRIAL)]} {
+  write_db $::env(POWER_OUT)
+  close $::report
+  exit
+}
+
+# The later rounds hold every cell of release 1.1, resized or not, so that none of them moves; the picture marks
+# the resized ones.
 set changed [dict create]
 foreach change $resized {
   dict set changed [lindex $change 0] 1
 }
-set channel [open $::env(POWER_START) w]
+set start [open $::env(POWER_START) w]
+set unchanged [open $::env(POWER_UNCHANGED) w]
 foreach inst [$::block getInsts] {
+  puts $start [$inst getName]
   if {![dict exists $changed [$inst getName]]} {
-    puts $channel [$inst getName]
+    puts $unchanged [$inst getName]
   }
 }
-close $channel
+close $start
+close $unchanged
 
-# unchanged cells are locked while the resized ones are legalized
-set locked {}
-foreach inst [$::block getInsts] {
-  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# A cell sized down is no wider than before and keeps its place, so nothing is legalized. The legalizer's padding
+# rules moved 236 of them in the first trial of this edit.
+foreach change $resized {
+  lassign $change name old new
+  set inst [$::block findInst $name]
+  if {[[$::db findMaster $new] getWidth] > [[$::db findMaster $old] getWidth]} {
+    utl::error FLW 1102 "$name is wider as $new than as $old"
   }
 }
-source $::env(PROJECT_DIR)/flow/conb_padding.tcl
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 source $::env(PROJECT_DIR)/flow/connect_supplies.tcl
 
@@ -233,7 +304,7 @@ foreach net [$::block getNets] {
     }
   }
 }
-note "edit: [dict size $changed] cells resized, $moved moved by legalization, $touched nets routed again"
+note "edit: [dict size $changed] cells resized, $moved moved, $touched nets routed again"
 write_db [file rootname $::env(POWER_OUT)]_placed.odb
 
 set ::env(ROTATE_REPORT) $::env(POWER_REPORT)
