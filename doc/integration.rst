@@ -13,8 +13,8 @@ the sign-off command extracted from it. Figures that rest on the SRAMs' typical-
 power are estimates and are marked as such.
 
 Release 1.1 adds bin index rotation in hardware as a functional ECO on that database. The ECO keeps the ports,
-the pins and their order, and the outline. The figures below remain those of release 1.0 until the ECO database
-is signed off.
+the pins and their order, and the outline. Its database was signed off in run r15. The figures below are those of
+release 1.0 unless they name release 1.1.
 
 
 Pins
@@ -355,3 +355,105 @@ fall is 1.65 dB and two seeds still end up to 0.72 dB above their start, so the 
 or more. The block's rotation takes the same steps in the same pairs as a software rotation whose writes are all
 in time, so the figures apply to both. The schedule and its figures are in the specification's bin index schedule
 section.
+
+
+Limitations
+-----------
+
+Both releases are signed off, and none of the weaknesses below is a sign-off item.
+
+Function
+~~~~~~~~
+
+* Two mutants survive, and both are equivalent at the ports under the rules of the *Rutile-MPA interface* and the
+  *Rutile-MPA specification*. One holds the synchronized reset at 1 in ``axi_arready`` of ``axi_slave``, so the
+  read ready falls at the third cfg edge after ``cfg_rst_n`` falls rather than the second. The design's own ready
+  falls at the third edge when its reset synchronizer takes three edges, the interface requires ready low only by
+  the fourth, and a master that is reset with the port offers no transfer in that cycle. The other drops the reset
+  of ``acc_valid`` in the bin engine. It differs only in the first cycle of a core reset, while ``bin_power`` is
+  held in reset by the same signal, and it then changes only the capture register of one lane in ``bin_power``,
+  which is written again before any later read, and what the data pins of the bin memories carry while no write is
+  made. From the RTL, only a core reset of a single cycle inside the block would show it, and the minimum length
+  at the port is 16 core cycles. Runs of this mutant from random register contents (``+verilator+rand+reset+2``,
+  runs ``resets`` and ``workload``, seeds 1 to 3) passed as well, and the sign-off command's proof stopped at its
+  frame limit. The third survivor of commit 324c2df, which kept lane 0's write side enabled while the lane was
+  disabled, is caught since commit e253b6b by the ``lanefail`` run, which enables lane 0 just after its marker was
+  taken at the pins.
+
+* With one bin engine and ``rotate`` at 0, each pair tracks 4 of the 56 port and beam pairs, so leakage at every
+  pair falls only if software rotates the bin indices as the specification's *Bin index schedule* gives. In the
+  model the rotation lowers the leakage over all 56 pairs by 4.0 dB on average over 21 updates and in every one of
+  40 seeds, but after ten updates two seeds still end up to 0.72 dB above their start. With fixed bins it rose by
+  up to 1.4 dB over ten updates.
+
+* The deskew hold limit was raised from 7 to 8 words after the bench found the lanes aligning with no core cycle
+  to spare (late lane on the slower pointer crossing, the others on the faster one). The bench ``deskew_margin``
+  gives 3 core cycles with 8 words in run r12 (0 with the former 7-word limit), against at least 1.
+
+* A lane whose recovered clock stops during a core reset needs its own rx reset when the clock returns, as given
+  under Resets.
+
+Timing and layout
+~~~~~~~~~~~~~~~~~
+
+* In run r6 the lane deskew control met setup at ss by 0.031 ns only after two ECO rounds. Commit 324c2df gives
+  the hop to the window stores a register of its own. In run r10 the deskew control was still spread along the
+  north band (-0.196 ns from ``lane_active`` to ``frame_tick`` before the ECO), and in runs r11 and r12 it met
+  setup while the null controller missed by 0.078 ns before the ECO. No routed base has met setup at ss without an
+  ECO round, and no region keeps the deskew control beside the lane buffers. Release 1.0's setup margin at ss is
+  0.078 ns (run r12).
+
+* In run r6 each ECO round's routed result came out about 0.28 ns of setup short of its own estimate, since the
+  nets that a round changes are judged on estimates from their pins. Commit 324c2df drops the fitted 0.3 ns margin
+  and repeats the repairs on fresh parasitics instead. In run r12 the functional round's routed result came within
+  0.003 ns of its estimate and the first repeat found nothing to repair.
+
+* The tree step judges the clock on placement estimates, which give clock wires less resistance than the router's
+  layers. They showed neither the 1.6 ns slew of run r10's shared gate feed nor the 0.30 ns at a leaf pin 430 um
+  from its buffer. The ECO's leaf balancing reads the extracted parasitics, and it is capped at 200 stages since
+  it added 1,527 in run r10.
+
+* Release 1.1's core tree at ss is 3.369 ns with 0.672 ns of skew (runs r15 and r16), against 3.272 ns and 0.575
+  ns in release 1.0 (run r12), within the 3.5 ns and 0.7 ns limits. The new registers load five cfg and two core
+  leaves with up to 16 sinks each.
+
+* The SRAM pin buffers are not dont_touch, so timing repair may resize or remove them.
+
+* The last antenna round of the global-route hook follows the electrical repair, so the diodes that it adds (19 on
+  one net in run r11) are repaired only by the functional ECO round.
+
+* ``repair_design`` judges a net that it would buffer on placement estimates, so a routed net far longer than its
+  Steiner tree stays over the slew limit. ``flow/split_nets.tcl`` then places a buffer halfway along the straight
+  line from the driver to the far loads, not along the routed path. It has split one net (run r11's ``net14362``,
+  in the trial round and in run r12) and has not been exercised on others.
+
+* In run r14 the antenna round's routes took one patch net from 18.5 to 29.5 fF and over the slew limit, with no
+  repair after it. Repair rounds now keep patch nets within the flow's slew margin (0.8 ns) on extracted
+  parasitics by sizing their drivers up one step a round, and closing rounds follow the antenna round until fresh
+  parasitics show nothing to repair (three in run r15). The margin is chased net by net: 20 drivers were sized up
+  in run r15, and a driver already at its largest size is only reported. The antenna round itself did not converge
+  in five repairs in run r15 (five violations left, repaired by the first closing round), and why each detailed
+  route makes new antenna violations was not traced.
+
+* Release 1.1's ECO adds 4 to 20 fF beside three long release 1.0 nets that stood within 0.05 ns of the slew
+  limit, and routes them again at twice the width. The router left such nets open when it found their wide wires
+  in place, so every detailed route of the ECO routes them afresh. Their cells are held, so no buffer was tried.
+  The global router is run with their rule taken off, since with it on it stopped once on GRT-0183 (a heap
+  underflow on one of them) after its extra iterations had taken the rule off another. The detailed router routes
+  them at the rule's width inside guides made for one width.
+
+Flow
+~~~~
+
+* The tree and pointer-skew scripts' own extraction mode annotated too few nets on the routed database, so the
+  routed figures use the sign-off command's parasitics instead.
+
+* In run r14 one trial of the ECO was stopped on congestion reports that were run r13's, left in the build folder.
+  The stages now clear their reports.
+
+* The content stamps of floorplan and placement hash the flow's results by absolute path, so a build folder moved
+  to another checkout path reruns those stages unless the stamps are rewritten.
+
+* The CI run holds both releases' function runs. ``.ci/run`` from a clean clone of commit 25623f6, with an empty
+  HOME, passed in 1,146 s, 54 s within its 20-minute aim, on seven cores while run r16 used the other eight (972 s
+  at commit c44580f on another machine).
