@@ -101,7 +101,8 @@ proc worst_load_slew {pin} {
   return $worst
 }
 
-# smaller sizes of a cell, smallest first, that the flow may use
+# smaller sizes of a cell, smallest first, that the flow may use and that fit in its place (mux4_1 is wider than
+# mux4_2)
 proc smaller_sizes {master} {
   if {![regexp {^(sky130_fd_sc_hd__.*_)([0-9]+)$} $master -> stem size]} {
     return {}
@@ -110,6 +111,7 @@ proc smaller_sizes {master} {
   foreach cell [get_lib_cells -quiet */${stem}*] {
     set name [get_name $cell]
     if {![regexp "^[string map {. \\.} $stem](\[0-9\]+)\$" $name -> other] || $other >= $size} continue
+    if {[[$::db findMaster $name] getWidth] > [[$::db findMaster $master] getWidth]} continue
     set barred 0
     foreach pattern $::env(DONT_USE_CELLS) {
       if {[string match $pattern $name]} {
