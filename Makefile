@@ -446,16 +446,34 @@ $(STAMPS)/power_measure.done: $(STAMPS)/power_measure.sum $(if $(wildcard $(POWE
 
 power-eco: $(STAMPS)/power_eco.done
 
+# $(1): pass (plan or route), $(2): report name
+define power_edit
+$(call orfs_run,flow/power_eco.tcl,6_power_$(2),POWER_PASS=$(1) POWER_IN=$(ROTATE_FINAL) \
+  POWER_OUT=$(POWER_RESULTS)/6_power_edit.odb POWER_SDC=$(CURDIR)/constraints/func.sdc \
+  POWER_SPEF=$(CURDIR)/$(POWER_START)/parasitics POWER_TABLE=$(CURDIR)/$(POWER_START)/power/instances.tsv \
+  POWER_REPORT=$(CURDIR)/$(POWER)/$(2).txt POWER_CHANGES=$(CURDIR)/$(POWER)/changes.txt \
+  POWER_START=$(CURDIR)/$(POWER)/start_insts.txt POWER_UNCHANGED=$(CURDIR)/$(POWER)/unchanged_insts.txt \
+  POWER_EXCLUDE=$(CURDIR)/$(POWER)/excluded.txt POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) \
+  POWER_SIZE_CANDIDATES=$(POWER_SIZE_CANDIDATES) POWER_LEVERS="$(POWER_LEVERS)")
+endef
+
+# planning passes route globally and exclude the cells of nets that go far round, until one excludes none (three
+# at most); the edit then routes
+POWER_PLAN_PASSES := 3
+SETTINGS_power_edit += POWER_PLAN_PASSES=$(POWER_PLAN_PASSES)
+
 $(STAMPS)/power_edit.done: $(STAMPS)/power_edit.sum $(if $(wildcard $(POWER_RESULTS)/6_power_edit.odb),,FORCE)
-	rm -rf $(POWER_RESULTS) $(POWER)/edit* $(POWER)/start_insts.txt $(POWER)/unchanged_insts.txt $(POWER)/changes.txt
+	rm -rf $(POWER_RESULTS) $(POWER)/edit* $(POWER)/plan* $(POWER)/excluded.txt $(POWER)/start_insts.txt \
+	  $(POWER)/unchanged_insts.txt $(POWER)/changes.txt
 	mkdir -p $(POWER_RESULTS)
-	$(call orfs_run,flow/power_eco.tcl,6_power_edit,POWER_IN=$(ROTATE_FINAL) POWER_OUT=$(POWER_RESULTS)/6_power_edit.odb \
-	  POWER_SDC=$(CURDIR)/constraints/func.sdc POWER_SPEF=$(CURDIR)/$(POWER_START)/parasitics \
-	  POWER_TABLE=$(CURDIR)/$(POWER_START)/power/instances.tsv POWER_REPORT=$(CURDIR)/$(POWER)/edit.txt \
-	  POWER_CHANGES=$(CURDIR)/$(POWER)/changes.txt POWER_START=$(CURDIR)/$(POWER)/start_insts.txt \
-	  POWER_UNCHANGED=$(CURDIR)/$(POWER)/unchanged_insts.txt \
-	  POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) \
-	  POWER_SIZE_CANDIDATES=$(POWER_SIZE_CANDIDATES) POWER_LEVERS="$(POWER_LEVERS)")
+	touch $(POWER)/excluded.txt
+	@for pass in $(shell seq $(POWER_PLAN_PASSES)); do \
+	  before=$$(wc -l < $(POWER)/excluded.txt); \
+	  $(call power_edit,plan,plan_$$pass) > $(POWER)/plan_$$pass.log 2>&1 || { tail -20 $(POWER)/plan_$$pass.log; exit 1; }; \
+	  grep 'plan: .* nets go far round' $(POWER)/plan_$$pass.txt; \
+	  if [ $$(wc -l < $(POWER)/excluded.txt) = $$before ]; then break; fi; \
+	done
+	$(call power_edit,route,edit)
 	@touch $@
 
 $(STAMPS)/power_rounds.done: $(STAMPS)/power_rounds.sum $(if $(wildcard $(POWER_RESULTS)/6_power_last.odb),,FORCE)

@@ -50,8 +50,21 @@ while {[gets $channel line] >= 0} {
 close $channel
 set ranked [lsort -real -decreasing -index 1 $ranked]
 
+# cells whose nets the global router took far round in an earlier pass of this edit
+set ::excluded [dict create]
+if {[file exists $::env(POWER_EXCLUDE)]} {
+  set channel [open $::env(POWER_EXCLUDE)]
+  foreach name [split [string trim [read $channel]] \n] {
+    dict set ::excluded $name 1
+  }
+  close $channel
+}
+
 # cells that stay as they are
 proc held {inst} {
+  if {[dict exists $::excluded [$inst getName]]} {
+    return 1
+  }
   set master [$inst getMaster]
   if {[$inst isDoNotTouch] || [$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} {
     return 1
@@ -293,22 +306,78 @@ foreach inst [$::block getInsts] {
     incr moved
   }
 }
-set touched 0
+set touched {}
 foreach net [$::block getNets] {
   if {[$net isSpecial]} continue
   foreach iterm [$net getITerms] {
     if {[dict exists $changed [[$iterm getInst] getName]]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr touched
+      lappend touched $net
       break
     }
   }
 }
-note "edit: [dict size $changed] cells resized, $moved moved, $touched nets routed again"
+set lengths [file rootname $::env(POWER_REPORT)]_lengths
+report_wire_length -net [lmap net $touched {$net getName}] -detailed_route -file ${lengths}_routed.csv
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+note "edit: [dict size $changed] cells resized, $moved moved, [llength $touched] nets routed again"
 write_db [file rootname $::env(POWER_OUT)]_placed.odb
+
+# A pass that plans only routes the nets globally, with release 1.1's route settings, and excludes the cells of
+# every net that the global route takes more than twice as far as its wires in release 1.1 and 50 um longer. In the
+# first trial of this edit, which routed all 3,623 nets of the resized cells, six two-pin nets in the crowded
+# north-east of the datapath grew from about 20 fF to 0.5 to 0.9 pF (one of them 5 mm long for pins 78 um apart).
+if {$::env(POWER_PASS) eq "plan"} {
+  source $::env(FASTROUTE_TCL)
+  set_global_routing_layer_adjustment met1 0.4
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3 0.1
+  set_global_routing_layer_adjustment met4 0.1
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
+  report_wire_length -net [lmap net $touched {$net getName}] -global_route -file ${lengths}_global.csv
+  proc read_lengths {file} {
+    set found [dict create]
+    set channel [open $file]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+      dict set found [lindex $line 1] [lindex $line 2]
+    }
+    close $channel
+    return $found
+  }
+  set routed [read_lengths ${lengths}_routed.csv]
+  set global [read_lengths ${lengths}_global.csv]
+  set channel [open $::env(POWER_EXCLUDE) a]
+  set detours 0
+  foreach net $touched {
+    set name [$net getName]
+    if {![dict exists $routed $name] || ![dict exists $global $name]} {
+      utl::error FLW 1104 "no wire length of $name"
+    }
+    set before [dict get $routed $name]
+    set after [dict get $global $name]
+    if {$after <= 2.0 * $before || $after <= $before + 50.0} continue
+    incr detours
+    note [format "plan: %s goes %.1f um round for %.1f um of wire in release 1.1" $name $after $before]
+    foreach iterm [$net getITerms] {
+      set inst [[$iterm getInst] getName]
+      if {[dict exists $changed $inst]} {
+        puts $channel $inst
+      }
+    }
+  }
+  close $channel
+  note "plan: $detours nets go far round"
+  close $::report
+  exit
+}
 
 set ::env(ROTATE_REPORT) $::env(POWER_REPORT)
 set ::env(ROTATE_OUT) $::env(POWER_OUT)
 source $::env(PROJECT_DIR)/flow/rotate_route.tcl
+report_wire_length -net [lmap net $touched {$net getName}] -detailed_route -file ${lengths}_final.csv
