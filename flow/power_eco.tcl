@@ -355,7 +355,7 @@ if {$::env(POWER_PASS) eq "plan"} {
   set channel [open $::env(POWER_EXCLUDE) a]
   set detours 0
   foreach net $touched {
-    set name [$net getName]
+    set name [string map {\\[ [ \\] ]} [$net getName]]
     if {![dict exists $routed $name] || ![dict exists $global $name]} {
       utl::error FLW 1104 "no wire length of $name"
     }
