@@ -542,9 +542,11 @@ power-image: power-eco
 	@test -s $(POWER)/image/power_cells.png
 
 power-signoff: power-eco
+	@status=0; \
 	signoff run signoff/rutile_mpa_power.toml --record --out build/signoff/power 2>&1 | tee build/signoff/power.log; \
-	  echo "sign-off command exit $${PIPESTATUS[0]}" | tee -a build/signoff/power.log
-	$(MAKE) --no-print-directory power-signoff-checks
+	  command=$${PIPESTATUS[0]}; echo "sign-off command exit $$command" | tee -a build/signoff/power.log; \
+	$(MAKE) --no-print-directory power-signoff-checks || status=1; \
+	test $$command = 0 && exit $$status
 
 power-signoff-checks: power-eco
 	@status=0; \
@@ -564,6 +566,7 @@ power-signoff-checks: power-eco
 .PHONY: check-resized check-resized-fault
 
 check-resized: power-eco
+	test -s $(POWER_SPEF)/ss_100C_1v60.spef || { echo "no ss parasitics from the sign-off run"; exit 1; }
 	$(call orfs_run,scripts/check_resized.tcl,check_resized,RESIZED_DB=$(POWER_FINAL) RESIZED_START=$(ROTATE_FINAL) \
 	  RESIZED_SPEF=$(CURDIR)/$(POWER_SPEF)/ss_100C_1v60.spef RESIZED_SDC=$(CURDIR)/constraints/func.sdc \
 	  RESIZED_FLOOR=$(POWER_SETUP_FLOOR) RESIZED_REPORT=$(CURDIR)/$(POWER)/resized.txt)
@@ -571,8 +574,9 @@ check-resized: power-eco
 # the check must fail when the cell on release 1.1's worst setup path counts as sized down
 check-resized-fault: power-eco
 	@mkdir -p build/fault
+	test -s $(POWER_SPEF)/ss_100C_1v60.spef || { echo "no ss parasitics from the sign-off run"; exit 1; }
 	$(call orfs_run,scripts/resize_worst.tcl,fault_resize,FAULT_IN=$(ROTATE_FINAL) FAULT_OUT=$(CURDIR)/build/fault/start_resized.odb \
-	  FAULT_SPEF=$(CURDIR)/$(POWER_SPEF)/ss_100C_1v60.spef FAULT_SDC=$(CURDIR)/constraints/func.sdc)
+	  FAULT_SPEF=$(CURDIR)/$(POWER_START)/parasitics/ss_100C_1v60.spef FAULT_SDC=$(CURDIR)/constraints/func.sdc)
 	@if $(call orfs_run,scripts/check_resized.tcl,fault_check_resized,RESIZED_DB=$(POWER_FINAL) \
 	  RESIZED_START=$(CURDIR)/build/fault/start_resized.odb RESIZED_SPEF=$(CURDIR)/$(POWER_SPEF)/ss_100C_1v60.spef \
 	  RESIZED_SDC=$(CURDIR)/constraints/func.sdc RESIZED_FLOOR=$(POWER_SETUP_FLOOR) \

@@ -159,8 +159,8 @@ if {"buffers" in $levers} {
   est::set_parasitics_src placement
   set tried 0
   foreach entry $ranked {
-    if {$tried >= $::env(POWER_BUFFER_CANDIDATES)} break
-    set inst [$::block findInst [lindex $entry 0]]
+    if {$tried >= [expr {[info exists ::env(POWER_BUFFER_CANDIDATES)] ? $::env(POWER_BUFFER_CANDIDATES) : 300}]} break
+    set inst [$::block findInst [string map {[ \\[ ] \\]} [lindex $entry 0]]]
     if {$inst eq "NULL" || [held $inst] || ![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} continue
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
@@ -203,7 +203,7 @@ set resized {}
 if {"size" in $levers} {
   set candidates {}
   foreach entry $ranked {
-    set inst [$::block findInst [lindex $entry 0]]
+    set inst [$::block findInst [string map {[ \\[ ] \\]} [lindex $entry 0]]]
     if {$inst eq "NULL" || [held $inst]} continue
     set master [[$inst getMaster] getName]
     if {[regexp {__(dlygate|dlymetal|clkdlybuf)} $master] || [llength [smaller_sizes $master]] == 0} continue
@@ -317,7 +317,7 @@ foreach net [$::block getNets] {
   }
 }
 set lengths [file rootname $::env(POWER_REPORT)]_lengths
-report_wire_length -net [lmap net $touched {$net getName}] -detailed_route -file ${lengths}_routed.csv
+report_wire_length -net [lmap net $touched {string map {\\[ [ \\] ]} [$net getName]}] -detailed_route -file ${lengths}_routed.csv
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -338,8 +338,15 @@ if {$::env(POWER_PASS) eq "plan"} {
   set_global_routing_layer_adjustment met4 0.1
   set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  # release 1.1's wide-rule nets are routed globally without their rule, as in its own rounds (GRT-0183)
+  foreach net [$::block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "rotate_wide"} {
+      $net setNonDefaultRule NULL
+    }
+  }
   global_route -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
-  report_wire_length -net [lmap net $touched {$net getName}] -global_route -file ${lengths}_global.csv
+  report_wire_length -net [lmap net $touched {string map {\\[ [ \\] ]} [$net getName]}] -global_route -file ${lengths}_global.csv
   proc read_lengths {file} {
     set found [dict create]
     set channel [open $file]
@@ -380,4 +387,4 @@ if {$::env(POWER_PASS) eq "plan"} {
 set ::env(ROTATE_REPORT) $::env(POWER_REPORT)
 set ::env(ROTATE_OUT) $::env(POWER_OUT)
 source $::env(PROJECT_DIR)/flow/rotate_route.tcl
-report_wire_length -net [lmap net $touched {$net getName}] -detailed_route -file ${lengths}_final.csv
+report_wire_length -net [lmap net $touched {string map {\\[ [ \\] ]} [$net getName]}] -detailed_route -file ${lengths}_final.csv

@@ -30,7 +30,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr count
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set pin [get_pins [string map {[ \\[ ] \\]} "$name/[[$iterm getMTerm] getName]"]]
+    set plain [string map {\\[ [ \\] ]} $name]
+    set pin [get_pins [string map {[ \\[ ] \\]} "$plain/[[$iterm getMTerm] getName]"]]
     set slack [get_property $pin slack_max]
     if {$slack < $worst} {
       set worst $slack
