@@ -366,7 +366,8 @@ rotate-image: rotate-eco
 
 # the bench, mutants and coverage of the patched design
 rotate-function: rotate-src
-	signoff run signoff/rutile_mpa_rotate.toml --only lock,design,bench,mutants,coverage --out build/signoff/rotate_function
+	signoff run signoff/rutile_mpa_rotate.toml --only lock,design,bench,mutants,coverage $(SIGNOFF_JOBS) \
+	  --out build/signoff/rotate_function
 
 rotate-signoff: rotate-eco
 	signoff run signoff/rutile_mpa_rotate.toml --record --out build/signoff/rotate 2>&1 | tee build/signoff/rotate.log; \
@@ -635,6 +636,10 @@ pointer-skew-final: eco
 # continuous integration: model, bench with mutants and coverage, flow through placement and the early sign-off run
 PLACED_GP := $(RESULTS)/3_3_place_gp.odb
 
+# cores of one sign-off run, all that the process may use when empty
+SIGNOFF_CORES ?=
+SIGNOFF_JOBS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+
 .PHONY: ci test model-tests bench mutants coverage function early
 
 model-tests:
@@ -651,15 +656,70 @@ coverage:
 	signoff run signoff/rutile_mpa.toml --only lock,design,bench,coverage --out build/signoff/coverage
 
 function:
-	signoff run signoff/rutile_mpa.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
+	signoff run signoff/rutile_mpa.toml --only lock,design,bench,mutants,coverage $(SIGNOFF_JOBS) --out build/signoff/function
 
 early: place
-	signoff run signoff/rutile_mpa.toml --early $(PLACED_GP) --out build/signoff/early
+	signoff run signoff/rutile_mpa.toml --early $(PLACED_GP) $(SIGNOFF_JOBS) --out build/signoff/early
 
 test: model-tests bench
 
-ci: model-tests function rotate-function fourstate fourstate-fault place check-floorplan check-floorplan-fault check-chains-fault \
-  check-placed-fault check-shift-exceptions check-shift-exceptions-fault scan-sim scan-sim-fault early
+# CI jobs, each a make of its own with its log in build/ci
+CI_LOGS := build/ci
+CI_function = model-tests fourstate fourstate-fault function SIGNOFF_CORES=3
+CI_rotate-function = rotate-function SIGNOFF_CORES=4
+CI_placement = place $(SCAN_NETLIST)
+CI_early = early SIGNOFF_CORES=4
+CI_floorplan-checks = check-floorplan check-floorplan-fault check-chains-fault check-placed-fault check-shift-exceptions \
+  check-shift-exceptions-fault
+CI_scan-sim = scan-sim
+CI_scan-sim-fault = scan-sim-fault
+CI_JOBS := function rotate-function placement
+CI_NICE_function := 10
+CI_NICE_rotate-function := 10
+CI_PLACED_JOBS := early floorplan-checks scan-sim scan-sim-fault
+
+# The function runs go beside the flow. Placement keeps its NUM_CORES threads, and the two sign-off runs share the
+# other seven of the machine's fifteen cores at a lower priority, since placement is the longest path. The jobs on
+# the placed database start once placement has passed, and they take its stamp as made (make -o), because two makes
+# that check the same stamps at once would race on them. The early run then takes four of placement's cores and
+# every other job one. Each job runs to its end and its log is printed whole when it ends. ci fails when any job
+# fails or is not run.
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@declare -A running; failed=(); summary=(); \
+	start() { \
+	  echo "ci: $$1 started: make $$2"; \
+	  nice -n $${3:-0} $(MAKE) --no-print-directory $$2 > $(CI_LOGS)/$$1.log 2>&1 & \
+	  running[$$!]="$$1 $$SECONDS"; \
+	}; \
+	trap 'kill $${!running[@]} 2>/dev/null' EXIT; \
+	trap 'exit 130' INT TERM; \
+	$(foreach job,$(CI_JOBS),start $(job) "$(CI_$(job))" $(CI_NICE_$(job));) \
+	while [ $${#running[@]} -gt 0 ]; do \
+	  wait -n -p pid; status=$$?; \
+	  test -n "$$pid" || { echo "ci: no job left to wait for"; failed+=(ci); break; }; \
+	  read job since <<< "$${running[$$pid]}"; \
+	  unset "running[$$pid]"; \
+	  verdict=passed; \
+	  if [ $$status != 0 ]; then verdict="FAILED (exit $$status)"; failed+=($$job); fi; \
+	  verdict="$$job $$verdict after $$((SECONDS - since)) s, log $(CI_LOGS)/$$job.log"; \
+	  summary+=("$$verdict"); \
+	  echo "==== $$job"; cat $(CI_LOGS)/$$job.log; echo "==== $$verdict"; \
+	  if [ $$job = placement ] && [ $$status = 0 ]; then \
+	    $(foreach job,$(CI_PLACED_JOBS),start $(job) "-o $(STAMPS)/place.done $(CI_$(job))";) \
+	  elif [ $$job = placement ]; then \
+	    failed+=($(CI_PLACED_JOBS)); \
+	    summary+=("$(CI_PLACED_JOBS) not run, since placement failed"); \
+	  fi; \
+	done; \
+	echo "ci: summary after $$SECONDS s"; \
+	printf '  %s\n' "$${summary[@]}"; \
+	for job in "$${failed[@]}"; do \
+	  test -f $(CI_LOGS)/$$job.log || continue; \
+	  echo "==== last lines of $(CI_LOGS)/$$job.log"; \
+	  tail -n 20 $(CI_LOGS)/$$job.log; \
+	done; \
+	test $${#failed[@]} = 0
 
 # release hand-off, from the final database, its GDS and the sign-off parasitics: RELEASE=1.0 (the default) takes
 # the eco variant and the sign-off of signoff/rutile_mpa.toml, RELEASE=1.1 the rotate variant and the sign-off of
