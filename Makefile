@@ -387,10 +387,10 @@ rotate-signoff-checks: rotate-eco
 	done; \
 	exit $$status
 
-# Release 1.2, power recovery on release 1.1's final database: the sign-off command's power of that database by
-# instance (the measurement that ranks the cells), the edit that sizes cells down and routes their nets, repair
-# rounds on parasitics extracted afresh (release 1.1's repair mode, holding every cell that the edit left), and the
-# antenna and closing rounds with fill and GDS as in release 1.1.
+# Release 1.2, power recovery on release 1.1's final database. The measurement is the sign-off command's power of
+# that database by instance, under release 1.1's configuration, and ranks the cells. The edit sizes cells down and
+# routes their nets after planning passes, the repair rounds follow on parasitics extracted afresh (release 1.1's
+# repair mode, holding every cell of release 1.1), and the antenna and closing rounds, fill and GDS as in release 1.1.
 POWER := build/power
 POWER_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/power
 POWER_ROUND_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/power_round
@@ -406,7 +406,7 @@ POWER_LEVERS := size
 
 .PHONY: power-measure power-eco power-signoff power-signoff-checks power-image
 
-INPUTS_power_measure = $(STAMPS)/rotate_eco.sum signoff/rutile_mpa_power.toml scripts/power_breakdown.py
+INPUTS_power_measure = $(STAMPS)/rotate_eco.sum signoff/rutile_mpa_rotate.toml scripts/power_breakdown.py
 INPUTS_power_edit = $(STAMPS)/power_measure.sum $(POWER_SCRIPTS) constraints/func.sdc
 INPUTS_power_rounds = $(STAMPS)/power_edit.sum $(POWER_SCRIPTS) constraints/func.sdc constraints/shift.sdc
 INPUTS_power_eco = $(STAMPS)/power_rounds.sum $(POWER_SCRIPTS) flow/gds_pins.py flow/report_stage.tcl
@@ -437,7 +437,7 @@ $(STAMPS)/power_measure.done: $(STAMPS)/power_measure.sum $(if $(wildcard $(POWE
 	mkdir -p $(POWER) $(POWER_ROUND_RESULTS)
 	ln -sf $(ROTATE_FINAL) $(POWER_ROUND_RESULTS)/6_final.odb
 	ln -sf $(ROTATE_RESULTS)/6_final.gds $(POWER_ROUND_RESULTS)/6_final.gds
-	signoff run signoff/rutile_mpa_power.toml -D variant=power_round --only parasitics,power --out $(POWER_START) \
+	signoff run signoff/rutile_mpa_rotate.toml -D variant=power_round --only parasitics,power --out $(POWER_START) \
 	  > $(POWER)/measure.log 2>&1 || { tail -20 $(POWER)/measure.log; exit 1; }
 	grep -q '^PASS  *power' $(POWER)/measure.log || { tail -20 $(POWER)/measure.log; exit 1; }
 	test -s $(ROTATE_RESULTS)/6_final.v

@@ -454,6 +454,8 @@ Flow
 * The content stamps of floorplan and placement hash the flow's results by absolute path, so a build folder moved
   to another checkout path reruns those stages unless the stamps are rewritten.
 
-* The CI run holds both releases' function runs. ``.ci/run`` from a clean clone of commit 25623f6, with an empty
-  HOME, passed in 1,146 s, 54 s within its 20-minute aim, on seven cores while run r16 used the other eight (972 s
-  at commit c44580f on another machine).
+* The CI run holds both releases' function runs, which ``make ci`` runs side by side with placement, and the
+  placed-design checks after it. ``.ci/run`` from a clean clone of commit 86d09dd, with an empty HOME, passed in
+  929 s on seven cores, 271 s within its 20-minute aim (1,146 s at commit 25623f6, with the jobs one after
+  another). Placement is 800 s of it. The global placement step alone took 359 s on those cores in that session,
+  against 251 s in the 1,146 s run, so the machine's speed varies between sessions and the margin with it.

@@ -33,10 +33,12 @@ min = 0.070
 figure = "hold_slack_ns"
 min = 0.060
 
-# bounds from the edit's plan in the run record, with room for the repair rounds
+# Bounds from the edit's plan (runs/r17_power_eco.rst): the edit sizes 1,685 cells down and routes their 3,435
+# nets again, and the later rounds hold every cell of release 1.1, so they resize and remove none. Room is left for
+# the hold and repair buffers of the rounds and for the nets that their routes and antenna repairs take again.
 [[goal]]
 figure = "cells_resized"
-max = 2000
+max = 1700
 
 [[goal]]
 figure = "cells_removed"
@@ -44,11 +46,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7000
+max = 4000
 
 # release 1.0's second seeds, which the twelve-run bench of the patched design leaves for its rotation runs
 [[extra_bench]]
