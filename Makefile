@@ -405,15 +405,19 @@ POWER_SIZE_CANDIDATES := 3000
 POWER_LEVERS := size
 # hold at ff that the hold rounds restore before the antenna round, above the goal of +0.060 ns
 POWER_HOLD_TARGET := 0.08
+# register clock pin slew at tt above which a leaf net is routed at twice the spacing (limit 0.150 ns)
+POWER_CLOCK_GUARD := 0.147
 
 .PHONY: power-measure power-eco power-signoff power-signoff-checks power-image
 
 INPUTS_power_measure = $(STAMPS)/rotate_eco.sum signoff/rutile_mpa_rotate.toml scripts/power_breakdown.py
 INPUTS_power_edit = $(STAMPS)/power_measure.sum $(POWER_SCRIPTS) constraints/func.sdc
 INPUTS_power_rounds = $(STAMPS)/power_edit.sum $(POWER_SCRIPTS) constraints/func.sdc constraints/shift.sdc
-INPUTS_power_eco = $(STAMPS)/power_rounds.sum $(POWER_SCRIPTS) flow/power_hold.tcl flow/gds_pins.py flow/report_stage.tcl
+INPUTS_power_eco = $(STAMPS)/power_rounds.sum $(POWER_SCRIPTS) flow/power_hold.tcl flow/power_clock.tcl scripts/clock_pin_slew.tcl \
+  flow/gds_pins.py flow/report_stage.tcl
 SETTINGS_power_edit = POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) POWER_SIZE_CANDIDATES=$(POWER_SIZE_CANDIDATES) POWER_LEVERS=$(POWER_LEVERS)
-SETTINGS_power_eco = ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS) ROTATE_CLOSING_ROUNDS=$(ROTATE_CLOSING_ROUNDS) POWER_HOLD_TARGET=$(POWER_HOLD_TARGET)
+SETTINGS_power_eco = ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS) ROTATE_CLOSING_ROUNDS=$(ROTATE_CLOSING_ROUNDS) POWER_HOLD_TARGET=$(POWER_HOLD_TARGET) \
+  POWER_CLOCK_GUARD=$(POWER_CLOCK_GUARD)
 $(STAMPS)/power_measure.sum: $(STAMPS)/rotate_eco.done
 $(STAMPS)/power_edit.sum: $(STAMPS)/power_measure.done
 $(STAMPS)/power_rounds.sum: $(STAMPS)/power_edit.done
@@ -507,8 +511,8 @@ $(STAMPS)/power_rounds.done: $(STAMPS)/power_rounds.sum $(if $(wildcard $(POWER_
 
 $(STAMPS)/power_eco.done: $(STAMPS)/power_eco.sum $(if $(wildcard $(POWER_RESULTS)/6_final.gds),,FORCE)
 	rm -rf $(POWER_RESULTS)/6_1_* $(POWER_RESULTS)/6_final.* $(POWER_RESULTS)/6_power_closing* $(POWER_RESULTS)/6_power_hold* \
-	  $(POWER)/antenna* $(POWER)/hold* $(POWER)/closing* $(POWER)/parasitics_closing* $(POWER)/parasitics_hold* $(POWER)/clean \
-	  build/signoff/power_closing* build/signoff/power_hold*
+	  $(POWER_RESULTS)/6_power_clock* $(POWER)/clock* $(POWER)/antenna* $(POWER)/hold* $(POWER)/closing* $(POWER)/parasitics_closing* $(POWER)/parasitics_hold* $(POWER)/clean \
+	  build/signoff/power_closing* build/signoff/power_hold* build/signoff/power_clock
 	mkdir -p $(POWER_ROUND_RESULTS)
 	@previous=$(POWER_RESULTS)/6_power_last.odb; \
 	for mode in func shift; do \
@@ -519,7 +523,18 @@ $(STAMPS)/power_eco.done: $(STAMPS)/power_eco.sum $(if $(wildcard $(POWER_RESULT
 	    POWER_REPORT=$(CURDIR)/$(POWER)/hold_$$mode.txt POWER_HOLD_TARGET=$(POWER_HOLD_TARGET)) || exit 1; \
 	  previous=$(POWER_RESULTS)/6_power_hold_$$mode.odb; \
 	done
-	$(call power_round,antenna,$(POWER_RESULTS)/6_power_hold_shift.odb,$(POWER_RESULTS)/6_power_closing0.odb,func,$(POWER_START)/parasitics,\
+	ln -sf $(POWER_RESULTS)/6_power_hold_shift.odb $(POWER_ROUND_RESULTS)/6_final.odb
+	$(call power_parasitics,power_round,build/signoff/power_clock,$(POWER)/parasitics_clock.log)
+	CLOCK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)" \
+	  CLOCK_DB=$(POWER_RESULTS)/6_power_hold_shift.odb CLOCK_SPEF=build/signoff/power_clock/parasitics/tt_025C_1v80.spef \
+	  CLOCK_SDC=constraints/func.sdc CLOCK_GUARD=$(POWER_CLOCK_GUARD) CLOCK_OUT=$(POWER)/clock_nets.txt \
+	  timeout 1800 openroad -no_splash -no_init -threads 2 -exit scripts/clock_pin_slew.tcl > $(POWER)/clock_nets.log 2>&1 || \
+	  { tail -20 $(POWER)/clock_nets.log; exit 1; }
+	grep '^clock_pin_slew: ' $(POWER)/clock_nets.log
+	$(call orfs_run,flow/power_clock.tcl,6_power_clock,POWER_IN=$(POWER_RESULTS)/6_power_hold_shift.odb \
+	  POWER_OUT=$(POWER_RESULTS)/6_power_clock.odb POWER_CLOCK_NETS=$(CURDIR)/$(POWER)/clock_nets.txt \
+	  POWER_REPORT=$(CURDIR)/$(POWER)/clock.txt)
+	$(call power_round,antenna,$(POWER_RESULTS)/6_power_clock.odb,$(POWER_RESULTS)/6_power_closing0.odb,func,$(POWER_START)/parasitics,\
 	  ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS))
 	@round=0; closed=0; \
 	for attempt in $(shell seq $(ROTATE_CLOSING_ROUNDS)); do \
@@ -542,7 +557,7 @@ $(STAMPS)/power_eco.done: $(STAMPS)/power_eco.sum $(if $(wildcard $(POWER_RESULT
 	$(ORFS) FLOW_VARIANT=power do-gds
 	klayout -zz -rd in_gds=$(POWER_RESULTS)/6_1_merged.gds -rd out_gds=$(POWER_RESULTS)/6_final.gds -r flow/gds_pins.py
 	$(call orfs_run,flow/report_stage.tcl,6_report_power,FLOW_VARIANT=power REPORT_DB=6_final.odb REPORT_STAGE=final)
-	cat $(POWER)/edit.txt $(POWER)/shift.txt $(POWER)/repair_*.txt $(POWER)/rounds.txt $(POWER)/hold_*.txt $(POWER)/antenna.txt \
+	cat $(POWER)/edit.txt $(POWER)/shift.txt $(POWER)/repair_*.txt $(POWER)/rounds.txt $(POWER)/hold_*.txt $(POWER)/clock.txt $(POWER)/antenna.txt \
 	  $(POWER)/closing_[0-9].txt $(POWER)/closing.txt
 	@touch $@
 
