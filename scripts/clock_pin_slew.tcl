@@ -7,10 +7,11 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# leaf nets whose worst register clock pin is over the guard at tt
+# leaf nets whose worst register clock pin is over the guard at tt; clock gates are not registers
 set worst [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
-  if {![[[sta::sta_to_db_pin $pin] getInst] getMaster] isSequential]} continue
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  if {![$master isSequential] || [string match *dlclkp* [$master getName]]} continue
   set slew [get_property $pin slew_max]
   set net [get_full_name [get_nets -of_objects $pin]]
   if {![dict exists $worst $net] || [dict get $worst $net] < $slew} {
