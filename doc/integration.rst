@@ -13,8 +13,10 @@ the sign-off command extracted from it. Figures that rest on the SRAMs' typical-
 power are estimates and are marked as such.
 
 Release 1.1 adds bin index rotation in hardware as a functional ECO on that database. The ECO keeps the ports,
-the pins and their order, and the outline. Its database was signed off in run r15. The figures below are those of
-release 1.0 unless they name release 1.1.
+the pins and their order, and the outline. Its database was signed off in run r15. Release 1.2 is a power
+recovery on release 1.1's database with the same function, ports, pins, outline and clock trees. It is not signed
+off (run r17), so release 1.1 is the design to integrate. The figures below are those of release 1.0 unless they
+name a later release.
 
 
 Pins
@@ -248,6 +250,12 @@ a rail at 120.3 mW and 1.80 V, spread over 41 straps) through 81 ohm (2,843 squa
 middle drops by I R / 8 = 16.5 mV, about 1.0% of the 1.60 V slow-corner supply. This estimate is derived by hand and was not run through
 the IR analysis.
 
+Release 1.2 recovers power by sizing cells down on release 1.1's database and draws 120.02 mW in the same
+workload run (run r17), 0.58 mW less than release 1.1's 120.59 mW, against a goal of 114.5 mW that it misses. The
+static drop is unchanged at 0.687 mV (0.038%), and the end-fed strap estimate scales with the power to 16.5 mV
+(1.0%), so the block's share below stays as it is. The chip's power budget should carry 120.6 mW a block, release
+1.1's figure, until a release of lower power is signed off.
+
 The IR-drop limit of 3% per rail is shared between the levels, since their drops add. The block takes 1.5% per
 rail, which covers its measured drop and the end-fed strap estimate with margin. The chip grid must bring each
 rail to both ends of every strap within the other 1.5%.
@@ -360,7 +368,8 @@ section.
 Limitations
 -----------
 
-Both releases are signed off, and none of the weaknesses below is a sign-off item.
+Releases 1.0 and 1.1 are signed off, and none of the weaknesses below is a sign-off item for them. Release 1.2 is
+not signed off, and its misses are listed first under *Release 1.2*.
 
 Function
 ~~~~~~~~
@@ -441,6 +450,41 @@ Timing and layout
   The global router is run with their rule taken off, since with it on it stopped once on GRT-0183 (a heap
   underflow on one of them) after its extra iterations had taken the rule off another. The detailed router routes
   them at the rule's width inside guides made for one width.
+
+Release 1.2
+~~~~~~~~~~~
+
+* Release 1.2 misses its power goal (120.02 mW against 114.5 mW in run r17). Every lever outside the clock trees
+  reaches about -2.7 mW at its bound, and the trees are kept. Run r17's record gives the measurement by class and
+  unit and each lever's gain.
+
+* Run r17's database misses the register clock pin slew limit at tt by 0.49 ps (150.49 ps) on one core leaf,
+  whose coupling to the rerouted nets beside it rose by 3 fF. The flow now routes such a leaf at twice the
+  spacing before the antenna round, which was tried on a copy of that database only.
+
+* The edit judges each resize in an OpenROAD session with the slow and fast corners loaded and release 1.1's
+  parasitics. In that session ``worst_slack`` read between -3.2 and -6.1 ns after the resizes, while a session
+  with the slow corner alone read +0.086 ns on the same database and every path group met. The pin slacks that
+  decide each resize were not cross-checked one by one in a single-corner session. ``make check-resized`` judges
+  every sized-down cell again on the sign-off parasitics.
+
+* The repair, hold and closing rounds hold every cell of release 1.1, resized ones included, so that none of them
+  moves. A sized-down cell whose rerouted net comes out over the slew limit cannot be sized back up, and the wide
+  rule of release 1.1 is its only repair (two nets in run r17's shift round).
+
+* The planning passes stop after three. In run r17 the third still excluded the cells of three nets, and the
+  edit then routed a candidate set that no pass had judged at global route. After the detailed route none of the
+  3,435 rerouted nets was more than twice its length in release 1.1 and 50 um longer, and their total length grew
+  by 1.2%.
+
+* After the edit, the cfg tree reached the launching flop of one scan hop (``u_cfg_regs.g_weight_set[4].value_q[8]``
+  to ``u_cfg_bridge.request_wdata[3]``) 51 ps earlier at ff than in release 1.1, and the hop's hold fell from
+  +0.078 to +0.043 ns. No tree cell was changed, and why the leaf's arrival moved was not traced. The hold rounds
+  put delay cells in front of every endpoint under +0.08 ns (seven in run r17).
+
+* Release 1.1's repair mode escapes the pin names that it takes from ``report_check_types`` a second time, so a net
+  whose name holds bus brackets is never given the wide rule. This was found by reading the script. Release 1.1's
+  scripts are kept as they are, and release 1.2's rounds use the same mode.
 
 Flow
 ~~~~

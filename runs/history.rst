@@ -1,13 +1,13 @@
 Rutile-MPA run history
 ======================
 
-Release 1.0 of Rutile-MPA was taken from its first placement to sign-off in runs r1 to r12, with two trials of
-the clock trees (c1 and c2) on the way. Release 1.1, the bin index rotation made as a functional ECO on release
-1.0's final database, was completed in runs r13 to r15. Run r16 rebuilt and signed off both releases from a clean
-checkout. The stage, slack, overflow, DRC count and area of every run stand in the run table in this folder. Each
-run that decided something has a record here whose title begins with the run's name, for example *Run r12:
-release 1.0, signed off from a clean checkout*. Run r9 has no record of its own and is described at the end of
-run r8's.
+Release 1.0 of Rutile-MPA was taken from its first placement to sign-off in runs r1 to r12, with two trials of the
+clock trees (c1 and c2) on the way. Release 1.1, the bin index rotation made as a functional ECO on release 1.0's
+final database, was completed in runs r13 to r15. Run r16 rebuilt and signed off both releases from a clean
+checkout. Release 1.2, a power recovery on release 1.1's final database, was first built in run r17. The stage,
+slack, overflow, DRC count and area of every run stand in the run table in this folder. Each run that decided
+something has a record here whose title begins with the run's name, for example *Run r12: release 1.0, signed off
+from a clean checkout*. Run r9 has no record of its own and is described at the end of run r8's.
 
 
 Release 1.0
@@ -149,3 +149,25 @@ changes no input of the flow) from a clean clone with an empty build folder. Rel
 signoff`` ended with exit 0. ``make lane-timing RELEASE=1.1`` and ``make handoff RELEASE=1.1`` on run r16's
 database passed too, every view was read back, and the sheet differs from the committed one only in the run that
 it names.
+
+
+Release 1.2
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 76
+
+   * - Run
+     - Commit
+     - What was run, and what it decided
+   * - r17
+     - 5c00ab5 then a2a133d on run r16's build
+     - The first release 1.2 database: 1,685 cells sized down at a setup floor of 0.5 ns at ss, seven hold delay
+       cells and 224 antenna diodes. SIGNOFF FAIL with 28 checks passed: 120.02 mW against the goal of 114.5 mW,
+       and 150.49 ps of register clock pin slew at tt on one core leaf against 150 ps. Setup +0.087 ns at ss and
+       hold +0.072 ns at ff. The measurement bounds every lever outside the clock trees at about -2.7 mW.
+
+Release 1.2 changes no function. ``make power-measure`` takes the sign-off command's power of release 1.1's final
+database by instance, and ``make power-eco`` sizes cells down on it in four stamped stages, with a sign-off
+configuration of its own that keeps the logic, the clock trees and every release 1.1 cell's place.

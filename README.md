@@ -1,50 +1,51 @@
 # Rutile-MPA
 
-Rutile-MPA is the digital input network and isolation-nulling controller of one bank of an 8-port multiport amplifier, hardened as one flat sky130hd block at a 76.8 MHz core clock. A fixed 8-point hybrid network and four time-shared complex multipliers turn eight beams into eight weighted amplifier paths. Four monitor lanes bring the coupled output ports back through elastic buffers, marker deskew and a modulated sliding DFT, and a dithered gradient loop steps the 16 weight parts against the measured leakage. Configuration is AXI4-Lite. Release 1.1 adds bin index rotation in hardware, made as a functional ECO on release 1.0's database. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, chip integration is described in `doc/integration.rst`, and the review findings with their coverage are in `doc/design_review.rst`. The lane timing that the PHY must meet is in `doc/lane_timing.rst` (release 1.0) and `doc/lane_timing_1_1.rst` (release 1.1), which `make lane-timing` generates.
+Rutile-MPA is the digital input network and isolation-nulling controller of one bank of an 8-port multiport amplifier, hardened as one flat sky130hd block at a 76.8 MHz core clock. A fixed 8-point hybrid network and four time-shared complex multipliers turn eight beams into eight weighted amplifier paths. Four monitor lanes bring the coupled output ports back through elastic buffers, marker deskew and a modulated sliding DFT, and a dithered gradient loop steps the 16 weight parts against the measured leakage. Configuration is AXI4-Lite. Release 1.1 adds bin index rotation in hardware, made as a functional ECO on release 1.0's database, and release 1.2 is a power recovery on release 1.1's database with the same function. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, chip integration is described in `doc/integration.rst`, and the review findings with their coverage are in `doc/design_review.rst`. The lane timing that the PHY must meet is in `doc/lane_timing.rst`, `doc/lane_timing_1_1.rst` and `doc/lane_timing_1_2.rst` (releases 1.0, 1.1 and 1.2), which `make lane-timing` generates.
 
-![routed layout of release 1.1](runs/final_r15_small.jpg)
+![routed layout of release 1.2](runs/final_r17_small.jpg)
 
-Routed layout of release 1.1 from run r15 (the flow's final report picture, scaled to 800 pixels by `flow/shrink_image.py`).
+Routed layout of release 1.2 from run r17 (the flow's final report picture, scaled to 800 pixels by `flow/shrink_image.py`).
 
 ## Targets
 
-Release 1.0's figures come from run r12 at commit 2a1fe41, and release 1.1's from run r15 at commit a9eb625. Run r16, a `make signoff` of commit 25623f6 from a clean checkout, rebuilt both releases and reproduced their figures one for one. Figures are the sign-off command's unless the target names another check. Power and IR drop rest on the SRAMs' typical-only views and stated power, so they are estimates.
+Release 1.0's figures come from run r12 at commit 2a1fe41, and release 1.1's from run r15 at commit a9eb625. Run r16, a `make signoff` of commit 25623f6 from a clean checkout, rebuilt both releases and reproduced their figures one for one. Release 1.2's come from run r17, the ECO of commits 5c00ab5 and a2a133d on run r16's build; its project scripts were not run. Figures are the sign-off command's unless the target names another check. Power and IR drop rest on the SRAMs' typical-only views and stated power, so they are estimates.
 
-| target | limit | release 1.0: run r12, commit 2a1fe41 (run r16 at 25623f6 the same) | release 1.1: run r15, commit a9eb625 (run r16 the same) | release 1.2 |
+| target | limit | release 1.0: run r12, commit 2a1fe41 (run r16 at 25623f6 the same) | release 1.1: run r15, commit a9eb625 (run r16 the same) | release 1.2: run r17, commits 5c00ab5 and a2a133d |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | open |
-| setup, func, ss / tt / ff | 0 or better | +0.078 / +3.180 / +4.113 ns | +0.079 / +3.180 / +4.109 ns | open |
-| hold, func, ss / tt / ff; shift, ff | 0 or better | +0.116 / +0.130 / +0.068 ns; +0.068 ns | +0.116 / +0.130 / +0.068 ns; +0.068 ns | open |
-| slew, capacitance, fanout | Liberty's and the constraints' limits | met at every corner; worst slew 0.822 ns at ss | met at every corner in both modes | open |
-| clock pin slew, tt; shift port skew, ss | 150 ps; 1.2 ns | 147.7 ps; 1.112 ns | 148.1 ps; 1.130 ns | open |
-| core tree, ss (`make trees-final`) | insertion 3.5 ns, skew 0.7 ns | 3.272 ns, 0.575 ns | 3.369 ns, 0.672 ns | open |
-| lane trees, ss (`make trees-final`) | insertion 3.0 ns, skew 0.5 ns | 1.784 ns, 0.109 ns at worst | 1.784 ns, 0.109 ns at worst | open |
-| cfg tree against core at the bridge (`make trees-final`) | matched at ss and ff | +0.347 ns at ss, +0.179 ns at ff | +0.388 ns at ss, +0.207 ns at ff | open |
-| Gray pointer bits, every corner (`make pointer-skew-final`) | each within 6 ns, bus skew within 1.5 ns | 1.482 ns and 0.902 ns at ss | 1.482 ns and 0.902 ns at ss | open |
-| power, workload at tt; static IR drop | none; 3% per rail | 120.3 mW; 0.038% (estimates) | 120.6 mW; 0.038% (estimates) | open |
-| DRC, LVS, antennas, router violations | none | none | none | open |
-| equivalence, frozen, structure, crossings | proved; kept | pass | pass: equal to the patched netlist; ports, pins, pin order, outline and every release 1.0 cell's place kept | open |
-| cells added, removed, nets rerouted by the ECO | goals 1,015, 0 and 1,200 | - | 669 added, 0 removed, 1,151 nets rerouted (117 antenna diodes not counted) | open |
-| cells at synthesis | about 38,000 | 43,190 with `BIN_ENGINES` = 1 (8 SRAMs included; 40,528 logic cells) | 44,098 (patched RTL) | open |
-| bench, gate simulation of synthesized and final netlists | every run passes | pass | pass | open |
-| coverage | 90% of lines and branches | 99.9% and 99.7% | 99.9% and 99.7% | open |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | open |
-| DAC vectors per 1000 core cycles (bench, workload run) | at least 500 | 500.1 | 500.1 | open |
-| update latency, lane pins to multipliers (bench) | at most 64 cycles | 42.42 (worst over runs 42.82) | 42.42 | open |
-| leakage over all 56 pairs, rotation with no software writes (bench `rotation_acceptance`) | falls | - | -1.41 dB over 21 updates | open |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL: clock pin slew and the power goal; 28 checks pass |
+| setup, func, ss / tt / ff | 0 or better | +0.078 / +3.180 / +4.113 ns | +0.079 / +3.180 / +4.109 ns | +0.087 / +2.794 / +3.921 ns |
+| hold, func, ss / tt / ff; shift, ff | 0 or better | +0.116 / +0.130 / +0.068 ns; +0.068 ns | +0.116 / +0.130 / +0.068 ns; +0.068 ns | +0.109 / +0.143 / +0.072 ns; +0.072 ns |
+| slew, capacitance, fanout | Liberty's and the constraints' limits | met at every corner; worst slew 0.822 ns at ss | met at every corner in both modes | met at every corner in both modes |
+| clock pin slew, tt; shift port skew, ss | 150 ps; 1.2 ns | 147.7 ps; 1.112 ns | 148.1 ps; 1.130 ns | 150.49 ps (over, one core leaf); 1.117 ns |
+| core tree, ss (`make trees-final`) | insertion 3.5 ns, skew 0.7 ns | 3.272 ns, 0.575 ns | 3.369 ns, 0.672 ns | not run |
+| lane trees, ss (`make trees-final`) | insertion 3.0 ns, skew 0.5 ns | 1.784 ns, 0.109 ns at worst | 1.784 ns, 0.109 ns at worst | not run |
+| cfg tree against core at the bridge (`make trees-final`) | matched at ss and ff | +0.347 ns at ss, +0.179 ns at ff | +0.388 ns at ss, +0.207 ns at ff | not run |
+| Gray pointer bits, every corner (`make pointer-skew-final`) | each within 6 ns, bus skew within 1.5 ns | 1.482 ns and 0.902 ns at ss | 1.482 ns and 0.902 ns at ss | not run |
+| power, workload at tt; static IR drop | none; 3% per rail | 120.3 mW; 0.038% (estimates) | 120.6 mW; 0.038% (estimates) | 120.02 mW (goal 114.5 mW, missed); 0.038% (estimates) |
+| DRC, LVS, antennas, router violations | none | none | none | none |
+| equivalence, frozen, structure, crossings | proved; kept | pass | pass: equal to the patched netlist; ports, pins, pin order, outline and every release 1.0 cell's place kept | pass: equal to release 1.1's patched netlist; ports, pins, pin order, outline, logic, clock trees and every release 1.1 cell's place kept |
+| cells added, removed, nets rerouted by the ECO | goals 1,015, 0 and 1,200 | - | 669 added, 0 removed, 1,151 nets rerouted (117 antenna diodes not counted) | 7 added, 0 removed, 1,685 resized, 3,682 nets rerouted (goals 100, 0, 1,700, 4,000; 224 antenna diodes not counted) |
+| cells at synthesis | about 38,000 | 43,190 with `BIN_ENGINES` = 1 (8 SRAMs included; 40,528 logic cells) | 44,098 (patched RTL) | 44,098 (release 1.1's netlist) |
+| bench, gate simulation of synthesized and final netlists | every run passes | pass | pass | pass |
+| coverage | 90% of lines and branches | 99.9% and 99.7% | 99.9% and 99.7% | 99.9% and 99.7% |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| DAC vectors per 1000 core cycles (bench, workload run) | at least 500 | 500.1 | 500.1 | 500.1 |
+| update latency, lane pins to multipliers (bench) | at most 64 cycles | 42.42 (worst over runs 42.82) | 42.42 | 42.42 |
+| leakage over all 56 pairs, rotation with no software writes (bench `rotation_acceptance`) | falls | - | -1.41 dB over 21 updates | -1.41 dB over 21 updates |
 
 ## Status
 
-Both releases are signed off. Run r16 ended SIGNOFF PASS on both from a clean checkout of commit 25623f6, and the project's scripts (floorplan check, tree and pointer-skew scripts, shift-exception proof, scan shift simulation, four-state simulation) passed on both databases. The documents, the lane timing sheets and the hand-off views of both releases are complete, and every view was read back. The figures above are those of commits 2a1fe41 and a9eb625.
+Releases 1.0 and 1.1 are signed off. Run r16 ended SIGNOFF PASS on both from a clean checkout of commit 25623f6, and the project's scripts (floorplan check, tree and pointer-skew scripts, shift-exception proof, scan shift simulation, four-state simulation) passed on both databases. Their documents, lane timing sheets and hand-off views are complete, and every view was read back. Their figures above are those of commits 2a1fe41 and a9eb625.
 
-Open, none of them a sign-off item:
+Release 1.2 is not signed off, and release 1.1 is the signed-off design. Run r17's database draws 120.02 mW, 0.58 mW below release 1.1, and misses the power goal of 114.5 mW, because every lever outside the clock trees, which the release keeps, reaches about 2.7 mW at its bound. It also misses the register clock pin slew limit at tt by 0.49 ps on one core leaf. Both items stand in `signoff/pending` with their reasons. The flow now routes such a leaf at twice the spacing before the antenna round, and that rerun had not completed at this commit. Its hand-off views were built and read back and `doc/lane_timing_1_2.rst` was written from run r17's database, but the project's scripts were not run on it. A clean `make signoff` of all three releases has not been run.
+
+Open beyond release 1.2, none of them a sign-off item:
 
 - Setup at ss (+0.078 ns in run r12, +0.079 ns in run r15) rests on ECO rounds timed on fresh parasitics, because release 1.0's routed base misses by 0.078 ns on 2 endpoints in the null controller's weight update before its ECO stage.
 - Release 1.1's antenna round does not converge within its five repairs and relies on the first closing round, and the wide-rule nets' wires were checked by the sign-off command alone.
 - The SRAM paths are timed on the SRAMs' typical-only views and are estimates, and the netlist with supplies of the hand-off views was not run through LVS.
-- Release 1.2 (power recovery on release 1.1's database) has no run yet.
 
-The run history from the first placement to run r16 is in `runs/history.rst`, and the known weaknesses of both releases are listed under Limitations in `doc/integration.rst`.
+The run history from the first placement to run r17 is in `runs/history.rst`, and the known weaknesses of every release are listed under Limitations in `doc/integration.rst`.
 
 ## Tools
 
@@ -52,7 +53,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
 ## Use
 
-Release 1.0's RTL, constraints and flow scripts are unchanged by release 1.1, so `make` still rebuilds the release 1.0 database. Release 1.1's RTL and testbench changes are patches under `eco/`, which make applies to a copy in `build/rotate/src`, and its sign-off configuration is `signoff/rutile_mpa_rotate.toml`, with the same locked limits, a `[frozen]` table and goals on the cells and nets that the ECO touches.
+Release 1.0's RTL, constraints and flow scripts are unchanged by the later releases, so `make` still rebuilds the release 1.0 database. Release 1.1's RTL and testbench changes are patches under `eco/`, which make applies to a copy in `build/rotate/src`, and its sign-off configuration is `signoff/rutile_mpa_rotate.toml`. Release 1.2 changes no function and is an ECO on release 1.1's final database, with the configuration `signoff/rutile_mpa_power.toml`. Both configurations include the same locked limits and have a `[frozen]` table and goals on the cells and nets that their ECO touches.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs.
 
@@ -67,16 +68,19 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make check-floorplan-fault` | shows that the floorplan check rejects a rotated macro |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make fourstate`, `make scan-sim`, `make check-shift-exceptions` | four-state Icarus run, scan shift simulation, shift-exception proof; each has a `-fault` target that shows it failing |
-| `make ci` | model tests, the function runs of both releases, placement and the checks above with their faults, and the early run |
+| `make ci` | model tests, the function runs of both releases beside placement, then the checks above with their faults and the early run side by side; each job's log is in `build/ci/` |
 | `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS of the base variant (`base/6_final.gds`) |
 | `make eco` | ECO rounds on the routed database (`flow/eco.tcl`) in shift and functional mode, then the functional repairs again, each on the sign-off command's extracted parasitics; the result is the eco variant (`eco/6_final.gds`), which sign-off reads |
 | `make check-trees`, `make pointer-skew` | tree and pointer-skew scripts on the tree database; `make trees-final` and `make pointer-skew-final` on the routed one |
-| `make signoff` | the flow to GDS with its ECO rounds, `signoff run signoff/rutile_mpa.toml --record` (which renews `runs/signoff.csv`) and the project's checks, then the same for release 1.1 (`make rotate-signoff`) |
+| `make signoff` | the flow to GDS with its ECO rounds, then `signoff run signoff/rutile_mpa.toml --record` (which renews `runs/signoff.csv`) and the project's checks beside release 1.1's ECO, and release 1.1's sign-off (`make rotate-signoff`) beside release 1.2's ECO, then release 1.2's (`make power-signoff`); each release's log is `build/signoff/release_N.log` |
 | `make rotate-src`, `make rotate-synth` | release 1.1's patched sources in `build/rotate/src`, their synthesis with release 1.0's script, and the patch module's cells for the ECO |
 | `make rotate-function` | bench, mutants and coverage of the patched design |
 | `make rotate-eco` | the release 1.1 ECO (`flow/rotate_eco.tcl`, routing in `flow/rotate_route.tcl`) on the eco variant's database in three stamped stages: the edit round, the shift and repair rounds, and the antenna round with up to three closing rounds, each on the sign-off command's parasitics; the result is the rotate variant (`rotate/6_final.gds`) |
 | `make rotate-signoff` | `signoff run signoff/rutile_mpa_rotate.toml --record` and the project's checks on the rotate variant; `make rotate-image` draws the cells that the ECO added |
-| `make lane-timing RELEASE_RUN="run rN (commit ...)"` | writes `doc/lane_timing.rst` from the final database and the sign-off parasitics; with `RELEASE=1.1`, `doc/lane_timing_1_1.rst` from the rotate variant |
-| `make handoff` | builds GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF and SDC into `build/handoff/` and reads each back; with `RELEASE=1.1`, release 1.1's views into `build/rotate/handoff/`; `make handoff-fault` shows the read-back rejecting a model with a missing pin |
+| `make power-measure` | the sign-off command's power of release 1.1's final database, totalled by cell class and unit in `build/power/measure.txt` (`scripts/power_breakdown.py`) |
+| `make power-eco` | the release 1.2 ECO on the rotate variant's database (`flow/power_eco.tcl`, `flow/power_hold.tcl`, and release 1.1's repair mode and routing): planning passes and the edit that sizes cells down, the repair rounds, the hold rounds, and the antenna and closing rounds, each on the sign-off command's parasitics; the result is the power variant (`power/6_final.gds`) |
+| `make power-signoff` | `signoff run signoff/rutile_mpa_power.toml --record` and the project's checks on the power variant, `make check-resized` among them (every cell sized down keeps 0.5 ns of setup at ss; `make check-resized-fault` shows it failing); `make power-image` draws the cells that the ECO resized or added |
+| `make lane-timing RELEASE_RUN="run rN (commit ...)"` | writes `doc/lane_timing.rst` from the final database and the sign-off parasitics; with `RELEASE=1.1` or `1.2`, `doc/lane_timing_1_1.rst` or `doc/lane_timing_1_2.rst` from the rotate or power variant |
+| `make handoff` | builds GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF and SDC into `build/handoff/` and reads each back; with `RELEASE=1.1` or `1.2`, that release's views into `build/rotate/handoff/` or `build/power/handoff/`; `make handoff-fault` shows the read-back rejecting a model with a missing pin |
 
-`make lane-timing` and `make handoff` read `RELEASE_ODB`, `RELEASE_GDS` and `RELEASE_SPEF`, which default to the eco variant's database and GDS and the parasitics of `make signoff` in `build/` (with `RELEASE=1.1`, the rotate variant and the parasitics of `make rotate-signoff`), and never run the flow. `build/` is a scratch folder and is never committed.
+`make lane-timing` and `make handoff` read `RELEASE_ODB`, `RELEASE_GDS` and `RELEASE_SPEF`, which default to the eco variant's database and GDS and the parasitics of `make signoff` in `build/` (with `RELEASE=1.1` or `1.2`, the rotate or power variant and the parasitics of `make rotate-signoff` or `make power-signoff`), and never run the flow. `build/` is a scratch folder and is never committed.
