@@ -401,6 +401,8 @@ POWER_SCRIPTS = flow/config.mk flow/power_eco.tcl flow/rotate_eco.tcl flow/rotat
   flow/connect_supplies.tcl
 # setup floor at ss for a cell that is sized down, and the number of cells tried, largest internal power first
 POWER_SETUP_FLOOR := 0.5
+# slack above the floor that the edit keeps on release 1.1's parasitics, for the routes that follow
+POWER_ROUTE_MARGIN := 0.1
 POWER_SIZE_CANDIDATES := 3000
 POWER_LEVERS := size
 # hold at ff that the hold rounds restore before the antenna round, above the goal of +0.060 ns
@@ -415,7 +417,7 @@ INPUTS_power_edit = $(STAMPS)/power_measure.sum $(POWER_SCRIPTS) constraints/fun
 INPUTS_power_rounds = $(STAMPS)/power_edit.sum $(POWER_SCRIPTS) constraints/func.sdc constraints/shift.sdc
 INPUTS_power_eco = $(STAMPS)/power_rounds.sum $(POWER_SCRIPTS) flow/power_hold.tcl flow/power_clock.tcl scripts/clock_pin_slew.tcl \
   flow/gds_pins.py flow/report_stage.tcl
-SETTINGS_power_edit = POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) POWER_SIZE_CANDIDATES=$(POWER_SIZE_CANDIDATES) POWER_LEVERS=$(POWER_LEVERS)
+SETTINGS_power_edit = POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) POWER_ROUTE_MARGIN=$(POWER_ROUTE_MARGIN) POWER_SIZE_CANDIDATES=$(POWER_SIZE_CANDIDATES) POWER_LEVERS=$(POWER_LEVERS)
 SETTINGS_power_eco = ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS) ROTATE_CLOSING_ROUNDS=$(ROTATE_CLOSING_ROUNDS) POWER_HOLD_TARGET=$(POWER_HOLD_TARGET) \
   POWER_CLOCK_GUARD=$(POWER_CLOCK_GUARD)
 $(STAMPS)/power_measure.sum: $(STAMPS)/rotate_eco.done
@@ -460,7 +462,7 @@ $(call orfs_run,flow/power_eco.tcl,6_power_$(2),POWER_PASS=$(1) POWER_IN=$(ROTAT
   POWER_SPEF=$(CURDIR)/$(POWER_START)/parasitics POWER_TABLE=$(CURDIR)/$(POWER_START)/power/instances.tsv \
   POWER_REPORT=$(CURDIR)/$(POWER)/$(2).txt POWER_CHANGES=$(CURDIR)/$(POWER)/changes.txt \
   POWER_START=$(CURDIR)/$(POWER)/start_insts.txt POWER_UNCHANGED=$(CURDIR)/$(POWER)/unchanged_insts.txt \
-  POWER_EXCLUDE=$(CURDIR)/$(POWER)/excluded.txt POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) \
+  POWER_EXCLUDE=$(CURDIR)/$(POWER)/excluded.txt POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) POWER_ROUTE_MARGIN=$(POWER_ROUTE_MARGIN) \
   POWER_SIZE_CANDIDATES=$(POWER_SIZE_CANDIDATES) POWER_LEVERS="$(POWER_LEVERS)")
 endef
 

@@ -219,7 +219,7 @@ if {"size" in $levers} {
     foreach size [smaller_sizes $master] {
       replace_cell $name $size
       set pin [output_pin $inst]
-      if {[get_property $pin slack_max] >= $floor && [worst_load_slew $pin] <= $slew_guard \
+      if {[get_property $pin slack_max] >= $floor + $::env(POWER_ROUTE_MARGIN) && [worst_load_slew $pin] <= $slew_guard \
         && [get_property $pin slack_min] >= $hold_floor} {
         lappend resized [list $name $master $size]
         break
@@ -228,6 +228,31 @@ if {"size" in $levers} {
     }
   }
   note "edit: $tried logic cells and buffers tried, [llength $resized] sized down"
+
+  # A later resize on the same path takes slack from an earlier one: in run r17, 75 of the cells sized down stood
+  # at 0.14 to 0.48 ns on the sign-off parasitics, most of them buf_6 wire repeaters in chains taken to buf_1. Every
+  # resized cell is judged again after the loop, with a margin for the new routes, and goes back to its size until
+  # all keep the floor.
+  set margin $::env(POWER_ROUTE_MARGIN)
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set kept {}
+    set restored 0
+    foreach change $resized {
+      lassign $change name old new
+      if {[get_property [output_pin [$::block findInst $name]] slack_max] < $floor + $margin} {
+        replace_cell $name $old
+        incr restored
+      } else {
+        lappend kept $change
+      }
+    }
+    set resized $kept
+    note "edit: check $pass, $restored cells back to their size below [format %.2f [expr {$floor + $margin}]] ns"
+    if {$restored == 0} break
+  }
+  if {$restored > 0} {
+    utl::error FLW 1105 "resized cells still below the floor after ten checks"
+  }
 }
 
 # hold delay cells: the shortest delay cell that keeps hold at the floor at ff and setup at the floor at ss
