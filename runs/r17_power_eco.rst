@@ -274,8 +274,13 @@ Not run or not checked
   scripts (floorplan check, tree and pointer-skew scripts, shift-exception proof, scan shift simulation,
   four-state simulation, ``make check-resized``) were therefore not run on run r17's database. The sign-off
   command's copy of that database was kept outside the build folder.
-- ``make check-resized`` and ``make check-resized-fault`` have not run yet, so the check that every sized-down
-  cell keeps 0.5 ns of setup at ss on the sign-off parasitics has not been seen to pass or to fail.
+- ``scripts/check_resized.tcl`` was run on the sign-off command's copy of run r17's database and its ss
+  parasitics, outside make. It fails: 75 of the 1,685 sized-down cells stand below the floor of 0.5 ns, at 0.137
+  to 0.480 ns (49 of them buf_6 wire repeaters taken to buf_1, 12 to buf_2 and 8 to buf_4). The edit judged each
+  cell when it was resized, and later resizes on the same path took slack from it. Commit b780468 judges every
+  resized cell again after the loop, with 0.1 ns kept for the routes, and sizes back those below until none is.
+  Its first run also counted 84 fill cells whose names the fill step had taken for other sizes, which the check
+  now leaves out. ``make check-resized-fault`` has not run.
 - ``make handoff RELEASE=1.2`` built every view of run r17's database and read each back, and ``make lane-timing
   RELEASE=1.2`` wrote ``doc/lane_timing_1_2.rst`` from it. Both came before the rebuild above removed the
   database.

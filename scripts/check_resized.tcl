@@ -24,7 +24,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![dict exists $start_masters $name]} continue
   set old [dict get $start_masters $name]
   set new [[$inst getMaster] getName]
-  if {$old eq $new} continue
+  # fill is placed afresh around the changed cells, and its names are taken again by other sizes
+  if {$old eq $new || [regexp {__(fill|tapvpwrvgnd|decap|diode)} $new]} continue
   if {![regexp {^(.*)_([0-9]+)$} $old -> old_stem old_size] || ![regexp {^(.*)_([0-9]+)$} $new -> new_stem new_size] \
     || $old_stem ne $new_stem || $new_size >= $old_size} continue
   incr count
