@@ -586,7 +586,7 @@ power-signoff-checks: power-eco
 	  "check-shift-exceptions SHIFT_DB=$(POWER_FINAL)" \
 	  "scan-sim SCAN_NETLIST=$(POWER_RESULTS)/6_final.v SCAN_CHAINS=$(POWER_RESULTS)/scan_chains.txt SCAN_OUT=$(POWER)/scan" \
 	  "fourstate FOURSTATE_RTL=$(ROTATE_SRC)/rtl FOURSTATE=$(POWER)/fourstate" \
-	  check-resized; do \
+	  check-resized check-resized-fault; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
 	done; \
@@ -601,21 +601,22 @@ check-resized: power-eco
 	  RESIZED_SPEF=$(CURDIR)/$(POWER_SPEF)/ss_100C_1v60.spef RESIZED_SDC=$(CURDIR)/constraints/func.sdc \
 	  RESIZED_FLOOR=$(POWER_SETUP_FLOOR) RESIZED_REPORT=$(CURDIR)/$(POWER)/resized.txt)
 
-# the check must fail when the cell on release 1.1's worst setup path counts as sized down
+# the check must fail when a cell on release 1.1's worst setup path counts as sized down, and name that cell
 check-resized-fault: power-eco
 	@mkdir -p build/fault
 	test -s $(POWER_SPEF)/ss_100C_1v60.spef || { echo "no ss parasitics from the sign-off run"; exit 1; }
 	$(call orfs_run,scripts/resize_worst.tcl,fault_resize,FAULT_IN=$(ROTATE_FINAL) FAULT_OUT=$(CURDIR)/build/fault/start_resized.odb \
-	  FAULT_SPEF=$(CURDIR)/$(POWER_START)/parasitics/ss_100C_1v60.spef FAULT_SDC=$(CURDIR)/constraints/func.sdc)
-	@if $(call orfs_run,scripts/check_resized.tcl,fault_check_resized,RESIZED_DB=$(POWER_FINAL) \
+	  FAULT_SPEF=$(CURDIR)/$(POWER_START)/parasitics/ss_100C_1v60.spef FAULT_SDC=$(CURDIR)/constraints/func.sdc) \
+	  > build/fault/resize.log 2>&1 || { tail -20 build/fault/resize.log; exit 1; }
+	@cell=$$(sed -n 's/^fault: \([^ ]*\) made .*/\1/p' build/fault/resize.log); test -n "$$cell" || { echo "no cell was changed"; exit 1; }; \
+	if $(call orfs_run,scripts/check_resized.tcl,fault_check_resized,RESIZED_DB=$(POWER_FINAL) \
 	  RESIZED_START=$(CURDIR)/build/fault/start_resized.odb RESIZED_SPEF=$(CURDIR)/$(POWER_SPEF)/ss_100C_1v60.spef \
 	  RESIZED_SDC=$(CURDIR)/constraints/func.sdc RESIZED_FLOOR=$(POWER_SETUP_FLOOR) \
 	  RESIZED_REPORT=$(CURDIR)/build/fault/resized.txt) > build/fault/check_resized.log 2>&1; then \
-	  echo "check_resized passed a cell below the floor"; exit 1; fi
-	@grep -q '^FAIL .* below the floor' build/fault/check_resized.log || { tail -20 build/fault/check_resized.log; \
-	  echo "check_resized failed for another reason"; exit 1; }
-	@grep '^FAIL' build/fault/check_resized.log
-	@echo "check_resized rejects the cell below the floor as it should"
+	  echo "check_resized passed $$cell below the floor"; exit 1; fi; \
+	grep -F "FAIL $$cell (" build/fault/check_resized.log || { tail -20 build/fault/check_resized.log; \
+	  echo "check_resized failed without naming $$cell"; exit 1; }; \
+	echo "check_resized rejects $$cell below the floor as it should"
 
 FLOORPLAN_DB ?= $(RESULTS)/3_place.odb
 

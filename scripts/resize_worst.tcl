@@ -8,7 +8,7 @@ read_sdc $::env(FAULT_SDC)
 set_propagated_clock [all_clocks]
 
 # a larger size, in the start copy, for the first logic cell on the worst path that has one
-set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
 foreach point [get_property $path points] {
   set pin [get_property $point pin]
   if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
