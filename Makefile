@@ -390,7 +390,8 @@ rotate-signoff-checks: rotate-eco
 # Release 1.2, power recovery on release 1.1's final database. The measurement is the sign-off command's power of
 # that database by instance, under release 1.1's configuration, and ranks the cells. The edit sizes cells down and
 # routes their nets after planning passes, the repair rounds follow on parasitics extracted afresh (release 1.1's
-# repair mode, holding every cell of release 1.1), and the antenna and closing rounds, fill and GDS as in release 1.1.
+# repair mode, holding every cell of release 1.1), then the floor, hold and clock leaf rounds, and the antenna and
+# closing rounds, fill and GDS as in release 1.1.
 POWER := build/power
 POWER_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/power
 POWER_ROUND_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/power_round
@@ -403,6 +404,8 @@ POWER_SCRIPTS = flow/config.mk flow/power_eco.tcl flow/rotate_eco.tcl flow/rotat
 POWER_SETUP_FLOOR := 0.5
 # slack above the floor that the edit keeps on release 1.1's parasitics, for the routes that follow
 POWER_ROUTE_MARGIN := 0.1
+# margin over the floor that the floor round restores to on the routed database's parasitics
+POWER_FLOOR_MARGIN := 0.05
 POWER_SIZE_CANDIDATES := 3000
 POWER_LEVERS := size
 # hold at ff that the hold rounds restore before the antenna round, above the goal of +0.060 ns
@@ -415,11 +418,12 @@ POWER_CLOCK_GUARD := 0.147
 INPUTS_power_measure = $(STAMPS)/rotate_eco.sum signoff/rutile_mpa_rotate.toml scripts/power_breakdown.py
 INPUTS_power_edit = $(STAMPS)/power_measure.sum $(POWER_SCRIPTS) constraints/func.sdc
 INPUTS_power_rounds = $(STAMPS)/power_edit.sum $(POWER_SCRIPTS) constraints/func.sdc constraints/shift.sdc
-INPUTS_power_eco = $(STAMPS)/power_rounds.sum $(POWER_SCRIPTS) flow/power_hold.tcl flow/power_clock.tcl scripts/clock_pin_slew.tcl \
+INPUTS_power_eco = $(STAMPS)/power_rounds.sum $(POWER_SCRIPTS) flow/power_floor.tcl flow/power_hold.tcl flow/power_clock.tcl \
+  scripts/clock_pin_slew.tcl \
   flow/gds_pins.py flow/report_stage.tcl
 SETTINGS_power_edit = POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) POWER_ROUTE_MARGIN=$(POWER_ROUTE_MARGIN) POWER_SIZE_CANDIDATES=$(POWER_SIZE_CANDIDATES) POWER_LEVERS=$(POWER_LEVERS)
 SETTINGS_power_eco = ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS) ROTATE_CLOSING_ROUNDS=$(ROTATE_CLOSING_ROUNDS) POWER_HOLD_TARGET=$(POWER_HOLD_TARGET) \
-  POWER_CLOCK_GUARD=$(POWER_CLOCK_GUARD)
+  POWER_CLOCK_GUARD=$(POWER_CLOCK_GUARD) POWER_FLOOR_MARGIN=$(POWER_FLOOR_MARGIN)
 $(STAMPS)/power_measure.sum: $(STAMPS)/rotate_eco.done
 $(STAMPS)/power_edit.sum: $(STAMPS)/power_measure.done
 $(STAMPS)/power_rounds.sum: $(STAMPS)/power_edit.done
@@ -513,10 +517,17 @@ $(STAMPS)/power_rounds.done: $(STAMPS)/power_rounds.sum $(if $(wildcard $(POWER_
 
 $(STAMPS)/power_eco.done: $(STAMPS)/power_eco.sum $(if $(wildcard $(POWER_RESULTS)/6_final.gds),,FORCE)
 	rm -rf $(POWER_RESULTS)/6_1_* $(POWER_RESULTS)/6_final.* $(POWER_RESULTS)/6_power_closing* $(POWER_RESULTS)/6_power_hold* \
-	  $(POWER_RESULTS)/6_power_clock* $(POWER)/clock* $(POWER)/antenna* $(POWER)/hold* $(POWER)/closing* $(POWER)/parasitics_closing* $(POWER)/parasitics_hold* $(POWER)/clean \
-	  build/signoff/power_closing* build/signoff/power_hold* build/signoff/power_clock
+	  $(POWER_RESULTS)/6_power_clock* $(POWER_RESULTS)/6_power_floor* $(POWER)/floor* $(POWER)/parasitics_floor* \
+	  $(POWER)/clock* $(POWER)/antenna* $(POWER)/hold* $(POWER)/closing* $(POWER)/parasitics_closing* $(POWER)/parasitics_hold* $(POWER)/clean \
+	  build/signoff/power_closing* build/signoff/power_hold* build/signoff/power_clock build/signoff/power_floor
 	mkdir -p $(POWER_ROUND_RESULTS)
-	@previous=$(POWER_RESULTS)/6_power_last.odb; \
+	ln -sf $(POWER_RESULTS)/6_power_last.odb $(POWER_ROUND_RESULTS)/6_final.odb
+	$(call power_parasitics,power_round,build/signoff/power_floor,$(POWER)/parasitics_floor.log)
+	$(call orfs_run,flow/power_floor.tcl,6_power_floor,POWER_IN=$(POWER_RESULTS)/6_power_last.odb \
+	  POWER_OUT=$(POWER_RESULTS)/6_power_floor.odb POWER_START_DB=$(ROTATE_FINAL) POWER_SDC=$(CURDIR)/constraints/func.sdc \
+	  POWER_SPEF=$(CURDIR)/build/signoff/power_floor/parasitics POWER_REPORT=$(CURDIR)/$(POWER)/floor.txt \
+	  POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) POWER_FLOOR_MARGIN=$(POWER_FLOOR_MARGIN))
+	@previous=$(POWER_RESULTS)/6_power_floor.odb; \
 	for mode in func shift; do \
 	  ln -sf $$previous $(POWER_ROUND_RESULTS)/6_final.odb; \
 	  $(call power_parasitics,power_round,build/signoff/power_hold_$$mode,$(POWER)/parasitics_hold_$$mode.log); \
@@ -559,7 +570,7 @@ $(STAMPS)/power_eco.done: $(STAMPS)/power_eco.sum $(if $(wildcard $(POWER_RESULT
 	$(ORFS) FLOW_VARIANT=power do-gds
 	klayout -zz -rd in_gds=$(POWER_RESULTS)/6_1_merged.gds -rd out_gds=$(POWER_RESULTS)/6_final.gds -r flow/gds_pins.py
 	$(call orfs_run,flow/report_stage.tcl,6_report_power,FLOW_VARIANT=power REPORT_DB=6_final.odb REPORT_STAGE=final)
-	cat $(POWER)/edit.txt $(POWER)/shift.txt $(POWER)/repair_*.txt $(POWER)/rounds.txt $(POWER)/hold_*.txt $(POWER)/clock.txt $(POWER)/antenna.txt \
+	cat $(POWER)/edit.txt $(POWER)/shift.txt $(POWER)/repair_*.txt $(POWER)/rounds.txt $(POWER)/floor.txt $(POWER)/hold_*.txt $(POWER)/clock.txt $(POWER)/antenna.txt \
 	  $(POWER)/closing_[0-9].txt $(POWER)/closing.txt
 	@touch $@
 
