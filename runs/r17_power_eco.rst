@@ -279,6 +279,8 @@ Not run or not checked
   to 0.480 ns (49 of them buf_6 wire repeaters taken to buf_1, 12 to buf_2 and 8 to buf_4). The edit judged each
   cell when it was resized, and later resizes on the same path took slack from it. Commit b780468 judges every
   resized cell again after the loop, with 0.1 ns kept for the routes, and sizes back those below until none is.
+  Commit 8271f3a adds a floor round after the repair rounds, which sizes back every cell that stands below
+  0.55 ns on the routed database's own parasitics; on run r17's database it picked 129 cells.
   Its first run also counted 84 fill cells whose names the fill step had taken for other sizes, which the check
   now leaves out. ``make check-resized-fault`` has not run.
 - ``make handoff RELEASE=1.2`` built every view of run r17's database and read each back, and ``make lane-timing
