@@ -214,6 +214,20 @@ if {"size" in $levers} {
   foreach inst $candidates {
     set master [[$inst getMaster] getName]
     if {[get_property [output_pin $inst] slack_max] < $floor} continue
+
+    # The nets into a resized cell are routed again too. In the second run of this edit, rerouted input nets on
+    # release 1.1's worst path (the window select into an engine) took it from +0.079 to +0.035 ns, so a cell is
+    # left as it is where a driver of its inputs stands below the floor.
+    set critical_input 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+      set driver [driver_of [$iterm getNet]]
+      if {$driver ne "NULL" && [get_property [pin_of $driver] slack_max] < $floor + $::env(POWER_ROUTE_MARGIN)} {
+        set critical_input 1
+        break
+      }
+    }
+    if {$critical_input} continue
     incr tried
     set name [$inst getName]
     foreach size [smaller_sizes $master] {
