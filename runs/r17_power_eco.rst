@@ -292,4 +292,9 @@ Not run or not checked
 - ``--record`` wrote release 1.2's rows into ``runs/signoff.csv`` of the build's checkout, and they were lost when
   that file was reset before the rerun, so ``runs/signoff.csv`` holds no release 1.2 rows. The figures above are
   read from the sign-off command's report of the run.
+- A second run of the edit and repair stages (commit b780468, with every resized cell judged again) was stopped
+  at its floor round: its repair round read +0.035 ns of setup at ss on release 1.1's worst path (the window
+  select into an engine, +0.079 ns in release 1.1), which no resized cell lies on. The nets into resized cells are
+  routed again, and those on that path had grown. Commit 9c1fe23 keeps a cell at its size where a driver of its
+  inputs stands below the floor.
 - A clean ``make signoff`` of all three releases was not run.
