@@ -141,7 +141,7 @@ proc smaller_sizes {master} {
 # A repair buffer goes where the driver of its input keeps every path at the floor at ss, hold at ff and its net's
 # slews within the margin without it; the merged net is judged on placement estimates.
 proc pin_of {iterm} {
-  return [get_pins [pin_pattern [$iterm getInst] $iterm]]
+  return [get_pins -quiet [pin_pattern [$iterm getInst] $iterm]]
 }
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -222,7 +222,10 @@ if {"size" in $levers} {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
       set driver [driver_of [$iterm getNet]]
-      if {$driver ne "NULL" && [get_property [pin_of $driver] slack_max] < $floor + $::env(POWER_ROUTE_MARGIN)} {
+      if {$driver eq "NULL"} continue
+      # an SRAM output pin is a bus bit, which the pin pattern does not find, and counts as critical
+      set driver_pin [pin_of $driver]
+      if {$driver_pin eq "" || [get_property $driver_pin slack_max] < $floor + $::env(POWER_ROUTE_MARGIN)} {
         set critical_input 1
         break
       }
