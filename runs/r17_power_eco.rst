@@ -296,5 +296,8 @@ Not run or not checked
   at its floor round: its repair round read +0.035 ns of setup at ss on release 1.1's worst path (the window
   select into an engine, +0.079 ns in release 1.1), which no resized cell lies on. The nets into resized cells are
   routed again, and those on that path had grown. Commit 9c1fe23 keeps a cell at its size where a driver of its
-  inputs stands below the floor.
+  inputs stands below the floor. Its run (run r18) read the same +0.035 ns in its repair round: the path's cells
+  and its nets' pins are release 1.1's, and its stages from ``_37456_`` on are each a few picoseconds slower,
+  which points to coupling from the 3,093 nets routed again beside it rather than to their loads. This was read
+  from one path's report at ss and not traced further.
 - A clean ``make signoff`` of all three releases was not run.

@@ -37,7 +37,7 @@ Release 1.0's figures come from run r12 at commit 2a1fe41, and release 1.1's fro
 
 Releases 1.0 and 1.1 are signed off. Run r16 ended SIGNOFF PASS on both from a clean checkout of commit 25623f6, and the project's scripts (floorplan check, tree and pointer-skew scripts, shift-exception proof, scan shift simulation, four-state simulation) passed on both databases. Their documents, lane timing sheets and hand-off views are complete, and every view was read back. Their figures above are those of commits 2a1fe41 and a9eb625.
 
-Release 1.2 is not signed off, and release 1.1 is the signed-off design. Run r17's database draws 120.02 mW, 0.58 mW below release 1.1, and misses the power goal of 114.5 mW, because every lever outside the clock trees, which the release keeps, reaches about 2.7 mW at its bound. It also misses the register clock pin slew limit at tt by 0.49 ps on one core leaf. Both items stand in `signoff/pending` with their reasons. The flow now routes such a leaf at twice the spacing before the antenna round, and that rerun had not completed at this commit. Its hand-off views were built and read back and `doc/lane_timing_1_2.rst` was written from run r17's database. Of the project's scripts only `scripts/check_resized.tcl` ran on it, by hand, and it fails: 75 of the 1,685 sized-down cells stand below the 0.5 ns setup floor at ss, so the edit now judges every resized cell again after sizing, and a floor round after the repair rounds sizes back every cell below the floor on the routed database's parasitics. A clean `make signoff` of all three releases has not been run.
+Release 1.2 is not signed off, and release 1.1 is the signed-off design. Run r17's database draws 120.02 mW, 0.58 mW below release 1.1, and misses the power goal of 114.5 mW, because every lever outside the clock trees, which the release keeps, reaches about 2.7 mW at its bound. It also misses the register clock pin slew limit at tt by 0.49 ps on one core leaf. Both items stand in `signoff/pending` with their reasons. The flow now routes such a leaf at twice the spacing before the antenna round. A rerun with that step and stricter resize checks (run r18) had not completed at this commit, and its repair round read +0.035 ns of setup at ss on release 1.1's worst path, which no resized cell lies on, so the rerouted nets beside a path can take the setup goal of +0.070 ns as well. Its hand-off views were built and read back and `doc/lane_timing_1_2.rst` was written from run r17's database. Of the project's scripts only `scripts/check_resized.tcl` ran on it, by hand, and it fails: 75 of the 1,685 sized-down cells stand below the 0.5 ns setup floor at ss, so the edit now judges every resized cell again after sizing, and a floor round after the repair rounds sizes back every cell below the floor on the routed database's parasitics. A clean `make signoff` of all three releases has not been run.
 
 Open beyond release 1.2, none of them a sign-off item:
 
