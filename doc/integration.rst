@@ -482,6 +482,12 @@ Release 1.2
   +0.078 to +0.043 ns. No tree cell was changed, and why the leaf's arrival moved was not traced. The hold rounds
   put delay cells in front of every endpoint under +0.08 ns (seven in run r17).
 
+* Rerouting some 3,000 nets of resized cells adds coupling to the wires that stay. Besides the clock leaf above,
+  a later run of the edit read +0.035 ns of setup at ss on release 1.1's worst path (the window select into an
+  engine, +0.079 ns in release 1.1), whose cells and pins are unchanged, with each of its later stages a few
+  picoseconds slower. The edit judges its resizes on release 1.1's parasitics and does not foresee this, and the
+  repair rounds judge setup against zero, not against the goal of +0.070 ns.
+
 * Release 1.1's repair mode escapes the pin names that it takes from ``report_check_types`` a second time, so a net
   whose name holds bus brackets is never given the wide rule. This was found by reading the script. Release 1.1's
   scripts are kept as they are, and release 1.2's rounds use the same mode.
@@ -501,5 +507,5 @@ Flow
 * The CI run holds both releases' function runs, which ``make ci`` runs side by side with placement, and the
   placed-design checks after it. ``.ci/run`` from a clean clone of commit 86d09dd, with an empty HOME, passed in
   929 s on seven cores, 271 s within its 20-minute aim (1,146 s at commit 25623f6, with the jobs one after
-  another). Placement is 800 s of it. The global placement step alone took 359 s on those cores in that session,
+  another), and from commit f1055dd in 870 s. Placement is 800 s of it. The global placement step alone took 359 s on those cores in that session,
   against 251 s in the 1,146 s run, so the machine's speed varies between sessions and the margin with it.
