@@ -15,7 +15,7 @@ power are estimates and are marked as such.
 Release 1.1 adds bin index rotation in hardware as a functional ECO on that database. The ECO keeps the ports,
 the pins and their order, and the outline. Its database was signed off in run r15. Release 1.2 is a power
 recovery on release 1.1's database with the same function, ports, pins, outline and clock trees. It is not signed
-off (run r17), so release 1.1 is the design to integrate. The figures below are those of release 1.0 unless they
+off (run r18), so release 1.1 is the design to integrate. The figures below are those of release 1.0 unless they
 name a later release.
 
 
@@ -250,8 +250,8 @@ a rail at 120.3 mW and 1.80 V, spread over 41 straps) through 81 ohm (2,843 squa
 middle drops by I R / 8 = 16.5 mV, about 1.0% of the 1.60 V slow-corner supply. This estimate is derived by hand and was not run through
 the IR analysis.
 
-Release 1.2 recovers power by sizing cells down on release 1.1's database and draws 120.02 mW in the same
-workload run (run r17), 0.58 mW less than release 1.1's 120.59 mW, against a goal of 114.5 mW that it misses. The
+Release 1.2 recovers power by sizing cells down on release 1.1's database and draws 120.09 mW in the same
+workload run (run r18), 0.50 mW less than release 1.1's 120.59 mW, against a goal of 114.5 mW that it misses. The
 static drop is unchanged at 0.687 mV (0.038%), and the end-fed strap estimate scales with the power to 16.5 mV
 (1.0%), so the block's share below stays as it is. The chip's power budget should carry 120.6 mW a block, release
 1.1's figure, until a release of lower power is signed off.
@@ -454,13 +454,18 @@ Timing and layout
 Release 1.2
 ~~~~~~~~~~~
 
-* Release 1.2 misses its power goal (120.02 mW against 114.5 mW in run r17). Every lever outside the clock trees
+* Release 1.2 misses its power goal (120.09 mW against 114.5 mW in run r18). Every lever outside the clock trees
   reaches about -2.7 mW at its bound, and the trees are kept. Run r17's record gives the measurement by class and
   unit and each lever's gain.
 
-* Run r17's database misses the register clock pin slew limit at tt by 0.49 ps (150.49 ps) on one core leaf,
-  whose coupling to the rerouted nets beside it rose by 3 fF. The flow now routes such a leaf at twice the
-  spacing before the antenna round, which was tried on a copy of that database only.
+* Run r18 misses the setup goal, +0.028 ns at ss against +0.070 ns (below). Run r17's database met it but missed
+  the register clock pin slew limit at tt by 0.49 ps on one core leaf, whose coupling to the rerouted nets beside
+  it rose by 3 fF. The flow now routes such a leaf at twice the spacing before the antenna round, which gave
+  147.1 ps in run r18. The leaf's slew is not judged again after the antenna and closing rounds.
+
+* ``make check-resized`` fails on run r18's database: 11 cells of one wire repeater chain stand at 0.442 ns, below
+  the floor of 0.5 ns. The floor round lifts such chains on its own parasitics, and the routes after it took this
+  one back below.
 
 * The edit judges each resize in an OpenROAD session with the slow and fast corners loaded and release 1.1's
   parasitics. In that session ``worst_slack`` read between -3.2 and -6.1 ns after the resizes, while a session
@@ -483,7 +488,7 @@ Release 1.2
   put delay cells in front of every endpoint under +0.08 ns (seven in run r17).
 
 * Rerouting some 3,000 nets of resized cells adds coupling to the wires that stay. Besides the clock leaf above,
-  a later run of the edit read +0.035 ns of setup at ss on release 1.1's worst path (the window select into an
+  run r18 read +0.028 ns of setup at ss on release 1.1's worst path (the window select into an
   engine, +0.079 ns in release 1.1), whose cells and pins are unchanged, with each of its later stages a few
   picoseconds slower. The edit judges its resizes on release 1.1's parasitics and does not foresee this, and the
   repair rounds judge setup against zero, not against the goal of +0.070 ns.

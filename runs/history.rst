@@ -4,7 +4,7 @@ Rutile-MPA run history
 Release 1.0 of Rutile-MPA was taken from its first placement to sign-off in runs r1 to r12, with two trials of the
 clock trees (c1 and c2) on the way. Release 1.1, the bin index rotation made as a functional ECO on release 1.0's
 final database, was completed in runs r13 to r15. Run r16 rebuilt and signed off both releases from a clean
-checkout. Release 1.2, a power recovery on release 1.1's final database, was first built in run r17. The stage,
+checkout. Release 1.2, a power recovery on release 1.1's final database, was built in runs r17 and r18. The stage,
 slack, overflow, DRC count and area of every run stand in the run table in this folder. Each run that decided
 something has a record here whose title begins with the run's name, for example *Run r12: release 1.0, signed off
 from a clean checkout*. Run r9 has no record of its own and is described at the end of run r8's.
@@ -167,6 +167,12 @@ Release 1.2
        cells and 224 antenna diodes. SIGNOFF FAIL with 28 checks passed: 120.02 mW against the goal of 114.5 mW,
        and 150.49 ps of register clock pin slew at tt on one core leaf against 150 ps. Setup +0.087 ns at ss and
        hold +0.072 ns at ff. The measurement bounds every lever outside the clock trees at about -2.7 mW.
+   * - r18
+     - 22e4d69 on the build of runs r16 and r17
+     - Release 1.2 rebuilt with stricter resize checks, a floor round, hold rounds and the clock leaf step: 1,464
+       cells sized down. SIGNOFF FAIL with 28 checks passed: 120.09 mW, and +0.028 ns of setup at ss on release
+       1.1's worst path, which no resized cell lies on, against the goal of +0.070 ns. Clock pin slew 147.1 ps.
+       The project's scripts passed except the resize check (11 cells below the floor).
 
 Release 1.2 changes no function. ``make power-measure`` takes the sign-off command's power of release 1.1's final
 database by instance, and ``make power-eco`` sizes cells down on it in four stamped stages, with a sign-off

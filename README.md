@@ -2,29 +2,29 @@
 
 Rutile-MPA is the digital input network and isolation-nulling controller of one bank of an 8-port multiport amplifier, hardened as one flat sky130hd block at a 76.8 MHz core clock. A fixed 8-point hybrid network and four time-shared complex multipliers turn eight beams into eight weighted amplifier paths. Four monitor lanes bring the coupled output ports back through elastic buffers, marker deskew and a modulated sliding DFT, and a dithered gradient loop steps the 16 weight parts against the measured leakage. Configuration is AXI4-Lite. Release 1.1 adds bin index rotation in hardware, made as a functional ECO on release 1.0's database, and release 1.2 is a power recovery on release 1.1's database with the same function. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, chip integration is described in `doc/integration.rst`, and the review findings with their coverage are in `doc/design_review.rst`. The lane timing that the PHY must meet is in `doc/lane_timing.rst`, `doc/lane_timing_1_1.rst` and `doc/lane_timing_1_2.rst` (releases 1.0, 1.1 and 1.2), which `make lane-timing` generates.
 
-![routed layout of release 1.2](runs/final_r17_small.jpg)
+![routed layout of release 1.2](runs/final_r18_small.jpg)
 
-Routed layout of release 1.2 from run r17 (the flow's final report picture, scaled to 800 pixels by `flow/shrink_image.py`).
+Routed layout of release 1.2 from run r18 (the flow's final report picture, scaled to 800 pixels by `flow/shrink_image.py`).
 
 ## Targets
 
-Release 1.0's figures come from run r12 at commit 2a1fe41, and release 1.1's from run r15 at commit a9eb625. Run r16, a `make signoff` of commit 25623f6 from a clean checkout, rebuilt both releases and reproduced their figures one for one. Release 1.2's come from run r17, the ECO of commits 5c00ab5 and a2a133d on run r16's build. Figures are the sign-off command's unless the target names another check. Power and IR drop rest on the SRAMs' typical-only views and stated power, so they are estimates.
+Release 1.0's figures come from run r12 at commit 2a1fe41, and release 1.1's from run r15 at commit a9eb625. Run r16, a `make signoff` of commit 25623f6 from a clean checkout, rebuilt both releases and reproduced their figures one for one. Release 1.2's come from run r18, the ECO of commit 22e4d69 on run r16's build (run r17 was its first database). Figures are the sign-off command's unless the target names another check. Power and IR drop rest on the SRAMs' typical-only views and stated power, so they are estimates.
 
-| target | limit | release 1.0: run r12, commit 2a1fe41 (run r16 at 25623f6 the same) | release 1.1: run r15, commit a9eb625 (run r16 the same) | release 1.2: run r17, commits 5c00ab5 and a2a133d |
+| target | limit | release 1.0: run r12, commit 2a1fe41 (run r16 at 25623f6 the same) | release 1.1: run r15, commit a9eb625 (run r16 the same) | release 1.2: run r18, commit 22e4d69 |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL: clock pin slew and the power goal; 28 checks pass |
-| setup, func, ss / tt / ff | 0 or better | +0.078 / +3.180 / +4.113 ns | +0.079 / +3.180 / +4.109 ns | +0.087 / +2.794 / +3.921 ns |
-| hold, func, ss / tt / ff; shift, ff | 0 or better | +0.116 / +0.130 / +0.068 ns; +0.068 ns | +0.116 / +0.130 / +0.068 ns; +0.068 ns | +0.109 / +0.143 / +0.072 ns; +0.072 ns |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL: the power and setup goals; 28 checks pass, and clocks failed only on a pending row left from run r17 |
+| setup, func, ss / tt / ff | 0 or better | +0.078 / +3.180 / +4.113 ns | +0.079 / +3.180 / +4.109 ns | +0.028 / +2.960 / +4.022 ns (goal +0.070 at ss, missed) |
+| hold, func, ss / tt / ff; shift, ff | 0 or better | +0.116 / +0.130 / +0.068 ns; +0.068 ns | +0.116 / +0.130 / +0.068 ns; +0.068 ns | +0.110 / +0.139 / +0.071 ns; +0.071 ns |
 | slew, capacitance, fanout | Liberty's and the constraints' limits | met at every corner; worst slew 0.822 ns at ss | met at every corner in both modes | met at every corner in both modes |
-| clock pin slew, tt; shift port skew, ss | 150 ps; 1.2 ns | 147.7 ps; 1.112 ns | 148.1 ps; 1.130 ns | 150.49 ps (over, one core leaf); 1.117 ns |
-| core tree, ss (`make trees-final`) | insertion 3.5 ns, skew 0.7 ns | 3.272 ns, 0.575 ns | 3.369 ns, 0.672 ns | not run |
-| lane trees, ss (`make trees-final`) | insertion 3.0 ns, skew 0.5 ns | 1.784 ns, 0.109 ns at worst | 1.784 ns, 0.109 ns at worst | not run |
-| cfg tree against core at the bridge (`make trees-final`) | matched at ss and ff | +0.347 ns at ss, +0.179 ns at ff | +0.388 ns at ss, +0.207 ns at ff | not run |
-| Gray pointer bits, every corner (`make pointer-skew-final`) | each within 6 ns, bus skew within 1.5 ns | 1.482 ns and 0.902 ns at ss | 1.482 ns and 0.902 ns at ss | not run |
-| power, workload at tt; static IR drop | none; 3% per rail | 120.3 mW; 0.038% (estimates) | 120.6 mW; 0.038% (estimates) | 120.02 mW (goal 114.5 mW, missed); 0.038% (estimates) |
+| clock pin slew, tt; shift port skew, ss | 150 ps; 1.2 ns | 147.7 ps; 1.112 ns | 148.1 ps; 1.130 ns | 147.1 ps; 1.122 ns |
+| core tree, ss (`make trees-final`) | insertion 3.5 ns, skew 0.7 ns | 3.272 ns, 0.575 ns | 3.369 ns, 0.672 ns | 3.358 ns, 0.645 ns |
+| lane trees, ss (`make trees-final`) | insertion 3.0 ns, skew 0.5 ns | 1.784 ns, 0.109 ns at worst | 1.784 ns, 0.109 ns at worst | 1.781 ns, 0.108 ns at worst |
+| cfg tree against core at the bridge (`make trees-final`) | matched at ss and ff | +0.347 ns at ss, +0.179 ns at ff | +0.388 ns at ss, +0.207 ns at ff | +0.354 ns at ss, +0.195 ns at ff |
+| Gray pointer bits, every corner (`make pointer-skew-final`) | each within 6 ns, bus skew within 1.5 ns | 1.482 ns and 0.902 ns at ss | 1.482 ns and 0.902 ns at ss | 1.489 ns and 0.910 ns at ss |
+| power, workload at tt; static IR drop | none; 3% per rail | 120.3 mW; 0.038% (estimates) | 120.6 mW; 0.038% (estimates) | 120.09 mW (goal 114.5 mW, missed); 0.038% (estimates) |
 | DRC, LVS, antennas, router violations | none | none | none | none |
 | equivalence, frozen, structure, crossings | proved; kept | pass | pass: equal to the patched netlist; ports, pins, pin order, outline and every release 1.0 cell's place kept | pass: equal to release 1.1's patched netlist; ports, pins, pin order, outline, logic, clock trees and every release 1.1 cell's place kept |
-| cells added, removed, nets rerouted by the ECO | goals 1,015, 0 and 1,200 | - | 669 added, 0 removed, 1,151 nets rerouted (117 antenna diodes not counted) | 7 added, 0 removed, 1,685 resized, 3,682 nets rerouted (goals 100, 0, 1,700, 4,000; 224 antenna diodes not counted) |
+| cells added, removed, nets rerouted by the ECO | goals 1,015, 0 and 1,200 | - | 669 added, 0 removed, 1,151 nets rerouted (117 antenna diodes not counted) | 7 added, 0 removed, 1,464 resized, 3,363 nets rerouted (goals 100, 0, 1,700, 4,000; 272 antenna diodes not counted) |
 | cells at synthesis | about 38,000 | 43,190 with `BIN_ENGINES` = 1 (8 SRAMs included; 40,528 logic cells) | 44,098 (patched RTL) | 44,098 (release 1.1's netlist) |
 | bench, gate simulation of synthesized and final netlists | every run passes | pass | pass | pass |
 | coverage | 90% of lines and branches | 99.9% and 99.7% | 99.9% and 99.7% | 99.9% and 99.7% |
@@ -37,7 +37,7 @@ Release 1.0's figures come from run r12 at commit 2a1fe41, and release 1.1's fro
 
 Releases 1.0 and 1.1 are signed off. Run r16 ended SIGNOFF PASS on both from a clean checkout of commit 25623f6, and the project's scripts (floorplan check, tree and pointer-skew scripts, shift-exception proof, scan shift simulation, four-state simulation) passed on both databases. Their documents, lane timing sheets and hand-off views are complete, and every view was read back. Their figures above are those of commits 2a1fe41 and a9eb625.
 
-Release 1.2 is not signed off, and release 1.1 is the signed-off design. Run r17's database draws 120.02 mW, 0.58 mW below release 1.1, and misses the power goal of 114.5 mW, because every lever outside the clock trees, which the release keeps, reaches about 2.7 mW at its bound. It also misses the register clock pin slew limit at tt by 0.49 ps on one core leaf. Both items stand in `signoff/pending` with their reasons. The flow now routes such a leaf at twice the spacing before the antenna round. A rerun with that step and stricter resize checks (run r18) had not completed at this commit, and its repair round read +0.035 ns of setup at ss on release 1.1's worst path, which no resized cell lies on, so the rerouted nets beside a path can take the setup goal of +0.070 ns as well. Its hand-off views were built and read back and `doc/lane_timing_1_2.rst` was written from run r17's database. Of the project's scripts only `scripts/check_resized.tcl` ran on it, by hand, and it fails: 75 of the 1,685 sized-down cells stand below the 0.5 ns setup floor at ss, so the edit now judges every resized cell again after sizing, and a floor round after the repair rounds sizes back every cell below the floor on the routed database's parasitics. A clean `make signoff` of all three releases has not been run.
+Release 1.2 is not signed off, and release 1.1 is the signed-off design. Its database (run r18) draws 120.09 mW, 0.50 mW below release 1.1, and misses the power goal of 114.5 mW, because every lever outside the clock trees, which the release keeps, reaches about 2.7 mW at its bound. It also misses the setup goal (+0.028 ns at ss against +0.070 ns) on release 1.1's worst path, which no resized cell lies on but which the rerouted nets beside it slow. Both goals stand in `signoff/pending` with their reasons. Run r17's first database met the setup goal (+0.087 ns) but missed the clock pin slew limit by 0.49 ps, which the clock leaf step of run r18 mends (147.1 ps). The project's scripts passed on run r18's database except `make check-resized`, which finds 11 of the 1,464 sized-down cells below the 0.5 ns floor after the last routes. No database so far meets every limit but power. Run r18's hand-off views were built and read back, and `doc/lane_timing_1_2.rst` comes from it. A clean `make signoff` of all three releases has not been run.
 
 Open beyond release 1.2, none of them a sign-off item:
 
@@ -45,7 +45,7 @@ Open beyond release 1.2, none of them a sign-off item:
 - Release 1.1's antenna round does not converge within its five repairs and relies on the first closing round, and the wide-rule nets' wires were checked by the sign-off command alone.
 - The SRAM paths are timed on the SRAMs' typical-only views and are estimates, and the netlist with supplies of the hand-off views was not run through LVS.
 
-The run history from the first placement to run r17 is in `runs/history.rst`, and the known weaknesses of every release are listed under Limitations in `doc/integration.rst`.
+The run history from the first placement to run r18 is in `runs/history.rst`, and the known weaknesses of every release are listed under Limitations in `doc/integration.rst`.
 
 ## Tools
 
