@@ -11,7 +11,9 @@ The sign-off command on run r18's database ends **SIGNOFF FAIL**, with 28 checks
 ns against at least +0.070 ns). ``clocks`` failed only on the pending row that run r17 had left for the clock pin
 slew, under which nothing fails now (147.1 ps against 150 ps), and that row is removed. Equivalence with release
 1.1's patched netlist, the frozen check, DRC, LVS, antennas, electrical and hold pass. The project's scripts pass
-on it except ``make check-resized``.
+on it except ``make check-resized``. With that row removed, ``signoff run --only clocks,goals`` (its own
+``--out``) passed clocks, 25 of 25 items, and showed both goal rows of ``signoff/pending`` as open. That partial
+run measured neither goal figure itself.
 
 What changed since run r17
 --------------------------
