@@ -390,8 +390,8 @@ rotate-signoff-checks: rotate-eco
 # Release 1.2, power recovery on release 1.1's final database. The measurement is the sign-off command's power of
 # that database by instance, under release 1.1's configuration, and ranks the cells. The edit sizes cells down and
 # routes their nets after planning passes, the repair rounds follow on parasitics extracted afresh (release 1.1's
-# repair mode, holding every cell of release 1.1), then the floor, hold and clock leaf rounds, and the antenna and
-# closing rounds, fill and GDS as in release 1.1.
+# repair mode, holding every cell of release 1.1), then the floor, hold and clock leaf rounds, the antenna and
+# closing rounds as in release 1.1, the setup rounds against the goals, fill and GDS.
 POWER := build/power
 POWER_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/power
 POWER_ROUND_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/power_round
@@ -412,18 +412,28 @@ POWER_LEVERS := size
 POWER_HOLD_TARGET := 0.08
 # register clock pin slew at tt above which a leaf net is routed at twice the spacing (limit 0.150 ns)
 POWER_CLOCK_GUARD := 0.147
+# The setup rounds judge the closed database on fresh parasitics: setup at ss at least the goal of +0.070 ns with 5 ps
+# for the sign-off command's reading, hold at ff at least the goal of +0.060 ns, and every sized-down cell at the
+# floor. Below that they size up cells on the paths under the aim, one cell a move, and route them again.
+POWER_SETUP_GOAL := 0.075
+POWER_SETUP_AIM := 0.1
+POWER_HOLD_GOAL := 0.06
+POWER_SETUP_MOVES := 40
+POWER_SETUP_ROUNDS := 3
 
 .PHONY: power-measure power-eco power-signoff power-signoff-checks power-image
 
 INPUTS_power_measure = $(STAMPS)/rotate_eco.sum signoff/rutile_mpa_rotate.toml scripts/power_breakdown.py
 INPUTS_power_edit = $(STAMPS)/power_measure.sum $(POWER_SCRIPTS) constraints/func.sdc
 INPUTS_power_rounds = $(STAMPS)/power_edit.sum $(POWER_SCRIPTS) constraints/func.sdc constraints/shift.sdc
-INPUTS_power_eco = $(STAMPS)/power_rounds.sum $(POWER_SCRIPTS) flow/power_floor.tcl flow/power_hold.tcl flow/power_clock.tcl \
-  scripts/clock_pin_slew.tcl \
+INPUTS_power_eco = $(STAMPS)/power_rounds.sum $(POWER_SCRIPTS) flow/power_lib.tcl flow/power_floor.tcl flow/power_hold.tcl \
+  flow/power_clock.tcl flow/power_setup.tcl scripts/clock_pin_slew.tcl \
   flow/gds_pins.py flow/report_stage.tcl
 SETTINGS_power_edit = POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) POWER_ROUTE_MARGIN=$(POWER_ROUTE_MARGIN) POWER_SIZE_CANDIDATES=$(POWER_SIZE_CANDIDATES) POWER_LEVERS=$(POWER_LEVERS)
 SETTINGS_power_eco = ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS) ROTATE_CLOSING_ROUNDS=$(ROTATE_CLOSING_ROUNDS) POWER_HOLD_TARGET=$(POWER_HOLD_TARGET) \
-  POWER_CLOCK_GUARD=$(POWER_CLOCK_GUARD) POWER_FLOOR_MARGIN=$(POWER_FLOOR_MARGIN)
+  POWER_CLOCK_GUARD=$(POWER_CLOCK_GUARD) POWER_FLOOR_MARGIN=$(POWER_FLOOR_MARGIN) POWER_SETUP_GOAL=$(POWER_SETUP_GOAL) \
+  POWER_SETUP_AIM=$(POWER_SETUP_AIM) POWER_HOLD_GOAL=$(POWER_HOLD_GOAL) POWER_SETUP_MOVES=$(POWER_SETUP_MOVES) \
+  POWER_SETUP_ROUNDS=$(POWER_SETUP_ROUNDS)
 $(STAMPS)/power_measure.sum: $(STAMPS)/rotate_eco.done
 $(STAMPS)/power_edit.sum: $(STAMPS)/power_measure.done
 $(STAMPS)/power_rounds.sum: $(STAMPS)/power_edit.done
@@ -519,7 +529,8 @@ $(STAMPS)/power_eco.done: $(STAMPS)/power_eco.sum $(if $(wildcard $(POWER_RESULT
 	rm -rf $(POWER_RESULTS)/6_1_* $(POWER_RESULTS)/6_final.* $(POWER_RESULTS)/6_power_closing* $(POWER_RESULTS)/6_power_hold* \
 	  $(POWER_RESULTS)/6_power_clock* $(POWER_RESULTS)/6_power_floor* $(POWER)/floor* $(POWER)/parasitics_floor* \
 	  $(POWER)/clock* $(POWER)/antenna* $(POWER)/hold* $(POWER)/closing* $(POWER)/parasitics_closing* $(POWER)/parasitics_hold* $(POWER)/clean \
-	  build/signoff/power_closing* build/signoff/power_hold* build/signoff/power_clock build/signoff/power_floor
+	  $(POWER_RESULTS)/6_power_setup* $(POWER)/setup* $(POWER)/parasitics_setup* \
+	  build/signoff/power_closing* build/signoff/power_hold* build/signoff/power_clock build/signoff/power_floor build/signoff/power_setup*
 	mkdir -p $(POWER_ROUND_RESULTS)
 	ln -sf $(POWER_RESULTS)/6_power_last.odb $(POWER_ROUND_RESULTS)/6_final.odb
 	$(call power_parasitics,power_round,build/signoff/power_floor,$(POWER)/parasitics_floor.log)
@@ -562,7 +573,25 @@ $(STAMPS)/power_eco.done: $(STAMPS)/power_eco.sum $(if $(wildcard $(POWER_RESULT
 	done; \
 	if [ $$closed = 1 ]; then echo "power: closing round $$attempt found nothing to repair on fresh parasitics"; \
 	else echo "power: closing round $$round done, without fresh parasitics of its result"; fi | tee $(POWER)/closing.txt; \
-	cp $(POWER_RESULTS)/6_power_closing$$round.odb $(POWER_RESULTS)/6_1_fill.odb
+	cp $(POWER_RESULTS)/6_power_closing$$round.odb $(POWER_RESULTS)/6_power_setup0.odb
+	@round=0; closed=0; \
+	for attempt in $(shell seq $(POWER_SETUP_ROUNDS)); do \
+	  ln -sf $(POWER_RESULTS)/6_power_setup$$round.odb $(POWER_ROUND_RESULTS)/6_final.odb; \
+	  rm -f $(POWER)/clean; \
+	  $(call power_parasitics,power_round,build/signoff/power_setup$$attempt,$(POWER)/parasitics_setup$$attempt.log); \
+	  $(call orfs_run,flow/power_setup.tcl,6_power_setup_$$attempt,POWER_IN=$(POWER_RESULTS)/6_power_setup$$round.odb \
+	    POWER_OUT=$(POWER_RESULTS)/6_power_setup$$attempt.odb POWER_START_DB=$(ROTATE_FINAL) POWER_SDC=$(CURDIR)/constraints/func.sdc \
+	    POWER_SPEF=$(CURDIR)/build/signoff/power_setup$$attempt/parasitics POWER_REPORT=$(CURDIR)/$(POWER)/setup_$$attempt.txt \
+	    POWER_CLEAN=$(CURDIR)/$(POWER)/clean POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) POWER_FLOOR_MARGIN=$(POWER_FLOOR_MARGIN) \
+	    POWER_SETUP_GOAL=$(POWER_SETUP_GOAL) POWER_SETUP_AIM=$(POWER_SETUP_AIM) POWER_HOLD_GOAL=$(POWER_HOLD_GOAL) \
+	    POWER_HOLD_TARGET=$(POWER_HOLD_TARGET) POWER_SETUP_MOVES=$(POWER_SETUP_MOVES) \
+	    ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS)) || exit 1; \
+	  if [ -f $(POWER)/clean ]; then closed=1; break; fi; \
+	  round=$$attempt; \
+	done; \
+	if [ $$closed = 1 ]; then echo "power: setup round $$attempt judged the database of round $$round: $$(cat $(POWER)/clean)"; \
+	else echo "power: setup round $$round done, without fresh parasitics of its result"; fi | tee $(POWER)/setup.txt; \
+	cp $(POWER_RESULTS)/6_power_setup$$round.odb $(POWER_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_final.sdc $(POWER_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(POWER_RESULTS)/6_final.sdc
 	cp $(ROTATE_RESULTS)/scan_chains.txt $(POWER_RESULTS)/scan_chains.txt
@@ -571,7 +600,7 @@ $(STAMPS)/power_eco.done: $(STAMPS)/power_eco.sum $(if $(wildcard $(POWER_RESULT
 	klayout -zz -rd in_gds=$(POWER_RESULTS)/6_1_merged.gds -rd out_gds=$(POWER_RESULTS)/6_final.gds -r flow/gds_pins.py
 	$(call orfs_run,flow/report_stage.tcl,6_report_power,FLOW_VARIANT=power REPORT_DB=6_final.odb REPORT_STAGE=final)
 	cat $(POWER)/edit.txt $(POWER)/shift.txt $(POWER)/repair_*.txt $(POWER)/rounds.txt $(POWER)/floor.txt $(POWER)/hold_*.txt $(POWER)/clock.txt $(POWER)/antenna.txt \
-	  $(POWER)/closing_[0-9].txt $(POWER)/closing.txt
+	  $(POWER)/closing_[0-9].txt $(POWER)/closing.txt $(POWER)/setup_[0-9].txt $(POWER)/setup.txt
 	@touch $@
 
 # picture of the power ECO database with its resized and added cells marked
@@ -616,7 +645,8 @@ check-resized: power-eco
 check-resized-fault: power-eco
 	@mkdir -p build/fault
 	test -s $(POWER_SPEF)/ss_100C_1v60.spef || { echo "no ss parasitics from the sign-off run"; exit 1; }
-	$(call orfs_run,scripts/resize_worst.tcl,fault_resize,FAULT_IN=$(ROTATE_FINAL) FAULT_OUT=$(CURDIR)/build/fault/start_resized.odb \
+	$(call orfs_run,scripts/resize_worst.tcl,fault_resize,FAULT_IN=$(ROTATE_FINAL) FAULT_FINAL=$(POWER_FINAL) \
+	  FAULT_OUT=$(CURDIR)/build/fault/start_resized.odb \
 	  FAULT_SPEF=$(CURDIR)/$(POWER_START)/parasitics/ss_100C_1v60.spef FAULT_SDC=$(CURDIR)/constraints/func.sdc) \
 	  > build/fault/resize.log 2>&1 || { tail -20 build/fault/resize.log; exit 1; }
 	@cell=$$(sed -n 's/^fault: \([^ ]*\) made .*/\1/p' build/fault/resize.log); test -n "$$cell" || { echo "no cell was changed"; exit 1; }; \

@@ -1,16 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(POWER_IN)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::block [ord::get_db_block]
-set ::mode clock
-set ::report [open $::env(POWER_REPORT) w]
-
-proc note {text} {
-  puts $::report $text
-  flush $::report
-  utl::info FLW 1121 $text
-}
+source $::env(PROJECT_DIR)/flow/power_lib.tcl
+power_begin clock 1121
 
 set channel [open $::env(POWER_CLOCK_NETS)]
 set names [split [string trim [read $channel]] \n]
@@ -26,9 +17,7 @@ if {[llength $names] == 0} {
 # took a clock pin from 148.1 to 150.5 ps at tt against the limit of 150 ps. Such a leaf is routed again at twice
 # the spacing and the usual width, which halves the coupling; the tree's cells are not changed.
 remove_fillers
-create_ndr -name power_clock_space -spacing {met1 0.28 met2 0.28 met3 0.6 met4 0.6} \
-  -width {met1 0.14 met2 0.14 met3 0.3 met4 0.3}
-set rule [$::block findNonDefaultRule power_clock_space]
+set rule [power_space_rule power_clock_space]
 foreach name $names {
   set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
   if {$net eq "NULL"} {
@@ -41,6 +30,4 @@ foreach name $names {
   note "clock: $name routed again at twice the spacing"
 }
 
-set ::env(ROTATE_REPORT) $::env(POWER_REPORT)
-set ::env(ROTATE_OUT) $::env(POWER_OUT)
-source $::env(PROJECT_DIR)/flow/rotate_route.tcl
+power_route

@@ -1,24 +1,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(POWER_IN)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::block [ord::get_db_block]
-set ::db [ord::get_db]
-set ::mode edit
-set ::report [open $::env(POWER_REPORT) w]
+source $::env(PROJECT_DIR)/flow/power_lib.tcl
+power_begin edit 1101
 
-proc note {text} {
-  puts $::report $text
-  flush $::report
-  utl::info FLW 1101 $text
-}
-
-foreach {corner file} {slow ss_100C_1v60 fast ff_n40C_1v95} {
-  read_spef -corner $corner [file join $::env(POWER_SPEF) $file.spef]
-}
-set ::clock_tree_built 1
-read_sdc $::env(POWER_SDC)
-set_propagated_clock [all_clocks]
+power_read_timing $::env(POWER_SPEF) $::env(POWER_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 
@@ -117,25 +102,15 @@ proc worst_load_slew {pin} {
 # smaller sizes of a cell, smallest first, that the flow may use and that fit in its place (mux4_1 is wider than
 # mux4_2)
 proc smaller_sizes {master} {
-  if {![regexp {^(sky130_fd_sc_hd__.*_)([0-9]+)$} $master -> stem size]} {
-    return {}
-  }
+  regexp {_([0-9]+)$} $master -> size
   set found {}
-  foreach cell [get_lib_cells -quiet */${stem}*] {
-    set name [get_name $cell]
-    if {![regexp "^[string map {. \\.} $stem](\[0-9\]+)\$" $name -> other] || $other >= $size} continue
-    if {[[$::db findMaster $name] getWidth] > [[$::db findMaster $master] getWidth]} continue
-    set barred 0
-    foreach pattern $::env(DONT_USE_CELLS) {
-      if {[string match $pattern $name]} {
-        set barred 1
-      }
-    }
-    if {!$barred} {
-      lappend found [list $other $name]
+  foreach entry [power_sizes $master] {
+    lassign $entry other name
+    if {$other < $size && [[$::db findMaster $name] getWidth] <= [[$::db findMaster $master] getWidth]} {
+      lappend found $name
     }
   }
-  return [lmap entry [lsort -integer -index 0 -unique $found] {lindex $entry 1}]
+  return $found
 }
 
 # A repair buffer goes where the driver of its input keeps every path at the floor at ss, hold at ff and its net's

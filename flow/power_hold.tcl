@@ -1,23 +1,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(POWER_IN)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::block [ord::get_db_block]
-set ::mode hold
-set ::report [open $::env(POWER_REPORT) w]
+source $::env(PROJECT_DIR)/flow/power_lib.tcl
+power_begin hold 1111
 
-proc note {text} {
-  puts $::report $text
-  flush $::report
-  utl::info FLW 1111 $text
-}
-
-foreach {corner file} {slow ss_100C_1v60 fast ff_n40C_1v95} {
-  read_spef -corner $corner [file join $::env(POWER_SPEF) $file.spef]
-}
-set ::clock_tree_built 1
-read_sdc $::env(POWER_SDC)
-set_propagated_clock [all_clocks]
+power_read_timing $::env(POWER_SPEF) $::env(POWER_SDC)
 remove_fillers
 
 set before [dict create]
@@ -51,38 +37,14 @@ if {[llength $mended] == 0} {
   exit
 }
 
-# only the new cells are legalized
-set locked {}
+# only the new cells are legalized, and their nets routed again
+set new_cells [dict create]
 foreach inst [$::block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {![dict exists $before [$inst getName]]} {
+    dict set new_cells [$inst getName] 1
   }
 }
-source $::env(PROJECT_DIR)/flow/conb_padding.tcl
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement -verbose
-source $::env(PROJECT_DIR)/flow/connect_supplies.tcl
-
-# the nets of the new cells are routed again
-set touched 0
-foreach inst [$::block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
-  }
-}
-note "hold: $touched nets routed again"
-
-set ::env(ROTATE_REPORT) $::env(POWER_REPORT)
-set ::env(ROTATE_OUT) $::env(POWER_OUT)
-source $::env(PROJECT_DIR)/flow/rotate_route.tcl
+power_legalize $new_cells
+set touched [power_unroute [lmap name [dict keys $new_cells] {$::block findInst $name}]]
+note "hold: [llength $touched] nets routed again"
+power_route
