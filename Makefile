@@ -398,8 +398,8 @@ POWER_ROUND_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/power_round
 POWER_FINAL := $(POWER_RESULTS)/6_final.odb
 POWER_SPEF := build/signoff/power/parasitics
 POWER_START := build/signoff/power_start
-POWER_SCRIPTS = flow/config.mk flow/power_eco.tcl flow/rotate_eco.tcl flow/rotate_route.tcl flow/conb_padding.tcl \
-  flow/connect_supplies.tcl
+POWER_SCRIPTS = flow/config.mk flow/power_eco.tcl flow/power_lib.tcl flow/rotate_eco.tcl flow/rotate_route.tcl \
+  flow/conb_padding.tcl flow/connect_supplies.tcl
 # setup floor at ss for a cell that is sized down, and the number of cells tried, largest internal power first
 POWER_SETUP_FLOOR := 0.5
 # slack above the floor that the edit keeps on release 1.1's parasitics, for the routes that follow
@@ -426,8 +426,8 @@ POWER_SETUP_ROUNDS := 3
 INPUTS_power_measure = $(STAMPS)/rotate_eco.sum signoff/rutile_mpa_rotate.toml scripts/power_breakdown.py
 INPUTS_power_edit = $(STAMPS)/power_measure.sum $(POWER_SCRIPTS) constraints/func.sdc
 INPUTS_power_rounds = $(STAMPS)/power_edit.sum $(POWER_SCRIPTS) constraints/func.sdc constraints/shift.sdc
-INPUTS_power_eco = $(STAMPS)/power_rounds.sum $(POWER_SCRIPTS) flow/power_lib.tcl flow/power_floor.tcl flow/power_hold.tcl \
-  flow/power_clock.tcl flow/power_setup.tcl scripts/clock_pin_slew.tcl \
+INPUTS_power_eco = $(STAMPS)/power_rounds.sum $(POWER_SCRIPTS) flow/power_floor.tcl flow/power_hold.tcl flow/power_clock.tcl \
+  flow/power_setup.tcl scripts/clock_pin_slew.tcl \
   flow/gds_pins.py flow/report_stage.tcl
 SETTINGS_power_edit = POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) POWER_ROUTE_MARGIN=$(POWER_ROUTE_MARGIN) POWER_SIZE_CANDIDATES=$(POWER_SIZE_CANDIDATES) POWER_LEVERS=$(POWER_LEVERS)
 SETTINGS_power_eco = ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS) ROTATE_CLOSING_ROUNDS=$(ROTATE_CLOSING_ROUNDS) POWER_HOLD_TARGET=$(POWER_HOLD_TARGET) \

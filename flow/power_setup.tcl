@@ -54,13 +54,63 @@ if {$hold < $hold_goal || $violations > 0 || $antennas > 0} {
 remove_fillers
 set changed [dict create]
 
-# sized-down cells below the floor go back to their size in release 1.1, with the floor round's margin
+# [frozen] placement holds every cell of release 1.1 in its place, so a cell changes size only where the sites that
+# its new size covers are free. The cells of each row, by their extent:
+set core [$::block getCoreArea]
+set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
+proc index_rows {} {
+  set ::rows [dict create]
+  set ::tall {}
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    if {[$box getDY] > $::row_height} {
+      lappend ::tall [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      dict lappend ::rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+}
+proc fits_in_place {inst} {
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if {$x0 < [$::core xMin] || $x1 > [$::core xMax]} {
+    return 0
+  }
+  if {[dict exists $::rows $y0]} {
+    foreach entry [dict get $::rows $y0] {
+      lassign $entry a b name
+      if {$a < $x1 && $b > $x0 && $name ne [$inst getName]} {
+        return 0
+      }
+    }
+  }
+  foreach entry $::tall {
+    lassign $entry a c b d
+    if {$a < $x1 && $b > $x0 && $c < $y1 && $d > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+proc db_cell {inst} {
+  return [get_cells [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} [$inst getName]]]]
+}
+index_rows
+
+# sized-down cells below the floor go back to their size in release 1.1, with the floor round's margin, where it fits
 set restore_floor [expr {$floor + $::env(POWER_FLOOR_MARGIN)}]
 foreach entry [power_sized_down_below $start_masters $restore_floor] {
   lassign $entry inst old slack
+  set master [[$inst getMaster] getName]
+  replace_cell [db_cell $inst] $old
+  if {![fits_in_place $inst]} {
+    replace_cell [db_cell $inst] $master
+    note [format "setup: %s at %.3f ns, no room in its place for %s" [$inst getName] $slack $old]
+    continue
+  }
   note [format "setup: %s at %.3f ns, back to %s" [$inst getName] $slack $old]
-  dict set changed [$inst getName] [list [[$inst getMaster] getName] $old]
-  replace_cell [get_cells [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} [$inst getName]]]] $old
+  dict set changed [$inst getName] [list $master $old]
+  index_rows
 }
 
 # larger sizes of a cell, smallest first, that the flow may use
@@ -111,10 +161,10 @@ proc input_slews {inst} {
 }
 
 # Cells on the worst path below the aim are sized up one at a time, on the parasitics read. A larger size counts if it
-# raises the endpoint's slack and leaves the worst setup slack no lower than before or the aim, hold at ff no lower
-# than before or the target, and the slews into the cell within the margin. Of those that reach the aim, the
-# narrowest is kept, since a wider cell moves further in legalization (an or3_4 in place of an or3_1 moved 16 um in
-# a trial); if none reaches it, the one that raises the slack most.
+# fits in place and raises the endpoint's slack, and leaves the worst setup slack no lower than before or the aim,
+# hold at ff no lower than before or the target, and the slews into the cell within the margin. Of those that reach
+# the aim, the narrowest is kept, since a wider one loads its drivers more and has less room; if none reaches it, the
+# one that raises the slack most.
 # An endpoint that no size helps is left as it is. Where setup keeps the goal, only the floor is restored.
 set hold_floor $::env(POWER_HOLD_TARGET)
 set stuck [dict create]
@@ -149,11 +199,15 @@ for {set move 0} {$setup < $goal && $move < $::env(POWER_SETUP_MOVES)} {incr mov
   set best_score $score
   set best_growth 0
   foreach inst $cells {
-    set cell [get_cells [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} [$inst getName]]]]
+    set cell [db_cell $inst]
     set master [[$inst getMaster] getName]
     set slews_before [input_slews $inst]
     foreach size [larger_sizes $master] {
       replace_cell $cell $size
+      if {![fits_in_place $inst]} {
+        replace_cell $cell $master
+        break
+      }
       set trial [get_property $endpoint slack_max]
       set slew_ok 1
       foreach before $slews_before after [input_slews $inst] {
@@ -172,7 +226,7 @@ for {set move 0} {$setup < $goal && $move < $::env(POWER_SETUP_MOVES)} {incr mov
         set best_score $trial
         set best_growth $growth
       }
-      # a larger size of the same cell only moves it further
+      # a larger size of the same cell only loads its drivers more
       if {$trial >= $aim} break
     }
   }
@@ -182,7 +236,8 @@ for {set move 0} {$setup < $goal && $move < $::env(POWER_SETUP_MOVES)} {incr mov
     continue
   }
   lassign $best inst master size
-  replace_cell [get_cells [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} [$inst getName]]]] $size
+  replace_cell [db_cell $inst] $size
+  index_rows
   set first $master
   if {[dict exists $changed [$inst getName]]} {
     set first [lindex [dict get $changed [$inst getName]] 0]
@@ -199,30 +254,19 @@ if {[dict size $changed] == 0} {
   stop_rounds "setup misses the goal and no cell may be changed"
 }
 
-# The changed cells alone are legalized. The nets of the cells sized up, which lie on the paths below the aim, are
-# routed again at twice the spacing, which halves their coupling to the wires beside them.
+# The changed cells alone are legalized, and none of them may move. Their nets are routed again with the usual rule:
+# in a trial, 27 nets of the cells sized up, routed at twice the spacing, took the global route through 60 rounds
+# to clear its overflow and the detailed route from 1,350 violations.
 set places [dict create]
 foreach name [dict keys $changed] {
-  set inst [$::block findInst $name]
-  dict set places $name [$inst getLocation]
+  dict set places $name [[$::block findInst $name] getLocation]
 }
 power_legalize $changed
 dict for {name place} $places {
-  set inst [$::block findInst $name]
-  set moved [expr {(abs([lindex [$inst getLocation] 0] - [lindex $place 0]) + abs([lindex [$inst getLocation] 1] \
-    - [lindex $place 1])) / double([$::block getDbUnitsPerMicron])}]
-  if {$moved > 0} {
-    note [format "setup: %s moved %.2f um" $name $moved]
-  }
-}
-set rule [power_space_rule power_setup_space]
-set spaced 0
-foreach net [power_unroute [lmap name [dict keys $grown] {$::block findInst $name}]] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
-    $net setNonDefaultRule $rule
-    incr spaced
+  if {[[$::block findInst $name] getLocation] ne $place} {
+    utl::error FLW 1154 "$name moved in legalization"
   }
 }
 set nets [power_unroute [lmap name [dict keys $changed] {$::block findInst $name}]]
-note "setup: [llength $nets] nets routed again, $spaced of them at twice the spacing"
+note "setup: [llength $nets] nets routed again"
 power_route
