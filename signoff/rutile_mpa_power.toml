@@ -15,8 +15,9 @@ synth = "build/orfs/results/sky130hd/rutile_mpa/rotate_synth/1_2_yosys.v"
 odb = "build/orfs/results/sky130hd/rutile_mpa/$variant/6_final.odb"
 gds = "build/orfs/results/sky130hd/rutile_mpa/$variant/6_final.gds"
 
-# Only sizes change: the edit sizes cells down, and the repair rounds may size them again or add hold and repair
-# buffers and antenna diodes. The fill is taken out and put back around them.
+# Only sizes change: the edit sizes cells down, the repair rounds may size them again or add hold and repair buffers
+# and antenna diodes, and the setup rounds size cells up or back where the new size fits in place. The fill is taken
+# out and put back around them.
 [frozen]
 start = "build/orfs/results/sky130hd/rutile_mpa/rotate/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
@@ -33,9 +34,10 @@ min = 0.070
 figure = "hold_slack_ns"
 min = 0.060
 
-# Bounds from the edit's plan (runs/r17_power_eco.rst): the edit sizes 1,685 cells down and routes their 3,435
-# nets again, and the later rounds hold every cell of release 1.1, so they resize and remove none. Room is left for
-# the hold and repair buffers of the rounds and for the nets that their routes and antenna repairs take again.
+# Bounds from the edit's plan (run r17's record): the edit sizes 1,685 cells down and routes their 3,435 nets again,
+# and the repair rounds hold every cell of release 1.1, so they resize and remove none; the setup rounds size a few
+# cells on the worst paths up or back. Room is left for the hold and repair buffers of the rounds and for the nets
+# that their routes and antenna repairs take again.
 [[goal]]
 figure = "cells_resized"
 max = 1700
