@@ -603,11 +603,13 @@ $(STAMPS)/power_eco.done: $(STAMPS)/power_eco.sum $(if $(wildcard $(POWER_RESULT
 	  $(POWER)/closing_[0-9].txt $(POWER)/closing.txt $(POWER)/setup_[0-9].txt $(POWER)/setup.txt
 	@touch $@
 
-# picture of the power ECO database with its resized and added cells marked
+# picture of the power ECO database with the cells marked that differ from release 1.1 in size or are new
 power-image: power-eco
 	@mkdir -p $(POWER)/image
 	$(call orfs_run,flow/image.tcl,6_power_image,FLOW_VARIANT=power IMAGE_DB=6_final.odb IMAGE_DUMP=$(CURDIR)/$(POWER)/image/final.txt)
-	klayout -zz -rd dump_file=$(POWER)/image/final.txt -rd start_file=$(POWER)/unchanged_insts.txt \
+	$(call orfs_run,flow/power_unchanged.tcl,6_power_unchanged,UNCHANGED_START=$(ROTATE_FINAL) UNCHANGED_FINAL=$(POWER_FINAL) \
+	  UNCHANGED_OUT=$(CURDIR)/$(POWER)/image/unchanged.txt)
+	klayout -zz -rd dump_file=$(POWER)/image/final.txt -rd start_file=$(POWER)/image/unchanged.txt \
 	  -rd out_file=$(POWER)/image/power_cells.png -rd width=2400 -rd height=640 -r scripts/eco_cells_image.py
 	@test -s $(POWER)/image/power_cells.png
 
