@@ -20,19 +20,19 @@ rutile_mpa_power,bench_deskew_hold_margin_cycles,3
 rutile_mpa_power,bench_rotation_leakage_change_db,-1.41
 rutile_mpa_power,bench_rotation_wanted_change_db,0.032
 rutile_mpa_power,bench_update_latency_cycles,42.42
-rutile_mpa_power,cell_area_um2,616559
+rutile_mpa_power,cell_area_um2,616765
 rutile_mpa_power,core_area_um2,5.09824e+06
 rutile_mpa_power,die_area_um2,5.22036e+06
 rutile_mpa_power,excepted_endpoints,5147
 rutile_mpa_power,exceptions,21
-rutile_mpa_power,hold_slack_ns,0.070791
+rutile_mpa_power,hold_slack_ns,0.070753
 rutile_mpa_power,max_delays_ns,6
 rutile_mpa_power,period_ns,13.02
-rutile_mpa_power,power_mw,120.094
-rutile_mpa_power,setup_slack_ns,0.027718
+rutile_mpa_power,power_mw,120.103
+rutile_mpa_power,setup_slack_ns,0.116934
 rutile_mpa_power,synth_cells,44098
 rutile_mpa_power,timed_endpoints,40376
-rutile_mpa_power,wire_length_um,3.39961e+06
+rutile_mpa_power,wire_length_um,3.39996e+06
 rutile_mpa_rotate,bench_dac_vectors_per_kcycle,500.1
 rutile_mpa_rotate,bench_deskew_hold_margin_cycles,3
 rutile_mpa_rotate,bench_rotation_leakage_change_db,-1.41
