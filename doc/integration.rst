@@ -15,7 +15,7 @@ power are estimates and are marked as such.
 Release 1.1 adds bin index rotation in hardware as a functional ECO on that database. The ECO keeps the ports,
 the pins and their order, and the outline. Its database was signed off in run r15. Release 1.2 is a power
 recovery on release 1.1's database with the same function, ports, pins, outline and clock trees. It is not signed
-off (run r18), so release 1.1 is the design to integrate. The figures below are those of release 1.0 unless they
+off, since its power goal is missed (run r19), so release 1.1 is the design to integrate. The figures below are those of release 1.0 unless they
 name a later release.
 
 
@@ -250,8 +250,8 @@ a rail at 120.3 mW and 1.80 V, spread over 41 straps) through 81 ohm (2,843 squa
 middle drops by I R / 8 = 16.5 mV, about 1.0% of the 1.60 V slow-corner supply. This estimate is derived by hand and was not run through
 the IR analysis.
 
-Release 1.2 recovers power by sizing cells down on release 1.1's database and draws 120.09 mW in the same
-workload run (run r18), 0.50 mW less than release 1.1's 120.59 mW, against a goal of 114.5 mW that it misses. The
+Release 1.2 recovers power by sizing cells down on release 1.1's database and draws 120.10 mW in the same
+workload run (run r19), 0.49 mW less than release 1.1's 120.59 mW, against a goal of 114.5 mW that it misses. The
 static drop is unchanged at 0.687 mV (0.038%), and the end-fed strap estimate scales with the power to 16.5 mV
 (1.0%), so the block's share below stays as it is. The chip's power budget should carry 120.6 mW a block, release
 1.1's figure, until a release of lower power is signed off.
@@ -454,18 +454,25 @@ Timing and layout
 Release 1.2
 ~~~~~~~~~~~
 
-* Release 1.2 misses its power goal (120.09 mW against 114.5 mW in run r18). Every lever outside the clock trees
+* Release 1.2 misses its power goal (120.10 mW against 114.5 mW in run r19). Every lever outside the clock trees
   reaches about -2.7 mW at its bound, and the trees are kept. Run r17's record gives the measurement by class and
   unit and each lever's gain.
 
-* Run r18 misses the setup goal, +0.028 ns at ss against +0.070 ns (below). Run r17's database met it but missed
-  the register clock pin slew limit at tt by 0.49 ps on one core leaf, whose coupling to the rerouted nets beside
-  it rose by 3 fF. The flow now routes such a leaf at twice the spacing before the antenna round, which gave
-  147.1 ps in run r18. The leaf's slew is not judged again after the antenna and closing rounds.
+* A clean ``make signoff`` of all three releases has not been run. From the stage times of runs r16 and r19 it is
+  estimated at about 7 h 20 min on this machine, over its aim of about six hours: release 1.0 to its ECO database
+  (about 2 h), release 1.1's sources, synthesis and ECO (about 2 h 40 min), release 1.2's measurement and ECO
+  (about 2 h 10 min) and its sign-off and checks (about 30 min) follow one another, and only the sign-offs of
+  releases 1.0 and 1.1 run beside the next release's stages.
 
-* ``make check-resized`` fails on run r18's database: 11 cells of one wire repeater chain stand at 0.442 ns, below
-  the floor of 0.5 ns. The floor round lifts such chains on its own parasitics, and the routes after it took this
-  one back below.
+* Run r18 missed the setup goal (+0.028 ns at ss) on release 1.1's worst path, slowed by the rerouted nets beside
+  it, and run r17 missed the register clock pin slew limit by 0.49 ps on one core leaf. The flow routes such a
+  leaf at twice the spacing before the antenna round (146.5 ps in run r19), and the setup rounds after the closing
+  rounds judge setup against the goal on fresh parasitics and size cells up in place (+0.117 ns in run r19). The
+  leaf's slew is not judged again by the flow after the clock leaf step; the sign-off command judges it.
+
+* The setup rounds judge setup and hold in the functional mode only, and shift mode is left to the sign-off
+  command. At each move they size one cell on the worst path under +0.100 ns, and judge the other paths through it
+  only by the worst setup and hold slacks of the session.
 
 * The edit judges each resize in an OpenROAD session with the slow and fast corners loaded and release 1.1's
   parasitics. In that session ``worst_slack`` read between -3.2 and -6.1 ns after the resizes, while a session
@@ -474,7 +481,7 @@ Release 1.2
   every sized-down cell again on the sign-off parasitics.
 
 * The repair, hold and closing rounds hold every cell of release 1.1, resized ones included, so that none of them
-  moves. A sized-down cell whose rerouted net comes out over the slew limit cannot be sized back up, and the wide
+  moves, and the setup rounds change a cell's size only where the new size fits in its place. A sized-down cell whose rerouted net comes out over the slew limit cannot be sized back up, and the wide
   rule of release 1.1 is its only repair (two nets in run r17's shift round).
 
 * The planning passes stop after three. In run r17 the third still excluded the cells of three nets, and the
@@ -488,10 +495,10 @@ Release 1.2
   put delay cells in front of every endpoint under +0.08 ns (seven in run r17).
 
 * Rerouting some 3,000 nets of resized cells adds coupling to the wires that stay. Besides the clock leaf above,
-  run r18 read +0.028 ns of setup at ss on release 1.1's worst path (the window select into an
-  engine, +0.079 ns in release 1.1), whose cells and pins are unchanged, with each of its later stages a few
-  picoseconds slower. The edit judges its resizes on release 1.1's parasitics and does not foresee this, and the
-  repair rounds judge setup against zero, not against the goal of +0.070 ns.
+  run r18 read +0.028 ns of setup at ss on release 1.1's worst path (the window select into an engine, +0.079 ns
+  in release 1.1), whose cells and pins were unchanged, with each of its later stages a few picoseconds slower.
+  The edit judges its resizes on release 1.1's parasitics and does not foresee this, and the repair and closing
+  rounds judge setup against zero; only the setup rounds judge it against the goal.
 
 * Release 1.1's repair mode escapes the pin names that it takes from ``report_check_types`` a second time, so a net
   whose name holds bus brackets is never given the wide rule. This was found by reading the script. Release 1.1's
@@ -499,6 +506,12 @@ Release 1.2
 
 Flow
 ~~~~
+
+* The flow's own final report (``flow/report_stage.tcl``, on the flow's constraints with ``scan_en`` free) reads
+  -0.178 ns of hold on core_clk in releases 1.0, 1.1 and 1.2, on scan hops into the scan inputs of engine lane
+  registers. Those hops are under the shift mode's shift-only hold exceptions, which ``make
+  check-shift-exceptions`` proves, and the sign-off command's modes meet hold there. The report's paths were
+  read, not traced further.
 
 * The tree and pointer-skew scripts' own extraction mode annotated too few nets on the routed database, so the
   routed figures use the sign-off command's parasitics instead.

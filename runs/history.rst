@@ -4,7 +4,7 @@ Rutile-MPA run history
 Release 1.0 of Rutile-MPA was taken from its first placement to sign-off in runs r1 to r12, with two trials of the
 clock trees (c1 and c2) on the way. Release 1.1, the bin index rotation made as a functional ECO on release 1.0's
 final database, was completed in runs r13 to r15. Run r16 rebuilt and signed off both releases from a clean
-checkout. Release 1.2, a power recovery on release 1.1's final database, was built in runs r17 and r18. The stage,
+checkout. Release 1.2, a power recovery on release 1.1's final database, was built in runs r17 to r19. The stage,
 slack, overflow, DRC count and area of every run stand in the run table in this folder. Each run that decided
 something has a record here whose title begins with the run's name, for example *Run r12: release 1.0, signed off
 from a clean checkout*. Run r9 has no record of its own and is described at the end of run r8's.
@@ -173,6 +173,13 @@ Release 1.2
        cells sized down. SIGNOFF FAIL with 28 checks passed: 120.09 mW, and +0.028 ns of setup at ss on release
        1.1's worst path, which no resized cell lies on, against the goal of +0.070 ns. Clock pin slew 147.1 ps.
        The project's scripts passed except the resize check (11 cells below the floor).
+   * - r19
+     - 8f34405 on the build of runs r16 to r18
+     - Release 1.2 with setup rounds after the closing rounds: on fresh parasitics they sized 31 cells back to
+       release 1.1's size and 7 cells on the worst paths up in place, and the next round judged the result.
+       Setup +0.117 ns at ss, hold +0.071 ns at ff, clock pin slew 146.5 ps, 1,440 cells resized, none moved.
+       120.10 mW. The first release 1.2 database that meets every limit but power; the project's scripts all
+       passed on it. The power goal stays open.
 
 Release 1.2 changes no function. ``make power-measure`` takes the sign-off command's power of release 1.1's final
 database by instance, and ``make power-eco`` sizes cells down on it in four stamped stages, with a sign-off

@@ -2,29 +2,29 @@
 
 Rutile-MPA is the digital input network and isolation-nulling controller of one bank of an 8-port multiport amplifier, hardened as one flat sky130hd block at a 76.8 MHz core clock. A fixed 8-point hybrid network and four time-shared complex multipliers turn eight beams into eight weighted amplifier paths. Four monitor lanes bring the coupled output ports back through elastic buffers, marker deskew and a modulated sliding DFT, and a dithered gradient loop steps the 16 weight parts against the measured leakage. Configuration is AXI4-Lite. Release 1.1 adds bin index rotation in hardware, made as a functional ECO on release 1.0's database, and release 1.2 is a power recovery on release 1.1's database with the same function. The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, chip integration is described in `doc/integration.rst`, and the review findings with their coverage are in `doc/design_review.rst`. The lane timing that the PHY must meet is in `doc/lane_timing.rst`, `doc/lane_timing_1_1.rst` and `doc/lane_timing_1_2.rst` (releases 1.0, 1.1 and 1.2), which `make lane-timing` generates.
 
-![routed layout of release 1.2](runs/final_r18_small.jpg)
+![routed layout of release 1.2](runs/final_r19_small.jpg)
 
-Routed layout of release 1.2 from run r18 (the flow's final report picture, scaled to 800 pixels by `flow/shrink_image.py`).
+Routed layout of release 1.2 from run r19 (the flow's final report picture, scaled to 800 pixels by `flow/shrink_image.py`).
 
 ## Targets
 
-Release 1.0's figures come from run r12 at commit 2a1fe41, and release 1.1's from run r15 at commit a9eb625. Run r16, a `make signoff` of commit 25623f6 from a clean checkout, rebuilt both releases and reproduced their figures one for one. Release 1.2's come from run r18, the ECO of commit 22e4d69 on run r16's build (run r17 was its first database). Figures are the sign-off command's unless the target names another check. Power and IR drop rest on the SRAMs' typical-only views and stated power, so they are estimates.
+Release 1.0's figures come from run r12 at commit 2a1fe41, and release 1.1's from run r15 at commit a9eb625. Run r16, a `make signoff` of commit 25623f6 from a clean checkout, rebuilt both releases and reproduced their figures one for one. Release 1.2's come from run r19, the ECO of commit 8f34405 on run r16's build (runs r17 and r18 were its earlier databases). Figures are the sign-off command's unless the target names another check. Power and IR drop rest on the SRAMs' typical-only views and stated power, so they are estimates.
 
-| target | limit | release 1.0: run r12, commit 2a1fe41 (run r16 at 25623f6 the same) | release 1.1: run r15, commit a9eb625 (run r16 the same) | release 1.2: run r18, commit 22e4d69 |
+| target | limit | release 1.0: run r12, commit 2a1fe41 (run r16 at 25623f6 the same) | release 1.1: run r15, commit a9eb625 (run r16 the same) | release 1.2: run r19, commit 8f34405 |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF FAIL: the power and setup goals; 28 checks pass, and clocks failed only on a pending row left from run r17 |
-| setup, func, ss / tt / ff | 0 or better | +0.078 / +3.180 / +4.113 ns | +0.079 / +3.180 / +4.109 ns | +0.028 / +2.960 / +4.022 ns (goal +0.070 at ss, missed) |
-| hold, func, ss / tt / ff; shift, ff | 0 or better | +0.116 / +0.130 / +0.068 ns; +0.068 ns | +0.116 / +0.130 / +0.068 ns; +0.068 ns | +0.110 / +0.139 / +0.071 ns; +0.071 ns |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF OPEN, 29 checks pass: the power goal is open (`signoff/pending`), so not signed off |
+| setup, func, ss / tt / ff | 0 or better | +0.078 / +3.180 / +4.113 ns | +0.079 / +3.180 / +4.109 ns | +0.117 / +3.023 / +4.046 ns (goal +0.070 at ss) |
+| hold, func, ss / tt / ff; shift, ff | 0 or better | +0.116 / +0.130 / +0.068 ns; +0.068 ns | +0.116 / +0.130 / +0.068 ns; +0.068 ns | +0.110 / +0.139 / +0.071 ns; +0.071 ns (goal +0.060 at ff) |
 | slew, capacitance, fanout | Liberty's and the constraints' limits | met at every corner; worst slew 0.822 ns at ss | met at every corner in both modes | met at every corner in both modes |
-| clock pin slew, tt; shift port skew, ss | 150 ps; 1.2 ns | 147.7 ps; 1.112 ns | 148.1 ps; 1.130 ns | 147.1 ps; 1.122 ns |
-| core tree, ss (`make trees-final`) | insertion 3.5 ns, skew 0.7 ns | 3.272 ns, 0.575 ns | 3.369 ns, 0.672 ns | 3.358 ns, 0.645 ns |
+| clock pin slew, tt; shift port skew, ss | 150 ps; 1.2 ns | 147.7 ps; 1.112 ns | 148.1 ps; 1.130 ns | 146.5 ps; 1.121 ns |
+| core tree, ss (`make trees-final`) | insertion 3.5 ns, skew 0.7 ns | 3.272 ns, 0.575 ns | 3.369 ns, 0.672 ns | 3.358 ns, 0.646 ns |
 | lane trees, ss (`make trees-final`) | insertion 3.0 ns, skew 0.5 ns | 1.784 ns, 0.109 ns at worst | 1.784 ns, 0.109 ns at worst | 1.781 ns, 0.108 ns at worst |
-| cfg tree against core at the bridge (`make trees-final`) | matched at ss and ff | +0.347 ns at ss, +0.179 ns at ff | +0.388 ns at ss, +0.207 ns at ff | +0.354 ns at ss, +0.195 ns at ff |
+| cfg tree against core at the bridge (`make trees-final`) | matched at ss and ff | +0.347 ns at ss, +0.179 ns at ff | +0.388 ns at ss, +0.207 ns at ff | +0.361 ns at ss, +0.199 ns at ff |
 | Gray pointer bits, every corner (`make pointer-skew-final`) | each within 6 ns, bus skew within 1.5 ns | 1.482 ns and 0.902 ns at ss | 1.482 ns and 0.902 ns at ss | 1.489 ns and 0.910 ns at ss |
-| power, workload at tt; static IR drop | none; 3% per rail | 120.3 mW; 0.038% (estimates) | 120.6 mW; 0.038% (estimates) | 120.09 mW (goal 114.5 mW, missed); 0.038% (estimates) |
+| power, workload at tt; static IR drop | none; 3% per rail | 120.3 mW; 0.038% (estimates) | 120.6 mW; 0.038% (estimates) | 120.10 mW (goal 114.5 mW, missed); 0.038% (estimates) |
 | DRC, LVS, antennas, router violations | none | none | none | none |
 | equivalence, frozen, structure, crossings | proved; kept | pass | pass: equal to the patched netlist; ports, pins, pin order, outline and every release 1.0 cell's place kept | pass: equal to release 1.1's patched netlist; ports, pins, pin order, outline, logic, clock trees and every release 1.1 cell's place kept |
-| cells added, removed, nets rerouted by the ECO | goals 1,015, 0 and 1,200 | - | 669 added, 0 removed, 1,151 nets rerouted (117 antenna diodes not counted) | 7 added, 0 removed, 1,464 resized, 3,363 nets rerouted (goals 100, 0, 1,700, 4,000; 272 antenna diodes not counted) |
+| cells added, removed, nets rerouted by the ECO | goals 1,015, 0 and 1,200 | - | 669 added, 0 removed, 1,151 nets rerouted (117 antenna diodes not counted) | 7 added, 0 removed, 1,440 resized, 0 moved, 3,393 nets rerouted (goals 100, 0, 1,700, 4,000; 272 antenna diodes not counted) |
 | cells at synthesis | about 38,000 | 43,190 with `BIN_ENGINES` = 1 (8 SRAMs included; 40,528 logic cells) | 44,098 (patched RTL) | 44,098 (release 1.1's netlist) |
 | bench, gate simulation of synthesized and final netlists | every run passes | pass | pass | pass |
 | coverage | 90% of lines and branches | 99.9% and 99.7% | 99.9% and 99.7% | 99.9% and 99.7% |
@@ -37,7 +37,7 @@ Release 1.0's figures come from run r12 at commit 2a1fe41, and release 1.1's fro
 
 Releases 1.0 and 1.1 are signed off. Run r16 ended SIGNOFF PASS on both from a clean checkout of commit 25623f6, and the project's scripts (floorplan check, tree and pointer-skew scripts, shift-exception proof, scan shift simulation, four-state simulation) passed on both databases. Their documents, lane timing sheets and hand-off views are complete, and every view was read back. Their figures above are those of commits 2a1fe41 and a9eb625.
 
-Release 1.2 is not signed off, and release 1.1 is the signed-off design. Its database (run r18) draws 120.09 mW, 0.50 mW below release 1.1, and misses the power goal of 114.5 mW, because every lever outside the clock trees, which the release keeps, reaches about 2.7 mW at its bound. It also misses the setup goal (+0.028 ns at ss against +0.070 ns) on release 1.1's worst path, which no resized cell lies on but which the rerouted nets beside it slow. Both goals stand in `signoff/pending` with their reasons. Run r17's first database met the setup goal (+0.087 ns) but missed the clock pin slew limit by 0.49 ps, which the clock leaf step of run r18 mends (147.1 ps). The project's scripts passed on run r18's database except `make check-resized`, which finds 11 of the 1,464 sized-down cells below the 0.5 ns floor after the last routes. No database so far meets every limit but power. Run r18's hand-off views were built and read back, and `doc/lane_timing_1_2.rst` comes from it. A clean `make signoff` of all three releases has not been run.
+Release 1.2 is not signed off, and release 1.1 is the signed-off design. Its database (run r19, commit 8f34405) meets every limit and goal but power: setup +0.117 ns at ss and hold +0.071 ns at ff against the goals of +0.070 and +0.060 ns, equivalence with release 1.1's patched netlist, and no cell of release 1.1 moved. It draws 120.10 mW, 0.49 mW below release 1.1, and misses the power goal of 114.5 mW, because every lever outside the clock trees, which the release keeps, reaches about 2.7 mW at its bound. That goal stands in `signoff/pending` with its reason. The project's scripts all passed on run r19's database, its hand-off views were built and read back, and `doc/lane_timing_1_2.rst` comes from it. A clean `make signoff` of all three releases has not been run, and is estimated at about 7 h 20 min from the stage times of runs r16 and r19, over its aim of about six hours.
 
 Open beyond release 1.2, none of them a sign-off item:
 
@@ -45,7 +45,7 @@ Open beyond release 1.2, none of them a sign-off item:
 - Release 1.1's antenna round does not converge within its five repairs and relies on the first closing round, and the wide-rule nets' wires were checked by the sign-off command alone.
 - The SRAM paths are timed on the SRAMs' typical-only views and are estimates, and the netlist with supplies of the hand-off views was not run through LVS.
 
-The run history from the first placement to run r18 is in `runs/history.rst`, and the known weaknesses of every release are listed under Limitations in `doc/integration.rst`.
+The run history from the first placement to run r19 is in `runs/history.rst`, and the known weaknesses of every release are listed under Limitations in `doc/integration.rst`.
 
 ## Tools
 
@@ -78,8 +78,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make rotate-eco` | the release 1.1 ECO (`flow/rotate_eco.tcl`, routing in `flow/rotate_route.tcl`) on the eco variant's database in three stamped stages: the edit round, the shift and repair rounds, and the antenna round with up to three closing rounds, each on the sign-off command's parasitics; the result is the rotate variant (`rotate/6_final.gds`) |
 | `make rotate-signoff` | `signoff run signoff/rutile_mpa_rotate.toml --record` and the project's checks on the rotate variant; `make rotate-image` draws the cells that the ECO added |
 | `make power-measure` | the sign-off command's power of release 1.1's final database, totalled by cell class and unit in `build/power/measure.txt` (`scripts/power_breakdown.py`) |
-| `make power-eco` | the release 1.2 ECO on the rotate variant's database (`flow/power_eco.tcl`, `flow/power_hold.tcl`, and release 1.1's repair mode and routing): planning passes and the edit that sizes cells down, the repair rounds, the hold rounds, and the antenna and closing rounds, each on the sign-off command's parasitics; the result is the power variant (`power/6_final.gds`) |
-| `make power-signoff` | `signoff run signoff/rutile_mpa_power.toml --record` and the project's checks on the power variant, `make check-resized` among them (every cell sized down keeps 0.5 ns of setup at ss; `make check-resized-fault` shows it failing); `make power-image` draws the cells that the ECO resized or added |
+| `make power-eco` | the release 1.2 ECO on the rotate variant's database (`flow/power_eco.tcl`, the floor, hold, clock leaf and setup rounds in `flow/power_*.tcl`, and release 1.1's repair mode and routing): planning passes and the edit that sizes cells down, the repair round, the floor, hold and clock leaf rounds, the antenna and closing rounds, and the setup rounds that judge the goals and size cells back or up in place, each on the sign-off command's parasitics; the result is the power variant (`power/6_final.gds`) |
+| `make power-signoff` | `signoff run signoff/rutile_mpa_power.toml --record` and the project's checks on the power variant, `make check-resized` among them (every cell sized down keeps 0.5 ns of setup at ss; `make check-resized-fault` shows it failing); `make power-image` draws the cells that differ from release 1.1 in size or are new |
 | `make lane-timing RELEASE_RUN="run rN (commit ...)"` | writes `doc/lane_timing.rst` from the final database and the sign-off parasitics; with `RELEASE=1.1` or `1.2`, `doc/lane_timing_1_1.rst` or `doc/lane_timing_1_2.rst` from the rotate or power variant |
 | `make handoff` | builds GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF and SDC into `build/handoff/` and reads each back; with `RELEASE=1.1` or `1.2`, that release's views into `build/rotate/handoff/` or `build/power/handoff/`; `make handoff-fault` shows the read-back rejecting a model with a missing pin |
 
