@@ -52,24 +52,25 @@ worst path.
 Trials on run r18's database
 ----------------------------
 
-Three trials ran the round on run r18's last closing database (``6_power_closing0.odb``) outside make, each judged
-on the sign-off command's parasitics of its input, extracted by ``signoff run --only parasitics`` with its own
-``--out``.
+Three trials ran the round outside make: the first on run r18's last closing database (``6_power_closing0.odb``)
+with the sign-off parasitics of run r18, the second and third on the first one's result with its parasitics,
+extracted by ``signoff run --only parasitics`` with an ``--out`` of their own.
 
-- First version, with the score the smaller of the endpoint's slack and the worst slack: it sized 31 wire
-  repeaters and buffers back (0.442 to 0.541 ns), sized ``_35453_`` (the first inverter after
-  ``u_window_store1.win_lane[0]``) from inv_1 to inv_2 (estimated +0.073 ns), and then took no further move,
-  since the next path's gain was capped by the worst slack. Routed and extracted afresh, setup read +0.068 ns:
-  the new routes took 5 ps of the estimate. Five antenna rounds added one diode each and ended clean.
-- Second round on that result, with the endpoint's slack as the score and the nets of the cells sized up routed
-  at twice the spacing: seven cells sized up to the largest size that helped (``_37449_`` from or3_1 to or3_4,
-  estimated +0.331 ns on its path), legalized up to 15.6 um from their places. The 27 nets at twice the spacing
+- First version, with the score the smaller of the endpoint's slack and the worst slack, and the nets of cells
+  sized up routed at twice the spacing: it sized 31 wire repeaters and buffers back (0.442 to 0.541 ns), sized
+  ``_35453_`` (the first inverter after ``u_window_store1.win_lane[0]``) from inv_1 to inv_2 (estimated +0.073
+  ns), and then took no further move, since the next path's gain was capped by the worst slack. Routed and
+  extracted afresh, setup read +0.068 ns: the new routes took 5 ps of the estimate. Five antenna rounds added one
+  diode each and ended clean.
+- Second round on that result, with the endpoint's slack as the score: seven cells sized up to the size that
+  gained most, often the largest (``_37449_`` from or3_1 to or3_4, estimated +0.331 ns on its path), legalized up
+  to 15.6 um from their places. The 27 nets at twice the spacing
   took the global route through 60 extra rounds, and the detailed route started at 1,350 violations. The trial
   was stopped, and both the largest size and the spacing rule were dropped.
-- Third version (commit 8f34405), on the same input: seven cells sized up in place (five o21ai_0 to o21ai_1, one
-  buf_4 to buf_6, one maj3_1 to maj3_2), estimated +0.117 ns. The 26 nets routed with no antenna violation, and on
-  fresh parasitics the round judged the result: setup +0.117 ns at ss, hold +0.071 ns at ff, no sized-down cell
-  below the floor, no slew, capacitance or antenna violation.
+- Third version (commit 8f34405), on the same input as the second: seven cells sized up in place (five o21ai_0 to
+  o21ai_1, one buf_4 to buf_6, one maj3_1 to maj3_2), estimated +0.117 ns. The 26 nets routed with no antenna
+  violation, and on fresh parasitics the round judged the result: setup +0.117 ns at ss, hold +0.071 ns at ff, no
+  sized-down cell below the floor, no slew, capacitance or antenna violation.
 
 Run r19's rounds
 ----------------
