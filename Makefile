@@ -63,10 +63,12 @@ $(STAMPS)/synth.sum: $(SRAM_LIBS) $(SRAM_LEFS)
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.done
 
+# make signoff runs sub-makes side by side that judge the same stages, so each writes its own temporary file
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo "RTL_TOP=$(RTL_TOP) NUM_CORES=$(NUM_CORES)"; $(if $(SETTINGS_$*),echo "$(SETTINGS_$*)";) sha256sum $(INPUTS_$*); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	@new=$@.new.$$$$; \
+	{ echo "RTL_TOP=$(RTL_TOP) NUM_CORES=$(NUM_CORES)"; $(if $(SETTINGS_$*),echo "$(SETTINGS_$*)";) sha256sum $(INPUTS_$*); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; echo "$*: inputs changed"; fi
 
 CTS_INPUTS = $(STAMPS)/place.sum flow/config.mk flow/clock_trunk.tcl flow/clock_repair.tcl flow/leaf_balance.tcl flow/connect_supplies.tcl flow/conb_padding.tcl \
   constraints/func.sdc
