@@ -507,6 +507,13 @@ Release 1.2
 Flow
 ~~~~
 
+* ``make signoff`` runs release 1.0's sign-off beside release 1.1's ECO, and release 1.1's sign-off beside release
+  1.2's ECO, as sub-makes that judge the same stage stamps. Before commit fd94558 they shared one temporary file per
+  stamp: twelve concurrent evaluations of one stamp gave eleven failed moves of it, and an interleaving could have
+  written a partial stamp and rerun a stage. Each evaluation now writes its own temporary file, and twelve
+  concurrent evaluations left the stamp as it was. This was found by reading, and ``make signoff`` has not been run
+  since.
+
 * The flow's own final report (``flow/report_stage.tcl``, on the flow's constraints with ``scan_en`` free) reads
   -0.178 ns of hold on core_clk in releases 1.0, 1.1 and 1.2, on scan hops into the scan inputs of engine lane
   registers. Those hops are under the shift mode's shift-only hold exceptions, which ``make
