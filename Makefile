@@ -372,7 +372,7 @@ rotate-function: rotate-src
 	  --out build/signoff/rotate_function
 
 rotate-signoff: rotate-eco
-	signoff run signoff/rutile_mpa_rotate.toml --record --out build/signoff/rotate 2>&1 | tee build/signoff/rotate.log; \
+	signoff run signoff/rutile_mpa_rotate.toml --record $(SIGNOFF_JOBS) --out build/signoff/rotate 2>&1 | tee build/signoff/rotate.log; \
 	  echo "sign-off command exit $${PIPESTATUS[0]}" | tee -a build/signoff/rotate.log
 	$(MAKE) --no-print-directory rotate-signoff-checks
 
@@ -615,26 +615,36 @@ power-image: power-eco
 	  -rd out_file=$(POWER)/image/power_cells.png -rd width=2400 -rd height=640 -r scripts/eco_cells_image.py
 	@test -s $(POWER)/image/power_cells.png
 
+# The checks that read only the database run beside the sign-off command, and those that read its parasitics after it.
+POWER_DB_CHECKS := "check-floorplan FLOORPLAN_DB=$(POWER_FINAL) SCAN_CHAINS=$(POWER_RESULTS)/scan_chains.txt" \
+  "check-shift-exceptions SHIFT_DB=$(POWER_FINAL)" \
+  "scan-sim SCAN_NETLIST=$(POWER_RESULTS)/6_final.v SCAN_CHAINS=$(POWER_RESULTS)/scan_chains.txt SCAN_OUT=$(POWER)/scan" \
+  "fourstate FOURSTATE_RTL=$(ROTATE_SRC)/rtl FOURSTATE=$(POWER)/fourstate"
+POWER_SPEF_CHECKS := "trees-final FINAL_ODB=$(POWER_FINAL) SIGNOFF_SPEF=$(POWER_SPEF) TREES_FINAL=$(POWER)/trees_final" \
+  "pointer-skew-final FINAL_ODB=$(POWER_FINAL) SIGNOFF_SPEF=$(POWER_SPEF) SKEW_FINAL=$(POWER)/pointer_skew_final" \
+  check-resized check-resized-fault
+
+# $(1): the checks, each a make command line
+define power_checks
+status=0; \
+for check in $(1); do \
+  echo "== $$check"; \
+  $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+done; \
+exit $$status
+endef
+
 power-signoff: power-eco
 	@status=0; \
+	( $(call power_checks,$(POWER_DB_CHECKS)) ) > build/signoff/power_db_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/rutile_mpa_power.toml --record --out build/signoff/power 2>&1 | tee build/signoff/power.log; \
 	  command=$${PIPESTATUS[0]}; echo "sign-off command exit $$command" | tee -a build/signoff/power.log; \
-	$(MAKE) --no-print-directory power-signoff-checks || status=1; \
+	wait $$checks || status=1; cat build/signoff/power_db_checks.log; \
+	( $(call power_checks,$(POWER_SPEF_CHECKS)) ) || status=1; \
 	test $$command = 0 && exit $$status
 
 power-signoff-checks: power-eco
-	@status=0; \
-	for check in "check-floorplan FLOORPLAN_DB=$(POWER_FINAL) SCAN_CHAINS=$(POWER_RESULTS)/scan_chains.txt" \
-	  "trees-final FINAL_ODB=$(POWER_FINAL) SIGNOFF_SPEF=$(POWER_SPEF) TREES_FINAL=$(POWER)/trees_final" \
-	  "pointer-skew-final FINAL_ODB=$(POWER_FINAL) SIGNOFF_SPEF=$(POWER_SPEF) SKEW_FINAL=$(POWER)/pointer_skew_final" \
-	  "check-shift-exceptions SHIFT_DB=$(POWER_FINAL)" \
-	  "scan-sim SCAN_NETLIST=$(POWER_RESULTS)/6_final.v SCAN_CHAINS=$(POWER_RESULTS)/scan_chains.txt SCAN_OUT=$(POWER)/scan" \
-	  "fourstate FOURSTATE_RTL=$(ROTATE_SRC)/rtl FOURSTATE=$(POWER)/fourstate" \
-	  check-resized check-resized-fault; do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
-	done; \
-	exit $$status
+	@( $(call power_checks,$(POWER_DB_CHECKS) $(POWER_SPEF_CHECKS)) )
 
 # every cell that the power ECO sized down keeps the setup floor at ss on the sign-off parasitics
 .PHONY: check-resized check-resized-fault
@@ -848,21 +858,43 @@ FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-checks
 
-# Release 1.0 first. Its sign-off and checks then run beside release 1.1's ECO, and release 1.1's beside release 1.2's
-# ECO; each release's log is build/signoff/release_N.log, and the checks of every release run even where one fails.
-signoff: eco
+# Release 1.0 first, with release 1.1's sources and synthesis beside its flow. Release 1.0's sign-off and checks then
+# run beside release 1.1's ECO, and release 1.1's beside release 1.2's ECO; release 1.2's sign-off comes last. The
+# chain of flows and ECO stages keeps its NUM_CORES threads on cores of its own, and what goes beside it shares the
+# other seven, with a sign-off run at seven jobs, so that neither slows the other; release 1.2's sign-off has every
+# core. Each step's log is build/signoff/NAME.log, each start and end is printed with its time, and the checks of
+# every release run even where one fails.
+SIGNOFF_CHAIN_CPUS := 0-7
+SIGNOFF_SIDE_CPUS := 8-14
+SIGNOFF_SIDE_JOBS := 7
+
+signoff: $(SRAM_LIBS) $(SRAM_LEFS)
 	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-base > build/signoff/release_1.0.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory rotate-eco > build/signoff/rotate_eco.log 2>&1 || status=1; \
+	step() { \
+	  local cpus=$$1 name=$$2; shift 2; echo "signoff: $$(date -u +%H:%M:%S) $$name started: make $$*"; \
+	  taskset -c $$cpus $(MAKE) --no-print-directory "$$@" > build/signoff/$$name.log 2>&1; local code=$$?; \
+	  echo "signoff: $$(date -u +%H:%M:%S) $$name ended, exit $$code"; return $$code; \
+	}; \
+	side=$(SIGNOFF_SIDE_CPUS); chain=$(SIGNOFF_CHAIN_CPUS); jobs=SIGNOFF_CORES=$(SIGNOFF_SIDE_JOBS); \
+	step $$side rotate_synth rotate-synth & synth=$$!; \
+	step $$chain release_1.0_flow eco || status=1; \
+	wait $$synth || status=1; \
 	if [ $$status = 0 ]; then \
-	  $(MAKE) --no-print-directory rotate-signoff > build/signoff/release_1.1.log 2>&1 & rotate=$$!; \
-	  $(MAKE) --no-print-directory power-signoff > build/signoff/release_1.2.log 2>&1 || status=1; \
-	  wait $$rotate || status=1; \
-	else \
-	  tail -20 build/signoff/rotate_eco.log; \
+	  step $$side release_1.0 signoff-base $$jobs & base=$$!; \
+	  step $$chain rotate_eco rotate-eco || status=1; \
+	  if [ $$status = 0 ]; then \
+	    step $$side release_1.1 rotate-signoff $$jobs & rotate=$$!; \
+	    step $$chain power_eco power-eco || status=1; \
+	    wait $$rotate || status=1; \
+	    if [ $$status = 0 ]; then step 0-14 release_1.2 power-signoff || status=1; fi; \
+	  fi; \
+	  wait $$base || status=1; \
 	fi; \
-	wait $$base || status=1; \
+	for name in rotate_synth release_1.0_flow rotate_eco power_eco; do \
+	  if test -f build/signoff/$$name.log && grep -q '^make.*Error' build/signoff/$$name.log; then \
+	    echo "== $$name"; tail -20 build/signoff/$$name.log; fi; \
+	done; \
 	for release in 1.0 1.1 1.2; do \
 	  test -f build/signoff/release_$$release.log || continue; \
 	  echo "== release $$release"; \
@@ -873,7 +905,7 @@ signoff: eco
 .PHONY: signoff-base
 
 signoff-base: eco
-	signoff run signoff/rutile_mpa.toml --record --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
+	signoff run signoff/rutile_mpa.toml --record $(SIGNOFF_JOBS) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
 	  echo "sign-off command exit $${PIPESTATUS[0]}" | tee -a build/signoff/full.log
 	$(MAKE) --no-print-directory signoff-checks
 
