@@ -458,11 +458,14 @@ Release 1.2
   reaches about -2.7 mW at its bound, and the trees are kept. Run r17's record gives the measurement by class and
   unit and each lever's gain.
 
-* A clean ``make signoff`` of all three releases has not been run. From the stage times of runs r16 and r19 it is
-  estimated at about 7 h 20 min on this machine, over its aim of about six hours: release 1.0 to its ECO database
-  (about 2 h), release 1.1's sources, synthesis and ECO (about 2 h 40 min), release 1.2's measurement and ECO
-  (about 2 h 10 min) and its sign-off and checks (about 30 min) follow one another, and only the sign-offs of
-  releases 1.0 and 1.1 run beside the next release's stages.
+* A clean ``make signoff`` of all three releases has not yet ended. Run r20 ran it from a clean checkout of
+  commit f560200 through the sign-offs of releases 1.0 and 1.1 (both SIGNOFF PASS, their figures and databases
+  those of run r16) and through release 1.2's measurement, edit and repair stages, and was stopped at 5 h 01 min
+  as release 1.2's last ECO stage began. With that stage and the sign-off timed as in run r19, the whole target
+  takes about 6 h 45 min on this machine, over its aim of about six hours. The steps that can go beside the
+  chain already do (release 1.1's synthesis, the sign-offs of releases 1.0 and 1.1, release 1.2's database
+  checks); the chain of flows and ECO stages at its eight pinned threads alone takes about 6 h 10 min, since each
+  release is an ECO on the one before.
 
 * Run r18 missed the setup goal (+0.028 ns at ss) on release 1.1's worst path, slowed by the rerouted nets beside
   it, and run r17 missed the register clock pin slew limit by 0.49 ps on one core leaf. The flow routes such a
@@ -508,17 +511,24 @@ Flow
 ~~~~
 
 * ``make signoff`` runs release 1.0's sign-off beside release 1.1's ECO, and release 1.1's sign-off beside release
-  1.2's ECO, as sub-makes that judge the same stage stamps. Before commit fd94558 they shared one temporary file per
+  1.2's ECO (the chain on cores 0 to 7, what goes beside it on cores 8 to 14), as sub-makes that judge the same stage stamps. Before commit fd94558 they shared one temporary file per
   stamp: twelve concurrent evaluations of one stamp gave eleven failed moves of it, and an interleaving could have
   written a partial stamp and rerun a stage. Each evaluation now writes its own temporary file, and twelve
-  concurrent evaluations left the stamp as it was. This was found by reading, and ``make signoff`` has not been run
-  since.
+  concurrent evaluations left the stamp as it was. This was found by reading. Run r20 then ran ``make signoff``
+  with the sub-makes side by side for five hours, and no log of it shows a failed move.
 
-* The flow's own final report (``flow/report_stage.tcl``, on the flow's constraints with ``scan_en`` free) reads
-  -0.178 ns of hold on core_clk in releases 1.0, 1.1 and 1.2, on scan hops into the scan inputs of engine lane
-  registers. Those hops are under the shift mode's shift-only hold exceptions, which ``make
-  check-shift-exceptions`` proves, and the sign-off command's modes meet hold there. The report's paths were
-  read, not traced further.
+* The flow's own final report (``flow/report_stage.tcl`` at its final stage) times the routed design without wire
+  parasitics: it extracts them with OpenRCX but does not write them out and read them back, so the timer finds
+  55,182 drivers unannotated on release 1.2's database (3,699 once they are read back) and uses no wires. Its final figures (on core_clk in
+  release 1.2: setup +1.171 ns, hold -0.178 ns) therefore say nothing about the layout. Its worst hold path, a
+  scan hop from ``g_engine[0].u_bin_engine.twiddle_lane[1]`` into the scan input of
+  ``g_engine[0].u_bin_engine.g_lane[1].step[0]``, has +0.127 ns at ff on the sign-off command's parasitics, and
+  +0.166 ns on the script's own extraction once it is written and read back (one corner a session, in OpenROAD,
+  on run r19's database). The script is an input of releases 1.0 and 1.1's stages, which stay as they are, so it
+  was not changed, and the sign-off command's timing is the only timing that the releases claim. The note here
+  before run r20 gave the shift mode's hold exceptions as the reason; that was wrong, since those cover only the
+  crossings' functional D inputs, and the report's constraints hold ``scan_en`` at 0 rather than leaving it free.
+  The placed and globally routed stages of the same script estimate their parasitics, which the timer does read.
 
 * The tree and pointer-skew scripts' own extraction mode annotated too few nets on the routed database, so the
   routed figures use the sign-off command's parasitics instead.

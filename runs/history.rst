@@ -4,7 +4,8 @@ Rutile-MPA run history
 Release 1.0 of Rutile-MPA was taken from its first placement to sign-off in runs r1 to r12, with two trials of the
 clock trees (c1 and c2) on the way. Release 1.1, the bin index rotation made as a functional ECO on release 1.0's
 final database, was completed in runs r13 to r15. Run r16 rebuilt and signed off both releases from a clean
-checkout. Release 1.2, a power recovery on release 1.1's final database, was built in runs r17 to r19. The stage,
+checkout. Release 1.2, a power recovery on release 1.1's final database, was built in runs r17 to r19. Run r20, a ``make
+signoff`` of all three releases from a clean checkout, was stopped in release 1.2's last ECO stage. The stage,
 slack, overflow, DRC count and area of every run stand in the run table in this folder. Each run that decided
 something has a record here whose title begins with the run's name, for example *Run r12: release 1.0, signed off
 from a clean checkout*. Run r9 has no record of its own and is described at the end of run r8's.
@@ -180,6 +181,14 @@ Release 1.2
        Setup +0.117 ns at ss, hold +0.071 ns at ff, clock pin slew 146.5 ps, 1,440 cells resized, none moved.
        120.10 mW. The first release 1.2 database that meets every limit but power; the project's scripts all
        passed on it. The power goal stays open.
+   * - r20
+     - f560200, clean checkout
+     - ``make signoff`` with release 1.1's synthesis beside release 1.0's flow and the side runs on cores of their
+       own. Releases 1.0 and 1.1 SIGNOFF PASS again, with run r16's figures, DEF, final netlists and GDS (but
+       for its dates), and the
+       project's scripts passed on both; release 1.2's stages repeated run r19's lines up to its last ECO stage,
+       where the run was stopped at 5 h 01 min. The whole target takes about 6 h 45 min. The flow's final
+       timing report was found to read no wire parasitics.
 
 Release 1.2 changes no function. ``make power-measure`` takes the sign-off command's power of release 1.1's final
 database by instance, and ``make power-eco`` sizes cells down on it in four stamped stages, with a sign-off

@@ -217,10 +217,10 @@ Not run or not checked
   sign-off command alone. The round's hold guard reads the worst hold at ff in the functional mode.
 - The setup round takes the first endpoint under +0.100 ns at each move and sizes one cell of its worst path. It
   does not judge the other paths through a cell that it sizes up beyond the worst setup and hold slacks.
-- The flow's own final report (``flow/report_stage.tcl``, the flow's constraints with ``scan_en`` free) reads
-  -0.178 ns of hold on core_clk, on scan hops into the scan inputs of engine lane registers such as
-  ``g_engine[0].u_bin_engine.g_lane[1].step[0]``. Releases 1.0 and 1.1 read the same there. Those hops are under
-  the shift mode's shift-only hold exceptions, which ``make check-shift-exceptions`` proves, and the sign-off
-  command's modes read +0.071 ns. The report's paths were read, not traced further.
+- The flow's own final report (``flow/report_stage.tcl``) reads -0.178 ns of hold on core_clk, on scan hops into
+  the scan inputs of engine lane registers such as ``g_engine[0].u_bin_engine.g_lane[1].step[0]``. Releases 1.0
+  and 1.1 read the same there. This record first gave the shift mode's hold exceptions as the reason. That was
+  wrong: run r20 traced it to the report's final stage, whose timer reads no wire parasitics (see run r20's
+  record), and the path has +0.127 ns at ff on this run's sign-off parasitics.
 - CI was run at commit 617a4b7 (821 s, passed). The later commits add the picture step
   (``flow/power_unchanged.tcl``, outside CI), the run's figures and the documents.
