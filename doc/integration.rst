@@ -458,14 +458,14 @@ Release 1.2
   reaches about -2.7 mW at its bound, and the trees are kept. Run r17's record gives the measurement by class and
   unit and each lever's gain.
 
-* A clean ``make signoff`` of all three releases has not yet ended. Run r20 ran it from a clean checkout of
-  commit f560200 through the sign-offs of releases 1.0 and 1.1 (both SIGNOFF PASS, their figures and databases
-  those of run r16) and through release 1.2's measurement, edit and repair stages, and was stopped at 5 h 01 min
-  as release 1.2's last ECO stage began. With that stage and the sign-off timed as in run r19, the whole target
-  takes about 6 h 45 min on this machine, over its aim of about six hours. The steps that can go beside the
-  chain already do (release 1.1's synthesis, the sign-offs of releases 1.0 and 1.1, release 1.2's database
-  checks); the chain of flows and ECO stages at its eight pinned threads alone takes about 6 h 10 min, since each
-  release is an ECO on the one before.
+* ``make signoff`` takes about 6 h 40 min on this machine, over its aim of about six hours. Run r20 ran it from
+  a clean checkout of commit f560200 in two parts in one build folder (the first stopped as release 1.2's last ECO
+  stage began, the second redoing nothing stamped), so no single unbroken run has ended; the time is the sum of
+  the parts' steps. It signed off releases 1.0 and 1.1 (SIGNOFF PASS) and ended SIGNOFF OPEN on release 1.2's
+  power goal alone, with the figures and databases of runs r16 and r19. The steps that can go beside the chain
+  already do (release 1.1's synthesis, the sign-offs of releases 1.0 and 1.1, release 1.2's database checks); the
+  chain of flows and ECO stages at its eight pinned threads alone takes about 6 h 11 min, since each release is
+  an ECO on the one before.
 
 * Run r18 missed the setup goal (+0.028 ns at ss) on release 1.1's worst path, slowed by the rerouted nets beside
   it, and run r17 missed the register clock pin slew limit by 0.49 ps on one core leaf. The flow routes such a

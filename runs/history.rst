@@ -4,11 +4,11 @@ Rutile-MPA run history
 Release 1.0 of Rutile-MPA was taken from its first placement to sign-off in runs r1 to r12, with two trials of the
 clock trees (c1 and c2) on the way. Release 1.1, the bin index rotation made as a functional ECO on release 1.0's
 final database, was completed in runs r13 to r15. Run r16 rebuilt and signed off both releases from a clean
-checkout. Release 1.2, a power recovery on release 1.1's final database, was built in runs r17 to r19. Run r20, a ``make
-signoff`` of all three releases from a clean checkout, was stopped in release 1.2's last ECO stage. The stage,
-slack, overflow, DRC count and area of every run stand in the run table in this folder. Each run that decided
-something has a record here whose title begins with the run's name, for example *Run r12: release 1.0, signed off
-from a clean checkout*. Run r9 has no record of its own and is described at the end of run r8's.
+checkout. Release 1.2, a power recovery on release 1.1's final database, was built in runs r17 to r19. Run r20, a
+``make signoff`` of all three releases from a clean checkout in two parts, rebuilt all three with their figures.
+The stage, slack, overflow, DRC count and area of every run stand in the run table in this folder. Each run that
+decided something has a record here whose title begins with the run's name, for example *Run r12: release 1.0,
+signed off from a clean checkout*. Run r9 has no record of its own and is described at the end of run r8's.
 
 
 Release 1.0
@@ -184,11 +184,11 @@ Release 1.2
    * - r20
      - f560200, clean checkout
      - ``make signoff`` with release 1.1's synthesis beside release 1.0's flow and the side runs on cores of their
-       own. Releases 1.0 and 1.1 SIGNOFF PASS again, with run r16's figures, DEF, final netlists and GDS (but
-       for its dates), and the
-       project's scripts passed on both; release 1.2's stages repeated run r19's lines up to its last ECO stage,
-       where the run was stopped at 5 h 01 min. The whole target takes about 6 h 45 min. The flow's final
-       timing report was found to read no wire parasitics.
+       own, in two parts in one build folder (stopped at 5 h 01 min as release 1.2's last ECO stage began, then
+       run again). Releases 1.0 and 1.1 SIGNOFF PASS with run r16's figures, DEF, final netlists and GDS (but
+       for its dates); release 1.2 SIGNOFF OPEN on its power goal alone, with run r19's figures, DEF, netlist
+       and GDS (but for its dates); the project's scripts passed on all three. About 6 h 40 min of steps in all.
+       The flow's final timing report was found to read no wire parasitics.
 
 Release 1.2 changes no function. ``make power-measure`` takes the sign-off command's power of release 1.1's final
 database by instance, and ``make power-eco`` sizes cells down on it in four stamped stages, with a sign-off

@@ -1,13 +1,19 @@
-Run r20: make signoff of all three releases from a clean checkout, stopped in release 1.2's ECO
-===============================================================================================
+Run r20: make signoff of all three releases from a clean checkout, in two parts
+===============================================================================
 
 Run r20 is ``make signoff`` of commit f560200 in a fresh clone, with ``build/`` a link to an empty folder and the
 locked limits beside the checkout, so that the lock check compares them. Commit f560200 changes only how ``make
-signoff`` orders its steps (below); no input of a stage changed against run r19's commit 8f34405. The run was
-stopped at 20:36:27 UTC, 5 h 01 min after its start, just after release 1.2's measurement, edit and repair
-stages had ended and as its last ECO stage began, so that the results could be committed while nothing ran. It
-has not reached release 1.2's sign-off, and a clean ``make signoff`` of all three releases has therefore still
-not ended.
+signoff`` orders its steps (below); no input of a stage changed against run r19's commit 8f34405. The first part
+was stopped at 20:36:27 UTC, 5 h 01 min after its start, just after release 1.2's measurement, edit and repair
+stages had ended and as its last ECO stage began, so that the results could be committed while nothing ran. The
+second part, ``make signoff`` again in the same checkout and build folder 28 min later (21:05:00 to 22:44:16 UTC),
+redid no stage that the first part had stamped, ran release 1.2's last ECO stage and its sign-off, and ran the
+sign-offs of releases 1.0 and 1.1 again, since those steps are not stamped.
+
+So a clean checkout has now been built and signed off through all three releases: releases 1.0 and 1.1 end
+**SIGNOFF PASS**, and release 1.2 ends **SIGNOFF OPEN** on its power goal alone, with run r19's figures, database
+and GDS. It was not one uninterrupted run: the two parts add up to about 6 h 40 min of the target's own steps, over
+its aim of about six hours (Time, below).
 
 What ``make signoff`` now does
 ------------------------------
@@ -61,6 +67,21 @@ The target's own lines (UTC):
    * - release 1.2's last ECO stage (floor, hold, clock leaf, antenna, closing and setup rounds, GDS)
      - 20:36:26
      - stopped at 20:36:27
+   * - second part: release 1.1's synthesis, release 1.0's flow, release 1.1's ECO (stamped, nothing redone)
+     - 21:05:00
+     - 21:05:01
+   * - second part: release 1.0's sign-off command and project checks (cores 8 to 14)
+     - 21:05:01
+     - 21:48:16
+   * - second part: release 1.1's sign-off command and project checks (cores 8 to 14, beside release 1.0's)
+     - 21:05:01
+     - 21:47:47
+   * - second part: release 1.2's last ECO stage (cores 0 to 7)
+     - 21:05:01
+     - 22:14:55
+   * - second part: release 1.2's sign-off command (all cores) and project checks
+     - 22:14:55
+     - 22:44:16
 
 Release 1.0's flow took 2 h 17 min against 1 h 56 min in run r16, on the same stages with the same results.
 Detailed routing alone took 62 min against 48, global routing 11 min against 9, and the trees 2 min 45 s
@@ -97,17 +118,48 @@ rounds) are byte for byte run r16's. The rotate variant's ``6_final.def``, ``6_f
 run r16's, and its GDS is equal in every record but the dates. Release 1.1's ECO took 2 h 14 min against 2 h 08
 min in run r16, and its sign-off and checks 28 min on seven cores beside release 1.2's first stages.
 
-No layout picture is committed with this record: both releases' DEF files equal run r16's, which reproduced
-runs r12 and r15, so their pictures are ``runs/final_r12.jpg`` (release 1.0, run r12) and ``runs/final_r15.jpg``
-(release 1.1, run r15).
+In the second part both sign-offs ran again on cores 8 to 14 at the same time, beside release 1.2's last ECO
+stage, and took 43 min each: both ended **SIGNOFF PASS** again (29 and 30 checks; DRC the last, 2,284 s and
+2,241 s), ``runs/signoff.csv`` was again unchanged after ``--record``, and the project's checks passed with the
+same lines.
 
 Release 1.2
 -----------
 
-The measurement (4 min) and the edit and repair stages (26 min) ran; their lines (``build/power``: the
-measurement table, the three planning passes, the excluded cells, the changes, the edit, shift and repair rounds)
-are byte for byte run r19's. The run was stopped one second into the last ECO stage, which run r19 took 1 h 09
-min, so its stamp is not made and that stage starts afresh when ``make signoff`` is run again in this build.
+In the first part the measurement (4 min) and the edit and repair stages (26 min) ran; their lines
+(``build/power``: the measurement table, the three planning passes, the excluded cells, the changes, the edit,
+shift and repair rounds) are byte for byte run r19's. The first part was stopped one second into the last ECO
+stage. In the second part that stage ran from its start in 1 h 10 min (run r19: 1 h 09 min), and its lines (floor,
+hold, clock leaf, antenna, closing and setup rounds, and the rounds' summary) are byte for byte run r19's, as are
+the power variant's ``6_final.def``, ``6_final.v``, ``6_final.sdc`` and scan chain list. Its GDS is equal to run
+r19's in every record but the library and structure dates (11,492,469 records each).
+
+``signoff run signoff/rutile_mpa_power.toml --record`` on every core ended **SIGNOFF OPEN** (not signed off) in 29
+min: 29 checks passed and the goals are open on ``power_mw`` alone, 120.1 mW against at most 114.5 mW, which
+``signoff/pending`` lists. Setup is +0.117 ns at ss and hold +0.071 ns at ff against the goals of +0.070 and +0.060
+ns, and ``runs/signoff.csv`` was unchanged after ``--record``, so run r19's figures were reproduced one for one.
+The project's checks passed: floorplan 50.39% of the core, shift-exception proof (172 flops), scan shift simulation
+(11 chains, 1,016 shift cycles), four-state simulation (1,124 core cycles, no control output unknown), trees (core
+3.358 ns and 0.646 ns at ss; the three corners' tables equal run r19's), pointer skew (1.489 ns and 0.910 ns at ss)
+and the resize check (1,433 cells sized down, worst 0.555 ns at ss, with its list equal to run r19's; its fault run
+rejected ``_35453_`` as it should).
+
+No layout picture is committed with this record: all three releases' DEF files equal those of the runs whose
+pictures are committed, ``runs/final_r12.jpg`` (release 1.0, run r12), ``runs/final_r15.jpg`` (release 1.1, run
+r15) and ``runs/final_r19.jpg`` (release 1.2, run r19).
+
+Time
+----
+
+The target's own steps took 5 h 00 min 53 s in the first part up to the start of release 1.2's last ECO stage,
+and 1 h 09 min 54 s for that stage and 29 min 21 s for release 1.2's sign-off in the second part: about
+6 h 40 min in all for one run without a break, against the aim of about six hours. The sign-offs of releases 1.0
+and 1.1 go beside the chain and add nothing to it. The chain of flows and ECO stages took 6 h 11 min of it at its
+eight pinned threads: release 1.0's flow and ECO stage 2 h 17 min, release 1.1's ECO 2 h 14 min, release 1.2's
+1 h 40 min. Each release is an ECO on the one before, so the chain cannot run side by side, and most of its time
+is detailed routing, which the ECO rounds of releases 1.0 and 1.1 repeat on their frozen scripts. Their thread
+count is pinned because the figures of releases 1.0 and 1.1 are reproduced at it; a run at another count was not
+tried.
 
 The flow's final report
 -----------------------
@@ -143,11 +195,11 @@ DAC outputs, ``dac_data[0]`` rising from core_clk at the tables' smallest load, 
 What failed or went unchecked
 -----------------------------
 
-- The run was stopped in release 1.2's ECO; release 1.2 was not rebuilt from a clean checkout, and its sign-off
-  and checks were not run here. Run r19's release 1.2 database was built on run r16's build, with the release 1.2
-  stages only made after their scripts changed.
-- The whole target is estimated at about 6 h 45 min from this run's stage times and run r19's release 1.2 stages,
-  over the aim of about six hours; the flow chain alone (the three releases' flows and ECO stages one after the
-  other at eight threads) takes about 6 h 10 min of it.
+- The target was not run to its end without a break: it ran in two parts in one build folder, the second
+  redoing nothing that the first had stamped. The time of one unbroken run is the sum of the parts' steps.
+- The whole target takes about 6 h 40 min, over the aim of about six hours; the flow chain alone takes about
+  6 h 11 min of it (Time).
+- Release 1.2 ends SIGNOFF OPEN: its power goal is missed (120.1 mW against 114.5 mW) and listed in
+  ``signoff/pending``. Release 1.1 stays the signed-off design.
 - The CI run, ``.ci/run`` from a clean clone of commit f560200 with an empty HOME on cores 8 to 14, passed in 819 s
   while this run's release 1.0 flow held cores 0 to 7.
