@@ -4,7 +4,11 @@ ifndef FLOW_HOME
 $(error FLOW_HOME must point at the OpenROAD-flow-scripts flow folder)
 endif
 
+# NUM_CORES: threads of synthesis, placement, the trees and global routing; ROUTE_CORES: threads of detailed
+# routing and the ECO stages (ECO_STAGES below)
 NUM_CORES := 8
+ROUTE_CORES := 14
+THREADS = $(NUM_CORES)
 RTL_TOP ?= rtl/rutile_mpa.sv
 
 WORK := $(CURDIR)/build/orfs
@@ -13,8 +17,16 @@ REPORTS := $(WORK)/reports/sky130hd/rutile_mpa/base
 STAMPS := build/stamps
 KIT := build/kit
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) RTL_TOP=$(abspath $(RTL_TOP)) RUNTIME_DIR=$(CURDIR)/$(KIT)
+orfs_at = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK) NUM_CORES=$(1) RTL_TOP=$(abspath $(RTL_TOP)) RUNTIME_DIR=$(CURDIR)/$(KIT)
+ORFS = $(call orfs_at,$(THREADS))
+
+# The ECO stages' OpenROAD sessions run at ROUTE_CORES threads, as does the flow's detailed routing. Private, so
+# that a stage made as their prerequisite keeps NUM_CORES. The thread count is left out of the stage stamps, since
+# these stages gave the same databases and lines at every count tried (integration notes, Flow).
+ECO_STAGES := $(addprefix $(STAMPS)/,eco.done rotate_edit.done rotate_rounds.done rotate_eco.done power_edit.done \
+  power_rounds.done power_eco.done)
+$(ECO_STAGES): private THREADS = $(ROUTE_CORES)
 
 # own openroad scripts in the flow's environment
 define orfs_run
@@ -150,7 +162,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(if $(wildcard $(RESULTS)/5_route.odb
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 	$(call orfs_run,flow/report_stage.tcl,5_1_report_grt,REPORT_DB=5_1_grt.odb REPORT_STAGE=grt)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs_at,$(ROUTE_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call orfs_run,flow/eco_dont_use.tcl,5_4_eco_dont_use)
 	@touch $@
 
@@ -860,23 +872,25 @@ FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 
 # Release 1.0 first, with release 1.1's sources and synthesis beside its flow. Release 1.0's sign-off and checks then
 # run beside release 1.1's ECO, and release 1.1's beside release 1.2's ECO; release 1.2's sign-off comes last. The
-# chain of flows and ECO stages keeps its NUM_CORES threads on cores of its own, and what goes beside it shares the
-# other seven, with a sign-off run at seven jobs, so that neither slows the other; release 1.2's sign-off has every
-# core. Each step's log is build/signoff/NAME.log, each start and end is printed with its time, and the checks of
-# every release run even where one fails.
-SIGNOFF_CHAIN_CPUS := 0-7
+# chain of flows and ECO stages may use every core (NUM_CORES threads to global routing, ROUTE_CORES from detailed
+# routing on), and what goes beside it runs at the lowest priority on seven of them, with a sign-off run at seven
+# jobs, so that it takes only what the chain leaves idle; release 1.2's sign-off has every core. Each step's log is
+# build/signoff/NAME.log, each start and end is printed with its time, and the checks of every release run even
+# where one fails.
+SIGNOFF_CHAIN_CPUS := 0-14
 SIGNOFF_SIDE_CPUS := 8-14
+SIGNOFF_SIDE_NICE := 19
 SIGNOFF_SIDE_JOBS := 7
 
 signoff: $(SRAM_LIBS) $(SRAM_LEFS)
 	@mkdir -p build/signoff
 	@status=0; \
 	step() { \
-	  local cpus=$$1 name=$$2; shift 2; echo "signoff: $$(date -u +%H:%M:%S) $$name started: make $$*"; \
-	  taskset -c $$cpus $(MAKE) --no-print-directory "$$@" > build/signoff/$$name.log 2>&1; local code=$$?; \
+	  local cpus=$$1 level=$$2 name=$$3; shift 3; echo "signoff: $$(date -u +%H:%M:%S) $$name started: make $$*"; \
+	  nice -n $$level taskset -c $$cpus $(MAKE) --no-print-directory "$$@" > build/signoff/$$name.log 2>&1; local code=$$?; \
 	  echo "signoff: $$(date -u +%H:%M:%S) $$name ended, exit $$code"; return $$code; \
 	}; \
-	side=$(SIGNOFF_SIDE_CPUS); chain=$(SIGNOFF_CHAIN_CPUS); jobs=SIGNOFF_CORES=$(SIGNOFF_SIDE_JOBS); \
+	side="$(SIGNOFF_SIDE_CPUS) $(SIGNOFF_SIDE_NICE)"; chain="$(SIGNOFF_CHAIN_CPUS) 0"; jobs=SIGNOFF_CORES=$(SIGNOFF_SIDE_JOBS); \
 	step $$side rotate_synth rotate-synth & synth=$$!; \
 	step $$chain release_1.0_flow eco || status=1; \
 	wait $$synth || status=1; \
@@ -887,7 +901,7 @@ signoff: $(SRAM_LIBS) $(SRAM_LEFS)
 	    step $$side release_1.1 rotate-signoff $$jobs & rotate=$$!; \
 	    step $$chain power_eco power-eco || status=1; \
 	    wait $$rotate || status=1; \
-	    if [ $$status = 0 ]; then step 0-14 release_1.2 power-signoff || status=1; fi; \
+	    if [ $$status = 0 ]; then step 0-14 0 release_1.2 power-signoff || status=1; fi; \
 	  fi; \
 	  wait $$base || status=1; \
 	fi; \
