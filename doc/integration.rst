@@ -458,14 +458,16 @@ Release 1.2
   reaches about -2.7 mW at its bound, and the trees are kept. Run r17's record gives the measurement by class and
   unit and each lever's gain.
 
-* ``make signoff`` takes about 6 h 40 min on this machine, over its aim of about six hours. Run r20 ran it from
-  a clean checkout of commit f560200 in two parts in one build folder (the first stopped as release 1.2's last ECO
-  stage began, the second redoing nothing stamped), so no single unbroken run has ended; the time is the sum of
-  the parts' steps. It signed off releases 1.0 and 1.1 (SIGNOFF PASS) and ended SIGNOFF OPEN on release 1.2's
-  power goal alone, with the figures and databases of runs r16 and r19. The steps that can go beside the chain
-  already do (release 1.1's synthesis, the sign-offs of releases 1.0 and 1.1, release 1.2's database checks); the
-  chain of flows and ECO stages at its eight pinned threads alone takes about 6 h 11 min, since each release is
-  an ECO on the one before.
+* ``make signoff`` takes about 6 h 40 min on this machine, over its aim of about six hours. Run r20 ran it from a
+  clean checkout of commit f560200 in two parts in one build folder (the first stopped as release 1.2's last ECO
+  stage began, the second redoing nothing stamped), so no single unbroken run has ended; the time is the sum of the
+  parts' steps. It signed off releases 1.0 and 1.1 (SIGNOFF PASS) and ended SIGNOFF OPEN on release 1.2's power
+  goal alone, with the figures and databases of runs r16 and r19. The steps that can go beside the chain already do
+  (release 1.1's synthesis, the sign-offs of releases 1.0 and 1.1, release 1.2's database checks); the chain of
+  flows and ECO stages at its eight pinned threads alone takes about 6 h 11 min, since each release is an ECO on
+  the one before. Since run r21, detailed routing and the ECO stages run at 14 threads, which gave the same
+  databases (Flow); ``make signoff`` has not been run with that setting, so whether it now ends within about six
+  hours is not known.
 
 * Run r18 missed the setup goal (+0.028 ns at ss) on release 1.1's worst path, slowed by the rerouted nets beside
   it, and run r17 missed the register clock pin slew limit by 0.49 ps on one core leaf. The flow routes such a
@@ -510,12 +512,22 @@ Release 1.2
 Flow
 ~~~~
 
+* Detailed routing and the ECO stages' OpenROAD sessions run at ``ROUTE_CORES`` = 14 threads, and synthesis,
+  placement, the trees and global routing at ``NUM_CORES`` = 8. In run r21, release 1.0's detailed routing at 14
+  threads, release 1.0's ECO stage at 2, release 1.1's at 10 and release 1.2's at 3 wrote databases and lines
+  equal byte for byte to run r20's at eight (GDS files but for their dates), stage by stage, as far as each trial
+  ran (``runs/r21_threads.rst``). The count is therefore left out of the stage stamps. The stages kept at eight
+  were not tried at another count. Routing at 14 threads on an otherwise idle machine took 22% less time than at
+  eight, while the ECO trial at 10 threads beside two others was no faster than at eight, so ``make signoff``
+  runs what goes beside its chain at the lowest priority.
+
 * ``make signoff`` runs release 1.0's sign-off beside release 1.1's ECO, and release 1.1's sign-off beside release
-  1.2's ECO (the chain on cores 0 to 7, what goes beside it on cores 8 to 14), as sub-makes that judge the same stage stamps. Before commit fd94558 they shared one temporary file per
-  stamp: twelve concurrent evaluations of one stamp gave eleven failed moves of it, and an interleaving could have
-  written a partial stamp and rerun a stage. Each evaluation now writes its own temporary file, and twelve
-  concurrent evaluations left the stamp as it was. This was found by reading. Run r20 then ran ``make signoff``
-  with the sub-makes side by side for five hours, and no log of it shows a failed move.
+  1.2's ECO (the chain on any core, what goes beside it on cores 8 to 14 at the lowest priority; until run r21 the
+  chain on cores 0 to 7), as sub-makes that judge the same stage stamps. Before commit fd94558 they shared one
+  temporary file per stamp: twelve concurrent evaluations of one stamp gave eleven failed moves of it, and an
+  interleaving could have written a partial stamp and rerun a stage. Each evaluation now writes its own temporary
+  file, and twelve concurrent evaluations left the stamp as it was. This was found by reading. Run r20 then ran
+  ``make signoff`` with the sub-makes side by side for five hours, and no log of it shows a failed move.
 
 * The flow's own final report (``flow/report_stage.tcl`` at its final stage) times the routed design without wire
   parasitics: it extracts them with OpenRCX but does not write them out and read them back, so the timer finds
@@ -543,4 +555,9 @@ Flow
   placed-design checks after it. ``.ci/run`` from a clean clone of commit 86d09dd, with an empty HOME, passed in
   929 s on seven cores, 271 s within its 20-minute aim (1,146 s at commit 25623f6, with the jobs one after
   another), and from commit f1055dd in 870 s. Placement is 800 s of it. The global placement step alone took 359 s on those cores in that session,
-  against 251 s in the 1,146 s run, so the machine's speed varies between sessions and the margin with it.
+  against 251 s in the 1,146 s run, so the machine's speed varies between sessions and the margin with it. At
+  commit 309b378 it passed in 1,186 s, 14 s within the aim, with every job about 1.5 times as long as at commit
+  f560200 (819 s), the function runs too, which that commit does not touch, while three threads of run r21's
+  release 1.2 trial ran on other cores; run again with nothing else running it passed in 1,138 s, its jobs as
+  slow (function runs 388 s and 577 s against 258 s and 368 s at f560200). The machine ran slower in that session;
+  the cause was not traced, and the margin to the aim is then under a minute.

@@ -5,10 +5,11 @@ Release 1.0 of Rutile-MPA was taken from its first placement to sign-off in runs
 clock trees (c1 and c2) on the way. Release 1.1, the bin index rotation made as a functional ECO on release 1.0's
 final database, was completed in runs r13 to r15. Run r16 rebuilt and signed off both releases from a clean
 checkout. Release 1.2, a power recovery on release 1.1's final database, was built in runs r17 to r19. Run r20, a
-``make signoff`` of all three releases from a clean checkout in two parts, rebuilt all three with their figures.
-The stage, slack, overflow, DRC count and area of every run stand in the run table in this folder. Each run that
-decided something has a record here whose title begins with the run's name, for example *Run r12: release 1.0,
-signed off from a clean checkout*. Run r9 has no record of its own and is described at the end of run r8's.
+``make signoff`` of all three releases from a clean checkout in two parts, rebuilt all three with their figures,
+and run r21 reran its routing and ECO stages at other thread counts. The stage, slack, overflow, DRC count and area
+of every run stand in the run table in this folder. Each run that decided something has a record here whose title
+begins with the run's name, for example *Run r12: release 1.0, signed off from a clean checkout*. Run r9 has no
+record of its own and is described at the end of run r8's.
 
 
 Release 1.0
@@ -189,6 +190,11 @@ Release 1.2
        for its dates); release 1.2 SIGNOFF OPEN on its power goal alone, with run r19's figures, DEF, netlist
        and GDS (but for its dates); the project's scripts passed on all three. About 6 h 40 min of steps in all.
        The flow's final timing report was found to read no wire parasitics.
+   * - r21
+     - f560200 on copies of run r20's build
+     - Release 1.0's detailed routing at 14 threads and the three releases' ECO stages at 2, 10 and 3 threads, beside
+       one another: every database and line equal to run r20's at eight, stage by stage, as far as each ran.
+       ``make`` then ran detailed routing and the ECO stages at 14 threads.
 
 Release 1.2 changes no function. ``make power-measure`` takes the sign-off command's power of release 1.1's final
 database by instance, and ``make power-eco`` sizes cells down on it in four stamped stages, with a sign-off

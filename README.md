@@ -37,7 +37,7 @@ Release 1.0's figures come from run r12 at commit 2a1fe41, and release 1.1's fro
 
 Releases 1.0 and 1.1 are signed off. Run r16 ended SIGNOFF PASS on both from a clean checkout of commit 25623f6, and the project's scripts (floorplan check, tree and pointer-skew scripts, shift-exception proof, scan shift simulation, four-state simulation) passed on both databases. Their documents, lane timing sheets and hand-off views are complete, and every view was read back. Their figures above are those of commits 2a1fe41 and a9eb625.
 
-Release 1.2 is not signed off, and release 1.1 is the signed-off design. Its database (run r19, commit 8f34405) meets every limit and goal but power: setup +0.117 ns at ss and hold +0.071 ns at ff against the goals of +0.070 and +0.060 ns, equivalence with release 1.1's patched netlist, and no cell of release 1.1 moved. It draws 120.10 mW, 0.49 mW below release 1.1, and misses the power goal of 114.5 mW, because every lever outside the clock trees, which the release keeps, reaches about 2.7 mW at its bound. That goal stands in `signoff/pending` with its reason. The project's scripts all passed on run r19's database, its hand-off views were built and read back, and `doc/lane_timing_1_2.rst` comes from it. Run r20, `make signoff` of commit f560200 from a clean checkout, built all three releases and ended SIGNOFF PASS on releases 1.0 and 1.1 and SIGNOFF OPEN on release 1.2 (the power goal alone), with the figures and databases of runs r16 and r19 and the project's scripts passing on all three. It ran in two parts in one build folder, not as one unbroken run, and its steps add up to about 6 h 40 min, over the target's aim of about six hours, because each release is an ECO on the one before (`runs/r20_clean.rst`).
+Release 1.2 is not signed off, and release 1.1 is the signed-off design. Its database (run r19, commit 8f34405) meets every limit and goal but power: setup +0.117 ns at ss and hold +0.071 ns at ff against the goals of +0.070 and +0.060 ns, equivalence with release 1.1's patched netlist, and no cell of release 1.1 moved. It draws 120.10 mW, 0.49 mW below release 1.1, and misses the power goal of 114.5 mW, because every lever outside the clock trees, which the release keeps, reaches about 2.7 mW at its bound. That goal stands in `signoff/pending` with its reason. The project's scripts all passed on run r19's database, its hand-off views were built and read back, and `doc/lane_timing_1_2.rst` comes from it. Run r20, `make signoff` of commit f560200 from a clean checkout, built all three releases and ended SIGNOFF PASS on releases 1.0 and 1.1 and SIGNOFF OPEN on release 1.2 (the power goal alone), with the figures and databases of runs r16 and r19 and the project's scripts passing on all three. It ran in two parts in one build folder, not as one unbroken run, and its steps add up to about 6 h 40 min, over the target's aim of about six hours, because each release is an ECO on the one before (`runs/r20_clean.rst`). Detailed routing and the ECO stages now run at 14 threads in place of eight, which gave the same databases stage by stage in run r21 (`runs/r21_threads.rst`); `make signoff` has not been run end to end with it, so its time is not yet known.
 
 Open beyond release 1.2, none of them a sign-off item:
 
@@ -73,7 +73,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS of the base variant (`base/6_final.gds`) |
 | `make eco` | ECO rounds on the routed database (`flow/eco.tcl`) in shift and functional mode, then the functional repairs again, each on the sign-off command's extracted parasitics; the result is the eco variant (`eco/6_final.gds`), which sign-off reads |
 | `make check-trees`, `make pointer-skew` | tree and pointer-skew scripts on the tree database; `make trees-final` and `make pointer-skew-final` on the routed one |
-| `make signoff` | the flow to GDS with its ECO rounds, then `signoff run signoff/rutile_mpa.toml --record` (which renews `runs/signoff.csv`) and the project's checks beside release 1.1's ECO, and release 1.1's sign-off (`make rotate-signoff`) beside release 1.2's ECO, then release 1.2's (`make power-signoff`); each release's log is `build/signoff/release_N.log` |
+| `make signoff` | the flow to GDS with its ECO rounds, then `signoff run signoff/rutile_mpa.toml --record` (which renews `runs/signoff.csv`) and the project's checks beside release 1.1's ECO, and release 1.1's sign-off (`make rotate-signoff`) beside release 1.2's ECO, then release 1.2's (`make power-signoff`); detailed routing and the ECO stages at `ROUTE_CORES` = 14 threads, the rest of the flow at `NUM_CORES` = 8, and the side runs at the lowest priority; each release's log is `build/signoff/release_N.log` |
 | `make rotate-src`, `make rotate-synth` | release 1.1's patched sources in `build/rotate/src`, their synthesis with release 1.0's script, and the patch module's cells for the ECO |
 | `make rotate-function` | bench, mutants and coverage of the patched design |
 | `make rotate-eco` | the release 1.1 ECO (`flow/rotate_eco.tcl`, routing in `flow/rotate_route.tcl`) on the eco variant's database in three stamped stages: the edit round, the shift and repair rounds, and the antenna round with up to three closing rounds, each on the sign-off command's parasitics; the result is the rotate variant (`rotate/6_final.gds`) |
