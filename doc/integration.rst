@@ -460,14 +460,17 @@ Release 1.2
 
 * ``make signoff`` takes about 6 h 40 min on this machine, over its aim of about six hours. Run r20 ran it from a
   clean checkout of commit f560200 in two parts in one build folder (the first stopped as release 1.2's last ECO
-  stage began, the second redoing nothing stamped), so no single unbroken run has ended; the time is the sum of the
-  parts' steps. It signed off releases 1.0 and 1.1 (SIGNOFF PASS) and ended SIGNOFF OPEN on release 1.2's power
-  goal alone, with the figures and databases of runs r16 and r19. The steps that can go beside the chain already do
-  (release 1.1's synthesis, the sign-offs of releases 1.0 and 1.1, release 1.2's database checks); the chain of
-  flows and ECO stages at its eight pinned threads alone takes about 6 h 11 min, since each release is an ECO on
-  the one before. Since run r21, detailed routing and the ECO stages run at 14 threads, which gave the same
-  databases (Flow); ``make signoff`` has not been run with that setting, so whether it now ends within about six
-  hours is not known.
+  stage began, the second redoing nothing stamped); the time is the sum of the parts' steps. It signed off releases
+  1.0 and 1.1 (SIGNOFF PASS) and ended SIGNOFF OPEN on release 1.2's power goal alone, with the figures and
+  databases of runs r16 and r19. The steps that can go beside the chain already do (release 1.1's synthesis, the
+  sign-offs of releases 1.0 and 1.1, release 1.2's database checks); the chain of flows and ECO stages alone takes
+  about 6 h 11 min at eight threads, since each release is an ECO on the one before. Run r22, from a clean checkout
+  of commit 01429de with detailed routing and the ECO stages at 14 threads (Flow), ran unbroken for 5 h 33 min with
+  SIGNOFF PASS on releases 1.0 and 1.1 and run r20's databases, and was stopped in release 1.2's antenna round;
+  with run r20's times for the rest it comes to about 6 h 44 min, since the stages that kept eight threads ran up
+  to 40% slower in its session and the 14 threads saved about 11 min. So no unbroken run of all three releases has
+  ended, and one cannot end within a six-hour working window until the chain is faster; what remains on the chain
+  beside routing (final reports and GDS, about 12 min) would not close the gap.
 
 * Run r18 missed the setup goal (+0.028 ns at ss) on release 1.1's worst path, slowed by the rerouted nets beside
   it, and run r17 missed the register clock pin slew limit by 0.49 ps on one core leaf. The flow routes such a
@@ -514,12 +517,14 @@ Flow
 
 * Detailed routing and the ECO stages' OpenROAD sessions run at ``ROUTE_CORES`` = 14 threads, and synthesis,
   placement, the trees and global routing at ``NUM_CORES`` = 8. In run r21, release 1.0's detailed routing at 14
-  threads, release 1.0's ECO stage at 2, release 1.1's at 10 and release 1.2's at 3 wrote databases and lines
-  equal byte for byte to run r20's at eight (GDS files but for their dates), stage by stage, as far as each trial
-  ran (``runs/r21_threads.rst``). The count is therefore left out of the stage stamps. The stages kept at eight
-  were not tried at another count. Routing at 14 threads on an otherwise idle machine took 22% less time than at
-  eight, while the ECO trial at 10 threads beside two others was no faster than at eight, so ``make signoff``
-  runs what goes beside its chain at the lowest priority.
+  threads, release 1.0's ECO stage at 2, release 1.1's at 10 and release 1.2's at 3 wrote databases and lines equal
+  byte for byte to run r20's at eight (GDS files but for their dates), stage by stage, as far as each trial ran
+  (``runs/r21_threads.rst``). The count is therefore left out of the stage stamps. The stages kept at eight were
+  not tried at another count. Routing at 14 threads on an otherwise idle machine took 22% less time than at eight,
+  while the ECO trial at 10 threads beside two others was no faster than at eight, so ``make signoff`` runs what
+  goes beside its chain at the lowest priority. In run r22, a whole ``make signoff`` at these counts, detailed
+  routing took 56 min 50 s against 62 min 46 s in run r20 and release 1.1's ECO 2 h 09 min against 2 h 14 min, with
+  the same databases, while the stages kept at eight ran up to 40% slower than in run r20 (``runs/r22_clean.rst``).
 
 * ``make signoff`` runs release 1.0's sign-off beside release 1.1's ECO, and release 1.1's sign-off beside release
   1.2's ECO (the chain on any core, what goes beside it on cores 8 to 14 at the lowest priority; until run r21 the

@@ -6,10 +6,11 @@ clock trees (c1 and c2) on the way. Release 1.1, the bin index rotation made as 
 final database, was completed in runs r13 to r15. Run r16 rebuilt and signed off both releases from a clean
 checkout. Release 1.2, a power recovery on release 1.1's final database, was built in runs r17 to r19. Run r20, a
 ``make signoff`` of all three releases from a clean checkout in two parts, rebuilt all three with their figures,
-and run r21 reran its routing and ECO stages at other thread counts. The stage, slack, overflow, DRC count and area
-of every run stand in the run table in this folder. Each run that decided something has a record here whose title
-begins with the run's name, for example *Run r12: release 1.0, signed off from a clean checkout*. Run r9 has no
-record of its own and is described at the end of run r8's.
+run r21 reran its routing and ECO stages at other thread counts, and run r22 ran it again at 14 routing threads
+until it was stopped in release 1.2. The stage, slack, overflow, DRC count and area of every run stand in the run
+table in this folder. Each run that decided something has a record here whose title begins with the run's name, for
+example *Run r12: release 1.0, signed off from a clean checkout*. Run r9 has no record of its own and is described
+at the end of run r8's.
 
 
 Release 1.0
@@ -195,6 +196,12 @@ Release 1.2
      - Release 1.0's detailed routing at 14 threads and the three releases' ECO stages at 2, 10 and 3 threads, beside
        one another: every database and line equal to run r20's at eight, stage by stage, as far as each ran.
        ``make`` then ran detailed routing and the ECO stages at 14 threads.
+   * - r22
+     - 01429de, clean checkout
+     - ``make signoff`` with detailed routing and the ECO stages at 14 threads, unbroken for 5 h 33 min and then
+       stopped in release 1.2's antenna round. Releases 1.0 and 1.1 SIGNOFF PASS with run r20's figures,
+       databases and lines; release 1.2's stages up to the stop equal to run r20's. With run r20's times for the
+       rest, about 6 h 44 min: the stages at eight threads ran up to 40% slower than in run r20.
 
 Release 1.2 changes no function. ``make power-measure`` takes the sign-off command's power of release 1.1's final
 database by instance, and ``make power-eco`` sizes cells down on it in four stamped stages, with a sign-off

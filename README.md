@@ -8,9 +8,9 @@ Routed layout of release 1.2 from run r19 (the flow's final report picture, scal
 
 ## Targets
 
-Release 1.0's figures come from run r12 at commit 2a1fe41, and release 1.1's from run r15 at commit a9eb625. Run r16, a `make signoff` of commit 25623f6 from a clean checkout, rebuilt both releases and reproduced their figures one for one. Release 1.2's come from run r19, the ECO of commit 8f34405 on run r16's build (runs r17 and r18 were its earlier databases). Run r20, a `make signoff` of commit f560200 from a clean checkout, rebuilt all three releases and reproduced every figure below one for one. Figures are the sign-off command's unless the target names another check. Power and IR drop rest on the SRAMs' typical-only views and stated power, so they are estimates.
+Release 1.0's figures come from run r12 at commit 2a1fe41, and release 1.1's from run r15 at commit a9eb625. Run r16, a `make signoff` of commit 25623f6 from a clean checkout, rebuilt both releases and reproduced their figures one for one. Release 1.2's come from run r19, the ECO of commit 8f34405 on run r16's build (runs r17 and r18 were its earlier databases). Run r20, a `make signoff` of commit f560200 from a clean checkout, rebuilt all three releases and reproduced every figure below one for one. Run r22, a `make signoff` of commit 01429de from a clean checkout that was stopped in release 1.2's ECO stage, reproduced the figures and databases of releases 1.0 and 1.1 one for one again. Figures are the sign-off command's unless the target names another check. Power and IR drop rest on the SRAMs' typical-only views and stated power, so they are estimates.
 
-| target | limit | release 1.0: run r12, commit 2a1fe41 (runs r16 and r20 the same) | release 1.1: run r15, commit a9eb625 (runs r16 and r20 the same) | release 1.2: run r19, commit 8f34405 (run r20 the same) |
+| target | limit | release 1.0: run r12, commit 2a1fe41 (runs r16, r20 and r22 the same) | release 1.1: run r15, commit a9eb625 (runs r16, r20 and r22 the same) | release 1.2: run r19, commit 8f34405 (run r20 the same) |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF OPEN, 29 checks pass: the power goal is open (`signoff/pending`), so not signed off |
 | setup, func, ss / tt / ff | 0 or better | +0.078 / +3.180 / +4.113 ns | +0.079 / +3.180 / +4.109 ns | +0.117 / +3.023 / +4.046 ns (goal +0.070 at ss) |
@@ -37,7 +37,7 @@ Release 1.0's figures come from run r12 at commit 2a1fe41, and release 1.1's fro
 
 Releases 1.0 and 1.1 are signed off. Run r16 ended SIGNOFF PASS on both from a clean checkout of commit 25623f6, and the project's scripts (floorplan check, tree and pointer-skew scripts, shift-exception proof, scan shift simulation, four-state simulation) passed on both databases. Their documents, lane timing sheets and hand-off views are complete, and every view was read back. Their figures above are those of commits 2a1fe41 and a9eb625.
 
-Release 1.2 is not signed off, and release 1.1 is the signed-off design. Its database (run r19, commit 8f34405) meets every limit and goal but power: setup +0.117 ns at ss and hold +0.071 ns at ff against the goals of +0.070 and +0.060 ns, equivalence with release 1.1's patched netlist, and no cell of release 1.1 moved. It draws 120.10 mW, 0.49 mW below release 1.1, and misses the power goal of 114.5 mW, because every lever outside the clock trees, which the release keeps, reaches about 2.7 mW at its bound. That goal stands in `signoff/pending` with its reason. The project's scripts all passed on run r19's database, its hand-off views were built and read back, and `doc/lane_timing_1_2.rst` comes from it. Run r20, `make signoff` of commit f560200 from a clean checkout, built all three releases and ended SIGNOFF PASS on releases 1.0 and 1.1 and SIGNOFF OPEN on release 1.2 (the power goal alone), with the figures and databases of runs r16 and r19 and the project's scripts passing on all three. It ran in two parts in one build folder, not as one unbroken run, and its steps add up to about 6 h 40 min, over the target's aim of about six hours, because each release is an ECO on the one before (`runs/r20_clean.rst`). Detailed routing and the ECO stages now run at 14 threads in place of eight, which gave the same databases stage by stage in run r21 (`runs/r21_threads.rst`); `make signoff` has not been run end to end with it, so its time is not yet known.
+Release 1.2 is not signed off, and release 1.1 is the signed-off design. Its database (run r19, commit 8f34405) meets every limit and goal but power: setup +0.117 ns at ss and hold +0.071 ns at ff against the goals of +0.070 and +0.060 ns, equivalence with release 1.1's patched netlist, and no cell of release 1.1 moved. It draws 120.10 mW, 0.49 mW below release 1.1, and misses the power goal of 114.5 mW, because every lever outside the clock trees, which the release keeps, reaches about 2.7 mW at its bound. That goal stands in `signoff/pending` with its reason. The project's scripts all passed on run r19's database, its hand-off views were built and read back, and `doc/lane_timing_1_2.rst` comes from it. Run r20, `make signoff` of commit f560200 from a clean checkout, built all three releases and ended SIGNOFF PASS on releases 1.0 and 1.1 and SIGNOFF OPEN on release 1.2 (the power goal alone), with the figures and databases of runs r16 and r19 and the project's scripts passing on all three. It ran in two parts in one build folder, not as one unbroken run, and its steps add up to about 6 h 40 min, over the target's aim of about six hours, because each release is an ECO on the one before (`runs/r20_clean.rst`). Detailed routing and the ECO stages now run at 14 threads in place of eight, which gave the same databases stage by stage in run r21 (`runs/r21_threads.rst`). Run r22, `make signoff` of commit 01429de from a clean checkout with that setting, ran unbroken for 5 h 33 min, ended SIGNOFF PASS on releases 1.0 and 1.1 with the databases of run r20, and was stopped in release 1.2's antenna round so that its results could be committed with nothing running; release 1.2's stages up to there gave run r20's databases. With run r20's times for the rest, one unbroken run takes about 6 h 44 min on this machine, so the aim of about six hours is still missed and no unbroken run of all three releases has ended (`runs/r22_clean.rst`): the stages that kept eight threads ran up to 40% slower than in run r20, and the 14 threads saved about 11 min.
 
 Open beyond release 1.2, none of them a sign-off item:
 
