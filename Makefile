@@ -9,23 +9,33 @@ endif
 NUM_CORES := 8
 ROUTE_CORES := 14
 THREADS = $(NUM_CORES)
-RTL_TOP ?= rtl/rutile_mpa.sv
+
+# Release 1.3 is release 1.0's RTL and testbench with the patches of release 1.1 (bin index rotation) and release
+# 1.3 (lane deskew) applied, in a copy under build/src. The flow's variants are deskew (synthesis to GDS) and
+# deskew_eco (its ECO rounds).
+SRC := build/src
+RTL_PATCHES := eco/rotate_rtl.patch eco/deskew/rtl.patch
+TB_PATCHES := eco/rotate_tb.patch eco/deskew/tb.patch
+RTL_DIR := $(SRC)/rtl
+RTL_TOP := $(RTL_DIR)/rutile_mpa.sv
 
 WORK := $(CURDIR)/build/orfs
-RESULTS := $(WORK)/results/sky130hd/rutile_mpa/base
-REPORTS := $(WORK)/reports/sky130hd/rutile_mpa/base
+FLOW_BASE := deskew
+RESULTS := $(WORK)/results/sky130hd/rutile_mpa/$(FLOW_BASE)
+REPORTS := $(WORK)/reports/sky130hd/rutile_mpa/$(FLOW_BASE)
 STAMPS := build/stamps
 KIT := build/kit
+CONFIG := signoff/rutile_mpa_deskew.toml
 
 orfs_at = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(WORK) NUM_CORES=$(1) RTL_TOP=$(abspath $(RTL_TOP)) RUNTIME_DIR=$(CURDIR)/$(KIT)
+  WORK_HOME=$(WORK) NUM_CORES=$(1) FLOW_VARIANT=$(FLOW_BASE) RTL_DIR=$(abspath $(RTL_DIR)) RTL_TOP=$(abspath $(RTL_TOP)) \
+  RUNTIME_DIR=$(CURDIR)/$(KIT)
 ORFS = $(call orfs_at,$(THREADS))
 
 # The ECO stages' OpenROAD sessions run at ROUTE_CORES threads, as does the flow's detailed routing. Private, so
 # that a stage made as their prerequisite keeps NUM_CORES. The thread count is left out of the stage stamps, since
 # these stages gave the same databases and lines at every count tried (integration notes, Flow).
-ECO_STAGES := $(addprefix $(STAMPS)/,eco.done rotate_edit.done rotate_rounds.done rotate_eco.done power_edit.done \
-  power_rounds.done power_eco.done)
+ECO_STAGES := $(STAMPS)/eco.done
 $(ECO_STAGES): private THREADS = $(ROUTE_CORES)
 
 # own openroad scripts in the flow's environment
@@ -38,6 +48,7 @@ endef
   check-trees-fault image clean FORCE
 
 synth: $(STAMPS)/synth.done
+src: $(STAMPS)/src.done $(STAMPS)/bench_src.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 
@@ -64,14 +75,15 @@ $(KIT)/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
 	@test $$(grep -c 'DIRECTION INPUT' $@) -eq $$(grep -c 'ANTENNAGATEAREA 0.06' $@) || { rm $@; exit 1; }
 
 # content stamps: a stage runs again only when the hash of its inputs changes
-SYNTH_INPUTS = $(RTL_TOP) $(filter-out rtl/rutile_mpa.sv,$(wildcard rtl/*.sv)) constraints/func.sdc flow/config.mk $(SRAM_LIBS) \
-  $(SRAM_LEFS)
+SRC_INPUTS = $(wildcard rtl/*.sv) $(RTL_PATCHES)
+BENCH_SRC_INPUTS = $(wildcard tb/*.sv tb/fourstate/*.sv) $(TB_PATCHES)
+SYNTH_INPUTS = $(wildcard rtl/*.sv) $(RTL_PATCHES) constraints/func.sdc flow/config.mk $(SRAM_LIBS) $(SRAM_LEFS)
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc flow/config.mk flow/outline.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk flow/detail_place.tcl flow/sram_pins.tcl flow/lane_fence.tcl flow/conb_padding.tcl flow/scan_stitch.tcl flow/pins.tcl flow/check_placed.tcl flow/report_stage.tcl \
   constraints/func.sdc constraints/shift.sdc scripts/check_floorplan.tcl
 
-$(STAMPS)/synth.sum: $(SRAM_LIBS) $(SRAM_LEFS)
+$(STAMPS)/synth.sum: $(STAMPS)/src.done $(SRAM_LIBS) $(SRAM_LEFS)
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.done
 
@@ -95,9 +107,24 @@ $(STAMPS)/final.sum: $(STAMPS)/route.done
 INPUTS_cts = $(CTS_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
 INPUTS_final = $(FINAL_INPUTS)
+INPUTS_src = $(SRC_INPUTS)
+INPUTS_bench_src = $(BENCH_SRC_INPUTS)
 INPUTS_synth = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
+
+# patched sources, the RTL and the testbench apart, so that a change of the tests leaves synthesis as it is
+$(STAMPS)/src.done: $(STAMPS)/src.sum $(if $(wildcard $(RTL_DIR)/bin_rotate.sv),,FORCE)
+	rm -rf $(RTL_DIR) && mkdir -p $(SRC)
+	cp -r rtl $(SRC)/
+	$(foreach patch,$(RTL_PATCHES),patch -d $(SRC) -p1 --no-backup-if-mismatch --quiet < $(patch) &&) true
+	@touch $@
+
+$(STAMPS)/bench_src.done: $(STAMPS)/bench_src.sum $(if $(wildcard $(SRC)/tb/rutile_mpa_tb.sv),,FORCE)
+	rm -rf $(SRC)/tb && mkdir -p $(SRC)
+	cp -r tb $(SRC)/
+	$(foreach patch,$(TB_PATCHES),patch -d $(SRC) -p1 --no-backup-if-mismatch --quiet < $(patch) &&) true
+	@touch $@
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum $(if $(wildcard $(RESULTS)/1_synth.odb),,FORCE)
 	$(ORFS) clean_synth
@@ -179,8 +206,8 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum $(if $(wildcard $(RESULTS)/6_final.gds
 # functional mode's are routed in, and the functional repairs run again on parasitics extracted afresh from each
 # result until a round finds nothing to repair (three rounds at most). The result is written as the filled database
 # of the eco variant, whose final report and GDS the flow then makes as for the base.
-ECO_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/eco
-ECO_ROUND_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/eco_round
+ECO_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/deskew_eco
+ECO_ROUND_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/deskew_round
 ECO_SPEF := build/signoff/eco_input/parasitics
 ECO_INPUTS = $(STAMPS)/final.sum flow/config.mk flow/eco.tcl flow/split_nets.tcl flow/leaf_balance.tcl flow/conb_padding.tcl flow/connect_supplies.tcl flow/gds_pins.py \
   flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc
@@ -192,7 +219,7 @@ eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(if $(wildcard $(ECO_RESULTS)/6_final.gds),,FORCE)
 	rm -rf $(ECO_RESULTS) $(ECO_ROUND_RESULTS) build/eco build/signoff/eco_input build/signoff/eco_round
 	mkdir -p $(ECO_RESULTS) build/eco
-	signoff run signoff/rutile_mpa.toml -D variant=base --only parasitics --out build/signoff/eco_input \
+	signoff run $(CONFIG) -D variant=$(FLOW_BASE) --only parasitics --out build/signoff/eco_input \
 	  > build/eco/parasitics.log 2>&1 || { tail -20 build/eco/parasitics.log; exit 1; }
 	grep -q '^PASS  *parasitics' build/eco/parasitics.log || { tail -20 build/eco/parasitics.log; exit 1; }
 	test -s $(ECO_SPEF)/ss_100C_1v60.spef && test -s $(ECO_SPEF)/ff_n40C_1v95.spef
@@ -205,7 +232,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(if $(wildcard $(ECO_RESULTS)/6_final.gds
 	for attempt in 1 2 3; do \
 	  rm -rf $(ECO_ROUND_RESULTS) build/signoff/eco_round build/eco/clean && mkdir -p $(ECO_ROUND_RESULTS); \
 	  ln -sf $(ECO_RESULTS)/6_eco_round$$round.odb $(ECO_ROUND_RESULTS)/6_final.odb; \
-	  signoff run signoff/rutile_mpa.toml -D variant=eco_round --only parasitics --out build/signoff/eco_round \
+	  signoff run $(CONFIG) -D variant=deskew_round --only parasitics --out build/signoff/eco_round \
 	    > build/eco/parasitics_round$$attempt.log 2>&1 || { tail -20 build/eco/parasitics_round$$attempt.log; exit 1; }; \
 	  grep -q '^PASS  *parasitics' build/eco/parasitics_round$$attempt.log || { tail -20 build/eco/parasitics_round$$attempt.log; exit 1; }; \
 	  $(call orfs_run,flow/eco.tcl,6_eco_func_repair_$$attempt,ECO_MODE=func-repair ECO_IN=$(ECO_RESULTS)/6_eco_round$$round.odb \
@@ -220,470 +247,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(if $(wildcard $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_eco_round$$round.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report
-	$(ORFS) FLOW_VARIANT=eco do-gds
+	$(ORFS) FLOW_VARIANT=deskew_eco do-6_report
+	$(ORFS) FLOW_VARIANT=deskew_eco do-gds
 	klayout -zz -rd in_gds=$(ECO_RESULTS)/6_1_merged.gds -rd out_gds=$(ECO_RESULTS)/6_final.gds -r flow/gds_pins.py
-	$(call orfs_run,flow/report_stage.tcl,6_report_eco,FLOW_VARIANT=eco REPORT_DB=6_final.odb REPORT_STAGE=final)
+	$(call orfs_run,flow/report_stage.tcl,6_report_eco,FLOW_VARIANT=deskew_eco REPORT_DB=6_final.odb REPORT_STAGE=final)
 	cat build/eco/shift.txt build/eco/func.txt build/eco/func_repair_*.txt build/eco/rounds.txt
 	@touch $@
-
-# Release 1.1, bin index rotation: the patches under eco/ applied to a copy of the sources, the copy synthesized
-# with release 1.0's script (the netlist that the ECO database is proved equal to), the patch module synthesized on
-# its own for the ECO's cells, and the ECO rounds on release 1.0's final database. The edit round splices the patch
-# in and routes it, the shift round mends hold in shift mode, repair rounds follow on parasitics extracted afresh
-# until one finds nothing to repair (three at most), the antenna round repairs the last database's antennas, and
-# closing rounds repair what fresh parasitics of the antenna-repaired database show (three at most).
-ROTATE := build/rotate
-ROTATE_SRC := $(ROTATE)/src
-ROTATE_PATCHES := $(sort $(wildcard eco/*.patch))
-ROTATE_SYNTH := $(WORK)/results/sky130hd/rutile_mpa/rotate_synth
-ROTATE_PATCH := $(WORK)/results/sky130hd/rutile_mpa/rotate_patch
-ROTATE_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/rotate
-ROTATE_ROUND_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/rotate_round
-ROTATE_FINAL := $(ROTATE_RESULTS)/6_final.odb
-ROTATE_SPEF := build/signoff/rotate/parasitics
-
-.PHONY: rotate-src rotate-synth rotate-eco rotate-signoff rotate-signoff-checks rotate-function rotate-image
-
-INPUTS_rotate_src = $(ROTATE_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/fourstate/*.sv)
-INPUTS_rotate_synth = eco/rotate_rtl.patch $(wildcard rtl/*.sv) constraints/func.sdc flow/config.mk flow/patch_netlist.py $(SRAM_LIBS) \
-  $(SRAM_LEFS)
-ROTATE_SCRIPTS = flow/config.mk flow/rotate_eco.tcl flow/rotate_route.tcl flow/conb_padding.tcl flow/connect_supplies.tcl
-INPUTS_rotate_edit = $(STAMPS)/eco.sum $(STAMPS)/rotate_synth.sum $(ROTATE_SCRIPTS) constraints/func.sdc
-INPUTS_rotate_rounds = $(STAMPS)/rotate_edit.sum $(ROTATE_SCRIPTS) constraints/func.sdc constraints/shift.sdc
-INPUTS_rotate_eco = $(STAMPS)/rotate_rounds.sum $(ROTATE_SCRIPTS) flow/gds_pins.py flow/report_stage.tcl
-# Antenna rounds of the last stage, which its stamp records: with three, run r14 kept one patch net at a ratio of 771
-# on met3 (limit 400) after 35, 8 and 2 violations; the rounds stop early once none is left.
-ROTATE_ANTENNA_ROUNDS := 5
-ROTATE_CLOSING_ROUNDS := 3
-SETTINGS_rotate_eco = ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS) ROTATE_CLOSING_ROUNDS=$(ROTATE_CLOSING_ROUNDS)
-$(STAMPS)/rotate_synth.sum: $(STAMPS)/rotate_src.done
-$(STAMPS)/rotate_edit.sum: $(STAMPS)/rotate_synth.done $(STAMPS)/eco.done
-$(STAMPS)/rotate_rounds.sum: $(STAMPS)/rotate_edit.done
-$(STAMPS)/rotate_eco.sum: $(STAMPS)/rotate_rounds.done
-
-rotate-src: $(STAMPS)/rotate_src.done
-
-$(STAMPS)/rotate_src.done: $(STAMPS)/rotate_src.sum $(if $(wildcard $(ROTATE_SRC)/rtl/bin_rotate.sv),,FORCE)
-	@test -n "$(ROTATE_PATCHES)" || { echo "rotate-src: no patch under eco/"; exit 1; }
-	rm -rf $(ROTATE_SRC) && mkdir -p $(ROTATE_SRC)
-	cp -r rtl tb $(ROTATE_SRC)/
-	$(foreach patch,$(ROTATE_PATCHES),patch -d $(ROTATE_SRC) -p1 --no-backup-if-mismatch --quiet < $(patch) &&) true
-	@touch $@
-
-rotate-synth: $(STAMPS)/rotate_synth.done
-
-$(STAMPS)/rotate_synth.done: $(STAMPS)/rotate_synth.sum $(if $(wildcard $(ROTATE_PATCH)/patch.tcl),,FORCE)
-	$(ORFS) FLOW_VARIANT=rotate_synth clean_synth
-	$(ORFS) FLOW_VARIANT=rotate_synth VERILOG_FILES="$(abspath $(ROTATE_SRC)/rtl/rutile_mpa.sv) \
-	  $(filter-out %/rutile_mpa.sv,$(abspath $(wildcard $(ROTATE_SRC)/rtl/*.sv)))" synth
-	rm -rf $(ROTATE_PATCH)
-	$(ORFS) FLOW_VARIANT=rotate_patch DESIGN_NAME=bin_rotate VERILOG_FILES=$(abspath $(ROTATE_SRC)/rtl/bin_rotate.sv) \
-	  $(ROTATE_PATCH)/1_2_yosys.v
-	yosys -q -p "read_liberty -lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib; \
-	  read_verilog $(ROTATE_PATCH)/1_2_yosys.v; hierarchy -top bin_rotate; write_json $(ROTATE_PATCH)/patch.json"
-	python3 flow/patch_netlist.py $(ROTATE_PATCH)/patch.json bin_rotate $(ROTATE_PATCH)/patch.tcl
-	@touch $@
-
-rotate-eco: $(STAMPS)/rotate_eco.done
-
-# $(1): variant, $(2): output folder, $(3): log
-define rotate_parasitics
-signoff run signoff/rutile_mpa_rotate.toml -D variant=$(1) --only parasitics --out $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
-grep -q '^PASS  *parasitics' $(3) || { tail -20 $(3); exit 1; }
-endef
-
-# $(1): mode, $(2): input, $(3): output, $(4): constraints, $(5): parasitics, $(6): further settings, $(7): name of
-# the report (the mode's by default)
-define rotate_round
-$(call orfs_run,flow/rotate_eco.tcl,6_rotate_$(or $(7),$(1)),ROTATE_MODE=$(1) ROTATE_IN=$(2) ROTATE_OUT=$(3) \
-  ROTATE_SDC=$(CURDIR)/constraints/$(4).sdc ROTATE_SPEF=$(CURDIR)/$(5) ROTATE_START=$(CURDIR)/$(ROTATE)/start_insts.txt \
-  ROTATE_REPORT=$(CURDIR)/$(ROTATE)/$(or $(7),$(1)).txt $(6))
-endef
-
-# each stage keeps its database and is made again when its inputs' content changes
-$(STAMPS)/rotate_edit.done: $(STAMPS)/rotate_edit.sum $(if $(wildcard $(ROTATE_RESULTS)/6_rotate_edit.odb),,FORCE)
-	rm -rf $(ROTATE_RESULTS) $(ROTATE_ROUND_RESULTS) $(ROTATE)/*.txt $(ROTATE)/*.rpt $(ROTATE)/*.log $(ROTATE)/clean build/signoff/rotate_*
-	mkdir -p $(ROTATE_RESULTS) $(ROTATE_ROUND_RESULTS)
-	ln -sf $(ECO_RESULTS)/6_final.odb $(ROTATE_ROUND_RESULTS)/6_final.odb
-	$(call rotate_parasitics,rotate_round,build/signoff/rotate_start,$(ROTATE)/parasitics_start.log)
-	$(call rotate_round,edit,$(ECO_RESULTS)/6_final.odb,$(ROTATE_RESULTS)/6_rotate_edit.odb,func,build/signoff/rotate_start/parasitics,\
-	  ROTATE_PATCH=$(ROTATE_PATCH)/patch.tcl ROTATE_CHAINS=$(RESULTS)/scan_chains.txt ROTATE_CHAINS_OUT=$(ROTATE_RESULTS)/scan_chains.txt)
-	@touch $@
-
-$(STAMPS)/rotate_rounds.done: $(STAMPS)/rotate_rounds.sum $(if $(wildcard $(ROTATE_RESULTS)/6_rotate_last.odb),,FORCE)
-	rm -rf $(ROTATE_RESULTS)/6_rotate_round* $(ROTATE_RESULTS)/6_rotate_last.odb $(ROTATE)/shift* $(ROTATE)/repair* \
-	  $(ROTATE)/rounds.txt $(ROTATE)/clean build/signoff/rotate_edit build/signoff/rotate_round*
-	mkdir -p $(ROTATE_ROUND_RESULTS)
-	ln -sf $(ROTATE_RESULTS)/6_rotate_edit.odb $(ROTATE_ROUND_RESULTS)/6_final.odb
-	$(call rotate_parasitics,rotate_round,build/signoff/rotate_edit,$(ROTATE)/parasitics_edit.log)
-	$(call rotate_round,shift,$(ROTATE_RESULTS)/6_rotate_edit.odb,$(ROTATE_RESULTS)/6_rotate_round0.odb,shift,build/signoff/rotate_edit/parasitics,\
-	  ROTATE_CLEAN=$(CURDIR)/$(ROTATE)/clean)
-	if [ -f $(ROTATE)/clean ]; then cp $(ROTATE_RESULTS)/6_rotate_edit.odb $(ROTATE_RESULTS)/6_rotate_round0.odb; fi
-	@round=0; \
-	for attempt in 1 2 3; do \
-	  ln -sf $(ROTATE_RESULTS)/6_rotate_round$$round.odb $(ROTATE_ROUND_RESULTS)/6_final.odb; \
-	  rm -f $(ROTATE)/clean; \
-	  $(call rotate_parasitics,rotate_round,build/signoff/rotate_round$$attempt,$(ROTATE)/parasitics_round$$attempt.log); \
-	  previous=$(ROTATE_RESULTS)/6_rotate_round$$round.odb; next=$(ROTATE_RESULTS)/6_rotate_round$$attempt.odb; \
-	  $(call rotate_round,repair,$$previous,$$next,func,build/signoff/rotate_round$$attempt/parasitics,ROTATE_CLEAN=$(CURDIR)/$(ROTATE)/clean) \
-	    || exit 1; \
-	  mv $(ROTATE)/repair.txt $(ROTATE)/repair_$$attempt.txt; \
-	  if [ -f $(ROTATE)/clean ]; then echo "rotate: repair round $$attempt found nothing to repair on fresh parasitics" \
-	    | tee $(ROTATE)/rounds.txt; break; fi; \
-	  round=$$attempt; \
-	  echo "rotate: repair round $$attempt done, without fresh parasitics of its result" > $(ROTATE)/rounds.txt; \
-	done; \
-	cp $(ROTATE_RESULTS)/6_rotate_round$$round.odb $(ROTATE_RESULTS)/6_rotate_last.odb
-	@touch $@
-
-# The antenna round's routes move patch wires (run r14 ended with one patch net over the slew limit after it), so
-# closing rounds follow on the antenna-repaired database: each extracts it afresh and, where that shows anything to
-# repair, repairs, routes and repairs antennas again, until one finds nothing to repair ($(ROTATE_CLOSING_ROUNDS) at most).
-$(STAMPS)/rotate_eco.done: $(STAMPS)/rotate_eco.sum $(if $(wildcard $(ROTATE_RESULTS)/6_final.gds),,FORCE)
-	rm -rf $(ROTATE_RESULTS)/6_1_* $(ROTATE_RESULTS)/6_final.* $(ROTATE_RESULTS)/6_rotate_closing* $(ROTATE)/antenna* \
-	  $(ROTATE)/closing* $(ROTATE)/parasitics_closing* $(ROTATE)/clean build/signoff/rotate_closing*
-	mkdir -p $(ROTATE_ROUND_RESULTS)
-	$(call rotate_round,antenna,$(ROTATE_RESULTS)/6_rotate_last.odb,$(ROTATE_RESULTS)/6_rotate_closing0.odb,func,build/signoff/rotate_start/parasitics,\
-	  ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS))
-	@round=0; closed=0; \
-	for attempt in $(shell seq $(ROTATE_CLOSING_ROUNDS)); do \
-	  ln -sf $(ROTATE_RESULTS)/6_rotate_closing$$round.odb $(ROTATE_ROUND_RESULTS)/6_final.odb; \
-	  rm -f $(ROTATE)/clean; \
-	  $(call rotate_parasitics,rotate_round,build/signoff/rotate_closing$$attempt,$(ROTATE)/parasitics_closing$$attempt.log); \
-	  previous=$(ROTATE_RESULTS)/6_rotate_closing$$round.odb; next=$(ROTATE_RESULTS)/6_rotate_closing$$attempt.odb; \
-	  $(call rotate_round,repair,$$previous,$$next,func,build/signoff/rotate_closing$$attempt/parasitics,\
-	    ROTATE_CLEAN=$(CURDIR)/$(ROTATE)/clean ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS),closing_$$attempt) || exit 1; \
-	  if [ -f $(ROTATE)/clean ]; then closed=1; break; fi; \
-	  round=$$attempt; \
-	done; \
-	if [ $$closed = 1 ]; then echo "rotate: closing round $$attempt found nothing to repair on fresh parasitics"; \
-	else echo "rotate: closing round $$round done, without fresh parasitics of its result"; fi | tee $(ROTATE)/closing.txt; \
-	cp $(ROTATE_RESULTS)/6_rotate_closing$$round.odb $(ROTATE_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/6_final.sdc $(ROTATE_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ROTATE_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=rotate do-6_report
-	$(ORFS) FLOW_VARIANT=rotate do-gds
-	klayout -zz -rd in_gds=$(ROTATE_RESULTS)/6_1_merged.gds -rd out_gds=$(ROTATE_RESULTS)/6_final.gds -r flow/gds_pins.py
-	$(call orfs_run,flow/report_stage.tcl,6_report_rotate,FLOW_VARIANT=rotate REPORT_DB=6_final.odb REPORT_STAGE=final)
-	cat $(ROTATE)/edit.txt $(ROTATE)/shift.txt $(ROTATE)/repair_*.txt $(ROTATE)/rounds.txt $(ROTATE)/antenna.txt \
-	  $(ROTATE)/closing_[0-9].txt $(ROTATE)/closing.txt
-	@touch $@
-
-# picture of the ECO database with its added cells marked
-rotate-image: rotate-eco
-	@mkdir -p $(ROTATE)/image
-	$(call orfs_run,flow/image.tcl,6_rotate_image,FLOW_VARIANT=rotate IMAGE_DB=6_final.odb IMAGE_DUMP=$(CURDIR)/$(ROTATE)/image/final.txt)
-	klayout -zz -rd dump_file=$(ROTATE)/image/final.txt -rd start_file=$(ROTATE)/start_insts.txt \
-	  -rd out_file=$(ROTATE)/image/rotate_cells.png -rd width=2400 -rd height=640 -r scripts/eco_cells_image.py
-	@test -s $(ROTATE)/image/rotate_cells.png
-
-# the bench, mutants and coverage of the patched design
-rotate-function: rotate-src
-	signoff run signoff/rutile_mpa_rotate.toml --only lock,design,bench,mutants,coverage $(SIGNOFF_JOBS) \
-	  --out build/signoff/rotate_function
-
-rotate-signoff: rotate-eco
-	signoff run signoff/rutile_mpa_rotate.toml --record $(SIGNOFF_JOBS) --out build/signoff/rotate 2>&1 | tee build/signoff/rotate.log; \
-	  echo "sign-off command exit $${PIPESTATUS[0]}" | tee -a build/signoff/rotate.log
-	$(MAKE) --no-print-directory rotate-signoff-checks
-
-rotate-signoff-checks: rotate-eco
-	@status=0; \
-	for check in "check-floorplan FLOORPLAN_DB=$(ROTATE_FINAL) SCAN_CHAINS=$(ROTATE_RESULTS)/scan_chains.txt" \
-	  "trees-final FINAL_ODB=$(ROTATE_FINAL) SIGNOFF_SPEF=$(ROTATE_SPEF) TREES_FINAL=$(ROTATE)/trees_final" \
-	  "pointer-skew-final FINAL_ODB=$(ROTATE_FINAL) SIGNOFF_SPEF=$(ROTATE_SPEF) SKEW_FINAL=$(ROTATE)/pointer_skew_final" \
-	  "check-shift-exceptions SHIFT_DB=$(ROTATE_FINAL)" \
-	  "scan-sim SCAN_NETLIST=$(ROTATE_RESULTS)/6_final.v SCAN_CHAINS=$(ROTATE_RESULTS)/scan_chains.txt SCAN_OUT=$(ROTATE)/scan" \
-	  "fourstate FOURSTATE_RTL=$(ROTATE_SRC)/rtl FOURSTATE=$(ROTATE)/fourstate"; do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
-	done; \
-	exit $$status
-
-# Release 1.2, power recovery on release 1.1's final database. The measurement is the sign-off command's power of
-# that database by instance, under release 1.1's configuration, and ranks the cells. The edit sizes cells down and
-# routes their nets after planning passes, the repair rounds follow on parasitics extracted afresh (release 1.1's
-# repair mode, holding every cell of release 1.1), then the floor, hold and clock leaf rounds, the antenna and
-# closing rounds as in release 1.1, the setup rounds against the goals, fill and GDS.
-POWER := build/power
-POWER_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/power
-POWER_ROUND_RESULTS := $(WORK)/results/sky130hd/rutile_mpa/power_round
-POWER_FINAL := $(POWER_RESULTS)/6_final.odb
-POWER_SPEF := build/signoff/power/parasitics
-POWER_START := build/signoff/power_start
-POWER_SCRIPTS = flow/config.mk flow/power_eco.tcl flow/power_lib.tcl flow/rotate_eco.tcl flow/rotate_route.tcl \
-  flow/conb_padding.tcl flow/connect_supplies.tcl
-# setup floor at ss for a cell that is sized down, and the number of cells tried, largest internal power first
-POWER_SETUP_FLOOR := 0.5
-# slack above the floor that the edit keeps on release 1.1's parasitics, for the routes that follow
-POWER_ROUTE_MARGIN := 0.1
-# margin over the floor that the floor round restores to on the routed database's parasitics
-POWER_FLOOR_MARGIN := 0.05
-POWER_SIZE_CANDIDATES := 3000
-POWER_LEVERS := size
-# hold at ff that the hold rounds restore before the antenna round, above the goal of +0.060 ns
-POWER_HOLD_TARGET := 0.08
-# register clock pin slew at tt above which a leaf net is routed at twice the spacing (limit 0.150 ns)
-POWER_CLOCK_GUARD := 0.147
-# The setup rounds judge the closed database on fresh parasitics: setup at ss at least the goal of +0.070 ns with 5 ps
-# for the sign-off command's reading, hold at ff at least the goal of +0.060 ns, and every sized-down cell at the
-# floor. Below that they size up cells on the paths under the aim, one cell a move, and route them again.
-POWER_SETUP_GOAL := 0.075
-POWER_SETUP_AIM := 0.1
-POWER_HOLD_GOAL := 0.06
-POWER_SETUP_MOVES := 40
-POWER_SETUP_ROUNDS := 3
-
-.PHONY: power-measure power-eco power-signoff power-signoff-checks power-image
-
-INPUTS_power_measure = $(STAMPS)/rotate_eco.sum signoff/rutile_mpa_rotate.toml scripts/power_breakdown.py
-INPUTS_power_edit = $(STAMPS)/power_measure.sum $(POWER_SCRIPTS) constraints/func.sdc
-INPUTS_power_rounds = $(STAMPS)/power_edit.sum $(POWER_SCRIPTS) constraints/func.sdc constraints/shift.sdc
-INPUTS_power_eco = $(STAMPS)/power_rounds.sum $(POWER_SCRIPTS) flow/power_floor.tcl flow/power_hold.tcl flow/power_clock.tcl \
-  flow/power_setup.tcl scripts/clock_pin_slew.tcl \
-  flow/gds_pins.py flow/report_stage.tcl
-SETTINGS_power_edit = POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) POWER_ROUTE_MARGIN=$(POWER_ROUTE_MARGIN) POWER_SIZE_CANDIDATES=$(POWER_SIZE_CANDIDATES) POWER_LEVERS=$(POWER_LEVERS)
-SETTINGS_power_eco = ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS) ROTATE_CLOSING_ROUNDS=$(ROTATE_CLOSING_ROUNDS) POWER_HOLD_TARGET=$(POWER_HOLD_TARGET) \
-  POWER_CLOCK_GUARD=$(POWER_CLOCK_GUARD) POWER_FLOOR_MARGIN=$(POWER_FLOOR_MARGIN) POWER_SETUP_GOAL=$(POWER_SETUP_GOAL) \
-  POWER_SETUP_AIM=$(POWER_SETUP_AIM) POWER_HOLD_GOAL=$(POWER_HOLD_GOAL) POWER_SETUP_MOVES=$(POWER_SETUP_MOVES) \
-  POWER_SETUP_ROUNDS=$(POWER_SETUP_ROUNDS)
-$(STAMPS)/power_measure.sum: $(STAMPS)/rotate_eco.done
-$(STAMPS)/power_edit.sum: $(STAMPS)/power_measure.done
-$(STAMPS)/power_rounds.sum: $(STAMPS)/power_edit.done
-$(STAMPS)/power_eco.sum: $(STAMPS)/power_rounds.done
-
-# $(1): variant, $(2): output folder, $(3): log
-define power_parasitics
-signoff run signoff/rutile_mpa_power.toml -D variant=$(1) --only parasitics --out $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
-grep -q '^PASS  *parasitics' $(3) || { tail -20 $(3); exit 1; }
-endef
-
-# $(1): mode, $(2): input, $(3): output, $(4): constraints, $(5): parasitics, $(6): further settings, $(7): report name
-define power_round
-$(call orfs_run,flow/rotate_eco.tcl,6_power_$(or $(7),$(1)),ROTATE_MODE=$(1) ROTATE_IN=$(2) ROTATE_OUT=$(3) \
-  ROTATE_SDC=$(CURDIR)/constraints/$(4).sdc ROTATE_SPEF=$(CURDIR)/$(5) ROTATE_START=$(CURDIR)/$(POWER)/start_insts.txt \
-  ROTATE_REPORT=$(CURDIR)/$(POWER)/$(or $(7),$(1)).txt $(6))
-endef
-
-power-measure: $(STAMPS)/power_measure.done
-
-$(STAMPS)/power_measure.done: $(STAMPS)/power_measure.sum $(if $(wildcard $(POWER)/measure.txt),,FORCE)
-	rm -rf $(POWER) $(POWER_START) $(POWER_ROUND_RESULTS)
-	mkdir -p $(POWER) $(POWER_ROUND_RESULTS)
-	ln -sf $(ROTATE_FINAL) $(POWER_ROUND_RESULTS)/6_final.odb
-	ln -sf $(ROTATE_RESULTS)/6_final.gds $(POWER_ROUND_RESULTS)/6_final.gds
-	signoff run signoff/rutile_mpa_rotate.toml -D variant=power_round --only parasitics,power --out $(POWER_START) \
-	  > $(POWER)/measure.log 2>&1 || { tail -20 $(POWER)/measure.log; exit 1; }
-	grep -q '^PASS  *power' $(POWER)/measure.log || { tail -20 $(POWER)/measure.log; exit 1; }
-	test -s $(ROTATE_RESULTS)/6_final.v
-	python3 scripts/power_breakdown.py --instances $(POWER_START)/power/instances.tsv --netlist $(ROTATE_RESULTS)/6_final.v \
-	  --report $(POWER_START)/report.json --run "release 1.1's final database" --out $(POWER)/measure.txt
-	@touch $@
-
-power-eco: $(STAMPS)/power_eco.done
-
-# $(1): pass (plan or route), $(2): report name
-define power_edit
-$(call orfs_run,flow/power_eco.tcl,6_power_$(2),POWER_PASS=$(1) POWER_IN=$(ROTATE_FINAL) \
-  POWER_OUT=$(POWER_RESULTS)/6_power_edit.odb POWER_SDC=$(CURDIR)/constraints/func.sdc \
-  POWER_SPEF=$(CURDIR)/$(POWER_START)/parasitics POWER_TABLE=$(CURDIR)/$(POWER_START)/power/instances.tsv \
-  POWER_REPORT=$(CURDIR)/$(POWER)/$(2).txt POWER_CHANGES=$(CURDIR)/$(POWER)/changes.txt \
-  POWER_START=$(CURDIR)/$(POWER)/start_insts.txt POWER_UNCHANGED=$(CURDIR)/$(POWER)/unchanged_insts.txt \
-  POWER_EXCLUDE=$(CURDIR)/$(POWER)/excluded.txt POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) POWER_ROUTE_MARGIN=$(POWER_ROUTE_MARGIN) \
-  POWER_SIZE_CANDIDATES=$(POWER_SIZE_CANDIDATES) POWER_LEVERS="$(POWER_LEVERS)")
-endef
-
-# planning passes route globally and exclude the cells of nets that go far round, until one excludes none (three
-# at most); the edit then routes
-POWER_PLAN_PASSES := 3
-SETTINGS_power_edit += POWER_PLAN_PASSES=$(POWER_PLAN_PASSES)
-
-$(STAMPS)/power_edit.done: $(STAMPS)/power_edit.sum $(if $(wildcard $(POWER_RESULTS)/6_power_edit.odb),,FORCE)
-	rm -rf $(POWER_RESULTS) $(POWER)/edit* $(POWER)/plan* $(POWER)/excluded.txt $(POWER)/start_insts.txt \
-	  $(POWER)/unchanged_insts.txt $(POWER)/changes.txt
-	mkdir -p $(POWER_RESULTS)
-	touch $(POWER)/excluded.txt
-	@for pass in $(shell seq $(POWER_PLAN_PASSES)); do \
-	  before=$$(wc -l < $(POWER)/excluded.txt); \
-	  $(call power_edit,plan,plan_$$pass) > $(POWER)/plan_$$pass.log 2>&1 || { tail -20 $(POWER)/plan_$$pass.log; exit 1; }; \
-	  grep 'plan: .* nets go far round' $(POWER)/plan_$$pass.txt; \
-	  if [ $$(wc -l < $(POWER)/excluded.txt) = $$before ]; then break; fi; \
-	done
-	$(call power_edit,route,edit)
-	@touch $@
-
-$(STAMPS)/power_rounds.done: $(STAMPS)/power_rounds.sum $(if $(wildcard $(POWER_RESULTS)/6_power_last.odb),,FORCE)
-	rm -rf $(POWER_RESULTS)/6_power_round* $(POWER_RESULTS)/6_power_last.odb $(POWER)/shift* $(POWER)/repair* \
-	  $(POWER)/rounds.txt $(POWER)/clean build/signoff/power_edit build/signoff/power_round*
-	mkdir -p $(POWER_ROUND_RESULTS)
-	ln -sf $(POWER_RESULTS)/6_power_edit.odb $(POWER_ROUND_RESULTS)/6_final.odb
-	$(call power_parasitics,power_round,build/signoff/power_edit,$(POWER)/parasitics_edit.log)
-	$(call power_round,shift,$(POWER_RESULTS)/6_power_edit.odb,$(POWER_RESULTS)/6_power_round0.odb,shift,build/signoff/power_edit/parasitics,\
-	  ROTATE_CLEAN=$(CURDIR)/$(POWER)/clean)
-	if [ -f $(POWER)/clean ]; then cp $(POWER_RESULTS)/6_power_edit.odb $(POWER_RESULTS)/6_power_round0.odb; fi
-	@round=0; \
-	for attempt in 1 2 3; do \
-	  ln -sf $(POWER_RESULTS)/6_power_round$$round.odb $(POWER_ROUND_RESULTS)/6_final.odb; \
-	  rm -f $(POWER)/clean; \
-	  $(call power_parasitics,power_round,build/signoff/power_round$$attempt,$(POWER)/parasitics_round$$attempt.log); \
-	  previous=$(POWER_RESULTS)/6_power_round$$round.odb; next=$(POWER_RESULTS)/6_power_round$$attempt.odb; \
-	  $(call power_round,repair,$$previous,$$next,func,build/signoff/power_round$$attempt/parasitics,ROTATE_CLEAN=$(CURDIR)/$(POWER)/clean) \
-	    || exit 1; \
-	  mv $(POWER)/repair.txt $(POWER)/repair_$$attempt.txt; \
-	  if [ -f $(POWER)/clean ]; then echo "power: repair round $$attempt found nothing to repair on fresh parasitics" \
-	    | tee $(POWER)/rounds.txt; break; fi; \
-	  round=$$attempt; \
-	  echo "power: repair round $$attempt done, without fresh parasitics of its result" > $(POWER)/rounds.txt; \
-	done; \
-	cp $(POWER_RESULTS)/6_power_round$$round.odb $(POWER_RESULTS)/6_power_last.odb
-	@touch $@
-
-$(STAMPS)/power_eco.done: $(STAMPS)/power_eco.sum $(if $(wildcard $(POWER_RESULTS)/6_final.gds),,FORCE)
-	rm -rf $(POWER_RESULTS)/6_1_* $(POWER_RESULTS)/6_final.* $(POWER_RESULTS)/6_power_closing* $(POWER_RESULTS)/6_power_hold* \
-	  $(POWER_RESULTS)/6_power_clock* $(POWER_RESULTS)/6_power_floor* $(POWER)/floor* $(POWER)/parasitics_floor* \
-	  $(POWER)/clock* $(POWER)/antenna* $(POWER)/hold* $(POWER)/closing* $(POWER)/parasitics_closing* $(POWER)/parasitics_hold* $(POWER)/clean \
-	  $(POWER_RESULTS)/6_power_setup* $(POWER)/setup* $(POWER)/parasitics_setup* \
-	  build/signoff/power_closing* build/signoff/power_hold* build/signoff/power_clock build/signoff/power_floor build/signoff/power_setup*
-	mkdir -p $(POWER_ROUND_RESULTS)
-	ln -sf $(POWER_RESULTS)/6_power_last.odb $(POWER_ROUND_RESULTS)/6_final.odb
-	$(call power_parasitics,power_round,build/signoff/power_floor,$(POWER)/parasitics_floor.log)
-	$(call orfs_run,flow/power_floor.tcl,6_power_floor,POWER_IN=$(POWER_RESULTS)/6_power_last.odb \
-	  POWER_OUT=$(POWER_RESULTS)/6_power_floor.odb POWER_START_DB=$(ROTATE_FINAL) POWER_SDC=$(CURDIR)/constraints/func.sdc \
-	  POWER_SPEF=$(CURDIR)/build/signoff/power_floor/parasitics POWER_REPORT=$(CURDIR)/$(POWER)/floor.txt \
-	  POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) POWER_FLOOR_MARGIN=$(POWER_FLOOR_MARGIN))
-	@previous=$(POWER_RESULTS)/6_power_floor.odb; \
-	for mode in func shift; do \
-	  ln -sf $$previous $(POWER_ROUND_RESULTS)/6_final.odb; \
-	  $(call power_parasitics,power_round,build/signoff/power_hold_$$mode,$(POWER)/parasitics_hold_$$mode.log); \
-	  $(call orfs_run,flow/power_hold.tcl,6_power_hold_$$mode,POWER_IN=$$previous POWER_OUT=$(POWER_RESULTS)/6_power_hold_$$mode.odb \
-	    POWER_SDC=$(CURDIR)/constraints/$$mode.sdc POWER_SPEF=$(CURDIR)/build/signoff/power_hold_$$mode/parasitics \
-	    POWER_REPORT=$(CURDIR)/$(POWER)/hold_$$mode.txt POWER_HOLD_TARGET=$(POWER_HOLD_TARGET)) || exit 1; \
-	  previous=$(POWER_RESULTS)/6_power_hold_$$mode.odb; \
-	done
-	ln -sf $(POWER_RESULTS)/6_power_hold_shift.odb $(POWER_ROUND_RESULTS)/6_final.odb
-	$(call power_parasitics,power_round,build/signoff/power_clock,$(POWER)/parasitics_clock.log)
-	CLOCK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)" \
-	  CLOCK_DB=$(POWER_RESULTS)/6_power_hold_shift.odb CLOCK_SPEF=build/signoff/power_clock/parasitics/tt_025C_1v80.spef \
-	  CLOCK_SDC=constraints/func.sdc CLOCK_GUARD=$(POWER_CLOCK_GUARD) CLOCK_OUT=$(POWER)/clock_nets.txt \
-	  timeout 1800 openroad -no_splash -no_init -threads 2 -exit scripts/clock_pin_slew.tcl > $(POWER)/clock_nets.log 2>&1 || \
-	  { tail -20 $(POWER)/clock_nets.log; exit 1; }
-	grep '^clock_pin_slew: ' $(POWER)/clock_nets.log
-	$(call orfs_run,flow/power_clock.tcl,6_power_clock,POWER_IN=$(POWER_RESULTS)/6_power_hold_shift.odb \
-	  POWER_OUT=$(POWER_RESULTS)/6_power_clock.odb POWER_CLOCK_NETS=$(CURDIR)/$(POWER)/clock_nets.txt \
-	  POWER_REPORT=$(CURDIR)/$(POWER)/clock.txt)
-	$(call power_round,antenna,$(POWER_RESULTS)/6_power_clock.odb,$(POWER_RESULTS)/6_power_closing0.odb,func,$(POWER_START)/parasitics,\
-	  ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS))
-	@round=0; closed=0; \
-	for attempt in $(shell seq $(ROTATE_CLOSING_ROUNDS)); do \
-	  ln -sf $(POWER_RESULTS)/6_power_closing$$round.odb $(POWER_ROUND_RESULTS)/6_final.odb; \
-	  rm -f $(POWER)/clean; \
-	  $(call power_parasitics,power_round,build/signoff/power_closing$$attempt,$(POWER)/parasitics_closing$$attempt.log); \
-	  previous=$(POWER_RESULTS)/6_power_closing$$round.odb; next=$(POWER_RESULTS)/6_power_closing$$attempt.odb; \
-	  $(call power_round,repair,$$previous,$$next,func,build/signoff/power_closing$$attempt/parasitics,\
-	    ROTATE_CLEAN=$(CURDIR)/$(POWER)/clean ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS),closing_$$attempt) || exit 1; \
-	  if [ -f $(POWER)/clean ]; then closed=1; break; fi; \
-	  round=$$attempt; \
-	done; \
-	if [ $$closed = 1 ]; then echo "power: closing round $$attempt found nothing to repair on fresh parasitics"; \
-	else echo "power: closing round $$round done, without fresh parasitics of its result"; fi | tee $(POWER)/closing.txt; \
-	cp $(POWER_RESULTS)/6_power_closing$$round.odb $(POWER_RESULTS)/6_power_setup0.odb
-	@round=0; closed=0; \
-	for attempt in $(shell seq $(POWER_SETUP_ROUNDS)); do \
-	  ln -sf $(POWER_RESULTS)/6_power_setup$$round.odb $(POWER_ROUND_RESULTS)/6_final.odb; \
-	  rm -f $(POWER)/clean; \
-	  $(call power_parasitics,power_round,build/signoff/power_setup$$attempt,$(POWER)/parasitics_setup$$attempt.log); \
-	  $(call orfs_run,flow/power_setup.tcl,6_power_setup_$$attempt,POWER_IN=$(POWER_RESULTS)/6_power_setup$$round.odb \
-	    POWER_OUT=$(POWER_RESULTS)/6_power_setup$$attempt.odb POWER_START_DB=$(ROTATE_FINAL) POWER_SDC=$(CURDIR)/constraints/func.sdc \
-	    POWER_SPEF=$(CURDIR)/build/signoff/power_setup$$attempt/parasitics POWER_REPORT=$(CURDIR)/$(POWER)/setup_$$attempt.txt \
-	    POWER_CLEAN=$(CURDIR)/$(POWER)/clean POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) POWER_FLOOR_MARGIN=$(POWER_FLOOR_MARGIN) \
-	    POWER_SETUP_GOAL=$(POWER_SETUP_GOAL) POWER_SETUP_AIM=$(POWER_SETUP_AIM) POWER_HOLD_GOAL=$(POWER_HOLD_GOAL) \
-	    POWER_HOLD_TARGET=$(POWER_HOLD_TARGET) POWER_SETUP_MOVES=$(POWER_SETUP_MOVES) \
-	    ROTATE_ANTENNA_ROUNDS=$(ROTATE_ANTENNA_ROUNDS)) || exit 1; \
-	  if [ -f $(POWER)/clean ]; then closed=1; break; fi; \
-	  round=$$attempt; \
-	done; \
-	if [ $$closed = 1 ]; then echo "power: setup round $$attempt judged the database of round $$round: $$(cat $(POWER)/clean)"; \
-	else echo "power: setup round $$round done, without fresh parasitics of its result"; fi | tee $(POWER)/setup.txt; \
-	cp $(POWER_RESULTS)/6_power_setup$$round.odb $(POWER_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/6_final.sdc $(POWER_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(POWER_RESULTS)/6_final.sdc
-	cp $(ROTATE_RESULTS)/scan_chains.txt $(POWER_RESULTS)/scan_chains.txt
-	$(ORFS) FLOW_VARIANT=power do-6_report
-	$(ORFS) FLOW_VARIANT=power do-gds
-	klayout -zz -rd in_gds=$(POWER_RESULTS)/6_1_merged.gds -rd out_gds=$(POWER_RESULTS)/6_final.gds -r flow/gds_pins.py
-	$(call orfs_run,flow/report_stage.tcl,6_report_power,FLOW_VARIANT=power REPORT_DB=6_final.odb REPORT_STAGE=final)
-	cat $(POWER)/edit.txt $(POWER)/shift.txt $(POWER)/repair_*.txt $(POWER)/rounds.txt $(POWER)/floor.txt $(POWER)/hold_*.txt $(POWER)/clock.txt $(POWER)/antenna.txt \
-	  $(POWER)/closing_[0-9].txt $(POWER)/closing.txt $(POWER)/setup_[0-9].txt $(POWER)/setup.txt
-	@touch $@
-
-# picture of the power ECO database with the cells marked that differ from release 1.1 in size or are new
-power-image: power-eco
-	@mkdir -p $(POWER)/image
-	$(call orfs_run,flow/image.tcl,6_power_image,FLOW_VARIANT=power IMAGE_DB=6_final.odb IMAGE_DUMP=$(CURDIR)/$(POWER)/image/final.txt)
-	$(call orfs_run,flow/power_unchanged.tcl,6_power_unchanged,UNCHANGED_START=$(ROTATE_FINAL) UNCHANGED_FINAL=$(POWER_FINAL) \
-	  UNCHANGED_OUT=$(CURDIR)/$(POWER)/image/unchanged.txt)
-	klayout -zz -rd dump_file=$(POWER)/image/final.txt -rd start_file=$(POWER)/image/unchanged.txt \
-	  -rd out_file=$(POWER)/image/power_cells.png -rd width=2400 -rd height=640 -r scripts/eco_cells_image.py
-	@test -s $(POWER)/image/power_cells.png
-
-# The checks that read only the database run beside the sign-off command, and those that read its parasitics after it.
-POWER_DB_CHECKS := "check-floorplan FLOORPLAN_DB=$(POWER_FINAL) SCAN_CHAINS=$(POWER_RESULTS)/scan_chains.txt" \
-  "check-shift-exceptions SHIFT_DB=$(POWER_FINAL)" \
-  "scan-sim SCAN_NETLIST=$(POWER_RESULTS)/6_final.v SCAN_CHAINS=$(POWER_RESULTS)/scan_chains.txt SCAN_OUT=$(POWER)/scan" \
-  "fourstate FOURSTATE_RTL=$(ROTATE_SRC)/rtl FOURSTATE=$(POWER)/fourstate"
-POWER_SPEF_CHECKS := "trees-final FINAL_ODB=$(POWER_FINAL) SIGNOFF_SPEF=$(POWER_SPEF) TREES_FINAL=$(POWER)/trees_final" \
-  "pointer-skew-final FINAL_ODB=$(POWER_FINAL) SIGNOFF_SPEF=$(POWER_SPEF) SKEW_FINAL=$(POWER)/pointer_skew_final" \
-  check-resized check-resized-fault
-
-# $(1): the checks, each a make command line
-define power_checks
-status=0; \
-for check in $(1); do \
-  echo "== $$check"; \
-  $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
-done; \
-exit $$status
-endef
-
-power-signoff: power-eco
-	@status=0; \
-	( $(call power_checks,$(POWER_DB_CHECKS)) ) > build/signoff/power_db_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/rutile_mpa_power.toml --record --out build/signoff/power 2>&1 | tee build/signoff/power.log; \
-	  command=$${PIPESTATUS[0]}; echo "sign-off command exit $$command" | tee -a build/signoff/power.log; \
-	wait $$checks || status=1; cat build/signoff/power_db_checks.log; \
-	( $(call power_checks,$(POWER_SPEF_CHECKS)) ) || status=1; \
-	test $$command = 0 && exit $$status
-
-power-signoff-checks: power-eco
-	@( $(call power_checks,$(POWER_DB_CHECKS) $(POWER_SPEF_CHECKS)) )
-
-# every cell that the power ECO sized down keeps the setup floor at ss on the sign-off parasitics
-.PHONY: check-resized check-resized-fault
-
-check-resized: power-eco
-	test -s $(POWER_SPEF)/ss_100C_1v60.spef || { echo "no ss parasitics from the sign-off run"; exit 1; }
-	$(call orfs_run,scripts/check_resized.tcl,check_resized,RESIZED_DB=$(POWER_FINAL) RESIZED_START=$(ROTATE_FINAL) \
-	  RESIZED_SPEF=$(CURDIR)/$(POWER_SPEF)/ss_100C_1v60.spef RESIZED_SDC=$(CURDIR)/constraints/func.sdc \
-	  RESIZED_FLOOR=$(POWER_SETUP_FLOOR) RESIZED_REPORT=$(CURDIR)/$(POWER)/resized.txt)
-
-# the check must fail when a cell on release 1.1's worst setup path counts as sized down, and name that cell
-check-resized-fault: power-eco
-	@mkdir -p build/fault
-	test -s $(POWER_SPEF)/ss_100C_1v60.spef || { echo "no ss parasitics from the sign-off run"; exit 1; }
-	$(call orfs_run,scripts/resize_worst.tcl,fault_resize,FAULT_IN=$(ROTATE_FINAL) FAULT_FINAL=$(POWER_FINAL) \
-	  FAULT_OUT=$(CURDIR)/build/fault/start_resized.odb \
-	  FAULT_SPEF=$(CURDIR)/$(POWER_START)/parasitics/ss_100C_1v60.spef FAULT_SDC=$(CURDIR)/constraints/func.sdc) \
-	  > build/fault/resize.log 2>&1 || { tail -20 build/fault/resize.log; exit 1; }
-	@cell=$$(sed -n 's/^fault: \([^ ]*\) made .*/\1/p' build/fault/resize.log); test -n "$$cell" || { echo "no cell was changed"; exit 1; }; \
-	if $(call orfs_run,scripts/check_resized.tcl,fault_check_resized,RESIZED_DB=$(POWER_FINAL) \
-	  RESIZED_START=$(CURDIR)/build/fault/start_resized.odb RESIZED_SPEF=$(CURDIR)/$(POWER_SPEF)/ss_100C_1v60.spef \
-	  RESIZED_SDC=$(CURDIR)/constraints/func.sdc RESIZED_FLOOR=$(POWER_SETUP_FLOOR) \
-	  RESIZED_REPORT=$(CURDIR)/build/fault/resized.txt) > build/fault/check_resized.log 2>&1; then \
-	  echo "check_resized passed $$cell below the floor"; exit 1; fi; \
-	grep -F "FAIL $$cell (" build/fault/check_resized.log || { tail -20 build/fault/check_resized.log; \
-	  echo "check_resized failed without naming $$cell"; exit 1; }; \
-	echo "check_resized rejects $$cell below the floor as it should"
 
 FLOORPLAN_DB ?= $(RESULTS)/3_place.odb
 
@@ -775,7 +344,7 @@ image: place
 
 clean:
 	rm -rf $(WORK) $(STAMPS) $(KIT) build/eco build/fault build/image build/fourstate build/pointer_skew build/scan build/trees \
-	  build/lane_timing build/handoff $(ROTATE)
+	  build/lane_timing build/handoff $(SRC)
 
 # four-state simulation in Icarus
 FOURSTATE := build/fourstate
@@ -805,18 +374,18 @@ timeout 300 vvp -n $(2)/sim.vvp > $(2)/sim.log 2>&1 || { tail -20 $(2)/sim.log; 
 @grep '^FOURSTATE' $(2)/sim.log
 endef
 
-FOURSTATE_RTL ?= rtl
+FOURSTATE_RTL ?= $(RTL_DIR)
 
-fourstate: $(FOURSTATE_MODELS)
+fourstate: $(FOURSTATE_MODELS) src
 	$(call fourstate_run,$(FOURSTATE_RTL),$(FOURSTATE)/design)
 	@tail -n 2 $(FOURSTATE)/design/sim.log | grep -q '^FOURSTATE PASS' || { echo "fourstate: no pass"; exit 1; }
 
 # the check must fail on a copy of the RTL whose axi_bvalid register has lost its reset
-fourstate-fault: $(FOURSTATE_MODELS)
+fourstate-fault: $(FOURSTATE_MODELS) src
 	@rm -rf $(FOURSTATE)/fault && mkdir -p $(FOURSTATE)/fault/rtl
-	cp rtl/*.sv $(FOURSTATE)/fault/rtl/
-	sed '/if (!rst_n) begin/{n;/axi_bvalid <= 1.b0;/d}' rtl/axi_slave.sv > $(FOURSTATE)/fault/rtl/axi_slave.sv
-	@if cmp -s rtl/axi_slave.sv $(FOURSTATE)/fault/rtl/axi_slave.sv; then echo "fourstate-fault: the reset was not removed"; exit 1; fi
+	cp $(RTL_DIR)/*.sv $(FOURSTATE)/fault/rtl/
+	sed '/if (!rst_n) begin/{n;/axi_bvalid <= 1.b0;/d}' $(RTL_DIR)/axi_slave.sv > $(FOURSTATE)/fault/rtl/axi_slave.sv
+	@if cmp -s $(RTL_DIR)/axi_slave.sv $(FOURSTATE)/fault/rtl/axi_slave.sv; then echo "fourstate-fault: the reset was not removed"; exit 1; fi
 	$(call fourstate_run,$(FOURSTATE)/fault/rtl,$(FOURSTATE)/fault)
 	@grep -q '^FOURSTATE FAIL: [0-9]* of [0-9]* checked' $(FOURSTATE)/fault/sim.log || { echo "fourstate passed the RTL without the bvalid reset"; exit 1; }
 	@grep -q 'bvalid x' $(FOURSTATE)/fault/sim.log || { echo "fourstate failed for another reason"; exit 1; }
@@ -865,74 +434,61 @@ pointer-skew-fault: $(SKEW_STAGE)
 	@grep "^FAIL [a-z]* lane" build/fault/pointer_skew.log
 	@echo "pointer-skew rejects the detoured bit as it should"
 
-# whole sign-off: the flow to GDS and its ECO round, the command, then the project's own checks on the routed design
+# whole sign-off: the flow to GDS and its ECO rounds, the command, then the project's own checks on the routed design
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 
-.PHONY: signoff signoff-checks
+.PHONY: signoff signoff-release signoff-checks
 
-# Release 1.0 first, with release 1.1's sources and synthesis beside its flow. Release 1.0's sign-off and checks then
-# run beside release 1.1's ECO, and release 1.1's beside release 1.2's ECO; release 1.2's sign-off comes last. The
-# chain of flows and ECO stages may use every core (NUM_CORES threads to global routing, ROUTE_CORES from detailed
-# routing on), and what goes beside it runs at the lowest priority on seven of them, with a sign-off run at seven
-# jobs, so that it takes only what the chain leaves idle; release 1.2's sign-off has every core. Each step's log is
-# build/signoff/NAME.log, each start and end is printed with its time, and the checks of every release run even
-# where one fails.
-SIGNOFF_CHAIN_CPUS := 0-14
-SIGNOFF_SIDE_CPUS := 8-14
-SIGNOFF_SIDE_NICE := 19
-SIGNOFF_SIDE_JOBS := 7
-
+# The flow runs on every core (NUM_CORES threads to global routing, ROUTE_CORES from detailed routing on). The
+# checks that read only the final database then run beside the sign-off command, and those that read its
+# parasitics after it. Each step's log is build/signoff/NAME.log, and each start and end is printed
+# with its time.
 signoff: $(SRAM_LIBS) $(SRAM_LEFS)
 	@mkdir -p build/signoff
 	@status=0; \
 	step() { \
-	  local cpus=$$1 level=$$2 name=$$3; shift 3; echo "signoff: $$(date -u +%H:%M:%S) $$name started: make $$*"; \
-	  nice -n $$level taskset -c $$cpus $(MAKE) --no-print-directory "$$@" > build/signoff/$$name.log 2>&1; local code=$$?; \
+	  local name=$$1; shift; echo "signoff: $$(date -u +%H:%M:%S) $$name started: make $$*"; \
+	  $(MAKE) --no-print-directory "$$@" > build/signoff/$$name.log 2>&1; local code=$$?; \
 	  echo "signoff: $$(date -u +%H:%M:%S) $$name ended, exit $$code"; return $$code; \
 	}; \
-	side="$(SIGNOFF_SIDE_CPUS) $(SIGNOFF_SIDE_NICE)"; chain="$(SIGNOFF_CHAIN_CPUS) 0"; jobs=SIGNOFF_CORES=$(SIGNOFF_SIDE_JOBS); \
-	step $$side rotate_synth rotate-synth & synth=$$!; \
-	step $$chain release_1.0_flow eco || status=1; \
-	wait $$synth || status=1; \
-	if [ $$status = 0 ]; then \
-	  step $$side release_1.0 signoff-base $$jobs & base=$$!; \
-	  step $$chain rotate_eco rotate-eco || status=1; \
-	  if [ $$status = 0 ]; then \
-	    step $$side release_1.1 rotate-signoff $$jobs & rotate=$$!; \
-	    step $$chain power_eco power-eco || status=1; \
-	    wait $$rotate || status=1; \
-	    if [ $$status = 0 ]; then step 0-14 0 release_1.2 power-signoff || status=1; fi; \
-	  fi; \
-	  wait $$base || status=1; \
-	fi; \
-	for name in rotate_synth release_1.0_flow rotate_eco power_eco; do \
+	step sources src || status=1; \
+	if [ $$status = 0 ]; then step flow eco || status=1; fi; \
+	if [ $$status = 0 ]; then step release_1.3 signoff-release || status=1; fi; \
+	for name in sources flow; do \
 	  if test -f build/signoff/$$name.log && grep -q '^make.*Error' build/signoff/$$name.log; then \
 	    echo "== $$name"; tail -20 build/signoff/$$name.log; fi; \
 	done; \
-	for release in 1.0 1.1 1.2; do \
-	  test -f build/signoff/release_$$release.log || continue; \
-	  echo "== release $$release"; \
-	  grep -E '^SIGNOFF |^sign-off command exit|^(PASS|FAIL)[: ]|^FAILED: ' build/signoff/release_$$release.log; \
-	done; \
+	if test -f build/signoff/release_1.3.log; then \
+	  echo "== release 1.3"; \
+	  grep -E '^SIGNOFF |^sign-off command exit|^(PASS|FAIL)[: ]|^FAILED: ' build/signoff/release_1.3.log; \
+	fi; \
 	exit $$status
 
-.PHONY: signoff-base
+DB_CHECKS := "check-floorplan FLOORPLAN_DB=$(FINAL_ODB)" "check-shift-exceptions SHIFT_DB=$(FINAL_ODB)" \
+  "scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v" fourstate
+SPEF_CHECKS := trees-final pointer-skew-final
 
-signoff-base: eco
-	signoff run signoff/rutile_mpa.toml --record $(SIGNOFF_JOBS) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
-	  echo "sign-off command exit $${PIPESTATUS[0]}" | tee -a build/signoff/full.log
-	$(MAKE) --no-print-directory signoff-checks
+# $(1): the checks, each a make command line
+define run_checks
+status=0; \
+for check in $(1); do \
+  echo "== $$check"; \
+  $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+done; \
+exit $$status
+endef
 
-signoff-checks: eco
+signoff-release: eco src
 	@status=0; \
-	for check in "check-floorplan FLOORPLAN_DB=$(FINAL_ODB)" trees-final pointer-skew-final \
-	  "check-shift-exceptions SHIFT_DB=$(FINAL_ODB)" \
-	  "scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v" \
-	  fourstate; do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
-	done; \
-	exit $$status
+	( $(call run_checks,$(DB_CHECKS)) ) > build/signoff/db_checks.log 2>&1 & checks=$$!; \
+	signoff run $(CONFIG) --record $(SIGNOFF_JOBS) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
+	  command=$${PIPESTATUS[0]}; echo "sign-off command exit $$command" | tee -a build/signoff/full.log; \
+	wait $$checks || status=1; cat build/signoff/db_checks.log; \
+	( $(call run_checks,$(SPEF_CHECKS)) ) || status=1; \
+	test $$command = 0 && exit $$status
+
+signoff-checks: eco src
+	@( $(call run_checks,$(DB_CHECKS) $(SPEF_CHECKS)) )
 
 # the routed trees and pointers are measured on the sign-off command's extracted parasitics, one corner a session
 SIGNOFF_SPEF := build/signoff/full/parasitics
@@ -987,44 +543,42 @@ model-tests:
 	python3 -m pytest -q tests
 	python3 tools/gen_twiddle_rom.py --check
 
-bench:
-	signoff run signoff/rutile_mpa.toml --only lock,design,bench --out build/signoff/bench
+bench: src
+	signoff run $(CONFIG) --only lock,design,bench $(SIGNOFF_JOBS) --out build/signoff/bench
 
-mutants:
-	signoff run signoff/rutile_mpa.toml --only lock,design,bench,mutants --out build/signoff/mutants
+mutants: src
+	signoff run $(CONFIG) --only lock,design,bench,mutants $(SIGNOFF_JOBS) --out build/signoff/mutants
 
-coverage:
-	signoff run signoff/rutile_mpa.toml --only lock,design,bench,coverage --out build/signoff/coverage
+coverage: src
+	signoff run $(CONFIG) --only lock,design,bench,coverage $(SIGNOFF_JOBS) --out build/signoff/coverage
 
-function:
-	signoff run signoff/rutile_mpa.toml --only lock,design,bench,mutants,coverage $(SIGNOFF_JOBS) --out build/signoff/function
+function: src
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage $(SIGNOFF_JOBS) --out build/signoff/function
 
 early: place
-	signoff run signoff/rutile_mpa.toml --early $(PLACED_GP) $(SIGNOFF_JOBS) --out build/signoff/early
+	signoff run $(CONFIG) --early $(PLACED_GP) $(SIGNOFF_JOBS) --out build/signoff/early
 
 test: model-tests bench
 
 # CI jobs, each a make of its own with its log in build/ci
 CI_LOGS := build/ci
-CI_function = model-tests fourstate fourstate-fault function SIGNOFF_CORES=3
-CI_rotate-function = rotate-function SIGNOFF_CORES=4
+CI_function = model-tests fourstate fourstate-fault function SIGNOFF_CORES=7
 CI_placement = place $(SCAN_NETLIST)
 CI_early = early SIGNOFF_CORES=4
 CI_floorplan-checks = check-floorplan check-floorplan-fault check-chains-fault check-placed-fault check-shift-exceptions \
   check-shift-exceptions-fault
 CI_scan-sim = scan-sim
 CI_scan-sim-fault = scan-sim-fault
-CI_JOBS := function rotate-function placement
+CI_JOBS := function placement
 CI_NICE_function := 10
-CI_NICE_rotate-function := 10
 CI_PLACED_JOBS := early floorplan-checks scan-sim scan-sim-fault
 
-# The function runs go beside the flow. Placement keeps its NUM_CORES threads, and the two sign-off runs share the
-# other seven of the machine's fifteen cores at a lower priority, since placement is the longest path. The jobs on
-# the placed database start once placement has passed, and they take its stamp as made (make -o), because two makes
-# that check the same stamps at once would race on them. The early run then takes four of placement's cores and
-# every other job one. Each job runs to its end and its log is printed whole when it ends. ci fails when any job
-# fails or is not run.
+# The patched sources are made first. The function run then goes beside the flow: placement keeps its NUM_CORES
+# threads, and the sign-off run takes the other seven of the machine's fifteen cores at a lower priority, since
+# placement is the longest path. The jobs on the placed database start once placement has passed. Every job takes
+# the stamps made before it as made (make -o), because two makes that check the same stamps at once would race on
+# them. The early run then takes four of placement's cores and every other job one. Each job runs to its end and
+# its log is printed whole when it ends. ci fails when any job fails or is not run.
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@declare -A running; failed=(); summary=(); \
@@ -1035,7 +589,9 @@ ci:
 	}; \
 	trap 'kill $${!running[@]} 2>/dev/null' EXIT; \
 	trap 'exit 130' INT TERM; \
-	$(foreach job,$(CI_JOBS),start $(job) "$(CI_$(job))" $(CI_NICE_$(job));) \
+	$(MAKE) --no-print-directory src > $(CI_LOGS)/sources.log 2>&1 || { cat $(CI_LOGS)/sources.log; exit 1; }; \
+	made="-o $(STAMPS)/src.done -o $(STAMPS)/bench_src.done"; \
+	$(foreach job,$(CI_JOBS),start $(job) "$$made $(CI_$(job))" $(CI_NICE_$(job));) \
 	while [ $${#running[@]} -gt 0 ]; do \
 	  wait -n -p pid; status=$$?; \
 	  test -n "$$pid" || { echo "ci: no job left to wait for"; failed+=(ci); break; }; \
@@ -1047,7 +603,7 @@ ci:
 	  summary+=("$$verdict"); \
 	  echo "==== $$job"; cat $(CI_LOGS)/$$job.log; echo "==== $$verdict"; \
 	  if [ $$job = placement ] && [ $$status = 0 ]; then \
-	    $(foreach job,$(CI_PLACED_JOBS),start $(job) "-o $(STAMPS)/place.done $(CI_$(job))";) \
+	    $(foreach job,$(CI_PLACED_JOBS),start $(job) "$$made -o $(STAMPS)/place.done $(CI_$(job))";) \
 	  elif [ $$job = placement ]; then \
 	    failed+=($(CI_PLACED_JOBS)); \
 	    summary+=("$(CI_PLACED_JOBS) not run, since placement failed"); \
@@ -1062,30 +618,17 @@ ci:
 	done; \
 	test $${#failed[@]} = 0
 
-# release hand-off, from the final database, its GDS and the sign-off parasitics: RELEASE=1.0 (the default) takes
-# the eco variant and the sign-off of signoff/rutile_mpa.toml, RELEASE=1.1 the rotate variant and the sign-off of
-# signoff/rutile_mpa_rotate.toml; other paths are named on the command line, and the flow is never run from here
-RELEASE ?= 1.0
-ifeq ($(RELEASE),1.0)
+# release hand-off, from the final database, its GDS and the sign-off parasitics of make signoff; other paths are
+# named on the command line, and the flow is never run from here
+RELEASE ?= 1.3
+ifeq ($(RELEASE),1.3)
 RELEASE_ODB ?= $(FINAL_ODB)
 RELEASE_GDS ?= $(ECO_RESULTS)/6_final.gds
 RELEASE_SPEF ?= $(SIGNOFF_SPEF)
-LANE_TIMING_DOC ?= doc/lane_timing.rst
+LANE_TIMING_DOC ?= doc/lane_timing_1_3.rst
 RELEASE_BUILD := build
-else ifeq ($(RELEASE),1.1)
-RELEASE_ODB ?= $(ROTATE_FINAL)
-RELEASE_GDS ?= $(ROTATE_RESULTS)/6_final.gds
-RELEASE_SPEF ?= $(ROTATE_SPEF)
-LANE_TIMING_DOC ?= doc/lane_timing_1_1.rst
-RELEASE_BUILD := $(ROTATE)
-else ifeq ($(RELEASE),1.2)
-RELEASE_ODB ?= $(POWER_FINAL)
-RELEASE_GDS ?= $(POWER_RESULTS)/6_final.gds
-RELEASE_SPEF ?= $(POWER_SPEF)
-LANE_TIMING_DOC ?= doc/lane_timing_1_2.rst
-RELEASE_BUILD := $(POWER)
 else
-$(error RELEASE is $(RELEASE), not 1.0, 1.1 or 1.2)
+$(error RELEASE is $(RELEASE), and this tree builds release 1.3 only)
 endif
 RELEASE_RUN ?=
 RELEASE_CORNERS := ss tt ff

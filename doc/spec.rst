@@ -281,8 +281,9 @@ Deskew
 lanes is loaded from the lane enable field of ``CTRL`` in every cycle in which
 the lanes are not aligned, and in the cycle after the first frame of each plus
 dwell starts. If the field differs from the active set at that point, alignment
-is dropped and redone with the new set. A disabled lane is not written, any words
-left in its buffer are read and discarded, and it never blocks alignment.
+is dropped and redone with the new set. Words of a lane outside the active set are
+not written, any words left in its buffer are read and discarded, and it never
+blocks alignment or sets its slip bit.
 
 While the lanes are not aligned, each active lane is in one of two states.
 
@@ -304,10 +305,15 @@ more than 8 words before they hunt again, and all lanes then meet at their next
 markers.
 
 The lanes are aligned when every active lane holds its marker, the latest of
-them has at least 2 words in its buffer, and the lane enable field equals the
-active set. From then on, slot l of every frame
-reads one word from lane l if that lane is active. The sample index n is 0 for
-the frame that holds the markers and counts frames modulo 512.
+them has exactly 2 words in its buffer and the others at least 2, and the lane
+enable field equals the active set. From then on, slot l of every frame reads
+one word from lane l if that lane is active. The sample index n is 0 for the
+frame that holds the markers and counts frames modulo 512.
+
+A change of the active set can leave every remaining lane holding its marker
+with more than 2 words behind it. Those lanes do not align, because each read
+slot would then take a word older than the update latency allows. They drop
+their markers at the fill of 12 and meet at their next markers.
 
 Alignment is dropped, and the lanes hunt again, when an active lane underflows,
 when its write side reports a slip, when a marker arrives on a word with n not

@@ -11,8 +11,9 @@ SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 # sources
-RTL_TOP ?= $(PROJECT_DIR)/rtl/rutile_mpa.sv
-export VERILOG_FILES = $(RTL_TOP) $(filter-out %/rutile_mpa.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+RTL_TOP ?= $(RTL_DIR)/rutile_mpa.sv
+export VERILOG_FILES = $(RTL_TOP) $(filter-out %/rutile_mpa.sv,$(wildcard $(RTL_DIR)/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
@@ -77,8 +78,9 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
-# the router needed 24 of its 30 extra rounds on run r6, so it is given 60
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+# the router needed 79 extra rounds on run r23, where one overflow on a gcell row that an SRAM's top edge blocks
+# held from round 59 to round 78, so it is given 120
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 120 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 

@@ -277,7 +277,8 @@ def sheet(records, run):
         "",
         "The resets may be applied alone or together, in any order. A lane whose clock stops while the",
         "core is in reset cannot clear its write side. Once its clock runs again it must be given its own",
-        "reset, with the clock running, before it is enabled.",
+        "reset, with the clock running, before it is enabled. Until then, while it is disabled, it sets",
+        "no error bit.",
         "",
     ]
     return rewrap("\n".join(out)).rstrip() + "\n"
