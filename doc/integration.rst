@@ -167,10 +167,12 @@ against its own clock pin, as the lane timing sheet gives it.
 Resets
 ------
 
-Each domain has its own active-low reset. A reset is asserted asynchronously, reaches only a reset
-synchronizer beside its pin, and is released two to three edges of its own clock after the pin rises. Every
-reset must be held low for at least four rx periods, 208.32 ns (16 core cycles, 8 cfg cycles), with every clock
-running, because the core and lane resets also clear the far side of each lane buffer through synchronizers.
+Each domain has its own active-low reset. A reset reaches only a reset synchronizer beside its pin, whose two flops
+of the reset's own clock pass both assertion and release, so a reset acts two to three edges of that clock after
+its pin falls, and only while the clock runs. The outputs (``irq``, ``dac_valid``, the AXI valids and readies) are
+undefined until the clocks run with the reset held. Every reset must be held low for at least four rx periods,
+208.32 ns (16 core cycles, 8 cfg cycles), with every clock running, because the core and lane resets also clear the
+far side of each lane buffer through synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +191,14 @@ running, because the core and lane resets also clear the far side of each lane b
        meanwhile.
    * - ``rx_rst0_n`` to ``rx_rst3_n``
      - rx_clkN
-     - that lane's input register and both sides of its buffer. The lane realigns on its next marker.
+     - that lane's write side, and through a synchronizer its read side. The lane realigns on its next marker.
 
 The resets can be applied alone or together, in any order, so one source can drive all six at power-up. The
 specification gives the full list of what each reset clears and keeps. A lane whose clock stops while the core
-is in reset must be given its own reset once its clock runs again, before it is enabled.
+is in reset must be given its own reset once its clock runs again, before it is enabled. A lane whose clock does
+not run during a core reset, at power-up too, must be disabled, and given its own reset with its clock running
+before it is enabled. Until that reset, while it is enabled, it can set its slip and marker error bits and break
+the alignment.
 
 
 Scan

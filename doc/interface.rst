@@ -265,7 +265,7 @@ Lanes
 Every lane word is taken on each rising edge of its ``rx_clkN``. The lanes have
 no handshake. The sender must set the marker on the first sample of every block
 of 512 samples, at the same sample on every lane, and the lanes may arrive up to
-6 words apart. Words of a disabled lane are not written.
+6 words apart. Words of a lane outside the active set are not written.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -278,7 +278,7 @@ it answers every access with OKAY or SLVERR.
 Reads and writes are served independently, with at most one of each
 outstanding. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 1 while the
 block can take that transfer. Each falls at the edge that takes its transfer and
-rises again in the cycle after the response handshake. The write address and
+rises again at the edge of the response handshake. The write address and
 data can arrive in either order or in the same cycle, and the write is performed
 once both are taken.
 
@@ -286,7 +286,8 @@ Core registers and memories are reached through a bridge that serves one access
 at a time. Its cfg half and core half exchange a request and an acknowledge in a
 four-phase handshake, and the core half also reports whether the core is out of
 reset. Responses come at the cfg edges below, counted from the handshake (for a
-write, the later of the address and data handshakes).
+write, the later of the address and data handshakes). ``bvalid`` or ``rvalid``
+rises at the n-th cfg edge after the handshake edge.
 
 .. list-table::
    :header-rows: 1
@@ -294,10 +295,14 @@ write, the later of the address and data handshakes).
 
    * - Access
      - ``bvalid`` or ``rvalid`` at
-   * - cfg register, unmapped address, write to a read-only register or memory
+   * - cfg register, unmapped address, write to a read-only register or memory,
+       also while the core is in reset
      - first edge
    * - core register or memory, core in reset
      - second edge, SLVERR
+   * - core register or memory, core in reset, bridge ending an access of the
+       other channel
+     - third edge, SLVERR
    * - core register or memory, bridge free
      - fifth edge
    * - core register or memory, bridge serving the other channel
@@ -426,7 +431,8 @@ domain that holds the register, which decides the reset that clears it.
      - RW
      - cfg
      - 0x01000000
-     - weight word of path p, loaded on request
+     - weight word of path p, loaded on request. Reads return the weight word,
+       sign-extended.
    * - 0x00A0 + 4b
      - ``BEAM_BIN[b]``
      - RW

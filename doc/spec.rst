@@ -283,7 +283,8 @@ the lanes are not aligned, and in the cycle after the first frame of each plus
 dwell starts. If the field differs from the active set at that point, alignment
 is dropped and redone with the new set. Words of a lane outside the active set are
 not written, any words left in its buffer are read and discarded, and it never
-blocks alignment or sets its slip bit.
+blocks alignment or sets its slip bit. With no lane enabled the lanes never
+align.
 
 While the lanes are not aligned, each active lane is in one of two states.
 
@@ -422,9 +423,10 @@ plus dwell. There the controller samples ``DITHER``, ``SETTLE``, ``STEP``,
 ``POWER`` and the bin indices in use, takes a pending weight load and advances
 the LFSR.
 If a bin index differs from the value sampled at the previous sample point, the
-first plus frame is tagged as a fill restart. The sample point lies one frame
-ahead of the dwell because the deskew takes a frame's tags when that frame
-starts. For pairs that follow one another, the sample point is the last frame of
+first plus frame is tagged as a fill restart. An alignment also loads the
+compared values with the indices that its start samples take. The sample point
+lies one frame ahead of the dwell because the deskew takes a frame's tags when
+that frame starts. For pairs that follow one another, the sample point is the last frame of
 the minus dwell.
 
 If ``run`` is 1 when the lanes become aligned, the alignment frame (n = 0) is the
@@ -533,7 +535,7 @@ one bin on each lane.
      - bounds the step of an outlier difference to 8 LSB, 3% of unity
    * - ``settle``
      - 64
-     - covers the block's part of the loop and an outside loop of up to 52
+     - covers the block's part of the loop and an outside loop of up to 49
        samples
    * - ``power_shift``
      - 0
@@ -597,12 +599,13 @@ Settle
 
 Because the dwells run back to back, the new weights reach the multipliers
 inside the settle part of the next plus dwell. From the update latency below, the
-first vector computed with them leaves the DAC pins at most 48 core cycles (12
-lane samples) after the last minus sample was launched at the lane pins, which is
-11 samples after the first plus sample. With D\ :sub:`loop` the outside delay
-from the DAC pins to the lane pins in lane samples, ``settle`` must therefore be
-at least 12 + D\ :sub:`loop`. The reset value of 64 covers an outside loop of up
-to 52 samples. A smaller value is not rejected, but the first integrated samples
+first vector computed with them leaves the DAC pins at most 60 core cycles (15
+lane samples) after the last minus sample was launched at the lane pins, after
+every alignment and with up to three engines, which is 14 samples after the
+first plus sample. With D\ :sub:`loop` the outside delay from the DAC pins to
+the lane pins in lane samples, ``settle`` must therefore be at least
+15 + D\ :sub:`loop`. The reset value of 64 covers an outside loop of up to 49
+samples. A smaller value is not rejected, but the first integrated samples
 then carry the old weights and the measured difference shrinks.
 
 When written settings take effect
@@ -841,7 +844,7 @@ time from its sample point until its update commits. This includes the interval
 after the minus dwell while its power stream and the update are in flight. A pair
 is also abandoned when the power stream of one of its dwells has not ended by the
 time the next dwell's last frame is tagged, one frame before that frame, to avoid
-waiting for a stream that never comes (for example with no active lane).
+waiting for a stream that never comes.
 
 An abandoned pair leaves the stored weights, the carried remainders and the
 update counter as they are, writes nothing to the log and removes the dither.
@@ -1168,7 +1171,10 @@ together.
 A lane whose clock is stopped during a core reset cannot clear its write side,
 so its write pointer then disagrees with the cleared read side. Once its clock
 runs again, that lane must be given its own reset, with the clock running, before
-it is enabled.
+it is enabled. A lane whose clock does not run during a core reset, at power-up
+too, must be disabled, and given its own reset with its clock running before it
+is enabled. Until that reset, while it is enabled, it can set its slip and marker
+error bits and break the alignment.
 
 
 Modes and scan
