@@ -866,9 +866,11 @@ The update latency is counted in core cycles from the launch edge of the last
 sample of a minus dwell on the latest lane, at the lane pins, to the edge at
 which the new weights enter the multipliers' weight register. The
 specification's limit is 64 cycles. The table is built from the depths of the
-RTL as simulated unit by unit, for one engine, with lane 3 active. The latest lane
-is the one whose word completed the alignment, and the deskew then reads every
-word of that lane 5 cycles after its fill register shows it.
+RTL as simulated unit by unit, for one engine, with lane 3 active. The lanes
+align only while the latest lane, whose marker came last, holds exactly 2 words.
+When its second word completes the alignment, the deskew reads every word of
+that lane 5 cycles after its fill register shows it. When a change of the lane
+set completes it, the reads come up to 3 cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -891,7 +893,7 @@ word of that lane 5 cycles after its fill register shows it.
      - two registers
    * - Word in hand, to the start of the frame that reads it
      - 5
-     - alignment waits for a second word on the latest lane
+     - alignment waits for exactly 2 words on the latest lane
    * - Read slots up to lane 3, deskew read and output registers
      - 5
      - one frame, and the output register that gives the hop to the window stores a cycle of its own
@@ -917,7 +919,8 @@ word of that lane 5 cycles after its fill register shows it.
 Once the lanes are aligned, the launches and the read slots keep fixed periods,
 so the latency varies between updates only by the one cycle of the vector
 cadence. Between alignments it differs by up to about two cycles with the rx
-clock phases, and it is shorter when lane 3 is not active.
+clock phases, and by up to 3 more after an alignment that a change of the lane
+set completes. It is shorter when lane 3 is not active.
 
 The testbench measures the latency at the pins, from the launch of the last minus
 sample on the latest lane to the first DAC vector computed with the new weights,
