@@ -78,9 +78,8 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
-# the router needed 79 extra rounds on run r23, where one overflow on a gcell row that an SRAM's top edge blocks
-# held from round 59 to round 78, so it is given 120
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 120 -congestion_report_iter_step 10 -verbose
+# the router needed 24 of its 30 extra rounds on run r6, so it is given 60
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
