@@ -41,6 +41,9 @@ export ADDER_MAP_FILE =
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+# Release 1.3 takes its pins at release 1.0's places, which releases 1.1 and 1.2 kept, so that it fits the same chip
+# routes. The pins are placed with the floorplan, and the pin placer then does not run.
+export FOOTPRINT_TCL ?= $(PROJECT_DIR)/flow/pins_release_1_0.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
