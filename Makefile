@@ -137,9 +137,13 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(if $(wildcard $(RESULTS)/2_f
 	$(ORFS) do-floorplan
 	@touch $@
 
+# The pins stand since the floorplan. ORFS's pin step clears FOOTPRINT_TCL before it tests it and would place them
+# again, so the database before that step stands for its result.
 $(STAMPS)/place.done: $(STAMPS)/place.sum $(if $(wildcard $(RESULTS)/3_place.odb),,FORCE)
 	$(ORFS) clean_place
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) do-3_1_place_gp_skip_io
+	cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
 	$(call orfs_run,flow/check_placed.tcl,3_3_check_func,CHECK_DB=3_3_place_gp.odb CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_MAIN=1 CHECK_LEGAL=0)
 	$(call orfs_run,flow/check_placed.tcl,3_3_check_shift,CHECK_DB=3_3_place_gp.odb CHECK_SDC=$(CURDIR)/constraints/shift.sdc CHECK_MAIN=0 CHECK_LEGAL=0)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
