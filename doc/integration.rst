@@ -64,7 +64,7 @@ and east edges 0.80 x 0.30 um on met3.
      - met3
      - AXI4-Lite, ``irq``
      - 115
-     - y = 1.70 to 971.38
+     - y = 1.70 to 907.46
    * - east
      - met3
      - ``cfg_clk``, ``cfg_rst_n``
@@ -76,7 +76,8 @@ and east edges 0.80 x 0.30 um on met3.
      - 41 each
      - straps from x = 10.12 to 4,559.52
 
-The order of the lane pins is listed in the lane timing sheet. The beam and DAC buses lie above and below the
+Release 1.3 places its pins from release 1.0's pin placement (``flow/pins_release_1_0.tcl``), so every pin
+stands where it stands in releases 1.0 to 1.2. The order of the lane pins is listed in the lane timing sheet. The beam and DAC buses lie above and below the
 datapath column, and the bits within a bus are ordered by the placer, not by index. Every input is timed as
 driven by a ``sky130_fd_sc_hd__buf_4``, and every output as loaded with 15 fF.
 
@@ -347,7 +348,7 @@ seven leakage patterns (port XOR beam) that the hybrid network produces. At step
 l XOR (((u + 2l) mod 7) + 1), so the four lanes always track four different patterns and each lane sees each of its
 seven other beams once in seven steps.
 
-In release 1.1 the block rotates the indices itself. Software writes the bin of each beam's channel to
+Since release 1.1 the block rotates the indices itself. Software writes the bin of each beam's channel to
 ``BEAM_BIN[0]`` to ``BEAM_BIN[7]`` once, sets ``ROTATE.rotate`` and then sets ``CTRL.run``, and writes nothing
 more for the rotation. The block advances the step at every update that it makes (the update-done bit) and uses
 the new step from the next pair, so the first two pairs use step 0, as under the software schedule. ``STATUS[10:8]``

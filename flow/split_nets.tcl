@@ -2,7 +2,9 @@
 # between their driver and their far loads. repair_design judges a net that it would buffer on placement estimates of
 # its Steiner tree, so a routed net that runs far longer than that tree (run r11: a buf_12 driving 363 fF of wire to
 # a mux 630 um away along the SRAM row, with 26 antenna diodes, 1.197 ns at ss) is found over the limit and left as
-# it is, round after round. The split is judged again on fresh parasitics by the next ECO round.
+# it is, round after round. An output port over the limit gets its buffer halfway from the port's driver to the
+# pin (run r24: a scan output 1.2 mm from its last repeater). The split is judged again on fresh parasitics by the
+# next ECO round.
 #
 # split_slow_nets prefix master
 #   prefix  name prefix of the new buffers and nets, unique to the round
@@ -41,9 +43,43 @@ proc find_iterm {name} {
   return NULL
 }
 
+# The port keeps its net, which the buffer then drives, so the netlist keeps its port and net names. The driver and
+# any other loads move to the buffer's input.
+proc split_port {bterm master name} {
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    note "split: port [$bterm getName] is driven by a port or a macro, and is left as it is"
+    return 0
+  }
+  lassign [$driver getAvgXY] found dx dy
+  lassign [$bterm getFirstPinLocation] found px py
+  set x [expr {($dx + $px) / 2}]
+  set y [expr {($dy + $py) / 2}]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set input [odb::dbNet_create $::block ${name}_net]
+  $input setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  note [format "split: port %s gets %s at %.1f %.1f um, halfway from its driver" [$bterm getName] $name \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  return 1
+}
+
 proc split_slow_nets {prefix master} {
   set nets [dict create]
+  set ports [dict create]
   foreach pin [slew_violating_pins] {
+    if {[string first / $pin] < 0 && [$::block findBTerm $pin] ne "NULL"} {
+      dict set ports $pin [$::block findBTerm $pin]
+      continue
+    }
     set iterm [find_iterm $pin]
     if {$iterm eq "NULL"} {
       utl::error FLW 986 "slew violation on $pin, which is not in the database"
@@ -53,6 +89,9 @@ proc split_slow_nets {prefix master} {
     }
   }
   set split 0
+  dict for {name bterm} $ports {
+    incr split [split_port $bterm $master ${prefix}_$split]
+  }
   dict for {name net} $nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
