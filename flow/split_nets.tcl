@@ -3,8 +3,8 @@
 # its Steiner tree, so a routed net that runs far longer than that tree (run r11: a buf_12 driving 363 fF of wire to
 # a mux 630 um away along the SRAM row, with 26 antenna diodes, 1.197 ns at ss) is found over the limit and left as
 # it is, round after round. An output port over the limit gets its buffer halfway from the port's driver to the
-# pin (run r24: a scan output 1.2 mm from its last repeater). The split is judged again on fresh parasitics by the
-# next ECO round.
+# pin (run r24: a scan output 1.2 mm from its last repeater), and an input port a buffer beside its pin (run r24:
+# test_mode). The split is judged again on fresh parasitics by the next ECO round.
 #
 # split_slow_nets prefix master
 #   prefix  name prefix of the new buffers and nets, unique to the round
@@ -44,12 +44,23 @@ proc find_iterm {name} {
 }
 
 # The port keeps its net, which the buffer then drives, so the netlist keeps its port and net names. The driver and
-# any other loads move to the buffer's input.
+# any other loads move to the buffer's input. An input port gets the buffer beside its pin for all its loads, as
+# the shift round does for the scan inputs.
 proc split_port {bterm master name} {
   set net [$bterm getNet]
   set driver [$net getFirstOutput]
+  if {$driver eq "NULL" && [$bterm getIoType] eq "INPUT"} {
+    lassign [$bterm getFirstPinLocation] found x y
+    set box [$::block getCoreArea]
+    set x [expr {min(max($x, [$box xMin]), [$box xMax] - 5000)}]
+    set y [expr {min(max($y, [$box yMin]), [$box yMax] - 5000)}]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    buffer_loads $net $loads $master $name $x $y
+    note [format "split: input port %s gets %s beside its pin for its %d loads" [$bterm getName] $name [llength $loads]]
+    return 1
+  }
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-    note "split: port [$bterm getName] is driven by a port or a macro, and is left as it is"
+    note "split: port [$bterm getName] is driven by a macro, and is left as it is"
     return 0
   }
   lassign [$driver getAvgXY] found dx dy
