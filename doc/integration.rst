@@ -15,8 +15,11 @@ power are estimates and are marked as such.
 Release 1.1 adds bin index rotation in hardware as a functional ECO on that database. The ECO keeps the ports,
 the pins and their order, and the outline. Its database was signed off in run r15. Release 1.2 is a power
 recovery on release 1.1's database with the same function, ports, pins, outline and clock trees. It is not signed
-off, since its power goal is missed (run r19), so release 1.1 is the design to integrate. The figures below are those of release 1.0 unless they
-name a later release.
+off, since its power goal is missed (run r19). Release 1.3 has release 1.1's function with two faults of the lane
+deskew mended, and is laid out afresh by the flow with release 1.0's pins, outline and macro places. It is not
+signed off yet, since run r24 was stopped in its ECO stage, so release 1.1 is the design to integrate. Releases 1.0
+to 1.2 are built by ``make signoff`` at commit 6bb2545, and this tree builds release 1.3. The figures below are
+those of release 1.0 unless they name a later release.
 
 
 Pins
@@ -76,10 +79,10 @@ and east edges 0.80 x 0.30 um on met3.
      - 41 each
      - straps from x = 10.12 to 4,559.52
 
-Release 1.3 places its pins from release 1.0's pin placement (``flow/pins_release_1_0.tcl``), so every pin
-stands where it stands in releases 1.0 to 1.2. The order of the lane pins is listed in the lane timing sheet. The beam and DAC buses lie above and below the
-datapath column, and the bits within a bus are ordered by the placer, not by index. Every input is timed as
-driven by a ``sky130_fd_sc_hd__buf_4``, and every output as loaded with 15 fF.
+Release 1.3 places its pins from release 1.0's pin placement (``flow/pins_release_1_0.tcl``), so every pin stands
+where it stands in releases 1.0 to 1.2. The order of the lane pins is listed in the lane timing sheet. The beam and
+DAC buses lie above and below the datapath column, and the bits within a bus are ordered by the placer, not by
+index. Every input is timed as driven by a ``sky130_fd_sc_hd__buf_4``, and every output as loaded with 15 fF.
 
 
 Clocks
@@ -237,7 +240,8 @@ become paths of the scan clock in this mode, and a capture through them must be 
 pattern generator.
 
 Release 1.1 adds 73 flip-flops to chain 0, which then has 449, and 15 to chain 5, which then has 951, so unloading
-the longest chain takes 951 shift cycles in release 1.1.
+the longest chain takes 951 shift cycles in release 1.1. Release 1.3's chains, stitched afresh by its own
+placement (run r24), hold 449 flip-flops in chain 0, 939 or 940 in chains 1 to 6 and 554 in each lane chain.
 
 
 Power
@@ -374,8 +378,9 @@ section.
 Limitations
 -----------
 
-Releases 1.0 and 1.1 are signed off, and none of the weaknesses below is a sign-off item for them. Release 1.2 is
-not signed off, and its misses are listed first under *Release 1.2*.
+Releases 1.0 and 1.1 are signed off, and none of the weaknesses below is a sign-off item for them. Releases 1.2
+and 1.3 are not signed off, and their misses are listed first under their headings. The weaknesses of releases 1.0
+and 1.1 that lie in the RTL or the flow hold for release 1.3 too unless *Release 1.3* says otherwise.
 
 Function
 ~~~~~~~~
@@ -457,6 +462,46 @@ Timing and layout
   underflow on one of them) after its extra iterations had taken the rule off another. The detailed router routes
   them at the rule's width inside guides made for one width.
 
+Release 1.3
+~~~~~~~~~~~
+
+* Release 1.3 is not signed off. Run r24, its ``make signoff`` from a clean checkout, was stopped in the ECO
+  stage's second repair round so that its results could be committed with nothing running. The first repair
+  round met setup (+0.072 ns at ss) and hold (+0.050 ns at ff) on the sign-off command's parasitics, but left
+  the slew of the ``test_mode`` net over the limit at its pin, which the rounds could not mend (commit 6b61d86
+  gives such a port a buffer beside its pin), and one core leaf over the clock pin slew limit (207.61 ps at tt),
+  whose two registers stand on either side of the upper bin memory. The sign-off command's partial run on that
+  database is in run r24's record.
+
+* Releases 1.0 to 1.2 carry both deskew faults that release 1.3 mends: an alignment that a change of the lane set
+  completes on held markers gave 67.1 to 68.7 core cycles of update latency in the run ``held_markers`` (71.1 to
+  72.4 with ``BIN_ENGINES`` = 3), against the limit of 64, and a disabled lane whose clock stopped through a core
+  reset can set its slip bit and ``irq``. Their sign-off stands, since no bench run of theirs reaches either case.
+
+* After the mend, a change of the lane set while the remaining lanes hold their markers costs a block of 512
+  samples before they align, since those markers are dropped at the fill limit. The specification's update latency
+  allows up to 3 more cycles when a change of the lane set completes an alignment while the latest lane holds
+  exactly two words. That figure is derived from the RTL, and no bench run was seen to reach the case.
+
+* The bench runs with one engine only, since it cannot override parameters. The mend was run with ``BIN_ENGINES``
+  = 3 once, outside the bench (``held_markers``: 47.07 to 48.42 cycles, run r23's record).
+
+* ``held_markers`` shows the fault only when its ``CTRL`` write lands 33 to 40 core cycles after the last held
+  marker was launched, and it writes at 35 to 36.4, so about 3 cycles of margin stand on each side. It does not
+  check that release 1.1's lanes really align on the held markers, so a change of the pointer crossing's depth
+  could let it pass on a faulty design. ``stopped_lane`` hits the fault in about 4% of its 128 trials, so a seed
+  other than the bench's could miss it (about 0.5% of seeds, estimated from seeds 1 to 20).
+
+* Release 1.3 is a new layout, so the sign-off command has no ``[frozen]`` table to hold it to release 1.1. Its
+  pins come from ``flow/pins_release_1_0.tcl``, which ``make pins-release-1.0`` regenerates, and its outline and
+  macro places from the same floorplan scripts. Cell places, trees and wires are new, and its figures differ
+  from release 1.1's accordingly.
+
+* The global routing adjustments are 0.3 on met1 and 0.25 on met2 since run r23 (0.4 and 0.35 before), judged at
+  global route on release 1.3's placement only.
+
+* Release 1.2's power recovery was not applied to release 1.3, whose power was not measured yet.
+
 Release 1.2
 ~~~~~~~~~~~
 
@@ -464,19 +509,20 @@ Release 1.2
   reaches about -2.7 mW at its bound, and the trees are kept. Run r17's record gives the measurement by class and
   unit and each lever's gain.
 
-* ``make signoff`` takes about 6 h 40 min on this machine, over its aim of about six hours. Run r20 ran it from a
-  clean checkout of commit f560200 in two parts in one build folder (the first stopped as release 1.2's last ECO
-  stage began, the second redoing nothing stamped); the time is the sum of the parts' steps. It signed off releases
-  1.0 and 1.1 (SIGNOFF PASS) and ended SIGNOFF OPEN on release 1.2's power goal alone, with the figures and
-  databases of runs r16 and r19. The steps that can go beside the chain already do (release 1.1's synthesis, the
-  sign-offs of releases 1.0 and 1.1, release 1.2's database checks); the chain of flows and ECO stages alone takes
-  about 6 h 11 min at eight threads, since each release is an ECO on the one before. Run r22, from a clean checkout
-  of commit 01429de with detailed routing and the ECO stages at 14 threads (Flow), ran unbroken for 5 h 33 min with
-  SIGNOFF PASS on releases 1.0 and 1.1 and run r20's databases, and was stopped in release 1.2's antenna round;
-  with run r20's times for the rest it comes to about 6 h 44 min, since the stages that kept eight threads ran up
-  to 40% slower in its session and the 14 threads saved about 11 min. So no unbroken run of all three releases has
-  ended, and one cannot end within a six-hour working window until the chain is faster; what remains on the chain
-  beside routing (final reports and GDS, about 12 min) would not close the gap.
+* ``make signoff`` of releases 1.0 to 1.2, at commit 6bb2545, takes about 6 h 40 min on this machine, over its aim
+  of about six hours. Run r20 ran it from a clean checkout of commit f560200 in two parts in one build folder (the
+  first stopped as release 1.2's last ECO stage began, the second redoing nothing stamped); the time is the sum of
+  the parts' steps. It signed off releases 1.0 and 1.1 (SIGNOFF PASS) and ended SIGNOFF OPEN on release 1.2's power
+  goal alone, with the figures and databases of runs r16 and r19. The steps that can go beside the chain already do
+  (release 1.1's synthesis, the sign-offs of releases 1.0 and 1.1, release 1.2's database checks); the chain of
+  flows and ECO stages alone takes about 6 h 11 min at eight threads, since each release is an ECO on the one
+  before. Run r22, from a clean checkout of commit 01429de with detailed routing and the ECO stages at 14 threads
+  (Flow), ran unbroken for 5 h 33 min with SIGNOFF PASS on releases 1.0 and 1.1 and run r20's databases, and was
+  stopped in release 1.2's antenna round; with run r20's times for the rest it comes to about 6 h 44 min, since the
+  stages that kept eight threads ran up to 40% slower in its session and the 14 threads saved about 11 min. So no
+  unbroken run of all three releases has ended, and one cannot end within a six-hour working window until the chain
+  is faster; what remains on the chain beside routing (final reports and GDS, about 12 min) would not close the
+  gap.
 
 * Run r18 missed the setup goal (+0.028 ns at ss) on release 1.1's worst path, slowed by the rerouted nets beside
   it, and run r17 missed the register clock pin slew limit by 0.49 ps on one core leaf. The flow routes such a
@@ -532,13 +578,14 @@ Flow
   routing took 56 min 50 s against 62 min 46 s in run r20 and release 1.1's ECO 2 h 09 min against 2 h 14 min, with
   the same databases, while the stages kept at eight ran up to 40% slower than in run r20 (``runs/r22_clean.rst``).
 
-* ``make signoff`` runs release 1.0's sign-off beside release 1.1's ECO, and release 1.1's sign-off beside release
-  1.2's ECO (the chain on any core, what goes beside it on cores 8 to 14 at the lowest priority; until run r21 the
-  chain on cores 0 to 7), as sub-makes that judge the same stage stamps. Before commit fd94558 they shared one
-  temporary file per stamp: twelve concurrent evaluations of one stamp gave eleven failed moves of it, and an
-  interleaving could have written a partial stamp and rerun a stage. Each evaluation now writes its own temporary
-  file, and twelve concurrent evaluations left the stamp as it was. This was found by reading. Run r20 then ran
-  ``make signoff`` with the sub-makes side by side for five hours, and no log of it shows a failed move.
+* Up to commit 6bb2545, ``make signoff`` ran release 1.0's sign-off beside release 1.1's ECO, and release 1.1's
+  sign-off beside release 1.2's ECO (the chain on any core, what goes beside it on cores 8 to 14 at the lowest
+  priority; until run r21 the chain on cores 0 to 7), as sub-makes that judge the same stage stamps. Before commit
+  fd94558 they shared one temporary file per stamp: twelve concurrent evaluations of one stamp gave eleven failed
+  moves of it, and an interleaving could have written a partial stamp and rerun a stage. Each evaluation now writes
+  its own temporary file, and twelve concurrent evaluations left the stamp as it was. This was found by reading.
+  Run r20 then ran ``make signoff`` with the sub-makes side by side for five hours, and no log of it shows a failed
+  move.
 
 * The flow's own final report (``flow/report_stage.tcl`` at its final stage) times the routed design without wire
   parasitics: it extracts them with OpenRCX but does not write them out and read them back, so the timer finds
@@ -562,13 +609,18 @@ Flow
 * The content stamps of floorplan and placement hash the flow's results by absolute path, so a build folder moved
   to another checkout path reruns those stages unless the stamps are rewritten.
 
-* The CI run holds both releases' function runs, which ``make ci`` runs side by side with placement, and the
-  placed-design checks after it. ``.ci/run`` from a clean clone of commit 86d09dd, with an empty HOME, passed in
-  929 s on seven cores, 271 s within its 20-minute aim (1,146 s at commit 25623f6, with the jobs one after
-  another), and from commit f1055dd in 870 s. Placement is 800 s of it. The global placement step alone took 359 s on those cores in that session,
-  against 251 s in the 1,146 s run, so the machine's speed varies between sessions and the margin with it. At
-  commit 309b378 it passed in 1,186 s, 14 s within the aim, with every job about 1.5 times as long as at commit
-  f560200 (819 s), the function runs too, which that commit does not touch, while three threads of run r21's
-  release 1.2 trial ran on other cores; run again with nothing else running it passed in 1,138 s, its jobs as
-  slow (function runs 388 s and 577 s against 258 s and 368 s at f560200). The machine ran slower in that session;
-  the cause was not traced, and the margin to the aim is then under a minute.
+* Since release 1.3, ``make ci`` holds release 1.3's function run alone, beside placement, since releases 1.0 to
+  1.2 leave the build and CI. ``.ci/run`` from a clean clone of commit a71c58b, with an empty HOME, passed in 879 s
+  on cores 8 to 14 at a lower priority, beside run r24's ECO stage on the other cores (function run 330 s,
+  placement 773 s).
+
+* Up to commit 6bb2545 the CI run held both releases' function runs, which ``make ci`` runs side by side with
+  placement, and the placed-design checks after it. ``.ci/run`` from a clean clone of commit 86d09dd, with an empty
+  HOME, passed in 929 s on seven cores, 271 s within its 20-minute aim (1,146 s at commit 25623f6, with the jobs
+  one after another), and from commit f1055dd in 870 s. Placement is 800 s of it. The global placement step alone
+  took 359 s on those cores in that session, against 251 s in the 1,146 s run, so the machine's speed varies
+  between sessions and the margin with it. At commit 309b378 it passed in 1,186 s, 14 s within the aim, with every
+  job about 1.5 times as long as at commit f560200 (819 s), the function runs too, which that commit does not
+  touch, while three threads of run r21's release 1.2 trial ran on other cores; run again with nothing else running
+  it passed in 1,138 s, its jobs as slow (function runs 388 s and 577 s against 258 s and 368 s at f560200). The
+  machine ran slower in that session; the cause was not traced, and the margin to the aim is then under a minute.

@@ -7,7 +7,8 @@ final database, was completed in runs r13 to r15. Run r16 rebuilt and signed off
 checkout. Release 1.2, a power recovery on release 1.1's final database, was built in runs r17 to r19. Run r20, a
 ``make signoff`` of all three releases from a clean checkout in two parts, rebuilt all three with their figures,
 run r21 reran its routing and ECO stages at other thread counts, and run r22 ran it again at 14 routing threads
-until it was stopped in release 1.2. The stage, slack, overflow, DRC count and area of every run stand in the run
+until it was stopped in release 1.2. Release 1.3, release 1.1's function with the lane deskew mended and laid out
+afresh with release 1.0's pins, was built in runs r23 and r24. The stage, slack, overflow, DRC count and area of every run stand in the run
 table in this folder. Each run that decided something has a record here whose title begins with the run's name, for
 example *Run r12: release 1.0, signed off from a clean checkout*. Run r9 has no record of its own and is described
 at the end of run r8's.
@@ -206,3 +207,33 @@ Release 1.2
 Release 1.2 changes no function. ``make power-measure`` takes the sign-off command's power of release 1.1's final
 database by instance, and ``make power-eco`` sizes cells down on it in four stamped stages, with a sign-off
 configuration of its own that keeps the logic, the clock trees and every release 1.1 cell's place.
+
+
+Release 1.3
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 76
+
+   * - Run
+     - Commit
+     - What was run, and what it decided
+   * - r23
+     - c070bf8 to 985f570 in the main build
+     - Three layouts of release 1.3 to detailed routing, each stopped. With 0.4 and 0.35 on met1 and met2 the
+       router left 29 overflows after 60 rounds and met only after 79, and its detours round the upper bin memory
+       took a clock net of the multiplier operands from 0.25 to 0.67 pF, so the stage's hold repair put 340
+       delay cells on setup paths (-1.593 ns at global route). At 0.3 and 0.25 it met in 40 rounds with -0.083 ns,
+       but the pin placer had moved 96 of the 136 lane pins, so the pins are now release 1.0's.
+   * - r24
+     - a71c58b, clean checkout (started at aef2faf and 4994a8a)
+     - ``make signoff`` of release 1.3 with release 1.0's pins, restarted twice on faults of the flow (the pin
+       step placed the pins again; the slow-net split read no ports), and stopped in the ECO stage's second repair
+       round. The first repair round met setup (+0.072 ns at ss) and hold (+0.050 ns at ff) on the sign-off
+       parasitics, and the sign-off command on it failed the ``test_mode`` slew (1.349 ns at ss) and one clock
+       leaf's pin slew (207.61 ps at tt). Release 1.3 is not signed off.
+
+Release 1.3 is built from release 1.0's sources with the patches of releases 1.1 and 1.3 applied to a copy, by the
+flow of release 1.0 with the global routing adjustments and pins of run r23, and has a sign-off configuration of
+its own without a ``[frozen]`` table. Releases 1.0 to 1.2 are built at commit 6bb2545.
