@@ -110,7 +110,9 @@ utl::info FLW 942 "$hung sram clock pins on leaf buffers of their own"
 # its registers move to the net of the nearest of those stages instead, which is the depth of the rest of their tree.
 # Splitting the stages lengthened the net above them and made the latest tree later. The estimates miss routed clock
 # wire: a register 430 um from its leaf buffer read under 0.18 ns here and 0.30 ns at typical once routed (run r10).
-# A net with a clock pin more than 150 um from its driver is therefore split as well.
+# A net with a clock pin more than 150 um from its driver is therefore split as well. The passes go on until one
+# finds nothing: registers moved onto a stage's net in one pass are judged in the next, and three fixed passes had
+# left one such net with a register on either side of the upper bin memory, 0.21 ns of slew once routed (run r24).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -166,7 +168,8 @@ proc centroid_of {iterms} {
 
 set split 0
 set moved 0
-for {set pass 0} {$pass < 3} {incr pass} {
+set passes 10
+for {set pass 0} {$pass <= $passes} {incr pass} {
   set heavy {}
   set stray {}
   foreach inst [$::block getInsts] {
@@ -198,6 +201,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
   }
   if {![llength $heavy] && ![llength $stray]} break
+  if {$pass == $passes} {
+    utl::error FLW 950 "[llength $heavy] heavy leaf nets and [llength $stray] buffer nets with registers left after $passes passes"
+  }
   foreach item $heavy {
     split_net {*}$item clock_split_$split
     incr split
