@@ -113,6 +113,8 @@ utl::info FLW 942 "$hung sram clock pins on leaf buffers of their own"
 # A net with a clock pin more than 150 um from its driver is therefore split as well. The passes go on until one
 # finds nothing: registers moved onto a stage's net in one pass are judged in the next, and three fixed passes had
 # left one such net with a register on either side of the upper bin memory, 0.21 ns of slew once routed (run r24).
+# A net whose only 16-drive load is a dummy load of the tree builder is split like any other; counted as a stage,
+# such a load had kept five heavy nets from either repair.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -180,8 +182,12 @@ for {set pass 0} {$pass <= $passes} {incr pass} {
     set stages {}
     set registers {}
     foreach iterm $loads {
+      set output [[$iterm getInst] getFirstOutput]
       if {[string match "*_16" [[[$iterm getInst] getMaster] getName]]} {
-        lappend stages $iterm
+        # a dummy load of the tree builder (clkload*) drives nothing, is no stage and stays on its net
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend stages $iterm
+        }
       } else {
         lappend registers $iterm
       }
