@@ -7,19 +7,18 @@ signals route on met1 to met4, and its supply pins are met5 straps across its wh
 given in the *Rutile-MPA specification* and the ports and registers in the *Rutile-MPA interface* document.
 The timing that the lane sender must meet is given in the *Rutile-MPA lane timing* sheet.
 
-The figures below come from run r12, the ``make signoff`` of commit 2a1fe41 from a clean checkout, which the
-sign-off command signed off (SIGNOFF PASS): its routed, filled and ECO-repaired database and the parasitics that
-the sign-off command extracted from it. Figures that rest on the SRAMs' typical-only views or on their stated
-power are estimates and are marked as such.
+Release 1.3 is the design to integrate. It has release 1.1's function with two faults of the lane deskew mended,
+and is laid out afresh by the flow with release 1.0's pins, outline and macro places. It was signed off (SIGNOFF
+PASS) in run r25, the ``make signoff`` of a clean checkout whose flow ran at commit 30838f2. The figures below come
+from that run's routed, filled and ECO-repaired database and the parasitics that the sign-off command extracted
+from it, unless they name an earlier release. Figures that rest on the SRAMs' typical-only views or on their
+stated power are estimates and are marked as such.
 
-Release 1.1 adds bin index rotation in hardware as a functional ECO on that database. The ECO keeps the ports,
-the pins and their order, and the outline. Its database was signed off in run r15. Release 1.2 is a power
-recovery on release 1.1's database with the same function, ports, pins, outline and clock trees. It is not signed
-off, since its power goal is missed (run r19). Release 1.3 has release 1.1's function with two faults of the lane
-deskew mended, and is laid out afresh by the flow with release 1.0's pins, outline and macro places. It is not
-signed off yet, since run r24 was stopped in its ECO stage, so release 1.1 is the design to integrate. Releases 1.0
-to 1.2 are built by ``make signoff`` at commit 6bb2545, and this tree builds release 1.3. The figures below are
-those of release 1.0 unless they name a later release.
+Release 1.0 was signed off in run r12 (commit 2a1fe41). Release 1.1 adds bin index rotation in hardware as a
+functional ECO on that database, keeping the ports, the pins and their order, and the outline, and was signed off
+in run r15. Release 1.2 is a power recovery on release 1.1's database with the same function, ports, pins, outline
+and clock trees. It is not signed off, since its power goal is missed (run r19). Releases 1.0 to 1.2 are built by
+``make signoff`` at commit 6bb2545, and this tree builds release 1.3.
 
 
 Pins
@@ -99,15 +98,15 @@ Clocks
    * - ``core_clk``
      - 13.02 ns
      - payload generator
-     - 3.171 / 1.813 / 1.215
+     - 3.120 / 1.793 / 1.206
    * - ``cfg_clk``
      - 26.04 ns
      - payload generator
-     - 3.588 / 2.104 / 1.417
+     - 3.277 / 1.882 / 1.277
    * - ``rx_clk0`` to ``rx_clk3``
      - 52.08 ns
      - lane CDR
-     - 1.723 to 1.843 / 0.992 to 1.058 / 0.671 to 0.712
+     - 1.715 to 1.819 / 0.986 to 1.045 / 0.669 to 0.704
 
 The arrivals are the sign-off command's means over the port registers of each clock, counted from the clock pins. The beam, DAC and AXI budgets count from
 the mean arrival of their clock at the block's registers, not from the clock pin, so the chip must add these
@@ -116,7 +115,7 @@ arrivals when it budgets those ports against the clock at the pin.
 core_clk and cfg_clk must come from one generator, with cfg_clk at half the rate and every cfg_clk rising edge
 on a core_clk rising edge. The block times the paths between the two domains as synchronous paths, with no
 synchronizer. Its cfg tree is padded so that it reaches the ``cfg_bridge`` registers close to the core tree,
-and the project's tree script measures the cfg tree there 0.347 ns (ss), 0.262 ns (tt) and 0.179 ns (ff)
+and the project's tree script measures the cfg tree there 0.147 ns (ss), 0.120 ns (tt) and 0.095 ns (ff)
 later than the core tree. The block relies on that match and on the two clocks being edge-aligned at its pins.
 
 The skew between the two clock pins that the block tolerates follows from the worst slack of the paths between
@@ -137,32 +136,32 @@ the clock pins. They are written by ``make handoff``.
      - cfg_clk late by at most (ns)
      - cfg_clk early by at most (ns)
    * - ss
-     - 2.753
-     - 0.937
-     - 4.941
-     - 0.845
-     - 0.845
-     - 0.937
+     - 2.168
+     - 0.821
+     - 6.659
+     - 0.812
+     - 0.812
+     - 0.821
    * - tt
-     - 7.256
-     - 0.431
-     - 8.418
-     - 0.242
-     - 0.242
-     - 0.431
+     - 7.270
+     - 0.352
+     - 9.374
+     - 0.331
+     - 0.331
+     - 0.352
    * - ff
-     - 9.230
-     - 0.243
-     - 9.933
-     - 0.090
-     - 0.090
-     - 0.243
+     - 9.316
+     - 0.217
+     - 10.482
+     - 0.127
+     - 0.127
+     - 0.217
 
-At its pins, cfg_clk must therefore arrive no more than 0.090 ns after and no more than 0.243 ns before
+At its pins, cfg_clk must therefore arrive no more than 0.127 ns after and no more than 0.217 ns before
 core_clk at the fast corner, which binds. The chip's two clock routes from the generator must be matched to
 that, on the chip's own derates, at ss and ff. The limits count the same edges at the two pins. The hold
-margin of 0.090 ns (0.0895 ns) is held by ``u_axi_slave.axi_rdata[23]``, a read data register of the AXI port
-loaded from the core side of the bridge.
+margin of 0.127 ns (0.1266 ns) is held by ``u_cfg_regs.load_pending``, the weight load request of the
+configuration registers, which the core's load acknowledge clears.
 
 The rx clocks are asynchronous to the core and to each other, and need no match. Each lane's data is timed
 against its own clock pin, as the lane timing sheet gives it.
@@ -211,8 +210,9 @@ Scan
 The block has full scan in 11 chains, each inside one clock domain, so no lockup latch is needed. In shift mode
 the chip drives all six clock ports from one 25 MHz scan clock (40 ns), and holds ``scan_en`` and ``test_mode``
 at 1. ``test_mode`` bypasses the reset synchronizers, so the resets act directly from their pins in this mode,
-and ``scan_en`` opens every clock gate. Both must be 0 in functional mode. The chain lengths are those of run
-r12's database, as the floorplan check and the scan shift simulation read them.
+and ``scan_en`` opens every clock gate. Both must be 0 in functional mode. The chain lengths are those of release
+1.3's database (run r25), as the floorplan check and the scan shift simulation read them; its chains are stitched
+afresh by its own placement.
 
 .. list-table::
    :header-rows: 1
@@ -223,25 +223,25 @@ r12's database, as the floorplan check and the scan shift simulation read them.
      - Flip-flops
    * - 0
      - cfg_clk
-     - 376
+     - 449
    * - 1 to 6
      - core_clk
-     - 936 or 937
+     - 939 or 940
    * - 7 to 10
      - rx_clk0 to rx_clk3
      - 554 each
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The shift constraints give ``scan_in`` and ``scan_out``
 10 ns each way against the mean arrival of the scan clock at the registers, and hold ``scan_en`` and
-``test_mode`` static at 1. At the slow corner, shift setup has 13.286 ns of slack and the scan port registers stand within 1.112 ns
-of each other. Shift hold has 0.344, 0.130 and 0.068 ns at ss, tt and ff (sign-off, run r12). Unloading a chain
-takes as many shift cycles as it has flip-flops, 937 for the longest. The crossings between domains
+``test_mode`` static at 1. At the slow corner, shift setup has 13.474 ns of slack and the scan port registers stand within 1.076 ns
+of each other. Shift hold has 0.357, 0.144 and 0.053 ns at ss, tt and ff (sign-off, run r25). Unloading a chain
+takes as many shift cycles as it has flip-flops, 940 for the longest. The crossings between domains
 become paths of the scan clock in this mode, and a capture through them must be treated as unknown by the
 pattern generator.
 
-Release 1.1 adds 73 flip-flops to chain 0, which then has 449, and 15 to chain 5, which then has 951, so unloading
-the longest chain takes 951 shift cycles in release 1.1. Release 1.3's chains, stitched afresh by its own
-placement (run r24), hold 449 flip-flops in chain 0, 939 or 940 in chains 1 to 6 and 554 in each lane chain.
+In release 1.0 chain 0 holds 376 flip-flops and chains 1 to 6 hold 936 or 937. Release 1.1 adds 73 flip-flops to
+chain 0, which then has 449, and 15 to chain 5, which then has 951, so unloading the longest chain takes 951 shift
+cycles in releases 1.1 and 1.2.
 
 
 Power
@@ -253,18 +253,17 @@ and between the macros, and the supply pins of every SRAM. The chip grid must co
 pitch and offset at the west and east edges.
 
 The sign-off command's static IR analysis feeds each rail over the whole length of its 41 met5 pins as ideal
-sources. On that feed the drop from the pins to the cells is 0.687 mV (0.038%), at 120.3 mW in the workload run
-at tt, of which 56.9 mW is the SRAMs' stated power, so the figure is an estimate. Met5 is the kit's top metal,
-so the chip can reach the straps only at their ends. Fed from both ends, a strap carries about 1.6 mA (66.8 mA
-a rail at 120.3 mW and 1.80 V, spread over 41 straps) through 81 ohm (2,843 squares at 0.0285 ohm), and its
-middle drops by I R / 8 = 16.5 mV, about 1.0% of the 1.60 V slow-corner supply. This estimate is derived by hand and was not run through
+sources. On that feed the drop from the pins to the cells is 0.687 mV (0.038%) on VSS and 0.675 mV on VDD, at
+119.86 mW in the workload run at tt, of which 28.9 mW is the eight SRAMs' share in the sign-off command's power
+table (their stated power), so the figure is an estimate. Met5 is the kit's top metal, so the chip can reach the
+straps only at their ends. Fed from both ends, a strap carries about 1.6 mA (66.6 mA a rail at 119.86 mW and
+1.80 V, spread over 41 straps) through 81 ohm (2,843 squares at 0.0285 ohm), and its middle drops by I R / 8 =
+16.4 mV, about 1.0% of the 1.60 V slow-corner supply. This estimate is derived by hand and was not run through
 the IR analysis.
 
-Release 1.2 recovers power by sizing cells down on release 1.1's database and draws 120.10 mW in the same
-workload run (run r19), 0.49 mW less than release 1.1's 120.59 mW, against a goal of 114.5 mW that it misses. The
-static drop is unchanged at 0.687 mV (0.038%), and the end-fed strap estimate scales with the power to 16.5 mV
-(1.0%), so the block's share below stays as it is. The chip's power budget should carry 120.6 mW a block, release
-1.1's figure, until a release of lower power is signed off.
+The chip's power budget should carry 119.9 mW a block, release 1.3's figure. Releases 1.0 and 1.1 drew 120.3 and
+120.6 mW in the same workload run, and release 1.2, a power recovery on release 1.1's database that is not signed
+off, 120.10 mW.
 
 The IR-drop limit of 3% per rail is shared between the levels, since their drops add. The block takes 1.5% per
 rail, which covers its measured drop and the end-fed strap estimate with margin. The chip grid must bring each
@@ -287,7 +286,7 @@ Hand-off views
 
 ``make handoff`` builds the views into ``build/handoff/`` from the final database, its GDS and the sign-off
 parasitics, and then reads each back. The paths default to the project's own build and can be named on the
-command line (``RELEASE_ODB``, ``RELEASE_GDS``, ``RELEASE_SPEF``). No view is committed. The views of run r12
+command line (``RELEASE_ODB``, ``RELEASE_GDS``, ``RELEASE_SPEF``). No view is committed. The views of run r25
 were built and read back from its database, GDS and sign-off parasitics.
 
 .. list-table::
@@ -328,7 +327,7 @@ were built and read back from its database, GDS and sign-off parasitics.
 
 Any error or warning fails a read-back. The netlist without supplies leaves out the fill and tap cells, which
 have no Liberty view. The netlist with supplies keeps every cell, as LVS needs, and its fill and tap cells are
-read as black boxes, the only warnings allowed. It was not run through LVS here. The 3,699 drivers without parasitics in each SPEF drive nothing (unused
+read as black boxes, the only warnings allowed. It was not run through LVS here. The 3,661 drivers without parasitics in each SPEF drive nothing (unused
 outputs of flops, tie cells and clock load cells, SRAM read data that is not used, and unread inputs).
 ``make handoff-fault`` shows the read-back failing on a slow model from which the ``rx_rst2_n`` pin was removed.
 
@@ -378,9 +377,9 @@ section.
 Limitations
 -----------
 
-Releases 1.0 and 1.1 are signed off, and none of the weaknesses below is a sign-off item for them. Releases 1.2
-and 1.3 are not signed off, and their misses are listed first under their headings. The weaknesses of releases 1.0
-and 1.1 that lie in the RTL or the flow hold for release 1.3 too unless *Release 1.3* says otherwise.
+Releases 1.0, 1.1 and 1.3 are signed off, and none of the weaknesses below is a sign-off item for them. Release
+1.2 is not signed off, and its miss is listed first under its heading. The weaknesses of releases 1.0 and 1.1 that
+lie in the RTL or the flow hold for release 1.3 too unless *Release 1.3* says otherwise.
 
 Function
 ~~~~~~~~
@@ -435,7 +434,7 @@ Timing and layout
 
 * Release 1.1's core tree at ss is 3.369 ns with 0.672 ns of skew (runs r15 and r16), against 3.272 ns and 0.575
   ns in release 1.0 (run r12), within the 3.5 ns and 0.7 ns limits. The new registers load five cfg and two core
-  leaves with up to 16 sinks each.
+  leaves with up to 16 sinks each. Release 1.3's own tree is 3.226 ns with 0.553 ns of skew (run r25).
 
 * The SRAM pin buffers are not dont_touch, so timing repair may resize or remove them.
 
@@ -465,13 +464,18 @@ Timing and layout
 Release 1.3
 ~~~~~~~~~~~
 
-* Release 1.3 is not signed off. Run r24, its ``make signoff`` from a clean checkout, was stopped in the ECO
-  stage's second repair round so that its results could be committed with nothing running. The first repair
-  round met setup (+0.072 ns at ss) and hold (+0.050 ns at ff) on the sign-off command's parasitics, but left
-  the slew of the ``test_mode`` net over the limit at its pin, which the rounds could not mend (commit 6b61d86
-  gives such a port a buffer beside its pin), and one core leaf over the clock pin slew limit (207.61 ps at tt),
-  whose two registers stand on either side of the upper bin memory. The sign-off command's partial run on that
-  database is in run r24's record.
+* Release 1.3's routed base misses setup at ss by 0.043 ns on the sign-off parasitics (run r25), and its ECO
+  rounds bring it to +0.126 ns, as for release 1.0.
+
+* The tree step's clock repair judges leaf nets on placement estimates. Run r24's routed layout had one leaf with
+  a register on either side of the upper bin memory at 207.61 ps of clock pin slew at tt; the repair now runs
+  until a pass finds nothing and no longer counts the tree builder's dummy loads as stages, and in run r25 no
+  register clock pin stood more than 150 um from its leaf driver after the tree step and the worst pin was at
+  130.15 ps. Which of the two faults had left run r24's leaf was not traced.
+
+* The ECO rounds' port splits, halfway along the route for an output port and beside its pin for an input port
+  (``flow/split_nets.tcl``), took no part in run r25, so neither has served a signed-off database. The input
+  port's buffer was tried only in a scratch session, on run r24's database.
 
 * Releases 1.0 to 1.2 carry both deskew faults that release 1.3 mends: an alignment that a change of the lane set
   completes on held markers gave 67.1 to 68.7 core cycles of update latency in the run ``held_markers`` (71.1 to
@@ -500,7 +504,8 @@ Release 1.3
 * The global routing adjustments are 0.3 on met1 and 0.25 on met2 since run r23 (0.4 and 0.35 before), judged at
   global route on release 1.3's placement only.
 
-* Release 1.2's power recovery was not applied to release 1.3, whose power was not measured yet.
+* Release 1.2's power recovery was not applied to release 1.3, which draws 119.86 mW in the workload run (run
+  r25).
 
 Release 1.2
 ~~~~~~~~~~~
@@ -612,7 +617,8 @@ Flow
 * Since release 1.3, ``make ci`` holds release 1.3's function run alone, beside placement, since releases 1.0 to
   1.2 leave the build and CI. ``.ci/run`` from a clean clone of commit a71c58b, with an empty HOME, passed in 879 s
   on cores 8 to 14 at a lower priority, beside run r24's ECO stage on the other cores (function run 330 s,
-  placement 773 s).
+  placement 773 s), and from commit 30838f2 in 823 s beside run r25's placement and routing (function run 310 s,
+  placement 704 s).
 
 * Up to commit 6bb2545 the CI run held both releases' function runs, which ``make ci`` runs side by side with
   placement, and the placed-design checks after it. ``.ci/run`` from a clean clone of commit 86d09dd, with an empty

@@ -8,7 +8,7 @@ checkout. Release 1.2, a power recovery on release 1.1's final database, was bui
 ``make signoff`` of all three releases from a clean checkout in two parts, rebuilt all three with their figures,
 run r21 reran its routing and ECO stages at other thread counts, and run r22 ran it again at 14 routing threads
 until it was stopped in release 1.2. Release 1.3, release 1.1's function with the lane deskew mended and laid out
-afresh with release 1.0's pins, was built in runs r23 and r24. The stage, slack, overflow, DRC count and area of every run stand in the run
+afresh with release 1.0's pins, was built in runs r23 and r24 and signed off from a clean checkout in run r25. The stage, slack, overflow, DRC count and area of every run stand in the run
 table in this folder. Each run that decided something has a record here whose title begins with the run's name, for
 example *Run r12: release 1.0, signed off from a clean checkout*. Run r9 has no record of its own and is described
 at the end of run r8's.
@@ -232,7 +232,15 @@ Release 1.3
        step placed the pins again; the slow-net split read no ports), and stopped in the ECO stage's second repair
        round. The first repair round met setup (+0.072 ns at ss) and hold (+0.050 ns at ff) on the sign-off
        parasitics, and the sign-off command on it failed the ``test_mode`` slew (1.349 ns at ss) and one clock
-       leaf's pin slew (207.61 ps at tt). Release 1.3 is not signed off.
+       leaf's pin slew (207.61 ps at tt). Release 1.3 is not signed off in this run.
+   * - r25
+     - 30838f2, clean checkout (sign-off again at cc57b27)
+     - ``make signoff`` of release 1.3 after the clock repair's heavy-leaf passes were mended (they had counted
+       the tree builder's dummy loads as tree stages and stopped after three passes). The flow and ECO stage took
+       2 h 36 min: routed base -0.043 ns at ss, +0.126 ns and +0.053 ns after the functional round and one repair.
+       The sign-off command failed only on run r24's two stale pending rows; with them taken out it ended SIGNOFF
+       PASS, 29 checks. The project's scripts passed, and the lane timing sheet and hand-off views were made from
+       its database. Release 1.3 is signed off.
 
 Release 1.3 is built from release 1.0's sources with the patches of releases 1.1 and 1.3 applied to a copy, by the
 flow of release 1.0 with the global routing adjustments and pins of run r23, and has a sign-off configuration of

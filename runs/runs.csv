@@ -25,3 +25,4 @@ r21,f560200 on copies of the build of r20,"thread-count trials of detailed routi
 r22,"01429de (clean checkout; stopped in release 1.2's antenna round)","make signoff at 14 routing threads: SIGNOFF PASS on releases 1.0 and 1.1 with the figures and databases of run r20; release 1.2's stages up to the stop equal to run r20's, not signed off in this run; unbroken for 5 h 33 min, about 6 h 44 min in all with run r20's times for the rest (sign-off figures; release 1.0; release 1.1)",1,53788; 53788 + 669 added (and 117 antenna diodes),+0.078; +0.079,0.000; 0.000,not measured,not measured,+0.068; +0.068,0 (usage 21.49%); 0,0; 0,5098240,50.26; 50.45
 r23,c070bf8 to 985f570 in the main build,"release 1.3: three layouts to global or detailed routing, each stopped; global route of the third after its repair (0.3 and 0.25 on met1 and met2; placement estimates)",1,43796,-0.083,-0.096,+4.515 (global route),+1.165 (global route),+0.097,"0 after 40 rounds (19.73%); 29 after 60 rounds at 0.4 and 0.35",not judged,5098240,not measured
 r24,"a71c58b (clean checkout, started at aef2faf and 4994a8a; stopped in the ECO stage's second repair round)","release 1.3: make signoff to the ECO stage's first repair round, then the sign-off command on that database without the GDS, netlist and bench checks: SIGNOFF FAIL (electrical: test_mode slew 1.349 ns at ss; clocks: register clock pin slew 207.61 ps at tt; sign-off figures)",1,43796,+0.072,0.000,not measured,not measured,+0.050,0 (usage 19.12%),0 (router; DRC deck not run),5098240,49.31
+r25,"30838f2 (clean checkout; sign-off run again at cc57b27)","release 1.3: make signoff: SIGNOFF PASS, 29 checks, after the first sign-off run failed only on two stale pending rows; about 3 h 09 min (sign-off figures)",1,43788,+0.126,0.000,not measured,not measured,+0.053,0 (usage 19.24%),0,5098240,50.29

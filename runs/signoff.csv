@@ -15,6 +15,24 @@ rutile_mpa,setup_slack_ns,0.078428
 rutile_mpa,synth_cells,43190
 rutile_mpa,timed_endpoints,40024
 rutile_mpa,wire_length_um,3.27952e+06
+rutile_mpa_deskew,bench_dac_vectors_per_kcycle,500.1
+rutile_mpa_deskew,bench_deskew_hold_margin_cycles,3
+rutile_mpa_deskew,bench_rotation_leakage_change_db,-1.41
+rutile_mpa_deskew,bench_rotation_wanted_change_db,0.032
+rutile_mpa_deskew,bench_update_latency_cycles,42.42
+rutile_mpa_deskew,cell_area_um2,612076
+rutile_mpa_deskew,core_area_um2,5.09824e+06
+rutile_mpa_deskew,die_area_um2,5.22036e+06
+rutile_mpa_deskew,excepted_endpoints,5168
+rutile_mpa_deskew,exceptions,21
+rutile_mpa_deskew,hold_slack_ns,0.052972
+rutile_mpa_deskew,max_delays_ns,6
+rutile_mpa_deskew,period_ns,13.02
+rutile_mpa_deskew,power_mw,119.863
+rutile_mpa_deskew,setup_slack_ns,0.126293
+rutile_mpa_deskew,synth_cells,43788
+rutile_mpa_deskew,timed_endpoints,40350
+rutile_mpa_deskew,wire_length_um,3.23577e+06
 rutile_mpa_power,bench_dac_vectors_per_kcycle,500.1
 rutile_mpa_power,bench_deskew_hold_margin_cycles,3
 rutile_mpa_power,bench_rotation_leakage_change_db,-1.41
