@@ -152,7 +152,7 @@ def sheet(records, run):
     ])
     out += [
         "The marker must be set on the same sample on every lane. The lanes have no handshake, so a word",
-        "is sent on every rx_clkN period. Words of a lane that is not enabled in ``CTRL`` are not written.",
+        "is sent on every rx_clkN period. Words of a lane outside the active set are not written.",
         "",
     ]
 
